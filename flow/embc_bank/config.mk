@@ -1,0 +1,52 @@
+# Bank partition flow settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = embc_bank
+export DESIGN_NICKNAME = embc_bank
+export EMBC_FLOW = $(EMBC_ROOT)/flow
+
+# Netlist, constraints and views
+export SYNTH_NETLIST_FILES = $(EMBC_ROOT)/build/embc_bank/synth/synth.v
+export SDC_FILE = $(EMBC_ROOT)/constraints/embc_bank.sdc
+export CHECK_SDC_FILE = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export KEEP_VARS = 1
+
+# Floorplan
+# 368 rows of 3612 sites: 56% of the core for 21,400 cells after the scan
+# swap, their taps and 7,014 um2 of memories.
+export DIE_AREA = 0 0 195.48 99.9
+export CORE_AREA = 0.216 0.27 195.264 99.63
+export FOOTPRINT_TCL = $(EMBC_FLOW)/embc_bank/pins.tcl
+export POST_FLOORPLAN_TCL = $(EMBC_FLOW)/embc_bank/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(EMBC_FLOW)/embc_bank/pdn.tcl
+
+# Routing layers, M1 to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Placement
+# Padding comes from the padding script alone, for cells of five or more
+# signal pins.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PLACE_DENSITY_LB_ADDON = 0.15
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SCAN_CHAINS = core_clk 0 15
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EMBC_FLOW)/common/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/common/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/common/checks.tcl
+export PRE_RESIZE_TCL = $(EMBC_FLOW)/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(EMBC_FLOW)/common/padding.tcl

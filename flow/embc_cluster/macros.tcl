@@ -1,0 +1,65 @@
+# Cluster macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Find the macros of each kind
+proc macros_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} { string compare -nocase [$a getName] [$b getName] }}} $found]
+}
+set banks [macros_of $block embc_bank]
+set sketch [macros_of $block fakeram7_256x32]
+if {[llength $banks] != 4 || [llength $sketch] != 4} {
+  error "macros: expected 4 partitions and 4 sketch memories"
+}
+
+# Place the partitions in the corners, pins facing the spine
+# Each partition's pins lie on its east edge and its south end meets the
+# channel, so NW is R0, NE MY, SW MX and SE R180.
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set spine_left [expr {$core_left + $bank_width}]
+set spine_right [expr {$core_right - $bank_width}]
+set channel_bottom [expr {$core_bottom + $bank_height}]
+set channel_top [expr {$core_top - $bank_height}]
+foreach inst $banks corner {{0 north R0} {1 north MY} {0 south MX} {1 south R180}} {
+  lassign $corner east band orientation
+  set x [expr {$east ? $spine_right : $core_left}]
+  set y [expr {$band eq "north" ? $channel_top : $core_bottom}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "macros: [$inst getName] at ($x, $y) $orientation"
+}
+
+# Place the sketch as two facing pairs down the south spine
+# Each pair's pin edges share a channel on the spine's axis; the pairs stand
+# one above the other from the south edge, below the crossing.
+set channel 10.0
+set row [lindex [$block getRows] 0]
+set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
+set memory_master [[lindex $sketch 0] getMaster]
+set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
+set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
+set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
+set pair_height [expr {ceil($memory_height / $row_height - 1e-6) * $row_height}]
+set middle [expr {($spine_left + $spine_right) / 2}]
+set left_x [expr {round(($middle - $channel / 2 - $memory_width) / $site_width) * $site_width}]
+set right_x [expr {round(($middle + $channel / 2) / $site_width) * $site_width}]
+foreach {left right} $sketch level {0 1} {
+  set y [expr {$core_bottom + $level * $pair_height}]
+  place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation MY -exact
+  place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
+  $left setPlacementStatus FIRM
+  $right setPlacementStatus FIRM
+}
+puts "macros: sketch pairs from x = [format %.2f $left_x] to [format %.2f [expr {$right_x + $memory_width}]] um"
