@@ -1,0 +1,56 @@
+include = "signoff/embc_bank.limits.toml"
+design = "designs/embc_bank.json"
+
+[files]
+synth = "build/embc_bank/synth/synth.v"
+def = "build/embc_bank/final/embc_bank.def"
+gds = "build/embc_bank/final/embc_bank.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/embc_bank.sdc", "constraints/embc_bank.func.sdc"]
+
+# Scan shift mode
+[[mode]]
+name = "shift"
+sdc = ["constraints/embc_bank.shift.sdc"]
+
+# Partition pins, budgets derived in the specification (Floorplan, partition boundary)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift through the partition pins
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Macros with the project's simulation models
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# The kit's model of this register file has single-port pins.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"

@@ -1,0 +1,99 @@
+include = "signoff/embc_cluster.limits.toml"
+design = "designs/embc_cluster.json"
+
+[files]
+synth = "build/embc_cluster/synth/synth.v"
+def = "build/embc_cluster/final/embc_cluster.def"
+gds = "build/embc_cluster/final/embc_cluster.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/embc_cluster.sdc", "constraints/embc_cluster.func.sdc"]
+
+# Scan shift mode
+[[mode]]
+name = "shift"
+sdc = ["constraints/embc_cluster.shift.sdc"]
+
+# Interrupt and fabric reset take the AHB budget
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Scan data moves only at the shift clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, core reset and test select
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Every port in scan shift, from the tester
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# The bank partition, hardened
+[[macro]]
+name = "embc_bank"
+lef = "build/embc_bank/views/embc_bank.lef"
+gds = "build/embc_bank/final/embc_bank.gds"
+lib = { slow = "build/embc_bank/views/embc_bank_slow.lib", typical = "build/embc_bank/views/embc_bank_typical.lib", fast = "build/embc_bank/views/embc_bank_fast.lib" }
+
+# Macros with the project's simulation models
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# The kit's model of this register file has single-port pins.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
