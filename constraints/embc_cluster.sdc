@@ -108,12 +108,12 @@ set_input_delay {*}$core -max 250 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan chains
-# Chain 15 is the top's fabric chain; the top's other 15 and the banks' 64
+# Chain 31 is the top's fabric chain; the top's other 31 and the banks' 64
 # are core chains. Scan data moves only at the shift clock, so in this mode a
 # chain's ports need only meet the period.
-set fabric_chain 15
+set fabric_chain 31
 set core_chains {}
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 96} {incr chain} {
   if {$chain != $fabric_chain} { lappend core_chains $chain }
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]

@@ -38,10 +38,10 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
 # Chains
-# Chain 15 is the top's fabric chain, every other one a core chain.
-set fabric_chain 15
+# Chain 31 is the top's fabric chain, every other one a core chain.
+set fabric_chain 31
 set core_chains {}
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 96} {incr chain} {
   if {$chain != $fabric_chain} { lappend core_chains $chain }
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
