@@ -7,10 +7,15 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown with a failing case
 were kept. The plan was fixed for every one, and *Culcairn-EMBC
 specification* carries the fixes. Rows R1 to R11 come from the first review
-and rows S1 to S4 from a second review of the fixed plan.
+and rows S1 to S4 from a second review of the fixed plan. Rows M1 to M3 are
+faults that the protocol models found in the fixed plan, and row W1 is a
+shortfall that the workload run found in the design.
 
-The last column names the testbench run (``+test=NAME``), the protocol model
-or the layout run that covers each fault.
+The last column names the covering runs. ``+test=NAME`` is a run of the
+cluster testbench. ``msg.m`` (message model) and ``pipe.m`` (pipeline
+model) are the Murphi models run by ``make model``, with the names of their
+runs in parentheses. Runs named ``msg_r1_reserved`` and so on remove one fix
+and must stop on that fault's counterexample.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +36,8 @@ or the layout run that covers each fault.
      - A victim is neither pending, reserved nor busy, whatever its valid
        bit. An invalidate turns a pending tag into reserved, which matches
        no key and is no victim until the stale fill's replays have read it.
-     - ``model/embc_messages.m``, ``+test=invalidate_race``
+     - ``msg.m`` (``msg_r1_reserved``, ``msg_r1_busy``),
+       ``+test=invalidate``
    * - R2
      - A bag's first contribution in a bank is a streamed beat 0. With one
        touched bit for each slot, a later hit of the bag adds its beats 1 to
@@ -39,7 +45,7 @@ or the layout run that covers each fault.
      - high
      - A touched bit for each ``{slot, beat}``, tested as each beat issues
        and cleared by the drain. The combine leaves untouched beats out.
-     - ``model/embc_pipeline.m``, ``+test=slot_reuse``
+     - ``pipe.m`` (``pipe_r2_touched``), ``+test=stream``
    * - R3
      - An admitted fill's last beat arrives in cycle 0 and the tag turns
        valid in cycle 3. A lookup of the same key reads the pending tag in
@@ -50,7 +56,7 @@ or the layout run that covers each fault.
      - An admitted entry answers retry from its last beat and retires on
        the bank's acknowledgement, sent on the miss channel after the tag
        is written. A request from a pending match never allocates.
-     - ``model/embc_messages.m``, ``+test=duplicates``
+     - ``msg.m`` (``msg_r3_merge``, ``msg_r3_pend``), ``+test=race``
    * - R4
      - After reset every miss is admitted and 32 new keys fill the miss
        queue. Every bank's next miss gets retry and its lookup queue fills.
@@ -59,7 +65,8 @@ or the layout run that covers each fault.
      - high
      - Replays go directly into the sum engine queue, which never waits on
        the miss queue.
-     - ``model/embc_messages.m`` (deadlock), ``+test=miss_flood``
+     - ``msg.m`` (``msg_few_entries``, ``msg_r4_replay``),
+       ``+test=pressure``
    * - R5
      - A streamed row with two waiters in one slot keeps a bank busy for
        several cycles a beat. ``axi_rready`` must come from a register
@@ -69,7 +76,8 @@ or the layout run that covers each fault.
      - An 8-beat fill buffer in each bank and a credit count for each bank
        at the top. ``axi_rready`` is high only while every bank with an
        outstanding entry has two credits.
-     - ``+test=backpressure``
+     - ``pipe.m`` (``pipe_r5_credits``), ``+test=reorder``,
+       ``+test=random``
    * - R6
      - The fabric reset asserts after the core half of a register write has
        acknowledged. The halves disagree, and the next access completes at
@@ -80,7 +88,7 @@ or the layout run that covers each fault.
        crossing. The core reset state, synchronized into the fabric domain,
        ends any access with ERROR and starts no crossing. No crossing starts
        until both halves are idle.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=fab_reset``
    * - R7
      - The core reset falls just before an edge while ``lkp_valid`` and
        ``lkp_ready`` are high, so the sender counts a lookup that the reset
@@ -90,7 +98,7 @@ or the layout run that covers each fault.
      - Every port valid and ready is ANDed with the synchronized reset,
        which asserts at once. Clock gates open during their domain's reset,
        and each clock runs four cycles with its reset held.
-     - Four-state reset simulation, ``+test=resets``
+     - ``+test=core_reset``, four-state reset simulation (not run yet)
    * - R8
      - A streamed fill with waiters in slots 2 and 6 returns an error on beat
        5 after beats 0 to 4 were added. The rule that an errored row adds
@@ -107,7 +115,7 @@ or the layout run that covers each fault.
      - 132 pins on M4 and 132 on M6 at one-track spacing, with no top strap
        or clock trunk in the last 20 um of the channel.
      - Floorplan check in CI (pins by edge and layer), global routing of
-       the top with no overflow in the channel
+       the top (not run yet)
    * - R10
      - Four 8.36 x 42 um sketch macros do not fit a 30 um spine end of
        99.5 um, and the top's cells would fill 58% of the rest of the spine
@@ -115,7 +123,7 @@ or the layout run that covers each fault.
      - high
      - The spine is 44 um wide, the cluster about 440 x 211 um, and the
        sketch is two facing pairs below the crossing.
-     - Top placement with utilization by region, global routing overflow
+     - Top placement, global routing of the top (not run yet)
    * - R11
      - At a lookup every 2 cycles, a read and a write of each single-port
        sketch macro for every lookup keep the ports fully busy. No halving
@@ -123,8 +131,8 @@ or the layout run that covers each fault.
      - medium
      - Every lookup reads, every second lookup writes the increment, a busy
        access is skipped and counted, and the sketch never stalls a lookup.
-     - ``+test=workload`` (500 rows per 1,000 cycles with halving active),
-       ``+test=sketch``
+     - ``+test=workload`` (halving active, ``STATUS.HALVING`` polled).
+       The rate is row W1.
    * - S1
      - After a core reset, or at power-up, lookups are taken before software
        has programmed the fill base address. Their rows are fetched from
@@ -132,7 +140,8 @@ or the layout run that covers each fault.
      - high
      - ``CTRL.ENABLE``, cleared by the core reset. ``lkp_ready`` stays low
        until software has written ``BASE`` and set ``ENABLE``.
-     - ``+test=resets``
+     - Every run (a lookup is offered before ``BASE`` is written),
+       ``+test=core_reset``
    * - S2
      - The top's static IR-drop analysis counts only the sketch macros'
        current, but the current of the four partitions (121.6 mW of macro
@@ -141,7 +150,7 @@ or the layout run that covers each fault.
      - The sign-off loads each hardened partition instance with the power
        of its own run by default, and the top's analysis is checked to
        include it.
-     - IR-drop analysis of the top level, not yet run
+     - IR-drop analysis of the top level (not run yet)
    * - S3
      - An invalidate reaches a bank while its tag stage waits for the answer
        to a miss of the same key. Only the miss queue knows that the entry
@@ -149,7 +158,7 @@ or the layout run that covers each fault.
      - high
      - The stale flag travels with every fill beat. The bank installs only
        if it is clear on the last beat and the way is still pending.
-     - ``model/embc_messages.m``, ``+test=invalidate_race``
+     - ``msg.m`` (``msg_stale``), ``+test=race``
    * - S4
      - The first AHB access after a fabric reset can be lost but answered
        OKAY, and AHB requires HREADYOUT high during reset.
@@ -157,12 +166,84 @@ or the layout run that covers each fault.
      - HREADYOUT is high during reset. ``fab_rst_n`` is released
        synchronously to ``fab_clk`` and resets the AHB port directly, so an
        access in the first cycle after it rises is taken.
-     - ``+test=resets``, four-state reset simulation
+     - ``+test=fab_reset``, four-state reset simulation (not run yet)
+   * - M1
+     - A lookup of K misses and is allocated entry 1. An invalidate of K
+       reaches the bank before the miss queue, and a second lookup of K,
+       accepted after the invalidate, misses and merges into entry 1, which
+       is not yet stale. Its last beat installs the old row and the second
+       lookup sums data fetched before the invalidate.
+     - high
+     - The miss queue applies an invalidate no later than the bank. The
+       invalidate reaches its bank through exactly 3 register stages and a
+       lookup through at least 8, and the miss queue applies it in its
+       decision stage ahead of any bank message.
+     - ``msg.m`` (``msg_invalidate_order``), ``+test=race``,
+       ``+test=invalidate``
+   * - M2
+     - An allocation writes a tag pending in the cycle in which an
+       invalidate of the same key reads it. The invalidate sees the old
+       invalid entry and writes it back, so the pending tag is lost. A
+       hit's tier rewrite next to an invalidate can bring a row back the
+       same way.
+     - high
+     - A tag operation reads in one cycle and writes in the next, and the
+       next operation reads only after that write. An invalidate waits
+       while another operation is between its read and its write.
+     - ``pipe.m`` (``pipe_tag``, ``pipe_tag_serial``), ``+test=invalidate``,
+       ``+test=race``
+   * - M3
+     - Entry 0 of key A has taken its last beat and its acknowledgement
+       waits, while the tag stage holds a lookup of A that keeps getting
+       retry. If the retried request takes the miss channel each time, the
+       acknowledgement never goes, entry 0 never retires and the lookup
+       retries for ever.
+     - high
+     - On the miss channel an acknowledgement goes before a waiting miss
+       request.
+     - ``msg.m`` (``msg``, ``msg_few_entries``, no run removes this rule),
+       ``+test=pressure``, ``+test=race``
+   * - W1
+     - ``+test=workload`` measures 455 rows per 1,000 cycles against the
+       goal of 500. At full hit rate the partial-sum read port is exactly
+       full, so a drain finds no idle cycle, preempts after 64 cycles, and
+       costs 8 cycles a bank for each bag.
+     - medium
+     - Drain beats are read beside the untouched first-row writes, which
+       read no partial. The run now measures 487. Still open: the rest of
+       the loss comes from one drain buffer a bank and one bag drained at
+       a time.
+     - ``+test=workload``
 
 One point was noted without a fault. At full hit rate the partial-sum read
 port is exactly full, so a drain waits for the first row of a later bag,
 whose writes need no read. The wait is bounded at 64 cycles, after which
-the drain preempts the sum engine.
+the drain preempts the sum engine. Row W1 shows what this costs.
 
-None of the runs in the last column had been made when this table was
-written.
+Runs made
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - Cluster testbench, all twelve runs (``hits``, ``fp``,
+       ``invalidate``, ``race``, ``errors``, ``core_reset``,
+       ``fab_reset``, ``reorder``, ``pressure``, ``stream``, ``random``,
+       ``workload``) at a 1.25 ns core period
+     - All pass. ``workload`` reports 487 rows per 1,000 cycles, below the
+       goal of 500 (row W1).
+   * - ``make model``
+     - The 4 passing runs (``msg``, ``msg_few_entries``, ``pipe_sum``,
+       ``pipe_tag``) find no error. The 11 counterexample runs each stop on
+       their own check, as expected.
+   * - Floorplan and placement of both levels
+     - Made. The floorplan check in CI covers pins, keep-outs and chains.
+   * - Four-state reset simulation
+     - Not run yet.
+   * - Clock tree, global and detailed routing of the top
+     - Not run yet.
+   * - Static IR-drop analysis
+     - Not run yet.

@@ -65,7 +65,8 @@ Clocks, resets and test
      - fab
      - 1,100 ps
      - Fabric reset (HRESETn), active low. Must be released synchronously to
-       ``fab_clk``. Hold it low for at least four ``fab_clk`` cycles.
+       ``fab_clk``. Hold it low for at least four ``fab_clk`` cycles, with
+       ``core_clk`` running.
    * - ``test_mode``
      - in
      - 1
@@ -80,14 +81,14 @@ Clocks, resets and test
      - Scan shift enable. Also opens every clock gate.
    * - ``scan_in``
      - in
-     - 80
+     - 96
      - both
      - 4,000 ps, shift
-     - Chain inputs. Bits 14:0 the top's core chains, bit 15 its fabric
-       chain, bits ``16*b+31:16*b+16`` bank ``b``'s chains.
+     - Chain inputs. Bits 30:0 the top's core chains, bit 31 its fabric
+       chain, bits ``32+16b+15:32+16b`` bank ``b``'s chains.
    * - ``scan_out``
      - out
-     - 80
+     - 96
      - both
      - 4,000 ps, shift
      - Chain outputs, numbered as ``scan_in``.
@@ -116,8 +117,9 @@ Lookups and sums
      - 1
      - core
      - 500 ps
-     - The cluster takes the lookup. Low during core reset and while
-       ``CTRL.ENABLE`` is clear.
+     - The cluster takes the lookup. Driven from a register. Low during
+       core reset, while ``CTRL.ENABLE`` or ``STATUS.READY`` is clear, and
+       while 4 lookups wait inside the cluster's input stage.
    * - ``lkp_data``
      - in
      - 48
@@ -250,7 +252,8 @@ Fills and invalidates
      - 2
      - core
      - 625 ps
-     - OKAY (0), or an error (any other value) for the whole fill.
+     - OKAY (0). Any other value, EXOKAY included, is an error for the
+       whole fill.
    * - ``axi_rlast``
      - in
      - 1
@@ -412,7 +415,9 @@ of key ``K`` no lookup taken in the same or a later cycle sums data of ``K``
 fetched before the invalidate, and the row is no longer cached. Lookups
 taken earlier sum either the old or the new data. An invalidate of a key that
 is neither cached nor in flight changes nothing. More than one invalidate in
-four cycles is outside this specification.
+four cycles is outside this specification. Invalidates win the miss queue's
+arbitration, so an ``inv_valid`` held high stops every miss from being
+answered.
 
 Registers
 ---------
@@ -490,7 +495,8 @@ fabric reset leaves them as they are.
      - ``CNT_MISSES``
      - RO
      - 0
-     - Miss requests from the banks, retries included.
+     - Miss requests from the banks, retried ones included. Install
+       acknowledgements are not counted.
    * - 0x048
      - ``CNT_MERGES``
      - RO
@@ -515,19 +521,20 @@ fabric reset leaves them as they are.
      - ``CNT_SKETCH_SKIPS``
      - RO
      - 0
-     - Sketch reads and writes skipped because the port was busy.
+     - Sketch reads and writes skipped, one count for each.
    * - 0x05C
      - ``CNT_INVALIDATES``
      - RO
      - 0
-     - Invalidates taken.
+     - Cycles with ``inv_valid`` high, whatever ``CTRL.ENABLE``.
    * - 0x060
      - ``CNT_BAGS``
      - RO
      - 0
      - Bags sent on the sums port, counted at the last beat.
 
-Bits not listed read 0 and ignore writes.
+Bits not listed read 0 and ignore writes. A write to a read-only register
+completes with OKAY and changes nothing.
 
 ``ENABLE`` lets the lookup port take lookups once ``READY`` is set.
 ``READY`` rises after a core reset once the banks have cleared their tags and
@@ -542,7 +549,10 @@ wait for the sums to drain, and invalidate the keys you need fetched afresh.
 
 ``HALVE_EN`` starts a halving pass of the sketch after every
 ``HALVE_PERIOD`` increments, and ``HALVING`` is high while one runs.
-``HALVE_PERIOD`` = 0 with ``HALVE_EN`` set is not a supported setting. The
+The increment count is held at 0 while ``HALVE_EN`` is clear, and a pass
+starts once it reaches ``HALVE_PERIOD``, so ``HALVE_PERIOD`` = 0 with
+``HALVE_EN`` set gives back-to-back passes. A pass always finishes once
+started, and ``HALVING`` falls as its last word is read. The
 sketch, the tiers and the admission decisions change only which rows stay
 cached, and so the AR traffic and the counters. They never change a sum.
 
@@ -555,7 +565,10 @@ new key. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` a few ``fab_clk``
 cycles later.
 
 Each counter counts its events since the last core reset and wraps at 2^32.
-A counter read while traffic moves may lag the ports by a few cycles. After
+``CNT_LOOKUPS`` counts at the port's handshake, ``CNT_FILLS`` at the AR
+handshake, ``CNT_BAGS`` at the last beat's handshake, and
+``CNT_FILL_ERRORS`` once a fill, 2 cycles after its last beat. A counter read
+while traffic moves may lag the ports by a few cycles. After
 100 core cycles with no traffic at any port every counter equals the count
 of its events.
 
@@ -574,7 +587,8 @@ A transfer starts at a ``fab_clk`` edge with ``ahb_hsel``, ``ahb_hready`` and
    * - ``hsize`` = 2, ``haddr[1:0]`` = 0, a listed address, core out of
        reset
      - OKAY after wait states while the access crosses to the core domain.
-       The number of wait states is not fixed.
+       The access takes about 10 ``fab_clk`` cycles, and the number of
+       wait states is not fixed.
    * - Write to a read-only register
      - OKAY, and nothing changes.
    * - ``hsize`` other than 2
@@ -583,11 +597,14 @@ A transfer starts at a ``fab_clk`` edge with ``ahb_hsel``, ``ahb_hready`` and
      - ERROR, nothing changes.
    * - Address not listed (0x00C, 0x01C, 0x030 to 0x03C, 0x064 and up)
      - ERROR, nothing changes.
-   * - Any access while the core is in reset, as seen in the fabric domain
+   * - Any access while the core is in reset, as seen in the fabric
+       domain, and for 4 ``fab_clk`` cycles after the fabric domain sees
+       the core leave reset
      - ERROR, and no crossing starts.
    * - Access under way when the core reset asserts
-     - ERROR. A write may or may not have reached the registers, which the
-       reset clears anyway.
+     - ERROR if the fabric domain sees the reset before the core's
+       acknowledge, else OKAY. A write may or may not have reached the
+       registers, which the reset clears anyway.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high, the second with both high.
@@ -711,7 +728,7 @@ entry or port, or states that the order is free.
    * - ``CTRL.ENABLE`` cleared with lookups in flight
      - They complete and their bags leave.
    * - An error in the cycle that ``IRQ_STATUS`` is cleared
-     - The bit stays set.
+     - The bit stays set and ``ERR_KEY`` takes the new error's key.
 
 Resets
 ------
@@ -723,8 +740,10 @@ Resets
    * - Event
      - Outcome
    * - Power-up
-     - Hold both resets low while both clocks run at least four cycles.
-       Either reset may be released first.
+     - Hold each reset low for at least four cycles of its own clock, with
+       both clocks running. Either reset may be released first. After the
+       core reset is released, write ``BASE_LO`` and ``BASE_HI`` and then
+       set ``CTRL.ENABLE``.
    * - ``core_rst_n`` low, fabric running
      - ``lkp_ready``, ``sum_valid``, ``axi_arvalid`` and ``axi_rready``
        fall at once, without waiting for a clock edge. Lookups, bags and
@@ -734,9 +753,9 @@ Resets
        no beat of an earlier request. AHB accesses end with ERROR. ``irq``
        falls a few ``fab_clk`` cycles later.
    * - First accesses after ``core_rst_n`` rises
-     - An AHB access in the first ``fab_clk`` cycle after the release ends
-       with ERROR, because the fabric domain still sees the core in reset.
-       Read ``ID`` until it returns OKAY. A lookup offered in the first
+     - AHB accesses end with ERROR until the fabric domain has seen the
+       release (two ``fab_clk`` edges of synchronizer) and for 4 more
+       ``fab_clk`` cycles. Read ``ID`` until it returns OKAY. A lookup offered in the first
        cycle waits until ``BASE`` and ``ENABLE`` are written and ``READY``
        is set, then misses and is fetched from the new ``BASE``. An
        invalidate in the first cycle is taken and changes nothing.
@@ -748,4 +767,6 @@ Resets
    * - First access after ``fab_rst_n`` rises
      - An access in the first ``fab_clk`` cycle after the release is taken,
        and completes with OKAY and the register's value after wait states.
+       The port waits 3 cycles after its reset before it starts a crossing,
+       so this access has a few more wait states than usual.
        ``irq`` returns to ``IRQ_STATUS & IRQ_ENABLE`` a few cycles later.

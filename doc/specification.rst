@@ -15,9 +15,10 @@ The accelerator has 64 clusters, one for each compute tile. The design is
 implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C, hold also at FF) as
 about 119,000 placed cells and 68 SRAM macros. This document describes how
 the design works. What is seen at the cluster's ports and registers, with
-every outcome a testbench checks, is specified in the interface document
-(*Culcairn-EMBC interface*). The faults found in the plan and their fixes
-are listed in *Culcairn-EMBC design review*.
+every outcome a testbench checks, is specified in *Culcairn-EMBC interface*.
+The faults found in the plan and their fixes are listed in *Culcairn-EMBC
+design review*, and what the chip team needs to place the cluster is in
+*Culcairn-EMBC integration notes*.
 
 Levels, clocks and modes
 ------------------------
@@ -111,7 +112,7 @@ mean clock arrival at the port registers.
      - 1,100 ps
      - south
    * - ``scan_``, ``test_mode``
-     - 80 chains in and out, scan enable, static test select
+     - 96 chains in and out, scan enable, static test select
      - in/out
      - both
      - shift mode
@@ -139,11 +140,13 @@ channel that crosses it. Its units are listed in data-flow order.
    * - Unit
      - Function
    * - Input stage
-     - Registers lookups at the west edge. Holds a lookup whose bank has no
-       lookup credit, or whose slot is busy (its previous bag has not left,
-       or 255 of its rows are outstanding). Accepts nothing until
-       ``CTRL.ENABLE`` is set, every bank reports ``bank_ready`` and the
-       sketch has been cleared.
+     - Registers lookups at the west edge and issues them in order from a
+       queue. ``lkp_ready`` is a register. It is high while the edge,
+       steering and queue stages hold fewer than 4 lookups, ``CTRL.ENABLE``
+       is set, every bank reports ``bank_ready`` and the sketch is ready
+       (each registered once first). Queued lookups are held while
+       ``ENABLE`` is clear. A lookup waits for a lookup credit of its bank,
+       and for its slot (see `Lookups and hits`_).
    * - Steering
      - Computes ``H = fold7(key)``, the XOR of the 7-bit chunks
        ``key[6:0]``, ``key[13:7]``, ``key[20:14]``, ``key[27:21]``,
@@ -151,34 +154,44 @@ channel that crosses it. Its units are listed in data-flow order.
        and the set ``H[6:2]``. Invalidates are steered the same way, so
        every lookup and invalidate of one key goes to one bank.
    * - Invalidate stage
-     - Registers invalidates at the north edge, applies them to the miss
-       queue and sends them to their bank ahead of any later lookup.
+     - Registers invalidates at the north edge and sends them to their
+       bank and to the miss queue.
    * - Sketch
      - Count-min sketch of 4 rows of 1,024 8-bit counters, one 256x32 macro
-       a row. Gives each lookup the tier of its estimate. Never stalls a
-       lookup.
+       a row. Gives each lookup the tier of its estimate 3 cycles after the
+       lookup. Never stalls a lookup.
    * - Miss queue
-     - 32 entries, each with a 40-bit key match, up to 4 waiters, a stale
-       flag and an error flag. Issues AR requests, routes R beats to the
-       owning bank under a credit count for each bank, and drives
-       ``axi_rready`` from a register.
+     - 32 entries, each with a 40-bit key, up to 4 waiters, a stale flag and
+       an error flag. A port register for each bank's messages, a round
+       robin into a match stage (the 40-bit compare) and a decision stage.
+       Issues AR requests, routes R beats to the owning bank under a credit
+       count for each bank, and drives ``axi_rready`` from a register.
    * - Bag tracker
      - For each slot: ``open``, ``last_seen``, ``outstanding[7:0]`` and
        ``error``. A slot whose last row has been seen and whose outstanding
        count is zero goes to the drain queue.
    * - Drain control
-     - Requests one bag at a time from all four banks and starts it once
+     - Drains one bag at a time from all four banks and starts it once
        every bank holds it and the output stage has room for 8 beats.
    * - Combine
      - Four FP32 lanes, each a two-level adder tree computing
        ``(P0+P1)+(P2+P3)``. Takes one beat from all four banks every other
-       cycle.
+       cycle, elements 0 to 3 in the first cycle and 4 to 7 in the next.
+       Latency 7 cycles.
    * - Output stage
-     - A 16-beat buffer that registers sums at the east edge.
+     - 16 beat entries and an output register at the east edge.
    * - Registers
      - AHB-Lite subordinate in the fabric domain, with the registers
        themselves in the core domain behind a request and acknowledge
        crossing.
+
+A lookup passes at least 8 register stages on its way to the bank: the west
+edge, steering, at least one cycle in the queue, the issue register that
+feeds the sketch, three stages of delay while the estimate is read, and the
+bank port register. An invalidate passes exactly 3: the north edge,
+steering and the bank port register. The miss queue applies an invalidate in
+its decision stage, 4 cycles after the edge, ahead of any bank message in
+that cycle.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -196,26 +209,31 @@ Bank partition
        way, and on a miss chooses the victim and decides admission, all in
        one cycle. Sends miss requests and waits for each answer.
    * - Sum engine
-     - Reads 128 bits of a row a cycle, adds them in ``LANES`` FP32 adders
-       into 256 bits of partial sum by read-add-write. Serves hits and
-       replays from one queue.
+     - A queue of 8 rows, served by hits and replays. Reads 128 bits of a
+       row a cycle and adds them in ``LANES`` FP32 adders into 256 bits of
+       partial sum by read-add-write.
    * - Fill path
      - An 8-beat fill buffer. Writes admitted beats to the row store, or
        adds streamed beats into each waiter's partial, one waiter a cycle.
    * - Drain buffer
-     - One bag of partials, 8 x 256 bits, read in free cycles of the
-       partial-sum macros and sent to the combine.
+     - One bag of partials, 8 x 256 bits, read from the partial-sum macros
+       and sent to the combine.
 
 A row is 8 beats of 128 bits. With ``LANES`` = 8 the sum engine adds one
 beat a cycle, so a row takes ``64/LANES`` = 8 cycles. ``LANES`` = 4 is also
-legal and halves the rate.
+legal and halves the rate. It then reads the row once a beat and spends a
+cycle on each half of it, on two partial-sum macros at a time, while a drain
+read still takes a whole cycle. The design uses 8 lanes (see
+`Size and throughput`_).
 
 Protocols between the top and a bank
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every bank port is registered inside the bank and driven from, or captured
-into, a register at the top. ``rst`` is the core domain's synchronous reset,
-registered once at the top and once in the bank.
+into, a register at the top. ``rst`` is the core domain's synchronous reset.
+It comes from two registers of the synchronized core reset, one for the
+top's own logic and one for the four banks, and is registered again in each
+bank.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +248,8 @@ registered once at the top and once in the bank.
    * - Lookups, top to bank
      - ``lkq_valid``, ``lkq_key[39:0]``, ``lkq_set[4:0]``,
        ``lkq_slot[3:0]``, ``lkq_tier[3:0]``, ``lkq_credit``
-     - Credits. The top starts with 4, sends a lookup only with a credit,
-       and regains one on each ``lkq_credit`` pulse.
+     - Credits. The top starts with 4 and takes one at the issue decision.
+       A returned ``lkq_credit`` counts one cycle after it arrives.
    * - Invalidates, top to bank
      - ``inv_valid``, ``inv_key[39:0]``, ``inv_set[4:0]``
      - No flow control. At most one in any four cycles.
@@ -239,13 +257,19 @@ registered once at the top and once in the bank.
      - ``msq_valid``, ``msq_ack``, ``msq_key``, ``msq_slot``,
        ``msq_admit``, ``msq_pend``, ``msq_set``, ``msq_way``,
        ``msq_entry``
-     - A one-cycle pulse for each message. ``msq_ack`` = 0 is a miss
-       request, 1 an install acknowledgement of ``msq_entry``. One message
-       outstanding at a time.
+     - A one-cycle pulse for each message, one message outstanding.
+       ``msq_ack`` = 0 is a miss request. ``msq_way`` is the chosen victim
+       and means something only with ``msq_admit`` = 1. A request from a
+       pending match has ``msq_pend`` = 1 and ``msq_admit`` = 0.
+       ``msq_ack`` = 1 is an install acknowledgement of ``msq_entry``, and
+       carries its set and way. Its key and slot fields mean nothing.
    * - Miss answers, top to bank
      - ``msa_valid``, ``msa_code[1:0]``, ``msa_entry[4:0]``
-     - Exactly one answer for each message: 0 allocated, 1 merged,
-       2 retry, 3 acknowledgement taken.
+     - Exactly one answer for each message, 4 cycles after it when the
+       miss queue is not contended: 0 allocated, 1 merged, 2 retry,
+       3 acknowledgement taken. ``msa_entry`` is the merged, new or
+       acknowledged entry, or ``msq_entry`` echoed for a retry. The bank
+       does not use it, because answers return in message order.
    * - Fill beats, top to bank
      - ``fil_valid``, ``fil_entry``, ``fil_beat``, ``fil_data[127:0]``,
        ``fil_last``, ``fil_error``, ``fil_stale``, ``fil_admit``,
@@ -253,10 +277,12 @@ registered once at the top and once in the bank.
        ``fil_credit``
      - Credits. The top starts with 8 for each bank. Beats of one entry
        arrive in order 0 to 7, and beats of different entries interleave
-       freely. ``fil_error`` is sticky from the first error beat.
-       ``fil_stale`` is final on the last beat. ``fil_count`` and
-       ``fil_slots`` are final from the first beat of a streamed fill and
-       on the last beat of an admitted one.
+       freely. ``fil_beat`` is counted for each entry by the top.
+       ``fil_error`` is sticky from the first error beat. ``fil_stale``
+       includes an invalidate applied in the same cycle and is final on
+       the last beat. ``fil_count`` and ``fil_slots`` are final from the
+       first beat of a streamed fill and on the last beat of an admitted
+       one. Waiter slots above ``fil_count`` read zero.
    * - Row completions, bank to top
      - ``don_valid``, ``don_slot``, ``don_error``
      - At most one a cycle, sent after the row's last partial write has
@@ -264,10 +290,7 @@ registered once at the top and once in the bank.
    * - Drain
      - ``drn_req``, ``drn_slot``, ``drn_full``, ``drn_go``,
        ``prt_valid``, ``prt_beat``, ``prt_data[255:0]``, ``prt_touched``
-     - The top pulses ``drn_req`` to all four banks together, then
-       ``drn_go`` once all report ``drn_full`` and the output stage has
-       room. Each bank then sends beats 0 to 7, one every other cycle.
-       The next ``drn_req`` follows the last ``prt_valid``.
+     - See `Sum engine and drains`_.
    * - Scan
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains, passed through to the cluster's scan ports.
@@ -313,6 +336,10 @@ the project writes its own models of all four macros. All four macros have
 only typical views, so every figure that rests on them (macro timing, and
 the power and area totals below) is an estimate.
 
+BF16 element ``e`` of a fill beat is ``fil_data[16e+15:16e]``, and element
+``8j+e`` of a row is in beat ``j``. This is bits ``16e+15:16e`` of AXI beat
+``j``, little-endian.
+
 The four tag states are:
 
 .. list-table::
@@ -350,65 +377,99 @@ Lookups and hits
 A lookup enters the input stage, reads its four sketch words and is steered
 to its bank with the tier of its estimate. The bank takes at most one lookup
 every 8 cycles at full rate, so the tag stage may spend several cycles on a
-miss. On a hit the tag stage queues the lookup for the sum engine, marks the
-way busy, and rewrites the way's tier with the lookup's tier if they differ.
-The sum engine reads the row beat by beat and adds beat ``j`` into the
-partial at ``{slot, j}``.
+miss. On a hit the tag stage queues the lookup for the sum engine and
+rewrites the way's tier with the lookup's tier if they differ. The sum
+engine reads the row beat by beat and adds beat ``j`` into the partial at
+``{slot, j}``.
+
+The input stage holds a lookup whose slot has ``last_seen`` set or 255 rows
+outstanding. Because the bag tracker sees the previous issue one cycle late,
+the input stage also checks the lookup it issued one cycle earlier, both for
+a last row of the same slot and for a count already at 254 or more. The
+count never passes 255.
 
 A touched bit for each partial address (128 a bank) is tested as each beat
-issues. An untouched address is written without a read, with the row's own
-value, and is then marked touched. The drain clears the bit of each beat it
-reads. Beat ``j`` of the next row of the same bag reaches the same address 8
-cycles later, so the read-add-write loop (one read cycle, three adder stages
-and the write) must close within 8 cycles. An address check stalls any access
-that comes closer than that, from any source (streamed beats, replays, and
-the sum engine's own beats).
+issues. An untouched address is written without a read, and is then marked
+touched. The write still passes through the adder, as the row's value plus
+-0, which gives ``canon(widen(row))``. The drain clears the bit of each beat
+it reads. Beat ``j`` of the next row of the same bag reaches the same address
+8 cycles later, so the read-add-write loop must close within 8 cycles. It
+takes 7 from issue to write, and an address check keeps any two accesses to
+one address at least 7 cycles apart, whatever their source (streamed beats,
+replays, the sum engine's own beats, untouched writes).
 
-Misses and admission
-~~~~~~~~~~~~~~~~~~~~
-
-A way is a victim candidate only when it is neither pending, reserved nor
-busy, whatever its valid bit. Among the candidates an invalid way is taken
-first, else the way with the lowest tier, with the lowest way number breaking
-a tie. The row is admitted if the victim is invalid or the lookup's tier is
-greater than the victim's. Otherwise, or when no way is a candidate, the row
-is streamed.
+The sketch
+~~~~~~~~~~
 
 The tier of a lookup is the bit length of its estimate, the smallest of its
 four counters (0 for 0, 1 for 1, 2 for 2 and 3, up to 8 for 128 to 255).
 Row ``r`` of the sketch uses the 10-bit index ``I_r`` of the key, with word
 address ``I_r[9:2]`` and counter ``I_r[1:0]``. With ``c0`` to ``c3`` the
 10-bit chunks ``key[9:0]``, ``key[19:10]``, ``key[29:20]`` and
-``key[39:30]``, and ``rot(x, n)`` a left rotation of a 10-bit value:
+``key[39:30]``, and ``rot(x, n)`` a left rotation of a 10-bit value by
+``n``, ``I_r = c0 ^ rot(c1, a) ^ rot(c2, b) ^ rot(c3, c)``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 12 12 12
 
    * - Row
-     - Index
+     - a
+     - b
+     - c
    * - 0
-     - ``c0 ^ c1 ^ c2 ^ c3``
+     - 0
+     - 0
+     - 0
    * - 1
-     - ``c0 ^ rot(c1, 1) ^ rot(c2, 2) ^ rot(c3, 3)``
+     - 3
+     - 6
+     - 9
    * - 2
-     - ``c0 ^ rot(c1, 3) ^ rot(c2, 6) ^ rot(c3, 9)``
+     - 7
+     - 4
+     - 1
    * - 3
-     - ``rot(c0, 5) ^ c1 ^ rot(c2, 7) ^ rot(c3, 2)``
+     - 5
+     - 1
+     - 2
 
-Each lookup reads its four words. Every odd-numbered lookup after the core
-reset (the first, the third, and so on) also writes its four counters back
-plus one, saturating at 255. At one lookup every 2 cycles that keeps each
-sketch port 75% busy. When ``CTRL.HALVE_EN`` is set, a halving pass shifts
-every counter right by one after ``HALVE_PERIOD`` increments, using the
-spare cycles, and the increment count restarts when the pass starts. An
-access that finds its port busy is skipped and counted in
-``CNT_SKETCH_SKIPS``, and a skipped read gives the lookup tier 0. The sketch
-only decides which rows are cached. It never changes a sum.
+Each lookup reads its four words in the cycle after it is issued. A lookup
+read always wins the macro ports, so reads are skipped only while the
+counters are being cleared after reset (256 cycles). Every odd-numbered
+lookup after the core reset (the first, the third, and so on) also writes
+its four counters back plus one, saturating at 255. These writes wait in a
+two-entry queue and go out in cycles without a read. A read takes forwarded
+data from the queue, so read-modify-writes apply in read order. An increment
+that finds the queue full is skipped. At one lookup every 2 cycles this keeps
+each sketch port 75% busy.
+
+A halving pass shifts every counter right by one. Only written increments
+are counted, and the count is held at 0 while ``CTRL.HALVE_EN`` is clear. A
+pass starts once the count reaches ``HALVE_PERIOD`` (so a period of 0 gives
+back-to-back passes) and restarts the count. It walks the 256 words with the
+same address in all four rows, reading a word only when the write queue is
+empty, so that its write has room and never overwrites an increment. A pass
+always finishes once started, and ``STATUS.HALVING`` falls when the read of
+word 255 is issued.
+
+Every skipped read or write counts once in ``CNT_SKETCH_SKIPS``, and a
+skipped read gives the lookup tier 0. The sketch only decides which rows are
+cached. It never changes a sum.
+
+Misses and admission
+~~~~~~~~~~~~~~~~~~~~
+
+A way is a victim candidate only when it is neither pending, reserved nor
+busy, whatever its valid bit. A way is busy while any row in the sum engine
+queue reads it, the row being summed included. Rows queued only to report an
+error do not count. Among the candidates the lowest invalid way is taken
+first, else the way with the lowest tier, the lowest way winning a tie. The
+row is admitted if the victim is invalid or the lookup's tier is greater than
+the victim's. Otherwise, or when no way is a candidate, the row is streamed.
 
 On a miss the bank sends a miss request to the top and waits for its
-answer. The request carries ``msq_admit`` with the victim's set and way, and
-``msq_pend`` when the lookup matched a pending tag. The miss queue answers:
+answer. The miss queue answers:
 
 .. list-table::
    :header-rows: 1
@@ -428,13 +489,18 @@ answer. The request carries ``msq_admit`` with the victim's set and way, and
      - The lookup becomes a waiter. No tag changes.
    * - retry
      - Anything else.
-     - No tag changes. The lookup goes through the tag stage again.
+     - No tag changes. The lookup stays at the head of the lookup queue and
+       reads the tags again the next time the tag stage is free, with no
+       back-off.
 
 An admitted entry stops merging at its last beat, a streamed entry at its
 first beat, and a stale entry never merges, so a matching request gets retry
-until the entry retires. The miss queue issues one AR for each allocated
-entry, an 8-beat INCR burst of 16-byte beats at ``BASE + key*128`` with
-ARID equal to the entry number.
+until the entry retires. A new entry takes the lowest free entry number. An
+entry allocated in the cycle before an invalidate's decision is caught by a
+forward compare and marked stale. The miss queue issues one AR for each
+allocated entry, an 8-beat INCR burst of 16-byte beats at ``BASE + key*128``
+with ARID equal to the entry number. The lowest pending entry goes first,
+with at most one AR every 2 cycles.
 
 Fills
 ~~~~~
@@ -442,14 +508,20 @@ Fills
 R beats are routed to the owning bank by their ID under fill credits. Each
 bank has an 8-beat fill buffer and the top keeps a credit count for each
 bank. ``axi_rready`` is a register, high only while every bank that owns an
-outstanding entry has at least two credits. It must come from a register
-because an R input that arrives 625 ps into the cycle and an rready output
-due 625 ps before its end leave no time for logic between them.
+outstanding entry has at least two credits, and high while nothing is
+outstanding. The credits are taken from the fill port register, and the beat
+still being routed is counted against every bank. A bank owns an entry from
+its allocation until the entry's last beat has been received. ``axi_rready``
+must come from a register because an R input that arrives 625 ps into the
+cycle and an rready output due 625 ps before its end leave no time for logic
+between them.
 
 An admitted fill writes its beats to the row store at ``{set, beat}`` in its
-way's pair. After the last beat the bank checks ``fil_stale``,
-``fil_error`` and the way's state in one tag-stage step, which an invalidate
-can only precede or follow:
+way's pair. A fill write takes priority over a queued row that reads the
+same way, which waits. After the last beat the bank completes the fill in
+this order: it queues the waiters' replays directly in the sum engine queue
+(or one error completion each), reads the tag, writes it, and then sends the
+acknowledgement on the miss channel.
 
 .. list-table::
    :header-rows: 1
@@ -458,28 +530,35 @@ can only precede or follow:
    * - Last beat
      - Bank's action
    * - Not stale, no error, way still pending
-     - Queues one replay for each waiter directly in the sum engine queue,
-       sets the tag valid, then sends the install acknowledgement.
+     - Queues one replay for each waiter, sets the tag valid and sends the
+       acknowledgement.
    * - Stale, or way reserved, and no error
-     - Queues the replays, which read the way. Once they have read it the
-       way is written invalid and the acknowledgement is sent.
+     - Queues the replays, writes the way invalid at once and sends the
+       acknowledgement. The queued replays keep the way busy until they have
+       read it, so it is no victim meanwhile.
    * - Any error
-     - No replays. The way is written invalid, each waiter gets a
-       completion with ``don_error``, and the acknowledgement is sent.
+     - The beats were still written to the row store. No replays. Each
+       waiter gets one completion with ``don_error``, the way is written
+       invalid and the acknowledgement is sent.
 
 The replays never wait on the miss queue, so no entry can be held up by a
-full lookup queue. The acknowledgement travels on the miss channel, in order
-with the bank's miss requests, and the entry retires when the top takes it.
+full lookup queue. An admitted entry retires when the top takes its
+acknowledgement, whether the row was installed or not.
 
 A streamed fill adds each beat into each waiter's partial, one waiter a
 cycle, and gives one completion a waiter after the last beat's adds. Its
-entry retires once its last beat has been sent to the bank.
+entry retires in the cycle its last beat is routed to the bank, with no
+acknowledgement. If it has an error, the beats with ``fil_error`` before the
+last are dropped, and on the last beat each waiter gets one completion with
+``don_error`` and no add. Beats before the error were already added, but the
+bag is flagged and leaves as zero anyway.
 
-An R beat whose RRESP is not OKAY marks its entry's error. A fill with an
-error is never installed. Its rows count as summed, and each waiter's bag is
-flagged, so that bag leaves with ``sum_data`` zero on every beat and
-``sum_error`` set. This also covers a streamed fill whose error arrives
-after some beats were added.
+An R beat whose RRESP is not OKAY marks its entry's error. EXOKAY counts as
+an error too, because a read manager never asks for exclusive access. A fill
+with an error is never installed. Its rows count as summed, and each
+waiter's bag is flagged, so that bag leaves with ``sum_data`` zero on every
+beat and ``sum_error`` set. ``CNT_FILL_ERRORS`` counts the fill once, 2
+cycles after its last beat, and the error status captures its key.
 
 Invalidates
 ~~~~~~~~~~~
@@ -487,10 +566,10 @@ Invalidates
 An invalidate clears a valid tag with its key and turns a pending tag with
 its key into reserved. An in-flight entry with that key becomes stale. Its
 existing waiters use its data, it is not installed, and later lookups of the
-key retry until it retires and then fetch again. An invalidate reaches a
-bank no later than a lookup accepted after it, and the bank takes it first.
-In the same cycle an invalidate is ordered before a lookup, both at the
-ports and at the miss queue.
+key retry until it retires and then fetch again. An invalidate that reaches
+a bank before ``bank_ready`` is dropped, because the tags are being cleared
+and hold nothing. Lookups that reach it before ``bank_ready`` are queued but
+not processed.
 
 An invalidate can reach the bank while its tag stage waits for a miss answer
 for the same key. The way is then not yet pending, and only the miss queue
@@ -498,81 +577,208 @@ knows that the entry is stale. The stale flag therefore travels with every
 fill beat, and the bank installs only if it is clear on the last beat and
 the way is still pending.
 
-Drains and the combine
-~~~~~~~~~~~~~~~~~~~~~~
+Sum engine and drains
+~~~~~~~~~~~~~~~~~~~~~
 
-Within a bank, hits of a bag are summed in lookup order and missed rows when
-their fill completes. When the bag tracker sees a slot with its last row
-seen and no row outstanding, the drain control requests that bag from all
-four banks. Each bank reads its 8 partial beats into its drain buffer in the
-cycles the sum engine leaves free. At full hit rate those are the 8 cycles
-of each bag's first row in the bank, whose writes need no read. A drain that
-has waited 64 cycles preempts the sum engine. Each bank then sends its beats
-with their touched bits, and the combine takes beat ``j`` from all four banks
-together. A slot is reused only after its bag has been drained.
+The partial-sum macros have one read port, and each cycle the sum engine
+issues one access in this order: a drain read that has waited its full
+bound, a streamed beat, a beat of the queued row at the head, and a drain
+read in a cycle with nothing else to issue. A drain read also rides beside
+any access that reads no partial, which at full hit rate means the
+untouched first-row writes of each bag, because those are the only cycles
+with the read port free.
+
+When the bag tracker sees a slot with its last row seen and no row
+outstanding, the drain control pulses ``drn_req`` to all four banks. Each
+bank reads the bag's 8 partial beats into its drain buffer as above. The
+bound of 64 cycles counts from ``drn_req``, after which the drain preempts
+the sum engine. ``drn_full`` rises after the eighth beat is captured. The
+drain control ignores ``drn_full`` for 4 cycles after ``drn_req``, then
+pulses ``drn_go`` once all four banks report it and the output stage has
+room. The ``drn_go`` pulse also reserves that room. ``drn_full`` falls once
+``drn_go`` is registered. Each bank sends its first ``prt_valid`` 2 cycles
+after ``drn_go`` reaches its pin, then one beat every other cycle, with
+``prt_data`` zero whenever ``prt_touched`` is 0. The combine takes a beat
+when all four ``prt_valid`` are high. The next ``drn_req`` goes out in the
+cycle the last beat arrives.
+
+The bag tracker sees a completion 2 cycles after ``don_valid`` and queues it
+one cycle later. Completions from several banks in one cycle are queued bank
+0 first. A slot is free for a new bag one cycle after its last beat is taken
+on the sums port.
+
+The output stage holds 16 beats and an output register. It has room for
+another bag while the beats it holds and the beats reserved stay at most 8.
+``sum_valid`` rises 2 cycles after a beat enters an empty buffer, and may
+fall between beats of one bag.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Each tag operation reads the tags in one cycle and writes them in the next,
+and the next operation reads only after that write. An invalidate takes the
+tag port first, but waits while a lookup or a fill completion is between its
+read and its write (at most 2 cycles). A fill completion comes before a
+lookup or a retry. A hit takes 3 tag-port cycles, and its tier rewrite is
+written in the cycle the row enters the sum engine queue. An invalidate
+takes 3 cycles, or 2 if nothing matches.
+
+The protocol models (`Protocol models`_) fixed these rules:
+
+#. The miss queue applies an invalidate no later than the bank takes it.
+   Otherwise a lookup accepted after the invalidate can miss in the bank and
+   merge into the old entry before the miss queue marks it stale. The
+   register stages above give this: an invalidate taken at cycle ``i``
+   reaches its bank before any lookup accepted at cycle ``i`` or later, and
+   the miss queue applies it no later than the bank.
+#. The allocation answer reaches the bank no later than the entry's first
+   fill beat, so the tag is pending before any beat is written.
+#. The stale flag travels with every beat and is final on the last one. An
+   admitted fill is installed only if its last beat has no stale flag and no
+   error and the tag is still pending. Otherwise the replays read the way,
+   the way is written invalid and is no victim until they have read it, and
+   then the entry is acknowledged.
+#. The bank acknowledges every admitted fill, installed or not. A streamed
+   entry retires at its last beat, without an acknowledgement.
+#. On the miss channel an acknowledgement goes before a waiting miss
+   request, so retries cannot keep an entry from retiring.
+#. A retried lookup stays in the tag stage and compares its tags again, so
+   the lookup queue fills behind it. This is why replays bypass the lookup
+   queue.
+#. A tag operation reads in one cycle and writes in the next, and the next
+   operation reads only after that write. Otherwise a read in the cycle of a
+   write returns the old entry and one of the updates is lost. A hit's tier
+   rewrite is such an operation.
+#. Streamed beats issue before the sum engine's beats. A drain reads only in
+   a cycle in which no read-add-write reads, or preempts both after its
+   bound.
+#. An untouched beat is written without a read but passes through the same
+   loop as a read-add-write, so the address check covers it too.
+#. ``axi_rready`` for a cycle is set from the credit count before that
+   cycle's accepted beat, and a credit returns one cycle after a
+   fill-buffer place frees.
 
 FP32 arithmetic
 ~~~~~~~~~~~~~~~
 
 Every add in the sum engines, the fill paths and the combine is done by an
 instance of one adder module, ``embc_fp32_add``, with a fixed latency of 3
-cycles. BF16 widens
-exactly to FP32. Adds round to nearest even, take subnormal inputs as zero,
-flush results below the normal range to zero, and give the canonical NaN.
-The interface document gives the exact rules that the sums follow.
+cycles. BF16 widens exactly to FP32. Adds round to nearest even, take
+subnormal inputs as zero, flush results below the normal range to zero, and
+give the canonical NaN. The adder orders its operands by magnitude, gives an
+exact zero the sign ``sa & sb``, and decides underflow on the exact result
+before rounding. The combine feeds an absent partial into its tree as -0,
+which leaves every canonical value unchanged. A beat that no bank touched,
+or any beat of a flagged bag, leaves as +0 in every element. The interface
+document gives the exact rules that the sums follow.
 
 Protocol models
 ---------------
 
 The ordering between tags, the miss queue, invalidates and fills is a main
-job of the cluster, so it is model-checked in Murphi, by ``make model``, at
-the smallest size at which requests collide.
+job of the cluster, so it was model-checked in Murphi before the RTL was
+written, at the smallest size at which requests collide. ``make model`` runs
+both models outside CI. Each fix from the design review is a constant in the
+model. The passing runs keep every fix, and each counterexample run removes
+one fix and passes only when the verifier stops on that case's own check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 18 82
 
    * - Model
      - Scope
-   * - ``model/embc_messages.m``
-     - The messages between a bank, the miss queue and the AXI side, with
-       invalidates. A message that a state does not expect is an error.
-       Checks that each row in flight is fetched once, that no stale row is
-       installed, that every waiter completes once, and that nothing
-       deadlocks.
-   * - ``model/embc_pipeline.m``
-     - The bank pipeline cycle by cycle, with its tag, touched-bit and
-       partial tables and only the stalls and bypasses stated here. Checks
-       the partial sums' data and the read-add-write spacing.
+   * - ``model/msg.m``
+     - The messages between one bank, the miss queue and AXI, with
+       invalidates. One set of two ways and two keys, a lookup queue of one
+       place, a sum engine queue of one row, a miss queue of two entries
+       with up to two waiters, fills of 2 beats, and the invalidate sent to
+       the bank and to the miss queue as two messages with independent
+       delays. A message that a state does not expect is an error. Checks
+       that every lookup is summed once, one entry for each key, no fetch of
+       a cached row, no way given to two fills, summed data of the right
+       key, no data fetched before an invalidate summed for a later lookup,
+       and that no state deadlocks.
+   * - ``model/pipe.m``
+     - The bank pipeline cycle by cycle. Two slots, rows of 2 beats, a
+       read-add-write loop of 2 cycles, the touched bits, the address check,
+       a sum engine queue of one row, streamed fills with one or two
+       waiters, a 2-beat fill buffer with its credits and registered
+       ``axi_rready``, and the drain with a bound of 2 cycles. A separate
+       run checks the tag port of one way. Checks that no read-add-write
+       overlaps another on one address, that the drain reads final data,
+       that the fill buffer never overflows, that no tag update is lost,
+       and that every bag leaves.
 
-The models' sizes, what they leave out, and what they found are added to
-this section when they have run. They had not run when this revision was
-written.
+``msg.m`` leaves out tiers (victim choice and admission are free choices),
+the sketch, slots beyond one, bag closing and drains, hashing and other
+banks, and AR back-pressure. ``pipe.m`` leaves out FP32 values, errors, the
+row store port, two streamed fills interleaved, and the exact 64-cycle drain
+bound. The sizes keep every run well under five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - Run
+     - Configuration
+     - States
+     - Result
+   * - ``msg``
+     - 2 keys, 2 ways, 2 entries, 2 lookups
+     - 1,653,636
+     - no error
+   * - ``msg_few_entries``
+     - 2 keys, 2 ways, 1 entry, 3 lookups
+     - 938,499
+     - no error
+   * - ``pipe_sum``
+     - 2 slots, 2-beat rows, 2 rows a bag
+     - 50,569
+     - no error
+   * - ``pipe_tag``
+     - One way, 2 keys, 2 tiers
+     - 40
+     - no error
+   * - 11 counterexample runs
+     - One fix removed in each
+     -
+     - each stops on its own check
+
+Three of the ordering rules above were faults that the models found in the
+plan: the miss queue applying an invalidate later than the bank (rule 1),
+a tag read in the cycle of a tag write (rule 7), and a miss request taking
+the miss channel ahead of a waiting acknowledgement (rule 5). Each
+counterexample is also a directed case of the cluster testbench, as listed
+in the design review.
 
 Resets and crossings
 --------------------
 
 Every functional flop has a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. Only the two reset synchronizers use
-asynchronous-reset flops, and ``test_mode`` bypasses them so that the resets
-are controlled from the pins during test.
+has an asynchronous one. Message payloads, drain buffer contents and partial
+beat data have no reset, since their valid bits qualify them. Only the two
+reset synchronizers use asynchronous-reset flops, and ``test_mode`` bypasses
+them so that the resets are controlled from the pins during test.
 
 ``core_rst_n`` asserts the core domain's reset at once and releases it two
 ``core_clk`` edges after it rises. Every port valid and ready of the core
 domain (``lkp_ready``, ``sum_valid``, ``axi_arvalid``, ``axi_rready``) is
 ANDed with the synchronized reset, so it falls as soon as ``core_rst_n``
-falls. Every clock gate opens while its domain's reset is asserted, so gated
-flops take their synchronous reset. Each clock must run for at least four
-cycles while its reset is held. After the release the banks clear their
-tags (32 sets) and the sketch clears its counters (256 words). Core reset
-clears ``CTRL.ENABLE`` and ``BASE``, so no lookup is accepted until software
-has programmed ``BASE`` and set ``CTRL.ENABLE``.
+falls, and every valid between the units is low while the reset is held.
+Every clock gate opens while its domain's reset is asserted, so gated flops
+take their synchronous reset. Each reset must be held for at least four
+cycles of its clock. After the release the banks clear their tags (32 sets)
+and the sketch clears its counters (256 words, ready 256 cycles after the
+release). Core reset clears ``CTRL.ENABLE`` and ``BASE``, so no lookup is
+accepted until software has programmed ``BASE`` and set ``CTRL.ENABLE``.
 
 ``fab_rst_n`` is a synchronous reset of the AHB port in the fabric domain.
 ``ahb_hreadyout`` is high while it is low, and an access in the first cycle
 after it rises is taken. ``fab_rst_n`` is also synchronized into the core
 domain, where it resets only the core half of the register crossing and
-leaves the configuration and counters as they are.
+leaves the configuration and counters as they are. The core half must see
+that reset, so ``core_clk`` must run while ``fab_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -589,14 +795,13 @@ leaves the configuration and counters as they are.
      - ``embc_reset_sync``, resets the core half of the crossing only
    * - Core reset state
      - core to fabric
-     - ``embc_sync``. While it is set, every AHB access ends with ERROR
-       and starts no crossing.
+     - ``embc_sync``
    * - ``req``
      - fabric to core
      - ``embc_sync``, four-phase level
    * - ``req_write``, ``req_index``, ``req_wdata``
      - fabric to core
-     - Held stable while ``req`` is high, sampled after ``req`` is seen
+     - Held stable while ``req`` or ``ack`` is high
    * - ``ack``
      - core to fabric
      - ``embc_sync``, four-phase level
@@ -607,9 +812,31 @@ leaves the configuration and counters as they are.
      - core to fabric
      - ``embc_sync``, then the ``irq`` register
 
-No crossing starts until both halves are idle, and a crossing under way when
-the core reset asserts ends with ERROR. Each synchronized signal is a level
-or one bit of the handshake, never a bus value.
+An access completes after the acknowledge has fallen, about 10 fabric cycles
+in all. The fabric half follows these rules at the resets:
+
+* While it sees the core in reset, and for 4 more fabric cycles after it
+  sees the core leave reset, every access ends with ERROR and starts no
+  crossing. The 4 cycles let the core half's acknowledge, raised at the end
+  of its reset, come through the synchronizer.
+* If it sees the core reset before the acknowledge, the access under way
+  ends with ERROR. Once it has seen the acknowledge, the access completes
+  with OKAY.
+* After its own reset it waits 3 cycles, for the acknowledge synchronizer
+  to settle, before it raises ``req``.
+
+The core half holds ``ack`` high after a core reset until it has seen
+``req`` low, so that a crossing that the fabric side is ending with ERROR
+cannot start a new one. A fabric reset leaves the core half idle with
+``ack`` low. No crossing starts until both halves are idle. Each
+synchronized signal is a level or one bit of the handshake, never a bus
+value.
+
+Clock gates sit behind ``embc_clock_gate``, enabled by their function or the
+reset, with their test enable on ``scan_en``. A bank has 14: one for the
+drain buffer, one for each of the 8 fill-buffer entries and 4 lookup-queue
+entries, and one for the streamed-data register. The miss queue has 32, on
+the entry fields written only at allocation.
 
 Floorplan
 ---------
@@ -617,9 +844,11 @@ Floorplan
 Outline and areas
 ~~~~~~~~~~~~~~~~~
 
-The cluster is about 440 x 211 um, four partitions of 198 x 99.5 um around
-a vertical spine 44 um wide and a horizontal channel 12 um tall. The spine
-and the channel together form the top's region.
+The cluster is 435.456 x 212.49 um, four partitions of 195.48 x 99.9 um
+around a vertical spine 44.064 um wide and a horizontal channel 12.15 um
+tall. The spine and the channel together form the top's region. The core
+area lies one row (0.27 um) and four sites (0.216 um) inside each outline,
+and every size is a whole number of rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -629,35 +858,24 @@ and the channel together form the top's region.
      - Value
    * - Bank macros: 4 x 68.1 + 8 x 702.2 + 4 x 280.9 um2
      - 7,014 um2
-   * - Partition outline, 198 x 99.5 um
-     - 19,701 um2
+   * - Partition core, 195.048 x 99.36 um
+     - 19,380 um2
    * - Placed area at 56% utilization (cells and macros)
-     - 11,033 um2
-   * - Left for 25,000 cells
-     - 4,019 um2, 0.161 um2 (11 sites) a cell, padding included
-   * - Partition area outside the macros
-     - 12,687 um2, of which the cells fill 32%
-   * - Cluster width, 2 x 198 + 44 um
-     - 440 um
-   * - Cluster height, 2 x 99.5 + 12 um
-     - 211 um, aspect 2.09
+     - 10,853 um2
+   * - Left for the cells (21,396 at the first synthesis)
+     - 3,839 um2
+   * - Cluster width, 2 x 195.48 + 44.064 + 2 x 0.216 um
+     - 435.456 um
+   * - Cluster height, 2 x 99.9 + 12.15 + 2 x 0.27 um
+     - 212.49 um, aspect 2.05
    * - Cluster area
-     - 92,840 um2
-   * - Top region, 44 x 211 + 12 x 396 um
-     - 14,036 um2
+     - 92,530 um2
+   * - Top region, 44.064 x 211.95 + 12.15 x 390.96 um
+     - 14,089 um2
    * - Sketch macros, 4 x 8.36 x 42 um
      - 1,404 um2
-   * - Top's 19,000 cells at 0.161 um2
-     - 3,054 um2
-   * - Top region utilization (cells and sketch)
-     - 32%, or 39% of the spine outside the sketch if every cell sat there
    * - All macros
      - 29,460 um2, 32% of the cluster
-
-The cell area per cell is an estimate from the partition's outline, and the
-first synthesis replaces it. Outlines are whole numbers of placement rows
-(0.27 um) and sites (0.054 um), and the channel stays at most 12 um after
-that rounding.
 
 .. list-table::
    :header-rows: 1
@@ -678,25 +896,26 @@ that rounding.
    * - Channel, east
      - Output stage and repeaters to the east edge
 
-The sketch macros form two facing pairs, each 2 x 8.36 um plus a channel of
-at most 12 um, so at most 28.7 um of the 44 um spine. Stacked, the two pairs
-take 84 um of the 99.5 um between the channel and the south edge.
+The sketch macros form two facing pairs on the spine's axis, each 2 x 8.36
+um plus a 10 um channel between their pin edges, so 26.7 um of the 44 um
+spine. The pairs stand one above the other from the south edge, taking 84 um
+of the 99.9 um below the channel.
 
 ``u_bank0`` (NW) is placed R0 with its pins on its east edge, ``u_bank1``
 (NE) MY, ``u_bank2`` (SW) MX and ``u_bank3`` (SE) R180, so that every
-partition's pins face the spine.
+partition's pins face the spine and its south end meets the channel.
 
 Partition
 ~~~~~~~~~
 
-The macros of a partition sit in two bands, one along each long edge. Each
-band holds, from the far end towards the spine, one partial-sum pair, then a
-gap for the lanes and the drain buffer, two row-store pairs and one tag pair.
-All four macro kinds have their pins on one short side, so each pair is one
-macro mirrored (MY) and one at R0, with their pin edges facing across a
-shared 10 um channel. A row-store pair holds one way, so each 128-bit read
-comes from one pair. The lookup, tag and miss logic and the port registers
-lie between the tag pairs and the spine edge.
+The macros of a partition sit in two bands, one along each long edge. From
+the west, each band holds one partial-sum pair, a gap for the lanes and the
+drain buffer, two row-store pairs and one tag pair. All four macro kinds
+have their pins on one short side, so each pair is one macro mirrored (MY)
+and one at R0, with their pin edges facing across a shared 10 um channel. A
+row-store pair holds one way, so each 128-bit read comes from one pair. The
+lookup, tag and miss logic and the port registers lie between the tag pairs
+and the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -708,14 +927,14 @@ lie between the tag pairs and the spine edge.
      - 95.8 um
    * - Four pair channels of 10 um
      - 40 um
-   * - Band length used, of 198 um
+   * - Band length used, of the 195.0 um core
      - 135.8 um
-   * - Left, half for the lanes' gap and half at the spine edge
-     - 62.2 um, 31.1 um each
-   * - Middle strip between the row-store bands, 99.5 - 2 x 42 um
-     - 15.5 um
-   * - Middle strip between the partial-sum pairs, 99.5 - 2 x 33.6 um
-     - 32.3 um
+   * - Left, half for the lanes' gap and half at the east edge
+     - 59.3 um, 29.6 um each
+   * - Middle strip between the row-store bands, 99.36 - 2 x 42 um
+     - 15.4 um
+   * - Middle strip between the partial-sum pairs, 99.36 - 2 x 33.6 um
+     - 32.2 um
 
 Every gap between macros, between partitions, and from a partition to the
 channel is at most 12 um.
@@ -739,36 +958,36 @@ Pins on a vertical edge use the horizontal layers M4 (48 nm pitch) and M6
      - ``lkp_``
      - 50
      - M4
-     - Two tracks, 4.8 um of the 12 um channel mouth
+     - Every fourth track from 1 um above the channel's floor, 9.6 um of
+       the 12.15 um channel mouth
    * - East
      - ``sum_``
      - 264
      - 132 on M4, 132 on M6
-     - One track, 6.3 um on M4 and 8.4 um on M6 of the 12 um channel mouth
+     - Every track, 8.4 um centred in the channel mouth
    * - North
      - ``axi_`` (206), ``inv_`` (41)
      - 247
      - M5
-     - Two tracks, 23.7 um of the 44 um spine
+     - Every second track from 8 um into the spine, 23.7 um of its 44 um
    * - South
-     - ``ahb_`` (86), ``irq``, ``scan_`` (161), ``test_mode``, clocks and
-       resets (4)
-     - 253
+     - ``ahb_`` (86), ``irq``, ``scan_`` (193), ``test_mode``, clocks
+       and resets (4)
+     - 285
      - M5
-     - Two tracks, 24.3 um of the 44 um spine
+     - Every second track from 8 um into the spine, 27.4 um of its 44 um
    * - Partition, spine side
      - All bank ports
      - 647
      - 324 on M4, 323 on M6
-     - Three tracks, in three groups, up to 82.4 um of 99.5 um
+     - Every third track, in three groups, up to about 82.6 um of 99.9 um
 
-A partition's pins take M4 and M6 in turn, each on every third track, so
-that 99.5 um holds 691 pins on M4 and 518 on M6. They start at the edge's
-end next to the channel crossing, which is the same end in every
-orientation. The partial sums, completions, drain, clock and reset (276
-pins) start at 4% of the edge, the lookups, invalidates, scan and
+A partition's pins take M4 and M6 in turn, each on every third track. They
+start at the edge's end next to the channel crossing, which is the same end
+in every orientation. The partial sums, completions, drain, clock and reset
+(276 pins) start at 4% of the edge, the lookups, invalidates, scan and
 ``bank_ready`` (135) at 40%, and the fill and miss channels (236), which
-come from the spine's north end, at 60%. The last group ends at 82.4 um.
+come from the spine's north end, at 60%.
 
 The sums port decides the channel's height. Its 264 pins (256 data, 4 slot,
 valid, ready, last and error) must leave through the channel mouth. A 12 um
@@ -781,12 +1000,10 @@ Budgets across the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition port is registered on both sides of the boundary, so each
-boundary path runs from a flop through one buffer and at most 12 um of wire
-on the top's side into the partition, and through the partition's own depth
-(a buffer at the pin and up to 10 um of wire) to a flop. The figures take
-the SS scan flop (``SDFHx1``) at 20 ps clock slew and 4 fF load. Skew between
-a top register and a partition register is taken at the cluster's limit of
-100 ps.
+boundary path is one register-to-register path of the core clock, split
+between the top and the bank. The top's register sits in the spine and the
+bank's pins lie on its spine-facing edge, so the longest route on the top's
+side is half the spine plus that edge, about 122 um.
 
 .. list-table::
    :header-rows: 1
@@ -795,46 +1012,45 @@ a top register and a partition register is taken at the cluster's limit of
    * - Term
      - Into the bank, ps
      - Out of the bank, ps
-   * - Clock to output of the top's flop
-     - 115
+   * - Clock to output of the top's flop (DFFHQNx2, SS)
+     - 100
      -
-   * - Buffer and 12 um of M4 on the top's side (20 ohm/um, 0.19 fF/um,
-       2.3 fF counted in the driver)
-     - 26
-     - 26
-   * - Skew
+   * - Route of 122 um on M4 to M6 with two repeaters
+     - 90
+     -
+   * - Route of 122 um and setup of the top's flop
+     -
+     - 120
+   * - Skew between top and bank registers
      - 100
      - 100
-   * - Setup of the top's flop
-     -
-     - 45
    * - Top's share
-     - 241
-     - 171
+     - 290
+     - 220
    * - Budget in the bank's constraints
      - 300
      - 300
    * - Left to the bank, 1,250 - 37.5 - 300
-     - 912.5
-     - 912.5
-   * - Bank's own depth and setup, or clock to output and depth
-     - 70
-     - 140
+     - 912
+     - 912
 
 The bank's constraints set 300 ps of input and output delay on every port
-but ``clk``. The budget leaves the top about 60 ps more than a 12 um route
-needs, enough for a top register up to about 120 um from the pin with two
-repeaters. The bank keeps 912.5 ps, far more than its port registers need.
-The minimum delays are 0, and hold across the boundary is timed flat and
-repaired on the top's side.
+but ``clk``. The bank keeps 912 ps, far more than its port registers need.
+The minimum delays are 0, because hold counts from the mean clock arrival
+with no credit for the top's clock-to-output. Hold across the boundary is
+timed flat and repaired on the top's side. In the scan shift mode the
+bank's ports get 4,000 ps of the 10 ns period each way.
 
 Layers, power and clock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
 carry only power. A partition has M1 and M2 rails, M5 and M6 straps and its
-supply pins on M6. The top adds M7 straps, an M8 and M9 mesh, and its supply
-pins on the M9 straps.
+supply pins on M6. The top adds single-wire M7 straps on ordinary tracks
+(VDD on the second track after a kept one, VSS on the second after the
+next), an M8 and M9 mesh of 1.6 um straps at a 20 um pitch, and its supply
+pins on the M9 straps. The top's M7 straps connect down to the partitions'
+M6 supply pins.
 
 The static drop limit of 3% a rail is shared between the levels, because
 their drops add.
@@ -867,8 +1083,7 @@ macro powers are the specification's figures, not measurements.
 ``core_clk`` enters on the south edge and runs up the spine to the crossing,
 where it feeds the four partition clock pins and the top's own tree. The
 cluster's skew limit of 100 ps includes the partitions' registers, so the
-top's tree allows for each partition's insertion delay. Clock gates are ICG
-cells behind ``embc_clock_gate``, with their test enable on ``scan_en``.
+top's tree allows for each partition's insertion delay.
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -889,9 +1104,9 @@ These rules come from the product's yield review and are final.
      - Placement padding set by a query over cell masters before
        placement.
    * - Every fourth M7 track over the cluster is kept for chip routes.
-     - Routing blockages on those tracks. 440 um holds 6,875 M7 tracks, of
-       which 1,719 are kept and 5,156 are left to the top. M7 straps are
-       placed off the kept tracks.
+     - A routing blockage one wire wide on each kept track, over the whole
+       height of the die. The 435.456 um width holds 6,804 M7 tracks, of
+       which 1,701 are kept. M7 straps lie off the kept tracks.
 
 The report from the routed databases gives the trunk wire by layer, shows no
 trunk lower than allowed beyond the last 10 um, no signal shape on a kept
@@ -901,61 +1116,81 @@ Test
 ----
 
 The design is full scan, with two modes, functional and scan shift. Each
-chain lies in one clock domain and holds at most 500 flops. The widths are
-fixed now and the flop counts come from the first synthesis.
+chain lies in one clock domain and holds at most 500 flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 22 14 12 16 18 18
 
    * - Chains
      - Domain
      - Count
-     - Flops at most
-   * - Each bank
-     - core
-     - 16
-     - 8,000
+     - Cluster ports
+     - Flops, first synthesis
+     - Longest chain
    * - Top
      - core
-     - 15
-     - 7,500
+     - 31
+     - 30 to 0
+     - 13,357
+     - 431
    * - Top
      - fabric
      - 1
-     - 500
+     - 31
+     - AHB half of the crossing
+     - under 500
+   * - Bank ``b``
+     - core
+     - 16
+     - ``32+16b+15`` to ``32+16b``
+     - 6,470
+     - 405
    * - Cluster
      -
-     - 80
+     - 96
+     - 95 to 0
+     -
      -
 
 A domain with ``F`` flops in ``N`` chains gets chains of ``ceil(F / N)``
-flops, which must not exceed 500. ``scan_in[15:0]`` and ``scan_out[15:0]``
-are the top's chains (bit 15 the fabric one) and bits ``16*b+31:16*b+16``
-bank ``b``'s. Synchronizer flops are scanned, but no chain ends on a
-synchronizer's first stage. ``scan_en`` gets a buffer tree.
+flops, which must not exceed 500. The top was planned with 15 core chains,
+but its first synthesis gave 13,357 core flops, which would make chains of
+891, so it has 31. The bank's chains pass through the bank instances' scan ports.
+Synchronizer flops are scanned, but no chain ends on a synchronizer's first
+stage. ``scan_en`` gets a buffer tree. In the functional mode the scan ports
+have a budget of 0 ps, because scan data moves only at the shift clock, and
+``scan_en`` has 250 ps.
 
 Size and throughput
 -------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 20 24 28
 
    * - Level
      - Estimate
+     - First synthesis (slow corner)
      - Specification's limit (``cells``)
    * - ``embc_bank``
      - 25,000 cells
+     - 21,396 cells, 6,470 registers, 14 clock gates, 16 macros
      - 50,000
    * - ``embc_cluster``, own cells
      - 19,000 cells
+     - about 43,300 cells, about 13,450 registers
      - 38,000
    * - Cluster, all levels
      - 119,000 cells
+     - about 129,000 cells
      -
 
-The cell counts are estimates until the first synthesis.
+The top's own cells exceed its estimate by a factor of 2.3 and the
+specification's limit of 38,000. The largest register groups are the output
+stage (4,471), the miss queue (3,389), the combine (2,394) and the drain
+control (1,051). ``LANES`` stays 8: a trial synthesis with 4 lanes gave
+about 16,900 cells a bank, further from the estimate, and half the rate.
 
 The throughput goal follows from the sum engine. A beat of 128 bits is 8
 BF16 values, and 8 lanes add one beat a cycle, so a bank sums a 64-value row
@@ -963,8 +1198,27 @@ in 64/8 = 8 cycles. Four banks then finish 4 rows every 8 cycles, a row every
 2 cycles for the cluster, which is 500 rows in 1,000 cycles. The workload
 run of the cluster testbench (``+test=workload``) prints
 ``FIGURE rows_per_kcycle N``, the lookups accepted per 1,000 core cycles over
-a steady-state window of 8,000 cycles at full hit rate, with bags of 16 to
-64 rows and the halving pass active. The specification's goal is 500, which
-is the banks' peak rate, so the run's keys must keep all four banks busy,
-taking the banks in turn. With ``LANES`` = 4 the same arithmetic gives 250,
-below the goal.
+a steady-state window of 8,000 cycles at full hit rate, with keys balanced
+across the banks, bags of 16 to 64 rows and the halving pass active. The
+specification's goal is 500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Design
+     - ``rows_per_kcycle``
+   * - Drains read only in idle cycles or after the 64-cycle bound
+     - 455
+   * - Drains also read beside untouched first-row writes (the design)
+     - 487 to 489
+   * - As the design, with a 256-cycle bound (not adopted)
+     - 489 to 492
+
+The loss is in the drain. At full hit rate the partial-sum read port is
+exactly full, so a drain that waited for idle cycles found none and
+preempted the sum engine after 64 cycles, losing 8 cycles a bank for each
+bag. Reading drain beats beside the untouched first-row writes recovers most
+of that. The rest comes from the single drain buffer of each bank and from
+draining one bag at a time, so a drain often misses the next bag's first-row
+window and preempts. The goal of 500 is not yet met.
