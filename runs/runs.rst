@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run that decided something. Placement figures are at the slow
+corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks; they
+rest on the SRAM macros' typical-only views, so they are estimates. A dash
+means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - `r01 <r01_bank_first_placement.rst>`_
+     - 2220893
+     - embc_bank
+     - global placement
+     - +51.0
+     - 0
+     - +19.7
+     - \-
+     - \-
+     - 195.48 x 99.9 um, 56% at start
+   * - `r02 <r02_cluster_chain_count.rst>`_
+     - 636cbf8
+     - embc_cluster
+     - scan stitch (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 435.456 x 212.49 um
+   * - `r03 <r03_workload_drain.rst>`_
+     - ab07e82
+     - embc_cluster
+     - RTL simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 455 to 487 rows per 1,000 cycles
+   * - `r04 <r04_cluster_placement.rst>`_
+     - f731ecf
+     - embc_cluster
+     - global placement
+     - +64.6
+     - 0
+     - +17.1
+     - \-
+     - \-
+     - 435.456 x 212.49 um
