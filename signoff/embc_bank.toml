@@ -48,6 +48,11 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# The sketch memory of the top, for the cluster bench in which the bank is tested
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
