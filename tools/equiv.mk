@@ -1,0 +1,29 @@
+# Equivalence of the placed bank with its source
+
+EQUIV_EXE ?= eqcheck
+BANK_EQUIV = $(BUILD)/ci_checks/equiv/embc_bank
+
+# Libraries as one list of the job file
+equiv_comma := ,
+equiv_space := $(subst ,, )
+BANK_EQUIV_LIBS = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(SLOW_CELL_LIBS) $(BANK_MEMORY_LIBS)))]
+
+.PHONY: bank-equiv
+
+# Prove the placed bank netlist equal to its RTL
+# The netlist is written from the placed database with the scan flops in and
+# the scan outputs taken off, as they are from the reference. eqcheck refuses
+# a path through a symbolic link and inputs in its working folder, so it runs
+# in the real folder with its inputs one folder below.
+bank-equiv: bank-place
+	rm -rf $(BANK_EQUIV)
+	mkdir -p $(BANK_EQUIV)/in
+	ODB=$(call results,embc_bank)/3_place.odb NETLIST=$(BANK_EQUIV)/in/net.v \
+	  REMOVE_PORTS='scan_out*' PHYSICAL_CELLS='TAPCELL*' \
+	  $(call pnr_script,tools/equiv_netlist.tcl) 2>&1 | tee $(BANK_EQUIV)/netlist.log
+	$(SYNTH_EXE) ref --top embc_bank $(foreach library,$(SLOW_CELL_LIBS) $(BANK_MEMORY_LIBS),--lib $(library)) \
+	  --remove-port scan_out --findings $(BANK_EQUIV)/in/ref.findings --threads $(THREADS) \
+	  -o $(BANK_EQUIV)/in/ref.v $(BANK_RTL) 2>&1 | tee $(BANK_EQUIV)/ref.log
+	cp -r $(BUILD)/embc_bank/synth/stages $(BANK_EQUIV)/in/stages
+	{ cat tools/equiv_bank.yaml; echo "liberty_files: $(BANK_EQUIV_LIBS)"; echo "threads: $(THREADS)"; } > $(BANK_EQUIV)/job.yaml
+	cd -P $(BANK_EQUIV) && $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log
