@@ -1,0 +1,162 @@
+# Landing checks
+
+include tools/equiv.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+CHECK_EXE ?= openroad
+TESTS_BUILD = $(BUILD)/ci_checks
+FLOORPLAN_BUILD = $(TESTS_BUILD)/floorplan
+
+CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(BUILD)/embc_bank/views/embc_bank.lef
+
+.PHONY: test-flow test-equiv test-early test-early-bank test-early-cluster
+.PHONY: test-floorplan test-floorplan-bank test-floorplan-cluster test-floorplan-bad
+.PHONY: floorplan-inputs-bank floorplan-inputs-cluster
+
+# Bank through global placement with the flow's checks
+# The checks run inside the placement step, which logs their verdict.
+test-flow:
+	@mkdir -p $(TESTS_BUILD)
+	@echo "test-flow: bank synthesis, floorplan and placement"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory bank-report 2>&1 | tee $(TESTS_BUILD)/flow.log > /dev/null \
+	  && grep -q "checks: constraints, macros and supplies clean" $(BUILD)/embc_bank/logs/asap7/embc_bank/base/3_3_place_gp.log; then \
+	  echo "test-flow: PASS embc_bank placed, flow checks clean, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  grep -E "^(checks|scan_stitch|scan_swap|pins|macros):|Error" $(TESTS_BUILD)/flow.log | tail -20; \
+	  echo "test-flow: FAIL embc_bank, $$(( $$(date +%s) - start )) s, see $(TESTS_BUILD)/flow.log"; exit 1; \
+	fi
+
+# Equivalence of the placed bank netlist with the RTL
+test-equiv: test-flow
+	@echo "test-equiv: placed bank netlist against the RTL"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(MAKE) --no-print-directory bank-equiv 2>&1 | tee $(TESTS_BUILD)/equiv.log | grep -E "equiv_netlist:|Verdict"; then \
+	  echo "test-equiv: PASS embc_bank equivalent, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -5 $(TESTS_BUILD)/equiv.log; \
+	  echo "test-equiv: FAIL embc_bank, $$(( $$(date +%s) - start )) s, see $(TESTS_BUILD)/equiv.log"; exit 1; \
+	fi
+
+# Early sign-off of each level
+# The bank runs on its placed design, the cluster on its synthesized netlist.
+# Both the netlist and the sign-off run need the bank's routed views.
+test-early: test-early-bank test-early-cluster
+test-early-bank: test-flow
+	@echo "test-early: embc_bank from the placed design"
+	@start=$$(date +%s); \
+	if $(SIGNOFF) run signoff/embc_bank.toml --early $(BUILD)/embc_bank/placed.def \
+	  --out $(BUILD)/signoff-ci/embc_bank.early -j $(SIGNOFF_CORES); then \
+	  echo "test-early: PASS embc_bank, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-early: FAIL embc_bank, $$(( $$(date +%s) - start )) s, see $(BUILD)/signoff-ci/embc_bank.early"; exit 1; \
+	fi
+test-early-cluster:
+	@mkdir -p $(TESTS_BUILD)
+	@echo "test-early: embc_cluster synthesis, with the bank routed for its views"
+	@set -o pipefail; start=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory cluster-synth $(BANK_VIEWS) 2>&1 | tee $(TESTS_BUILD)/cluster_synth.log > /dev/null; then \
+	  grep -E "Error|error" $(TESTS_BUILD)/cluster_synth.log | tail -10; \
+	  echo "test-early: FAIL embc_cluster, no synthesized netlist, see $(TESTS_BUILD)/cluster_synth.log"; exit 1; \
+	fi; \
+	echo "test-early: embc_cluster from the synthesized netlist"; \
+	if $(SIGNOFF) run signoff/embc_cluster.toml --early $(BUILD)/embc_cluster/synth/synth.v \
+	  --out $(BUILD)/signoff-ci/embc_cluster.early -j $(SIGNOFF_CORES); then \
+	  echo "test-early: PASS embc_cluster, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-early: FAIL embc_cluster, $$(( $$(date +%s) - start )) s, see $(BUILD)/signoff-ci/embc_cluster.early"; exit 1; \
+	fi
+
+# Floorplan databases at the start of placement, as DEF
+# A level that fails to place still gets its floorplan written, and the
+# check then fails on the missing placed design.
+floorplan-inputs-bank: test-flow
+	@mkdir -p $(FLOORPLAN_BUILD)
+	@rm -f $(FLOORPLAN_BUILD)/embc_bank_start.def
+	@ODB=$(call results,embc_bank)/2_floorplan.odb DEF=$(FLOORPLAN_BUILD)/embc_bank_start.def \
+	  $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_BUILD)/embc_bank_start.log 2>&1 \
+	  || echo "test-floorplan: embc_bank floorplan not written as DEF"
+floorplan-inputs-cluster:
+	@mkdir -p $(FLOORPLAN_BUILD)
+	@rm -f $(FLOORPLAN_BUILD)/embc_cluster_start.def $(FLOORPLAN_BUILD)/embc_cluster_placed.def
+	@echo "test-floorplan: embc_cluster floorplan"
+	@if $(MAKE) --no-print-directory cluster-floorplan > $(FLOORPLAN_BUILD)/embc_cluster_floorplan.log 2>&1; then \
+	  ODB=$(call results,embc_cluster)/2_floorplan.odb DEF=$(FLOORPLAN_BUILD)/embc_cluster_start.def \
+	    $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_BUILD)/embc_cluster_start.log 2>&1 \
+	    || echo "test-floorplan: embc_cluster floorplan not written as DEF"; \
+	else \
+	  grep -E "^Error" $(FLOORPLAN_BUILD)/embc_cluster_floorplan.log | tail -3; \
+	  echo "test-floorplan: embc_cluster floorplan failed"; \
+	fi
+	@echo "test-floorplan: embc_cluster placement"
+	@if $(MAKE) --no-print-directory cluster-report > $(FLOORPLAN_BUILD)/embc_cluster_place.log 2>&1; then \
+	  cp $(BUILD)/embc_cluster/placed.def $(FLOORPLAN_BUILD)/embc_cluster_placed.def; \
+	else \
+	  grep -E "^Error" $(FLOORPLAN_BUILD)/embc_cluster_place.log | tail -3; \
+	  echo "test-floorplan: embc_cluster placement failed"; \
+	fi
+
+# floorplan_check LEVEL,LEFS,START_DEF,PLACED_DEF,CONFIG: floorplan and scan targets
+define floorplan_check
+	LEVEL=$(1) LEFS="$(2)" START_DEF=$(3) PLACED_DEF=$(4) CONFIG=$(5) SDC=constraints/$(1).sdc \
+	  $(CHECK_EXE) -exit -no_splash -no_init tests/floorplan_targets.tcl 2>&1 \
+	  | grep -E "^(PASS|FAIL) |^floorplan_targets:|Error"
+endef
+bank_floorplan_check = $(call floorplan_check,embc_bank,$(BANK_LEFS),$(1),$(2),$(3))
+cluster_floorplan_check = $(call floorplan_check,embc_cluster,$(CLUSTER_LEFS),$(1),$(2),$(3))
+
+# Floorplan and scan targets of each level
+test-floorplan: test-floorplan-bank test-floorplan-cluster
+test-floorplan-bank: floorplan-inputs-bank
+	@echo "test-floorplan: embc_bank"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(call bank_floorplan_check,$(FLOORPLAN_BUILD)/embc_bank_start.def,$(BUILD)/embc_bank/placed.def,flow/embc_bank/config.mk); then \
+	  echo "test-floorplan: PASS embc_bank, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_bank, $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+test-floorplan-cluster: floorplan-inputs-cluster
+	@echo "test-floorplan: embc_cluster"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(call cluster_floorplan_check,$(FLOORPLAN_BUILD)/embc_cluster_start.def,$(FLOORPLAN_BUILD)/embc_cluster_placed.def,flow/embc_cluster/config.mk); then \
+	  echo "test-floorplan: PASS embc_cluster, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_cluster, $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# The floorplan check on bad inputs
+# Each case is an edited copy of a level's placed design, floorplan or
+# settings, and must fail at the check it was made for.
+test-floorplan-bad: floorplan-inputs-bank floorplan-inputs-cluster
+	@rm -rf $(FLOORPLAN_BUILD)/cases
+	@tclsh tests/cases/floorplan_bad_cases.tcl embc_bank $(BUILD)/embc_bank/placed.def \
+	  $(FLOORPLAN_BUILD)/embc_bank_start.def flow/embc_bank/config.mk $(FLOORPLAN_BUILD)/cases/embc_bank \
+	  && tclsh tests/cases/floorplan_bad_cases.tcl embc_cluster $(FLOORPLAN_BUILD)/embc_cluster_placed.def \
+	  $(FLOORPLAN_BUILD)/embc_cluster_start.def flow/embc_cluster/config.mk $(FLOORPLAN_BUILD)/cases/embc_cluster \
+	  || { echo "test-floorplan-bad: FAIL the bad cases could not be written"; exit 1; }
+	@set -o pipefail; start=$$(date +%s); missed=0; \
+	for folder in $(FLOORPLAN_BUILD)/cases/*/*/; do \
+	  folder=$${folder%/}; name=$$(basename $$folder); level=$$(basename $$(dirname $$folder)); expect=$$(cat $$folder/expect); \
+	  if [ $$level = embc_bank ]; then \
+	    $(call bank_floorplan_check,$$folder/start.def,$$folder/placed.def,$$folder/config.mk) > $$folder/result.txt; \
+	  else \
+	    $(call cluster_floorplan_check,$$folder/start.def,$$folder/placed.def,$$folder/config.mk) > $$folder/result.txt; \
+	  fi; \
+	  verdict=$$?; \
+	  line=$$(grep -E "^FAIL +$$level +$$expect " $$folder/result.txt | sed 's/  */ /g' | cut -d' ' -f4-); \
+	  if [ $$verdict -eq 0 ]; then \
+	    echo "test-floorplan-bad: $$level $$name passed the check"; missed=$$((missed + 1)); \
+	  elif [ -n "$$line" ]; then \
+	    echo "test-floorplan-bad: $$level $$name failed at $$expect: $$line"; \
+	  else \
+	    echo "test-floorplan-bad: $$level $$name failed, but not at $$expect"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then \
+	  echo "test-floorplan-bad: PASS every bad case failed at its check, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan-bad: FAIL $$missed bad cases were not caught, $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
