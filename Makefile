@@ -1,9 +1,8 @@
 # Culcairn-EMBC
 
 include flow/flow.mk
+include tests/tests.mk
 
-SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
 
 .DEFAULT_GOAL := help
 .PHONY: help test test-function test-flow test-early lint model signoff signoff-bank signoff-cluster
@@ -27,8 +26,15 @@ model:
 
 # Function checks of both levels
 test-function:
-	$(SIGNOFF) run signoff/embc_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/embc_bank
-	$(SIGNOFF) run signoff/embc_cluster.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/embc_cluster
+	@for level in embc_bank embc_cluster; do \
+	  echo "test-function: $$level lock, design and bench"; \
+	  if $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$$level; then \
+	    echo "test-function: PASS $$level"; \
+	  else \
+	    echo "test-function: FAIL $$level"; exit 1; \
+	  fi; \
+	done
 
 # Repository test command
-test: test-function
+# Run with -k, so that every check prints its verdict even after a failure.
+test: test-function test-flow test-equiv test-early test-floorplan test-floorplan-bad

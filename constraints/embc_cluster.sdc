@@ -109,8 +109,9 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Scan chains
 # Chain 31 is the top's fabric chain; the top's other 31 and the banks' 64
-# are core chains. Scan data moves only at the shift clock, so in this mode a
-# chain's ports need only meet the period.
+# are core chains. Scan data moves only at the shift clock, but the scan ports
+# keep a real budget here, the neighbor's 500 ps, so that their paths through
+# the partitions' pins are timed like any other port.
 set fabric_chain 31
 set core_chains {}
 for {set chain 0} {$chain < 96} {incr chain} {
@@ -118,13 +119,13 @@ for {set chain 0} {$chain < 96} {incr chain} {
 }
 set core_scan_inputs [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_outputs [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set_input_delay {*}$core -max 0 $core_scan_inputs
+set_input_delay {*}$core -max 500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 0 $core_scan_outputs
+set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set fabric_scan_input [get_ports [format {scan_in[%d]} $fabric_chain]]
 set fabric_scan_output [get_ports [format {scan_out[%d]} $fabric_chain]]
-set_input_delay {*}$fabric -max 0 $fabric_scan_input
+set_input_delay {*}$fabric -max 500 $fabric_scan_input
 set_input_delay {*}$fabric -min 0 $fabric_scan_input
-set_output_delay {*}$fabric -max 0 $fabric_scan_output
+set_output_delay {*}$fabric -max 500 $fabric_scan_output
 set_output_delay {*}$fabric -min 0 $fabric_scan_output

@@ -31,12 +31,12 @@ input_ns = [0.0, 1.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Scan data moves only at the shift clock
+# Scan ports keep the neighbor's budget in the functional mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
