@@ -29,8 +29,15 @@ define synthesize
 	$(SYNTH_EXE) tools/synth.tcl $(1) $(dir $@) 2>&1 | tee $(dir $@)synth.log
 endef
 
+# Clock tree limits of laypnr's own
+# Without -max_skew laypnr's tree builder spends skew on data paths. The
+# register clock slew aim of 60 ps at the slow corner keeps the typical
+# corner's clock pins well under sign-off's 60 ps.
+PNR_CTS_ARGS = -max_skew 30 -max_sink_slew 60
+
 # Place and route through the OpenROAD flow scripts, run by laypnr
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # pnr_script SCRIPT: a Tcl script in a laypnr session of its own
 define pnr_script
