@@ -29,7 +29,7 @@ orfs_level = $(ORFS) DESIGN_CONFIG=$(EMBC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(
 # its hooks is removed and the level restarts from there.
 floorplan_hooks = flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/kept_tracks.tcl) \
   flow/common/scan_swap.tcl flow/common/pins.tcl
-pdn_hooks = $(wildcard flow/$(1)/post_pdn.tcl)
+pdn_hooks = flow/$(1)/pdn.tcl $(wildcard flow/$(1)/post_pdn.tcl)
 place_hooks = flow/common/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/padding.tcl flow/common/checks.tcl
 define restart_stale
 	@for script in $(2); do \
@@ -39,6 +39,7 @@ endef
 
 .PHONY: bank-synth bank-floorplan bank-place bank-report bank-views bank-image
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-report cluster-image
+.PHONY: bank-cts bank-grt bank-route bank-final
 .PHONY: place-all
 
 # Bank synthesis
@@ -64,10 +65,40 @@ $(BUILD)/embc_cluster/results/asap7/embc_cluster/base/1_2_yosys.sdc: constraints
 # Bank floorplan and placement
 bank-floorplan: $(call results,embc_bank)/1_2_yosys.v $(call results,embc_bank)/1_2_yosys.sdc
 	$(call restart_stale,$(call results,embc_bank)/2_1_floorplan.odb,$(call floorplan_hooks,embc_bank))
+	$(call restart_stale,$(call results,embc_bank)/2_4_floorplan_pdn.odb,$(call pdn_hooks,embc_bank))
 	$(call orfs_level,embc_bank) floorplan
 bank-place: bank-floorplan
 	$(call restart_stale,$(call results,embc_bank)/3_1_place_gp_skip_io.odb,$(place_hooks))
 	$(call orfs_level,embc_bank) place
+
+BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Bank clock tree, routing, final database, GDS and picture
+# Repair from the clock tree on works at the slow and fast corners.
+late_stages = CORNERS="slow fast"
+cts_hooks = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/padding.tcl constraints/embc_bank.sdc
+bank-cts: bank-place
+	$(call restart_stale,$(call results,embc_bank)/4_1_cts.odb,$(cts_hooks))
+	$(call orfs_level,embc_bank) $(late_stages) cts
+bank-grt: bank-cts
+	$(call orfs_level,embc_bank) $(late_stages) grt
+bank-route: bank-grt
+	$(call orfs_level,embc_bank) $(late_stages) route
+bank-final: bank-route
+	$(call orfs_level,embc_bank) $(late_stages) finish
+	$(MAKE) --no-print-directory $(BUILD)/embc_bank/final/embc_bank.png
+$(BUILD)/embc_bank/final/embc_bank.png: $(call results,embc_bank)/6_final.gds flow/common/save_image.tcl
+	mkdir -p $(BUILD)/embc_bank/final
+	cp -p $(call results,embc_bank)/6_final.def $(BUILD)/embc_bank/final/embc_bank.def
+	cp -p $(call results,embc_bank)/6_final.gds $(BUILD)/embc_bank/final/embc_bank.gds
+	cp -p $(call results,embc_bank)/6_final.v $(BUILD)/embc_bank/final/embc_bank.v
+	cp -p $(call results,embc_bank)/6_final.sdc $(BUILD)/embc_bank/final/embc_bank.sdc
+	LEVEL=embc_bank DEF=$(BUILD)/embc_bank/final/embc_bank.def LEFS="$(BANK_LEFS)" \
+	  IMAGE=$(BUILD)/embc_bank/final/embc_bank.png $(call picture,flow/common/save_image.tcl)
+$(BUILD)/embc_bank/final/embc_bank.def:
+	$(MAKE) --no-print-directory bank-final
 
 # Bank placed timing, counts, DEF and picture
 bank-report: bank-place
@@ -76,15 +107,17 @@ bank-report: bank-place
 	  $(call pnr_script,flow/common/report_place.tcl) 2>&1 | tee $(BUILD)/embc_bank/report_place.log
 bank-image: bank-report
 	LEVEL=embc_bank DEF=$(BUILD)/embc_bank/placed.def \
-	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
-	  IMAGE=$(BUILD)/embc_bank/placed.png $(call picture,flow/common/save_image.tcl)
+	  LEFS="$(BANK_LEFS)" IMAGE=$(BUILD)/embc_bank/placed.png $(call picture,flow/common/save_image.tcl)
 
 # Bank views for the cluster, one session a corner
 BANK_VIEWS = $(foreach corner,slow typical fast,$(BUILD)/embc_bank/views/embc_bank_$(corner).lib) $(BUILD)/embc_bank/views/embc_bank.lef
-bank-views: $(BANK_VIEWS)
-$(BUILD)/embc_bank/views/embc_bank_%.lib: $(call results,embc_bank)/3_place.odb flow/common/write_views.tcl constraints/embc_bank.sdc
+# They are written from the routed database, and redone whenever it is.
+bank-views: bank-final
+	$(MAKE) --no-print-directory $(BANK_VIEWS)
+$(BUILD)/embc_bank/views/embc_bank_%.lib: $(BUILD)/embc_bank/final/embc_bank.def flow/common/write_views.tcl constraints/embc_bank.sdc
 	mkdir -p $(dir $@)
-	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=embc_bank CORNER_NAME=$* ODB=$< SDC=constraints/embc_bank.sdc VIEWS=$(dir $@) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=embc_bank CORNER_NAME=$* ODB=$(call results,embc_bank)/6_final.odb \
+	  SDC=constraints/embc_bank.sdc VIEWS=$(dir $@) \
 	  MEMORY_LIBS="$(BANK_MEMORY_LIBS)" PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) \
 	  $(call pnr_script,flow/common/write_views.tcl) 2>&1 | tee $(dir $@)views_$*.log
 $(BUILD)/embc_bank/views/embc_bank.lef: $(BUILD)/embc_bank/views/embc_bank_typical.lib

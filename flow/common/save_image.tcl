@@ -1,15 +1,21 @@
 # Layout picture
 
-# Draw the placed DEF of a level
+# Draw the DEF of a level
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
 
 # Leave the supply wiring out, which would hide the cells
+# The supply pins run the whole length of the straps, so they go too.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+    }
   }
 }
 save_image -resolution 0.1 $::env(IMAGE)

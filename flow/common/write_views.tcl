@@ -24,15 +24,19 @@ read_db $::env(ODB)
 # A view counts the clock pin's driving cell into every arc, so it is written
 # from a copy of the constraints that leaves them out.
 set source [open $::env(SDC)]
-set copy [open $views/${level}_views.sdc w]
+set copy [open $views/${level}_${corner}_views.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} { puts $copy $line }
 }
 close $source
 close $copy
-read_sdc $views/${level}_views.sdc
+set ::clock_tree_built 1
+read_sdc $views/${level}_${corner}_views.sdc
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # The view carries no source latency of its own
 set_clock_latency -source 0 [all_clocks]

@@ -50,3 +50,30 @@ export PRE_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/common/checks.tcl
 export PRE_RESIZE_TCL = $(EMBC_FLOW)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(EMBC_FLOW)/common/padding.tcl
+
+# Corners from the clock tree on
+# Both corners carry the memories' typical views, which are the only ones.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# LVT buffers keep the insertion delay short. The tool settings add the tree
+# builder's own limits on skew and register clock slew.
+export CTS_ARGS = -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  $(PNR_CTS_ARGS)
+export PRE_CTS_TCL = $(EMBC_FLOW)/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EMBC_FLOW)/common/post_cts.tcl
+export EMBC_SDC = $(EMBC_ROOT)/constraints/embc_bank.sdc
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(EMBC_FLOW)/common/padding.tcl
+
+# Final database and GDS
+# The register file has no layout of its own in the platform.
+export GDS_ALLOW_EMPTY = fake.*
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

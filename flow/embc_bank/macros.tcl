@@ -41,6 +41,29 @@ if {[llength $tag_pairs] != 2 || [llength $row_pairs] != 4 || [llength $partial_
   error "macros: expected 2 tag, 4 row store and 2 partial-sum pairs"
 }
 
+# Move a placed macro so that its pin column lies between M5 tracks
+# A pin column right under an M5 track draws the router into stacking a via
+# on every pin, and those stacks short one another; off the track each pin
+# leaves on M4 into the channel first.
+proc center_pins_between_tracks {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+  set track_offset [lindex $tracks 0]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { break }
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set phase [expr {($pin_x - $track_offset) % $track_pitch}]
+  set shift [expr {($track_pitch / 2 - $phase + $track_pitch) % $track_pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list [expr {($x + $shift) / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation [$inst getOrient] -exact
+}
+
 # Place one facing pair with its left edge at x
 # The left macro is mirrored so that its pins face the right one's across
 # the channel. Bands on the north edge hang from the core's top.
@@ -49,22 +72,44 @@ proc place_pair {pair x band channel core_bottom core_top} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row [lindex [$block getRows] 0]
-  set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
   set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
   set master [$left getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
 
-  # Snap to whole rows and sites, inside the core
-  set rows [expr {int(ceil($height / $row_height - 1e-6))}]
-  set y [expr {$band eq "north" ? $core_top - $rows * $row_height : $core_bottom}]
+  # Snap to sites, inside the core, with the pins on M4 tracks
+  # The pins are M4 stubs on one edge, and the router reaches only those
+  # whose center lies on an M4 track.
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set track_offset [lindex $tracks 0]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set pin_offset ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {$pin_offset eq "" && [[$shape getTechLayer] getName] eq "M4"} {
+          set pin_offset [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set low [expr {round(($band eq "north" ? $core_top - $height : $core_bottom) * $dbu)}]
+  set phase [expr {($low + $pin_offset - $track_offset) % $track_pitch}]
+  if {$band eq "north"} {
+    set y [expr {($low - $phase) / double($dbu)}]
+  } else {
+    set y [expr {($low + ($phase ? $track_pitch - $phase : 0)) / double($dbu)}]
+  }
   set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
   set right_x [expr {ceil(($x + $width + $channel) / $site_width - 1e-6) * $site_width}]
   place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
+  center_pins_between_tracks $left
+  center_pins_between_tracks $right
   $left setPlacementStatus FIRM
   $right setPlacementStatus FIRM
-  return [expr {$right_x + $width}]
+  return [expr {[[$right getBBox] xMax] / double($dbu)}]
 }
 
 # Share the width left beside the macros
