@@ -53,6 +53,13 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# Miss answers return in message order, one message outstanding, so the bank
+# never needs the entry number that the answer echoes.
+[[allow]]
+what = "unread_input"
+names = ["msa_entry"]
+reason = "answers return in the order of the bank's messages, one outstanding, so the echoed entry number is not needed"
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
