@@ -1,7 +1,10 @@
 # Culcairn-EMBC
 
 include flow/flow.mk
+include flow/embc_cluster/stages.mk
 include tests/tests.mk
+include tools/scanshift.mk
+include checks/checks.mk
 
 
 .DEFAULT_GOAL := help

@@ -1,14 +1,13 @@
-# Small layouts for the rules and SLVT checks
-#
-# Writes one layout that keeps every rule and one for each rule broken, on
-# the kit's cells: a clock root buffer, a trunk on M6 to a leaf buffer, two
-# scan flops with their padding, a data net and an M7 wire.
-#   tclsh rules_cases.tcl OUTPUT_FOLDER
+# Rules check layouts
 
+# Take the output folder from the command line
 set folder [lindex $argv 0]
 file mkdir $folder
 
 # Write one case
+# The layout holds a clock root buffer, a trunk on M6 to a leaf buffer, two
+# scan flops with their padding, a data net and an M7 wire. Each option
+# replaces one of them.
 proc write_case {path options} {
   set trunk_route "M1 ( 790 405 ) VIA12 VIA23 VIA34 VIA45 VIA56 ( 16245 405 ) VIA56 VIA45 VIA34 VIA23 VIA12"
   set m7_x 5200

@@ -1,0 +1,176 @@
+# Project checks beyond the sign-off command
+
+CHECKS_BUILD = $(BUILD)/checks
+CHECKS_OPENROAD ?= openroad
+CHECKS_STA ?= sta
+CHECKS_THREADS ?= 4
+CHECKS_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+CHECKS_LIB_DIR = $(CHECKS_PLATFORM)/lib/NLDM
+CHECKS_LEF_DIR = $(CHECKS_PLATFORM)/lef
+CHECKS_SIGNOFF_BANK ?= $(BUILD)/signoff/embc_bank
+CHECKS_SIGNOFF_CLUSTER ?= $(BUILD)/signoff/embc_cluster
+
+# checks_first FILES: the first of FILES that exists
+checks_first = $(firstword $(wildcard $(1)))
+
+# checks_openroad SCRIPT: a check in an openroad session of its own
+checks_openroad = $(CHECKS_OPENROAD) -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(1)
+
+# Cell and memory views of one corner (SS or FF)
+checks_cell_libs = $(foreach vt,RVT LVT SLVT,\
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CHECKS_MEMORY_LIBS = $(foreach memory,fakeram_256x64 fakeram_32x46 fakeregfile_128x64 fakeram7_256x32,$(CHECKS_LIB_DIR)/$(memory).lib)
+CHECKS_LIBS_slow = $(call checks_cell_libs,SS) $(CHECKS_MEMORY_LIBS)
+CHECKS_LIBS_fast = $(call checks_cell_libs,FF) $(CHECKS_MEMORY_LIBS)
+CHECKS_SPEF_CORNER_slow = SS
+CHECKS_SPEF_CORNER_fast = FF
+
+# Layouts and their LEFs
+# The routed DEF of each level, or its placed DEF until the level is routed.
+CHECKS_CELL_LEFS = $(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECKS_LEFS_embc_bank = $(CHECKS_CELL_LEFS) \
+  $(foreach memory,fakeram_256x64 fakeram_32x46 fakeregfile_128x64,$(CHECKS_LEF_DIR)/$(memory).lef)
+CHECKS_LEFS_embc_cluster = $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeram7_256x32.lef $(BUILD)/embc_bank/views/embc_bank.lef
+CHECKS_DEF_embc_bank = $(or $(call checks_first,$(BUILD)/embc_bank/final/embc_bank.def $(BUILD)/embc_bank/placed.def),$(BUILD)/embc_bank/final/embc_bank.def)
+CHECKS_DEF_embc_cluster = $(or $(call checks_first,$(BUILD)/embc_cluster/final/embc_cluster.def $(BUILD)/embc_cluster/placed.def),$(BUILD)/embc_cluster/final/embc_cluster.def)
+
+# Rule settings of each level
+CHECKS_RULES_embc_bank = TRUNK_LAYERS="M5 M6" CLOCK_PORTS="clk"
+CHECKS_RULES_embc_cluster = TRUNK_LAYERS="M6 M7" CLOCK_PORTS="core_clk fab_clk" PARTITION_MASTERS="embc_bank" \
+  KEPT_LAYER=M7 KEPT_EVERY=4
+
+.PHONY: checks checks-rules checks-slvt checks-skew checks-flat-timing checks-fail-cases
+
+# Every check on the present layouts
+checks:
+	@status=0; \
+	for target in checks-rules checks-slvt checks-skew checks-flat-timing; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# Manufacturability rules and SLVT share of each level
+# Both levels are checked even when the first fails.
+checks-rules checks-slvt:
+	@status=0; \
+	for level in embc_bank embc_cluster; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $@-$$level || status=1; \
+	done; \
+	exit $$status
+checks-rules-%:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; LEVEL=$* DEF=$(CHECKS_DEF_$*) LEFS="$(CHECKS_LEFS_$*)" $(CHECKS_RULES_$*) \
+	  $(call checks_openroad,checks/rules.tcl) 2>&1 | grep -v '^\[INFO' | tee $(CHECKS_BUILD)/rules_$*.log
+checks-slvt-%:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; LEVEL=$* DEF=$(CHECKS_DEF_$*) LEFS="$(CHECKS_LEFS_$*)" \
+	  $(call checks_openroad,checks/slvt_share.tcl) 2>&1 | grep -v '^\[INFO' | tee $(CHECKS_BUILD)/slvt_$*.log
+
+# Netlists and parasitics of the flat session
+# Each level's netlist and parasitics come from one source: sign-off's export
+# and extraction where a whole run left them, else the flow's final netlist
+# and parasitics. A cluster that is only placed gets a netlist written from
+# its placed DEF and parasitics estimated from the placement.
+CHECKS_BANK_SIGNED = $(wildcard $(CHECKS_SIGNOFF_BANK)/layout/final.v)
+CHECKS_CLUSTER_SIGNED = $(wildcard $(CHECKS_SIGNOFF_CLUSTER)/layout/final.v)
+CHECKS_CLUSTER_ROUTED = $(wildcard $(BUILD)/embc_cluster/final/embc_cluster.v)
+CHECKS_BANK_NETLIST = $(if $(CHECKS_BANK_SIGNED),$(CHECKS_BANK_SIGNED),$(BUILD)/embc_bank/final/embc_bank.v)
+CHECKS_BANK_SPEF = $(strip $(if $(CHECKS_BANK_SIGNED),$(CHECKS_SIGNOFF_BANK)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
+  $(BUILD)/embc_bank/results/asap7/embc_bank/base/6_final.spef))
+CHECKS_CLUSTER_NETLIST = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_CLUSTER_SIGNED),\
+  $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_ROUTED),$(CHECKS_BUILD)/placed/embc_cluster.v)))
+CHECKS_CLUSTER_SPEF = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_SIGNOFF_CLUSTER)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
+  $(if $(CHECKS_CLUSTER_ROUTED),$(BUILD)/embc_cluster/results/asap7/embc_cluster/base/6_final.spef,$(CHECKS_BUILD)/placed/embc_cluster.spef)))
+
+$(CHECKS_BUILD)/placed/embc_cluster.v: $(BUILD)/embc_cluster/placed.def checks/placed_parasitics.tcl
+	mkdir -p $(dir $@)
+	set -o pipefail; DEF=$< LEFS="$(CHECKS_LEFS_embc_cluster)" LIBS="$(CHECKS_LIBS_slow) $(BUILD)/embc_bank/views/embc_bank_slow.lib" \
+	  RC_SCRIPT=$(CHECKS_PLATFORM)/setRC.tcl NETLIST=$@ SPEF=$(CHECKS_BUILD)/placed/embc_cluster.spef \
+	  $(call checks_openroad,checks/placed_parasitics.tcl) 2>&1 | grep -v '^\[INFO\|STA-1212' | tee $(CHECKS_BUILD)/placed/placed.log
+$(CHECKS_BUILD)/placed/embc_cluster.spef: $(CHECKS_BUILD)/placed/embc_cluster.v
+
+# checks_flat_session SCRIPT,MODE,CORNER,SDC,RESULT: one flat session of the cluster
+define checks_flat_session
+	mkdir -p $(dir $(5))
+	-set -o pipefail; TOP=embc_cluster BLOCK=embc_bank BLOCK_INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
+	  TOP_NETLIST=$(CHECKS_CLUSTER_NETLIST) BLOCK_NETLIST=$(CHECKS_BANK_NETLIST) \
+	  TOP_SPEF=$(call CHECKS_CLUSTER_SPEF,$(3)) BLOCK_SPEF=$(call CHECKS_BANK_SPEF,$(3)) \
+	  TYPICAL_ONLY_CELLS="fakeram_256x64 fakeram_32x46 fakeregfile_128x64" \
+	  LIBS="$(CHECKS_LIBS_$(3))" SDC="$(4)" MODE=$(2) CORNER=$(3) RESULT=$(5) \
+	  $(CHECKS_STA) -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(1) 2>&1 \
+	  | grep -v '^Warning 1212' > $(basename $(5)).log
+	@grep -E '^(flat|skew|clock skew)' $(basename $(5)).log || true
+endef
+CHECKS_SDC_func = constraints/embc_cluster.sdc constraints/embc_cluster.func.sdc
+CHECKS_SDC_shift = constraints/embc_cluster.shift.sdc
+CHECKS_FLAT_INPUTS = $(CHECKS_CLUSTER_NETLIST) $(call CHECKS_CLUSTER_SPEF,slow)
+CHECKS_FLAT_RESULTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_BUILD)/flat/$(mode)_$(corner).result))
+CHECKS_SKEW_RESULTS = $(foreach corner,slow fast,$(CHECKS_BUILD)/skew/$(corner).result)
+
+# Flat setup and hold, each mode at each corner
+# Each session runs at every call, since its inputs can change under it.
+.PHONY: checks-force
+checks-flat-timing: $(CHECKS_FLAT_RESULTS)
+	tclsh checks/summary.tcl "flat timing" $(CHECKS_FLAT_RESULTS)
+$(CHECKS_BUILD)/flat/%.result: $(CHECKS_FLAT_INPUTS) checks-force
+	$(call checks_flat_session,checks/flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(CHECKS_SDC_$(word 1,$(subst _, ,$*))),$@)
+
+# Cluster-wide skew of the core clock in the functional mode
+checks-skew: $(CHECKS_SKEW_RESULTS)
+	tclsh checks/summary.tcl "clock skew" $(CHECKS_SKEW_RESULTS)
+$(CHECKS_BUILD)/skew/%.result: $(CHECKS_FLAT_INPUTS) checks-force
+	$(call checks_flat_session,checks/clock_skew.tcl,func,$*,$(CHECKS_SDC_func),$@)
+
+# Failure cases
+# Each check is run on an input that breaks it, and the target fails unless
+# the check does.
+CHECKS_CASES = $(CHECKS_BUILD)/cases
+CHECKS_TINY = TOP=flat_top BLOCK=flat_block BLOCK_INSTANCES="u_block0 u_block1" MIN_BLOCK_CELLS=1 \
+  TOP_NETLIST=tests/cases/checks/flat_top.v BLOCK_NETLIST=tests/cases/checks/flat_block.v \
+  BLOCK_SPEF=tests/cases/checks/flat_block.spef SDC=tests/cases/checks/flat.sdc MODE=func CORNER=slow \
+  LIBS="$(CHECKS_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(CHECKS_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+CHECKS_CASE_RULES = LEFS="$(CHECKS_CELL_LEFS)" TRUNK_LAYERS="M5 M6" CLOCK_PORTS=clk KEPT_LAYER=M7
+
+# checks_expect_failure NAME,STATUS,PATTERN,COMMAND: run COMMAND, and pass only if it exits with STATUS and prints PATTERN
+define checks_expect_failure
+	@mkdir -p $(CHECKS_CASES)
+	@echo "case $(1): expecting exit $(2) and '$(3)'"
+	@$(4) > $(CHECKS_CASES)/$(1).log 2>&1; status=$$?; \
+	grep -v '^\[INFO\|^Warning 1212' $(CHECKS_CASES)/$(1).log | grep -E 'FAIL|cannot|no result|offending|on kept track|padding:|share|skew:|slack' ; \
+	if [ $$status -eq $(2) ] && grep -q '$(3)' $(CHECKS_CASES)/$(1).log; then echo "case $(1): failed as expected"; \
+	else echo "case $(1): exit $$status, not the expected failure"; exit 1; fi
+endef
+
+checks-fail-cases: $(CHECKS_CASES)/good.def
+	@echo "case good: every rule kept"
+	@set -o pipefail; $(CHECKS_CASE_RULES) LEVEL=good DEF=$(CHECKS_CASES)/good.def \
+	  $(call checks_openroad,checks/rules.tcl) 2>&1 | grep -E '^rules? '
+	$(call checks_expect_failure,trunk_low,1,rule clock trunk layers: FAIL,\
+	  $(CHECKS_CASE_RULES) LEVEL=trunk_low DEF=$(CHECKS_CASES)/trunk_low.def $(call checks_openroad,checks/rules.tcl))
+	$(call checks_expect_failure,kept_track,1,rule kept tracks: FAIL,\
+	  $(CHECKS_CASE_RULES) LEVEL=kept_track DEF=$(CHECKS_CASES)/kept_track.def $(call checks_openroad,checks/rules.tcl))
+	$(call checks_expect_failure,padding,1,rule padding: FAIL,\
+	  $(CHECKS_CASE_RULES) LEVEL=padding DEF=$(CHECKS_CASES)/padding.def $(call checks_openroad,checks/rules.tcl))
+	$(call checks_expect_failure,rules_unreadable,2,cannot read DEF,\
+	  $(CHECKS_CASE_RULES) LEVEL=missing DEF=$(CHECKS_CASES)/missing.def $(call checks_openroad,checks/rules.tcl))
+	$(call checks_expect_failure,slvt_high,1,slvt slvt_high: FAIL,\
+	  LEFS="$(CHECKS_CELL_LEFS)" LEVEL=slvt_high DEF=$(CHECKS_CASES)/slvt_high.def $(call checks_openroad,checks/slvt_share.tcl))
+	$(call checks_expect_failure,flat_late_block,1,flat timing func slow: FAIL,\
+	  $(CHECKS_TINY) TOP_SPEF=tests/cases/checks/flat_top.spef RESULT=$(CHECKS_CASES)/flat_late_block.result \
+	  $(CHECKS_STA) -no_init -no_splash -exit checks/flat_timing.tcl)
+	$(call checks_expect_failure,flat_unreadable,2,cannot read,\
+	  $(CHECKS_TINY) TOP_SPEF=tests/cases/checks/missing.spef RESULT=$(CHECKS_CASES)/flat_unreadable.result \
+	  $(CHECKS_STA) -no_init -no_splash -exit checks/flat_timing.tcl)
+	$(call checks_expect_failure,skew_late_block,1,clock skew slow: FAIL,\
+	  $(CHECKS_TINY) TOP_SPEF=tests/cases/checks/flat_top.spef RESULT=$(CHECKS_CASES)/skew_late_block.result \
+	  $(CHECKS_STA) -no_init -no_splash -exit checks/clock_skew.tcl)
+	$(call checks_expect_failure,summary_missing,1,flat timing: FAIL,\
+	  tclsh checks/summary.tcl "flat timing" tests/cases/checks/flat_pass.result $(CHECKS_CASES)/missing.result)
+	@echo "checks-fail-cases: every check failed on its bad input"
+$(CHECKS_CASES)/good.def: tests/cases/checks/rules_cases.tcl
+	tclsh $< $(CHECKS_CASES)
