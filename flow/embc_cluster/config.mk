@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = embc_cluster
 export EMBC_FLOW = $(EMBC_ROOT)/flow
 
 # Netlist, constraints and views
-# The partitions come in as a hardened block, by the views of the placed bank.
+# The partitions come in as a hardened block, by the bank's views.
 export SYNTH_NETLIST_FILES = $(EMBC_ROOT)/build/embc_cluster/synth/synth.v
 export SDC_FILE = $(EMBC_ROOT)/constraints/embc_cluster.sdc
 export CHECK_SDC_FILE = $(SDC_FILE)
@@ -19,14 +19,21 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export KEEP_VARS = 1
 
 # Floorplan
-# Four partitions of 195.48 x 99.9 um around a spine of 44.064 um and a
-# channel of 12.15 um, in a core one row and four sites inside the die.
-export DIE_AREA = 0 0 435.456 212.49
-export CORE_AREA = 0.216 0.27 435.24 212.22
+# Four partitions of 195.48 x 99.9 um around a spine of 64.8 um and a
+# channel of 12.04 um, in a core one row and four sites inside the die. The
+# top's 8,700 um2 of cells, padding included, filled the rows of a 44 um spine
+# to 80%; at 64.8 um they fill 58%, which leaves room for the clock tree and
+# about 12,000 hold buffers.
+export DIE_AREA = 0 0 456.192 212.49
+export CORE_AREA = 0.216 0.27 455.976 212.22
 export FOOTPRINT_TCL = $(EMBC_FLOW)/embc_cluster/pins.tcl
 export POST_FLOORPLAN_TCL = $(EMBC_FLOW)/embc_cluster/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The macro step's own halos, up to 4.9 um round each macro, took most of the
+# channel and a fifth of the spine from the cells, which then filled the rest
+# to 93%. The rows' halo alone keeps them off the macros.
+export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(EMBC_FLOW)/embc_cluster/pdn.tcl
 export POST_PDN_TCL = $(EMBC_FLOW)/embc_cluster/post_pdn.tcl
 
@@ -47,6 +54,38 @@ export TNS_END_PERCENT = 100
 export SCAN_CHAINS = core_clk 0 30 fab_clk 31 31
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EMBC_FLOW)/common/scan_chains.tcl
 export PRE_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/common/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/common/checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(EMBC_FLOW)/embc_cluster/post_global_place.tcl
 export PRE_RESIZE_TCL = $(EMBC_FLOW)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(EMBC_FLOW)/common/padding.tcl
+
+# Corners from the clock tree on
+# Each corner carries the partition's own view of that corner; the sketch
+# memories have a typical view only.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                        $(EMBC_ROOT)/build/embc_bank/views/embc_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                        $(EMBC_ROOT)/build/embc_bank/views/embc_bank_fast.lib
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The partition clock pins are sinks with the insertion delay of their views,
+# so the tree reaches them early by that much. The trunk has no wide-spacing
+# rule: on M7 such a wire fits only the middle track between two kept ones,
+# and the router then jogged trunks down to M5.
+export CTS_ARGS = -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -apply_ndr none $(PNR_CTS_ARGS)
+export PRE_CTS_TCL = $(EMBC_FLOW)/embc_cluster/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EMBC_FLOW)/common/post_cts.tcl
+export EMBC_SDC = $(EMBC_ROOT)/constraints/embc_cluster.sdc
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(EMBC_FLOW)/embc_cluster/pre_global_route.tcl
+
+# Final database and GDS
+# The partitions' layout comes from their own GDS; the memories have none.
+export ADDITIONAL_GDS = $(EMBC_ROOT)/build/embc_bank/final/embc_bank.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(EMBC_FLOW)/embc_cluster/final_report.tcl

@@ -23,8 +23,10 @@ if {[llength $banks] != 4 || [llength $sketch] != 4} {
 }
 
 # Place the partitions in the corners, pins facing the spine
-# Each partition's pins lie on its east edge and its south end meets the
-# channel, so NW is R0, NE MY, SW MX and SE R180.
+# Each partition's pins lie on its east edge, so the west ones are R0 and the
+# east ones MY. None is mirrored about x: its M6 pins lie 4 nm above its M4
+# pins modulo 16 nm, as the tracks do, and a mirror about x turns that into
+# 12 nm, so no height puts both layers on the tracks.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -32,18 +34,21 @@ set spine_left [expr {$core_left + $bank_width}]
 set spine_right [expr {$core_right - $bank_width}]
 set channel_bottom [expr {$core_bottom + $bank_height}]
 set channel_top [expr {$core_top - $bank_height}]
-foreach inst $banks corner {{0 north R0} {1 north MY} {0 south MX} {1 south R180}} {
+foreach inst $banks corner {{0 north R0} {1 north MY} {0 south R0} {1 south MY}} {
   lassign $corner east band orientation
   set x [expr {$east ? $spine_right : $core_left}]
   set y [expr {$band eq "north" ? $channel_top : $core_bottom}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  puts "macros: [$inst getName] at ($x, $y) $orientation"
+  set box [$inst getBBox]
+  puts "macros: [$inst getName] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) $orientation"
 }
 
 # Place the sketch as two facing pairs down the south spine
 # Each pair's pin edges share a channel on the spine's axis; the pairs stand
-# one above the other from the south edge, below the crossing.
+# one above the other from the south edge, below the crossing. Every macro is
+# moved up to the first place where its pins lie on tracks, which the router
+# needs.
 set channel 10.0
 set row [lindex [$block getRows] 0]
 set site_width [expr {[[$row getSite] getWidth] / double($dbu)}]
@@ -57,9 +62,22 @@ set left_x [expr {round(($middle - $channel / 2 - $memory_width) / $site_width) 
 set right_x [expr {round(($middle + $channel / 2) / $site_width) * $site_width}]
 foreach {left right} $sketch level {0 1} {
   set y [expr {$core_bottom + $level * $pair_height}]
-  place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation MY -exact
-  place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0 -exact
+  place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation MY
+  place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0
   $left setPlacementStatus FIRM
   $right setPlacementStatus FIRM
 }
 puts "macros: sketch pairs from x = [format %.2f $left_x] to [format %.2f [expr {$right_x + $memory_width}]] um"
+
+# Thin out the cells in the channel's arms
+# The arms have only horizontal tracks between the partitions, and the output
+# stage packed into the east arm overflowed them at global route. A density
+# limit there moves most of the logic into the spine, and the arms keep the
+# wires to the edge pins and their repeaters.
+set channel_density 40
+set south_top [expr {[[[lindex $banks 2] getBBox] yMax] / double($dbu)}]
+set north_bottom [expr {[[[lindex $banks 0] getBBox] yMin] / double($dbu)}]
+foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
+  create_blockage -region [list $left $south_top $right $north_bottom] -max_density $channel_density
+}
+puts "macros: channel arms limited to $channel_density% cell density"
