@@ -214,6 +214,35 @@ and must stop on that fault's counterexample.
        the loss comes from one drain buffer a bank and one bag drained at
        a time.
      - ``+test=workload``
+   * - A1
+     - The first synthesis of the top gives 13,357 core-domain flops. With
+       the plan's 16 chains at the top (15 in the core domain), a chain
+       would hold 891 flops against the limit of 500, and the scan stitch
+       stops.
+     - high
+     - The top has 32 chains of its own, 31 in the core domain and one in
+       the fabric domain (``scan_in[31:0]``); the banks' 64 chains follow.
+       The longest chain holds 434 flops.
+     - floorplan check in CI (``chain_length``, ``chain_domains``), scan
+       shift simulation of the routed netlists
+   * - A2
+     - A partition mirrored about x (the plan's SW MX and SE R180) cannot put
+       both its M4 and its M6 pins on the top's tracks: the two layers'
+       pins sit 4 nm apart modulo 16 nm, and the mirror makes it 12 nm.
+       Global routing stops with 1,267 pins that have no access point.
+     - high
+     - The south partitions are placed R0 (SW) and MY (SE). Every partition
+       still has its pins on the edge that faces the spine.
+     - floorplan check in CI (``partition_orient``), cluster global route
+   * - A3
+     - The top's own logic is about twice the plan's estimate (42,405 cells
+       at synthesis against 19,000). In a 44 um spine its rows are 80% full
+       before the clock tree, and global routing overflows by 167,690
+       tracks.
+     - high
+     - The spine is 64.8 um wide, so the cluster is 456.192 x 212.49 um
+       (2.15:1). Rows in the top's region are 58% full at placement.
+     - cluster global and detailed routing (0 violations)
 
 One point was noted without a fault. At full hit rate the partial-sum read
 port is exactly full, so a drain waits for the first row of a later bag,
@@ -241,9 +270,11 @@ Runs made
        their own check, as expected.
    * - Floorplan and placement of both levels
      - Made. The floorplan check in CI covers pins, keep-outs and chains.
+   * - Clock tree, routing and GDS of both levels
+     - Made. The bank's whole sign-off run passes every layout, deck and
+       timing check; the cluster's is listed in the sign-off pending list.
    * - Four-state reset simulation
-     - Not run yet.
-   * - Clock tree, global and detailed routing of the top
-     - Not run yet.
+     - See the sign-off pending list.
    * - Static IR-drop analysis
-     - Not run yet.
+     - The bank's drop is 0.43% against its 1% share. The top's is listed
+       in the sign-off pending list.

@@ -41,7 +41,10 @@ set targets {
     min_clock_layer M6
     max_channel 12.0
     sum_pins_per_layer {M4 132 M6 132}
-    partitions {NW R0 NE MY SW MX SE R180}
+    # The south partitions are not mirrored about x: a mirrored partition
+    # cannot put both its M4 and M6 pins on the top's tracks (specification,
+    # Floorplan). Every partition still has its pins on the spine-facing edge.
+    partitions {NW R0 NE MY SW R0 SE MY}
   }
 }
 if {![dict exists $targets $level]} {
