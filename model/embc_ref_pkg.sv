@@ -256,11 +256,12 @@ package embc_ref_pkg;
     return 1;
   endfunction
 
-  // Small integers from -64 to 64, so that every sum is exact in FP32
+  // Integers from -255 to 255: every BF16 mantissa bit is used, and sums of
+  // bags up to 65,000 rows stay exact in FP32
   function automatic int row_integer(input key_t key, input int version, input int element);
     logic [63:0] hash;
     hash = mix64({key, 16'(version), 8'(element)});
-    return int'(hash % 64'd129) - 64;
+    return int'(hash % 64'd511) - 255;
   endfunction
 
   // One bag as the testbench saw it accepted
@@ -268,6 +269,7 @@ package embc_ref_pkg;
     int slot;
     key_t keys[$];
     int low[$];
+    longint accepted[$];
     bit closed;
     int beats;
     logic [255:0] data[8];
@@ -303,6 +305,8 @@ package embc_ref_pkg;
     int inflight[key_t];
     int fetch_epoch[key_t];
     longint last_fetch[key_t];
+    longint fetch_time[key_t][$];
+    int fetch_version[key_t][$];
     bit last_error[key_t];
     longint invalidate_time[key_t];
     int set_keys[128];
@@ -319,6 +323,8 @@ package embc_ref_pkg;
     int checked_bags;
     int error_bags;
     int ambiguous_bags;
+    int raced_rows;
+    longint most_options;
     int result_kinds[5];
 
     function new();
@@ -327,6 +333,8 @@ package embc_ref_pkg;
       checked_bags = 0;
       error_bags = 0;
       ambiguous_bags = 0;
+      raced_rows = 0;
+      most_options = 0;
       refetches = 0;
       now = 0;
       for (int i = 0; i < 5; i++)
@@ -410,6 +418,7 @@ package embc_ref_pkg;
       end
       bag.keys.push_back(key);
       bag.low.push_back(current_version(key));
+      bag.accepted.push_back(now);
       if (last)
         bag.closed = 1;
       last_lookup_time = now;
@@ -469,6 +478,8 @@ package embc_ref_pkg;
         set_keys[index]++;
       end
       last_fetch[key] = now;
+      fetch_time[key].push_back(now);
+      fetch_version[key].push_back(current_version(key));
       last_error[key] = 0;
       inflight[key] = id;
       id_key[id] = key;
@@ -582,29 +593,92 @@ package embc_ref_pkg;
         result_kinds[0]++;
     endfunction
 
-    // Every multiset of versions for one key's rows that raced an invalidate.
-    // Rows of one key share the upper bound, so only ascending assignments to
-    // rows in ascending order of their lower bound need to be tried.
-    function void key_options(ref int lows[$], input key_t key, input int position, input int previous,
-                              ref int partial[64], ref int values[$], inout int count, input int limit);
-      int low;
-      int high;
-      int sum[64];
-      if (count > limit)
+    // Versions a row can hold: the one current when it was accepted, or that
+    // of a fill of its key issued from then on. A fill issued earlier with an
+    // older version was invalidated before the row came, so the row cannot
+    // merge into it.
+    function void row_versions(input key_t key, input int low, input longint accepted, ref int options[$]);
+      int known[int];
+      options.delete();
+      options.push_back(low);
+      known[low] = 1;
+      if (fixed_row.exists(key) || !fetch_time.exists(key))
         return;
-      if (position == lows.size()) begin
-        for (int e = 0; e < 64; e++)
-          values.push_back(partial[e]);
-        count++;
-        return;
+      foreach (fetch_time[key][f])
+        if (fetch_time[key][f] >= accepted && !known.exists(fetch_version[key][f])) begin
+          options.push_back(fetch_version[key][f]);
+          known[fetch_version[key][f]] = 1;
+        end
+      options.sort();
+    endfunction
+
+    // Every multiset of versions for one key's rows, built row by row with
+    // duplicates dropped, as the sums of its rows' elements
+    function int key_options(input key_t key, ref int row_start[$], ref int row_count[$], ref int row_options[$],
+                             ref int values[$], input int limit);
+      int versions[$];
+      int index[int];
+      int states[$];
+      int next_states[$];
+      int width;
+      int state_count;
+      int next_count;
+      int count[$];
+      int sum;
+      string signature;
+      bit seen[string];
+
+      // Versions that any row of the key can hold
+      foreach (row_options[i])
+        if (!index.exists(row_options[i])) begin
+          index[row_options[i]] = 0;
+          versions.push_back(row_options[i]);
+        end
+      versions.sort();
+      foreach (versions[u])
+        index[versions[u]] = u;
+      width = versions.size();
+
+      // Count vectors over those versions, one row at a time
+      for (int u = 0; u < width; u++)
+        states.push_back(0);
+      state_count = 1;
+      foreach (row_start[r]) begin
+        next_states.delete();
+        next_count = 0;
+        seen.delete();
+        for (int n = 0; n < state_count; n++)
+          for (int c = 0; c < row_count[r]; c++) begin
+            count.delete();
+            for (int u = 0; u < width; u++)
+              count.push_back(states[n * width + u]);
+            count[index[row_options[row_start[r] + c]]]++;
+            signature = "";
+            foreach (count[u])
+              signature = {signature, $sformatf("%0d.", count[u])};
+            if (seen.exists(signature))
+              continue;
+            seen[signature] = 1;
+            foreach (count[u])
+              next_states.push_back(count[u]);
+            next_count++;
+            if (next_count > limit)
+              return next_count;
+          end
+        states = next_states;
+        state_count = next_count;
       end
-      low = (lows[position] > previous) ? lows[position] : previous;
-      high = current_version(key);
-      for (int v = low; v <= high; v++) begin
-        for (int e = 0; e < 64; e++)
-          sum[e] = partial[e] + row_integer(key, v, e);
-        key_options(lows, key, position + 1, v, sum, values, count, limit);
-      end
+
+      // Element sums of each multiset
+      for (int n = 0; n < state_count; n++)
+        for (int e = 0; e < 64; e++) begin
+          sum = 0;
+          for (int u = 0; u < width; u++)
+            if (states[n * width + u] != 0)
+              sum += states[n * width + u] * row_integer(key, versions[u], e);
+          values.push_back(sum);
+        end
+      return state_count;
     endfunction
 
     // Compare a whole bag with the model
@@ -620,10 +694,11 @@ package embc_ref_pkg;
       int group_offset[$];
       int group_count[$];
       int values[$];
-      int lows[$];
-      int partial[64];
+      int options[$];
+      int row_start[$];
+      int row_count[$];
+      int row_options[$];
       int count;
-      int insert;
       int choice;
       int integer_sum;
       int target[64];
@@ -632,6 +707,9 @@ package embc_ref_pkg;
       int first_end;
       int first_combinations;
       int second_combinations;
+      real first_size;
+      real second_size;
+      real best_side;
       logic [127:0] signature;
       int first_half[logic [127:0]];
       bit first_half_more[logic [127:0]];
@@ -656,11 +734,12 @@ package embc_ref_pkg;
         return;
       end
 
-      // Rows that may have seen an invalidate can use either row
+      // Rows that raced an invalidate can hold more than one version
       ambiguous = 0;
       foreach (bag.keys[i]) begin
         versions.push_back(bag.low[i]);
-        if (!fixed_row.exists(bag.keys[i]) && current_version(bag.keys[i]) != bag.low[i])
+        row_versions(bag.keys[i], bag.low[i], bag.accepted[i], options);
+        if (options.size() > 1)
           ambiguous = 1;
       end
       if (!ambiguous) begin
@@ -686,26 +765,38 @@ package embc_ref_pkg;
       foreach (bag.keys[i]) begin
         if (grouped[i])
           continue;
-        if (current_version(bag.keys[i]) == bag.low[i]) begin
+        row_versions(bag.keys[i], bag.low[i], bag.accepted[i], options);
+        if (options.size() == 1) begin
           for (int e = 0; e < 64; e++)
             fixed[e] += row_integer(bag.keys[i], bag.low[i], e);
           grouped[i] = 1;
           continue;
         end
-        lows.delete();
+        row_start.delete();
+        row_count.delete();
+        row_options.delete();
         for (int j = i; j < bag.keys.size(); j++)
           if (!grouped[j] && bag.keys[j] == bag.keys[i]) begin
-            insert = 0;
-            while (insert < lows.size() && lows[insert] <= bag.low[j])
-              insert++;
-            lows.insert(insert, bag.low[j]);
+            row_versions(bag.keys[j], bag.low[j], bag.accepted[j], options);
+            if (options.size() == 1) begin
+              for (int e = 0; e < 64; e++)
+                fixed[e] += row_integer(bag.keys[j], bag.low[j], e);
+            end else begin
+              raced_rows++;
+              row_start.push_back(row_options.size());
+              row_count.push_back(options.size());
+              foreach (options[o])
+                row_options.push_back(options[o]);
+            end
             grouped[j] = 1;
           end
-        for (int e = 0; e < 64; e++)
-          partial[e] = 0;
-        count = 0;
         group_offset.push_back(values.size());
-        key_options(lows, bag.keys[i], 0, 0, partial, values, count, 4096);
+        count = key_options(bag.keys[i], row_start, row_count, row_options, values, 4096);
+        if (count > 4096) begin
+          fault($sformatf("slot %0d bag: key %h has more than 4096 version choices over %0d raced rows", bag.slot,
+                          bag.keys[i], row_start.size()));
+          return;
+        end
         group_key.push_back(bag.keys[i]);
         group_count.push_back(count);
       end
@@ -719,19 +810,37 @@ package embc_ref_pkg;
           report_difference(bag, expected);
           return;
         end
-      half = group_count.size() / 2;
+
+      // Split the groups where the larger side is smallest
+      half = 0;
+      best_side = 0.0;
+      for (int h = 0; h <= group_count.size(); h++) begin
+        first_size = 1.0;
+        second_size = 1.0;
+        foreach (group_count[g])
+          if (g < h)
+            first_size = first_size * group_count[g];
+          else
+            second_size = second_size * group_count[g];
+        if (h == 0 || (first_size > second_size ? first_size : second_size) < best_side) begin
+          half = h;
+          best_side = first_size > second_size ? first_size : second_size;
+        end
+      end
+      if (best_side > 1048576.0) begin
+        fault($sformatf("slot %0d bag: %0d keys raced an invalidate with %0.0f choices on the larger side, too many to check",
+                        bag.slot, group_count.size(), best_side));
+        return;
+      end
       first_combinations = 1;
       second_combinations = 1;
-      foreach (group_count[g]) begin
+      foreach (group_count[g])
         if (g < half)
           first_combinations = first_combinations * group_count[g];
         else
           second_combinations = second_combinations * group_count[g];
-        if (first_combinations > 1048576 || second_combinations > 1048576) begin
-          fault($sformatf("slot %0d bag has too many rows that raced an invalidate to check", bag.slot));
-          return;
-        end
-      end
+      if (longint'(first_combinations) * second_combinations > most_options)
+        most_options = longint'(first_combinations) * second_combinations;
       for (int c = 0; c < first_combinations; c++) begin
         for (int e = 0; e < 4; e++) begin
           integer_sum = 0;
@@ -784,11 +893,84 @@ package embc_ref_pkg;
         end
       end
       if (!matched) begin
+        $display("[%0t] slot %0d: no choice of versions for the rows of %0d keys that raced an invalidate gives the sum",
+                 $time, bag.slot, group_count.size());
         foreach (bag.keys[i])
           versions[i] = current_version(bag.keys[i]);
         reference_bag(bag.keys, versions, expected);
         report_difference(bag, expected);
       end
+    endfunction
+
+    // Sketch row hashes: chunk k is key[10k+9:10k], rotated left per row
+    function logic [9:0] rotate10(input logic [9:0] value, input int amount);
+      logic [19:0] doubled;
+      doubled = {value, value} << amount;
+      return doubled[19:10];
+    endfunction
+
+    function logic [9:0] sketch_index(input key_t key, input int row);
+      int rotations[4][3] = '{'{0, 0, 0}, '{3, 6, 9}, '{7, 4, 1}, '{5, 1, 2}};
+      return key[9:0] ^ rotate10(key[19:10], rotations[row][0]) ^ rotate10(key[29:20], rotations[row][1]) ^
+             rotate10(key[39:30], rotations[row][2]);
+    endfunction
+
+    // A key difference that leaves three rows' counters shared and moves the
+    // given row's counter, found by elimination over GF(2)
+    function key_t sketch_alias(input int row, input int pick);
+      logic [39:0] equation[$];
+      logic [39:0] pivot_row[40];
+      bit has_pivot[40];
+      logic [39:0] value;
+      logic [9:0] column;
+      key_t difference;
+      int found;
+      for (int s = 0; s < 4; s++)
+        if (s != row)
+          for (int i = 0; i < 10; i++) begin
+            value = 40'h0;
+            for (int j = 0; j < 40; j++) begin
+              column = sketch_index(key_t'(40'h1) << j, s);
+              value[j] = column[i];
+            end
+            equation.push_back(value);
+          end
+
+      // Reduce to one pivot row for each leading bit
+      for (int j = 0; j < 40; j++)
+        has_pivot[j] = 0;
+      foreach (equation[e]) begin
+        value = equation[e];
+        for (int j = 39; j >= 0; j--)
+          if (value[j] && has_pivot[j])
+            value = value ^ pivot_row[j];
+        for (int j = 39; j >= 0; j--)
+          if (value[j]) begin
+            for (int k = 0; k < 40; k++)
+              if (has_pivot[k] && pivot_row[k][j])
+                pivot_row[k] = pivot_row[k] ^ value;
+            pivot_row[j] = value;
+            has_pivot[j] = 1;
+            break;
+          end
+      end
+
+      // Take the pick-th kernel vector that moves the row
+      found = 0;
+      for (int f = 0; f < 40; f++) begin
+        if (has_pivot[f])
+          continue;
+        difference = key_t'(40'h1) << f;
+        for (int j = 0; j < 40; j++)
+          if (has_pivot[j] && pivot_row[j][f])
+            difference[j] = 1'b1;
+        if (sketch_index(difference, row) != 10'h0) begin
+          if (found == pick)
+            return difference;
+          found++;
+        end
+      end
+      return 40'h0;
     endfunction
 
     // Nothing accepted is still owed

@@ -171,6 +171,19 @@ module embc_cluster_tb;
   bit used_key[key_t];
   int set_population[128];
 
+  // Sketch counters that any lookup since the last core reset may have raised
+  bit sketch_used[4][1024];
+
+  function automatic void clear_sketch_use();
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < 1024; i++)
+        sketch_used[r][i] = 0;
+  endfunction
+
+  function automatic bit sketch_untouched(input key_t key, input int row);
+    return !sketch_used[row][model.sketch_index(key, row)];
+  endfunction
+
   function automatic key_t fresh_key(input int bank, input int set);
     key_t key;
     do begin
@@ -359,6 +372,11 @@ module embc_cluster_tb;
     end else begin
       core_up_cycles++;
 
+      // The synchronizer's two edges and the registered reset come first
+      if (core_up_cycles <= 4 && test_mode == 1'b0 &&
+          (lkp_ready === 1'b1 || sum_valid === 1'b1 || axi_arvalid === 1'b1 || axi_rready === 1'b1))
+        fault($sformatf("a port valid or ready rose %0d core edges after core_rst_n rose", core_up_cycles - 1));
+
       // Control outputs known after reset
       if (core_up_cycles > 4 && $isunknown({lkp_ready, sum_valid, axi_arvalid, axi_rready}))
         fault("a core control output is unknown after reset");
@@ -381,6 +399,8 @@ module embc_cluster_tb;
           fault("bench lookup queue out of step");
         else begin
           model.lookup(lookup_queue[0].key, int'(lookup_queue[0].slot), lookup_queue[0].last);
+          for (int r = 0; r < 4; r++)
+            sketch_used[r][model.sketch_index(lookup_queue[0].key, r)] = 1;
           void'(lookup_queue.pop_front());
         end
         lookup_fired = 1'b1;
@@ -406,6 +426,8 @@ module embc_cluster_tb;
         burst_key[axi_arid] = key;
         burst_version[axi_arid] = model.id_version[axi_arid];
         if (inject == 4 && burst_version[axi_arid] > 0)
+          burst_version[axi_arid]--;
+        if (inject == 5 && burst_version[axi_arid] > 0 && model.invalidate_time[key] + 64 >= cycle)
           burst_version[axi_arid]--;
         burst_sent[axi_arid] = 0;
         burst_ready_at[axi_arid] = cycle + random_range(latency_min, latency_max);
@@ -452,6 +474,7 @@ module embc_cluster_tb;
     if (reset_seen) begin
       enable_allowed = 0;
       model.core_reset();
+      clear_sketch_use();
       lookup_queue.delete();
       invalidate_queue.delete();
       for (int i = 0; i < 32; i++)
@@ -925,6 +948,8 @@ module embc_cluster_tb;
     $display("[%0t] %s: %0d bags checked (%0d flagged, %0d raced an invalidate), %0d refetches, %0d cycles with R held by RREADY",
              $time, test_name, model.checked_bags, model.error_bags, model.ambiguous_bags, model.refetches,
              rready_stall_cycles);
+    $display("[%0t] %0d rows raced an invalidate, at most %0d version choices in one bag", $time, model.raced_rows,
+             model.most_options);
     $display("[%0t] elements compared: %0d normal, %0d +0, %0d -0, %0d infinite, %0d NaN", $time, model.result_kinds[0],
              model.result_kinds[1], model.result_kinds[2], model.result_kinds[3], model.result_kinds[4]);
     $display("[%0t] model adds: %0d results flushed, %0d rounding ties, %0d overflows", $time, flushed_results,
@@ -975,12 +1000,26 @@ module embc_cluster_tb;
 
   // Hits and misses with merges
   task automatic test_hits();
+    key_t bag[$];
     logic [31:0] value;
     logic [31:0] pattern;
     bit error;
     bit first_error;
     bit aborted;
+    int halving_seen;
+
+    // Enable halving with the reset period, which these lookups never reach
+    reg_write(REG_CTRL, 32'h3);
     push_random_bags(40, 4, 40, 4, pool, 24, 60);
+    halving_seen = 0;
+    while (lookup_queue.size() != 0 || !model.idle()) begin
+      reg_read(REG_STATUS, value);
+      halving_seen += value[1];
+    end
+    if (halving_seen != 0)
+      fault($sformatf("STATUS.HALVING seen %0d times with %0d lookups and HALVE_PERIOD 0x10000", halving_seen,
+                      model.lookups));
+    reg_write(REG_CTRL, 32'h1);
     wait_idle(30000, "cold bags");
     push_random_bags(60, 8, 48, 5, pool, 0, 0);
     core_cycles(500);
@@ -1011,6 +1050,14 @@ module embc_cluster_tb;
     end
     reg_write(REG_HALVE_PERIOD, 32'h0001_0000);
     wait_idle(30000, "warm bags");
+
+    // One key alone until its sketch counters saturate, with halving off
+    bag.delete();
+    for (int i = 0; i < 65; i++)
+      bag.push_back(pool[0]);
+    for (int b = 0; b < 8; b++)
+      push_bag(bag);
+    wait_idle(30000, "saturated sketch");
   endtask
 
   // FP32 rules with the order fixed by the lookup order
@@ -1245,6 +1292,88 @@ module embc_cluster_tb;
       wait_idle(5000, "same-cycle invalidate");
       lookup_pct = 85;
     end
+    test_victim();
+  endtask
+
+  // A key in the given set whose counters no lookup has raised and that
+  // shares no counter with the keys listed
+  function automatic key_t untouched_key(input int place, ref key_t others[$]);
+    key_t key;
+    bit clash;
+    int tries;
+    tries = 0;
+    do begin
+      key = key_for({random32(), 8'(random32())}, place / 32, place % 32);
+      tries++;
+      clash = used_key.exists(key);
+      for (int r = 0; r < 4; r++) begin
+        clash |= !sketch_untouched(key, r);
+        foreach (others[i])
+          clash |= model.sketch_index(key, r) == model.sketch_index(others[i], r);
+      end
+    end while (clash && tries < 100000);
+    if (clash)
+      fault($sformatf("no key with untouched counters left in set %0d", place));
+    return key;
+  endfunction
+
+  // The victim is the candidate of lowest tier. Hits raise three residents'
+  // tiers, the fourth keeps tier 0, and a new key evicts only that one.
+  task automatic test_victim();
+    key_t residents[$];
+    key_t newcomer;
+    key_t bag[$];
+    int place;
+    int fetches;
+    for (int test_case = 0; test_case < 16; test_case++) begin
+      int low;
+      low = test_case % 4;
+      place = empty_set_in_bank(test_case / 4);
+      if (place < 0) begin
+        $display("[%0t] victim: no empty set left in bank %0d for way %0d", $time, test_case / 4, low);
+        continue;
+      end
+      residents.delete();
+      for (int i = 0; i < 4; i++)
+        residents.push_back(untouched_key(place, residents));
+      newcomer = untouched_key(place, residents);
+      foreach (residents[i])
+        claim_key(residents[i]);
+      claim_key(newcomer);
+
+      // Fill ways 0 to 3 in order, then raise all but one by hits
+      bag = residents;
+      push_bag(bag);
+      wait_idle(5000, "victim residents");
+      for (int i = 0; i < 4; i++)
+        if (i != low) begin
+          bag.delete();
+          for (int n = 0; n < 8; n++)
+            bag.push_back(residents[i]);
+          push_bag(bag);
+          wait_idle(5000, "victim resident hits");
+        end
+
+      // The newcomer is streamed until its tier passes 0, then admitted
+      for (int n = 0; n < 4; n++) begin
+        push_single(newcomer);
+        wait_idle(5000, "victim newcomer");
+      end
+      fetches = model.fetch_time.exists(newcomer) ? model.fetch_time[newcomer].size() : 0;
+      if (fetches > 3)
+        fault($sformatf("new key %h not admitted over a tier-0 way %0d after %0d lookups", newcomer, low, fetches));
+
+      // Only the way left at tier 0 was evicted
+      foreach (residents[i])
+        push_single(residents[i]);
+      wait_idle(5000, "victim residents again");
+      foreach (residents[i]) begin
+        fetches = model.fetch_time.exists(residents[i]) ? model.fetch_time[residents[i]].size() : 0;
+        if (fetches != ((i == low) ? 2 : 1))
+          fault($sformatf("resident of way %0d fetched %0d times; the new key should have evicted way %0d alone", i,
+                          fetches, low));
+      end
+    end
   endtask
 
   // Interrupt and the key of the first error
@@ -1398,6 +1527,25 @@ module embc_cluster_tb;
     program_cluster(32'h1, 32'h0);
     push_random_bags(40, 4, 32, 4, pool, 16, 50);
     wait_idle(30000, "after core reset");
+
+    // Reset in test mode, which bypasses the synchronizer, during a write's data phase
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    core_cycles(4);
+    @(negedge fab_clk);
+    core_rst_n = 1'b0;
+    $display("[%0t] core_rst_n asserted in test mode, half a cycle before a write's address phase", $time);
+    ahb_access(1, REG_HALVE_PERIOD, 32'h0000_1234, 3'd2, 0, value, error, aborted);
+    if (!error || aborted)
+      fault("write whose data phase met the core reset did not end with ERROR");
+    core_cycles(6);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    core_cycles(8);
+    test_mode = 1'b0;
+    program_cluster(32'h1, 32'h0);
+    push_random_bags(20, 4, 16, 4, pool, 16, 50);
+    wait_idle(30000, "after the test-mode core reset");
   endtask
 
   // Fabric reset alone in mid-traffic
@@ -1586,6 +1734,116 @@ module embc_cluster_tb;
         wait_idle(20000, "streamed bags");
     end
     wait_idle(20000, "streamed bags");
+    test_admission();
+  endtask
+
+  // Register a key the bench made by hand
+  function automatic void claim_key(input key_t key);
+    used_key[key] = 1;
+    set_population[bank_of(key) * 32 + set_of(key)]++;
+  endfunction
+
+  // A set that holds no bench key, or -1
+  function automatic int empty_set();
+    int start;
+    start = random_range(0, 127);
+    for (int i = 0; i < 128; i++)
+      if (set_population[(start + i) % 128] == 0)
+        return (start + i) % 128;
+    return -1;
+  endfunction
+
+  function automatic int empty_set_in_bank(input int bank);
+    int start;
+    start = random_range(0, 31);
+    for (int i = 0; i < 32; i++)
+      if (set_population[bank * 32 + (start + i) % 32] == 0)
+        return bank * 32 + (start + i) % 32;
+    return -1;
+  endfunction
+
+  // Admission follows the sketch's minimum. A new key whose counters in three
+  // rows are shared with a frequent key keeps the estimate of the fourth, so
+  // it is streamed into a full set, and its second lookup is fetched again.
+  task automatic test_admission();
+    key_t residents[$];
+    key_t difference;
+    key_t newcomer;
+    key_t frequent;
+    key_t bag[$];
+    key_t key;
+    int place;
+    int tries;
+    int checked;
+    bit clash;
+    checked = 0;
+    for (int row = 0; row < 4; row++)
+      for (int select = 0; select < 4; select++) begin
+        difference = model.sketch_alias(row, select % 2);
+        for (int r = 0; r < 4; r++)
+          if ((r == row) == (model.sketch_index(difference, r) == 10'h0))
+            fault($sformatf("sketch alias %h for row %0d moves row %0d wrongly", difference, row, r));
+        place = empty_set();
+        if (place < 0) begin
+          $display("[%0t] admission: no empty set left for row %0d counter %0d", $time, row, select);
+          continue;
+        end
+
+        // Four residents whose counters no lookup has raised
+        residents.delete();
+        tries = 0;
+        while (residents.size() < 4 && tries < 100000) begin
+          key = key_for({random32(), 8'(random32())}, place / 32, place % 32);
+          tries++;
+          clash = used_key.exists(key);
+          for (int r = 0; r < 4; r++)
+            clash |= !sketch_untouched(key, r);
+          foreach (residents[i])
+            clash |= key == residents[i];
+          if (!clash)
+            residents.push_back(key);
+        end
+
+        // A newcomer in the same set, its row's counter untouched and at the given position
+        tries = 0;
+        do begin
+          newcomer = key_for({random32(), 8'(random32())}, place / 32, place % 32);
+          frequent = newcomer ^ difference;
+          tries++;
+          clash = used_key.exists(newcomer) || used_key.exists(frequent) || !sketch_untouched(newcomer, row);
+          clash |= model.sketch_index(newcomer, row) % 4 != select;
+          clash |= bank_of(frequent) * 32 + set_of(frequent) == place;
+          foreach (residents[i])
+            clash |= newcomer == residents[i] || model.sketch_index(residents[i], row) == model.sketch_index(newcomer, row);
+        end while (clash && tries < 100000);
+        if (clash || residents.size() < 4) begin
+          fault($sformatf("admission: no keys found for row %0d counter %0d", row, select));
+          continue;
+        end
+        foreach (residents[i])
+          claim_key(residents[i]);
+        claim_key(newcomer);
+        claim_key(frequent);
+
+        // Fill the set, raise the shared counters, then offer the newcomer twice
+        bag = residents;
+        push_bag(bag);
+        wait_idle(5000, "admission residents");
+        bag.delete();
+        for (int i = 0; i < 16; i++)
+          bag.push_back(frequent);
+        push_bag(bag);
+        wait_idle(5000, "admission frequent key");
+        push_single(newcomer);
+        wait_idle(5000, "admission first offer");
+        push_single(newcomer);
+        wait_idle(5000, "admission second offer");
+        if (!model.fetch_time.exists(newcomer) || model.fetch_time[newcomer].size() != 2)
+          fault($sformatf("key %h with a tier-0 estimate in row %0d (counter %0d) was admitted: %0d fetches for two lookups",
+                          newcomer, row, select, model.fetch_time.exists(newcomer) ? model.fetch_time[newcomer].size() : 0));
+        checked++;
+      end
+    $display("[%0t] admission: %0d newcomers streamed by the sketch's minimum", $time, checked);
   endtask
 
   // Everything at once, with evictions
@@ -1766,6 +2024,7 @@ module embc_cluster_tb;
       burst_active[i] = 0;
     for (int i = 0; i < 128; i++)
       set_population[i] = 0;
+    clear_sketch_use();
     for (int s = 0; s < 16; s++)
       free_slots.push_back(s);
     base_value = {16'h0004, random32()} & 48'hFFFF_FFFF_FF80;
