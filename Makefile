@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/embc_cluster/stages.mk
 include tests/tests.mk
 include tools/scanshift.mk
+include tools/fourstate.mk
 include checks/checks.mk
 
 
@@ -30,8 +31,8 @@ model:
 # Function checks of both levels
 test-function:
 	@for level in embc_bank embc_cluster; do \
-	  echo "test-function: $$level lock, design and bench"; \
-	  if $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$$level; then \
+	  echo "test-function: $$level lock, design, bench, coverage and mutants"; \
+	  if $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$$level; then \
 	    echo "test-function: PASS $$level"; \
 	  else \
 	    echo "test-function: FAIL $$level"; exit 1; \

@@ -66,3 +66,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "embc_bank_sum_engine"
+text = ["if (hold_valid) begin"]
+reason = "hold_valid is set only when LANES is 4, and both levels are built with LANES = 8"

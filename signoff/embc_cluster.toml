@@ -97,3 +97,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "embc_bank_sum_engine"
+text = ["if (hold_valid) begin"]
+reason = "hold_valid is set only when LANES is 4, and both levels are built with LANES = 8"
+
+[[coverage.exclude]]
+module = "embc_regs_ahb"
+text = ["default: begin"]
+reason = "the state register only ever holds the seven listed codes, so this arm is defensive"
+
+[[coverage.exclude]]
+module = "embc_regs_core"
+text = ["default: read_value = 32'd0;"]
+reason = "the AHB side answers every unlisted address with ERROR and starts no crossing, so only listed indexes reach the core side"
+
+[[coverage.exclude]]
+module = "embc_regs_core"
+text = ["end else if (!req_synced) begin"]
+reason = "the request is still up after the three settle cycles only after a core reset shorter than the specified four core cycles"
