@@ -59,3 +59,23 @@ means the stage was not reached.
      - \-
      - \-
      - 435.456 x 212.49 um
+   * - `r05 <r05_bank_route.rst>`_
+     - 141638e
+     - embc_bank
+     - final, whole sign-off
+     - +83.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 11,438 um2 of cells, 59%
+   * - `r06 <r06_cluster_route.rst>`_
+     - a7675cb
+     - embc_cluster
+     - final
+     - +19.8 (top only)
+     - 0
+     - +7.5
+     - 1,046 before repair, 0 at the end
+     - 0
+     - 456.192 x 212.49 um
