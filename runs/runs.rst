@@ -76,6 +76,6 @@ means the stage was not reached.
      - +19.8 (top only)
      - 0
      - +7.5
-     - 1,046 before repair, 0 at the end
+     - 163 edges over the adjusted capacity, none full
      - 0
      - 456.192 x 212.49 um
