@@ -5,83 +5,89 @@ Culcairn-EMBC integration notes
 for each compute tile of the training accelerator. It takes lookups on its
 west edge, sends pooled sums out of its east edge, fetches rows as an AXI4
 read manager and takes row invalidates on its north edge, and is controlled
-over AHB-Lite on its south edge. It is a hard macro of 435.456 x 212.49 um
+over AHB-Lite on its south edge. It is a hard macro of about 456 x 212 um
 on ASAP7, built from four instances of the hardened partition ``embc_bank``
 and the top's own logic, timed at 800 MHz at SS, 0.63 V, 100 C with hold at
 FF. These notes give you what you need to place it in the chip. The ports and
 registers are specified in *Culcairn-EMBC interface*, and the design in
 *Culcairn-EMBC specification*.
 
-The design is not signed off. See `Not yet delivered`_ before you rely on
-any view.
+The design is not signed off. The README's table of targets and the list in
+``signoff/pending`` give the open items. Read `Sign-off state`_ before you
+rely on any view.
 
 Hand-off views
 --------------
 
 Every view is built by ``make`` from a clean checkout into the repository's
-``build`` folder. None is committed.
+``build`` folder. None is committed. ``make bank-views`` builds the
+partition's views and ``make cluster-views`` the cluster's, each with every
+stage before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 22 48
+   :widths: 24 14 62
 
    * - View
      - Level
-     - Make target
-     - Location, state
-   * - GDS, netlist, DEF, SDC from the final database
+     - File
+   * - GDS, DEF, netlist, SDC
      - ``embc_bank``
-     - ``bank-final``
-     - ``build/embc_bank/final/embc_bank.{gds,v,def,sdc}``. The routed
-       partition has no recorded run yet.
+     - ``build/embc_bank/final/embc_bank.{gds,def,v,sdc}``, from the final
+       routed and filled database
    * - LEF abstract
      - ``embc_bank``
-     - ``bank-views``
-     - ``build/embc_bank/views/embc_bank.lef``, written from the routed
-       database.
-   * - Liberty at slow, typical and fast
+     - ``build/embc_bank/views/embc_bank.lef``
+   * - Liberty, slow, typical and fast
      - ``embc_bank``
-     - ``bank-views``
      - ``build/embc_bank/views/embc_bank_{slow,typical,fast}.lib``, one
-       session a corner, from parasitics extracted from the routed
-       database.
-   * - SPEF
-     - both
-     -
-     - Not written by any target yet.
-   * - GDS, LEF, Liberty, netlist, SPEF
+       session a corner, with parasitics extracted from the routed database
+   * - GDS, DEF, netlist, SDC
      - ``embc_cluster``
-     -
-     - No target yet. The cluster goes as far as placement
-       (``cluster-place``, placed DEF in ``build/embc_cluster/placed.def``).
+     - ``build/embc_cluster/final/embc_cluster.{gds,def,v,sdc}``. The GDS
+       has the partitions' GDS merged in. The DEF is written again from
+       the final database, so that it keeps the blockages of the kept M7
+       tracks.
+   * - LEF abstract
+     - ``embc_cluster``
+     - ``build/embc_cluster/views/embc_cluster.lef``. M7 is closed except
+       on the 1,782 kept tracks, which stay open for your routes.
+   * - Liberty, slow, typical and fast
+     - ``embc_cluster``
+     - ``build/embc_cluster/views/embc_cluster_{slow,typical,fast}.lib``,
+       each read with the partition's view of the same corner
    * - SDC, functional mode
      - both
-     -
-     - ``constraints/embc_cluster.sdc`` read with
-       ``constraints/embc_cluster.func.sdc``, and the same pair for
-       ``embc_bank``.
+     - ``constraints/LEVEL.sdc`` read with ``constraints/LEVEL.func.sdc``
    * - SDC, scan shift mode
      - both
-     -
-     - ``constraints/embc_cluster.shift.sdc`` and
-       ``constraints/embc_bank.shift.sdc``.
+     - ``constraints/LEVEL.shift.sdc``
+
+SPEF is not yet among the hand-off files. The flow's extraction of each
+level stays in that level's results folder as ``6_final.spef``.
 
 The macros of the kit (``fakeram_256x64``, ``fakeram_32x46``,
 ``fakeregfile_128x64``, ``fakeram7_256x32``) have typical views only, so
-every timing and power figure that rests on them is an estimate.
+every timing and power figure that rests on them is an estimate. This
+includes the Liberty views of both levels at the slow and fast corners.
 
 Outline and pins
 ----------------
 
-The outline is 435.456 x 212.49 um with four partitions in the corners, a
-vertical spine 44.064 um wide in the middle and a horizontal channel 12.15 um
-tall across it. The sums and lookup pins sit in the channel's mouths, and
-the north and south pins at the spine. A neighbor that abuts on the west or
-east edge must line up with the channel. Pins on the east and west edges
-are on the horizontal layers M4 and M6, and pins on the north and south edges
-on the vertical layer M5. Positions are measured from the edge's low end
-(south for the vertical edges, west for the horizontal ones) and are set by
-the pin script from the partition's size.
+The outline is 456.192 x 212.49 um in the last routed run. Four partitions
+sit in the corners, with a vertical spine 64.8 um wide in the middle and a
+horizontal channel across it, at most 12 um tall. The final width and
+height, and the measured channel, are given in the README's table. The
+partitions stand R0 in the west and MY in the east, none mirrored about x,
+and all four have their pins on the spine side.
+
+The sums and lookup pins sit in the channel's mouths, and the north and
+south pins at the spine. A neighbor that abuts on the west or east edge must
+line up with the channel. Pins on the east and west edges are on the
+horizontal layers M4 and M6, and pins on the north and south edges on the
+vertical layer M5. Positions are measured from the edge's low end (south for
+the vertical edges, west for the horizontal ones) and are set by the pin
+script from the partitions' places.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +102,8 @@ the pin script from the partition's size.
      - ``lkp_valid``, ``lkp_ready``, ``lkp_data``
      - 50
      - M4
-     - Every fourth track, from 1 um above the channel's floor
-       (about y = 101.2 um), 9.6 um long
+     - Every fourth track, from 1 um above the channel's floor, 9.6 um
+       long
    * - East
      - ``sum_valid``, ``sum_ready``, ``sum_last``, ``sum_error``,
        ``sum_slot``, ``sum_data``
@@ -128,11 +134,12 @@ Kept M7 tracks
 Every fourth M7 track over the whole cluster is kept for your routes: the
 tracks with index 0, 4, 8 and so on of the M7 track grid, counted from the
 west. Each is covered by a routing blockage one wire wide over the whole
-height of the die, so 1,701 of the 6,804 M7 tracks are yours. No wire or
-strap of the cluster may lie on a kept track, and the report from the routed
-database is to show that. You may
-route across the cluster on the kept tracks, on M8 and M9 between the
-straps, and above.
+height of the die, so 1,782 of the 7,128 M7 tracks are yours. The cluster
+puts no wire or strap on them, and the last routed run (r06) found no shape
+on any of them. The abstract leaves these tracks open on M7 and closes the
+rest.
+You may route across the cluster on the kept tracks, on M8 and M9 between
+the straps, and above.
 
 Power
 ~~~~~
@@ -144,7 +151,8 @@ same size, single-wire M7 straps off the kept tracks, M5 and M6 straps and
 M1 and M2 rails, and each partition's own grid with its supply pins on M6.
 The static drop limit of 3% a rail is shared as 2% for the top's grid and
 1% for a partition's, measured from the M9 pins. Your grid's drop to those
-pins is not included. The static IR-drop analysis has not been run yet.
+pins is not included. The README's table gives the measured drop of each
+level.
 
 Clocks and resets
 -----------------
@@ -161,8 +169,7 @@ Clocks and resets
      - Functional clock of everything but the AHB port, and the shift clock
        of the core chains (100 MHz). It must run whenever either reset is
        low. Skew inside the cluster is at most 100 ps, partition registers
-       included. The insertion delay is known only after the clock tree is
-       built.
+       included. The insertion delay is in the cluster's Liberty views.
    * - ``fab_clk``
      - 400 MHz
      - AHB-Lite clock, asynchronous to ``core_clk``. Shift clock of the
@@ -171,7 +178,9 @@ Clocks and resets
      - none
      - Active low. May assert at any time. The release is synchronized
        inside. Hold it low for at least 4 ``core_clk`` cycles. It is also the
-       AXI port's ARESETn, so reset the AXI interconnect with it.
+       AXI port's ARESETn, so reset the AXI interconnect with it. No port
+       valid or ready rises before the fourth ``core_clk`` edge after it
+       rises.
    * - ``fab_rst_n``
      - ``fab_clk``
      - Active low, the AHB port's HRESETn. Release it synchronously to
@@ -222,25 +231,25 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - Domain
      - Shift clock
      - ``scan_in``, ``scan_out`` bits
-     - Longest chain, first synthesis
+     - Chain length, routed netlists
    * - Top, 31 chains
      - core
      - ``core_clk``
      - 30 to 0
-     - 431 flops
+     - 408 to 434 flops
    * - Top, 1 chain
      - fabric
      - ``fab_clk``
      - 31
-     - under 500 flops
+     - 88 flops
    * - ``u_bank0`` to ``u_bank3``, 16 chains each
      - core
      - ``core_clk``
      - ``32+16b+15`` to ``32+16b`` for bank ``b``
-     - 405 flops
+     - 405 to 411 flops
 
-The chain lengths will change with each synthesis and are final only with
-the signed-off netlist.
+The scan shift simulation of the routed netlists passes on all 96 chains.
+The chain lengths are final only with the signed-off netlist.
 
 Port budgets
 ------------
@@ -283,46 +292,25 @@ are 0. The cluster keeps the rest of the period less 3% setup uncertainty.
      - held at 1
    * - ``scan_in``, ``scan_out``
      - core, or fabric for bit 31
-     - 0 ps
+     - 500 ps
      - 4,000 ps
    * - ``core_rst_n``
      - core
-     - 0 ps, path bounded to one period
+     - none, path bounded to one period
      - 4,000 ps
 
 The inputs are timed as driven by a ``BUFx2`` and the outputs as loaded by
 5 fF, or 10 fF on the AXI outputs.
 
-Not yet delivered
------------------
+Sign-off state
+--------------
 
-The design is not signed off. These items are open:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - State
-   * - Clock tree, routing and the final database of the cluster
-     - Not run. The cluster has been placed.
-   * - Routing of ``embc_bank``
-     - No recorded run.
-   * - Cluster GDS, LEF, Liberty, netlist and SPEF
-     - No make target yet.
-   * - Sign-off of either level
-     - Not run. No view is signed off.
-   * - Static IR-drop analysis
-     - Not run.
-   * - Four-state reset simulation
-     - Not run.
-   * - Throughput
-     - The workload run measures 487 rows per 1,000 cycles against the
-       specification's goal of 500.
-   * - Top's own size
-     - About 43,300 cells at the first synthesis, above the
-       specification's limit of 38,000.
-
-Until these are closed, treat every figure in these notes that comes from
-the layout (pin positions, track counts, chain lengths) as subject to
-change.
+The design is not signed off. Both levels have been taken through clock
+tree, routing, fill and GDS, and the views above are written from those
+databases. The design is signed off when one rebuild of every level gives a
+sign-off pass at each level and the project's own checks pass, which has not
+happened yet. The README's table of targets gives every measured
+figure against its limit, and ``signoff/pending`` lists each check that is
+still missed, with its figure. Until both are clear, treat every figure in
+these notes that comes from the layout (outline, pin positions, track
+counts, chain lengths, insertion delay) as subject to change.

@@ -83,15 +83,16 @@ Clocks, resets and test
      - in
      - 96
      - both
-     - 4,000 ps, shift
+     - 500 ps, 4,000 ps in shift
      - Chain inputs. Bits 30:0 the top's core chains, bit 31 its fabric
        chain, bits ``32+16b+15:32+16b`` bank ``b``'s chains.
    * - ``scan_out``
      - out
      - 96
      - both
-     - 4,000 ps, shift
-     - Chain outputs, numbered as ``scan_in``.
+     - 500 ps, 4,000 ps in shift
+     - Chain outputs, numbered as ``scan_in``. Bit 31 is timed to
+       ``fab_clk``, every other bit to ``core_clk``.
 
 Lookups and sums
 ~~~~~~~~~~~~~~~~
@@ -752,6 +753,11 @@ Resets
        reset values. The AXI interconnect must be reset with it and return
        no beat of an earlier request. AHB accesses end with ERROR. ``irq``
        falls a few ``fab_clk`` cycles later.
+   * - ``core_rst_n`` rises
+     - ``lkp_ready``, ``sum_valid``, ``axi_arvalid`` and ``axi_rready``
+       stay low up to and including the third ``core_clk`` edge after
+       ``core_rst_n`` rises, and may rise at the fourth edge at the
+       earliest. This holds in the functional mode, with ``test_mode`` at 0.
    * - First accesses after ``core_rst_n`` rises
      - AHB accesses end with ERROR until the fabric domain has seen the
        release (two ``fab_clk`` edges of synchronizer) and for 4 more

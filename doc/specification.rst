@@ -115,7 +115,7 @@ mean clock arrival at the port registers.
      - 96 chains in and out, scan enable, static test select
      - in/out
      - both
-     - shift mode
+     - 500 ps, 4,000 ps in shift
      - south
    * - Clocks and resets
      - ``core_clk``, ``fab_clk``, ``core_rst_n``, ``fab_rst_n``
@@ -766,6 +766,10 @@ them so that the resets are controlled from the pins during test.
 domain (``lkp_ready``, ``sum_valid``, ``axi_arvalid``, ``axi_rready``) is
 ANDed with the synchronized reset, so it falls as soon as ``core_rst_n``
 falls, and every valid between the units is low while the reset is held.
+The synchronized reset is registered once more before the logic, so no port
+valid or ready rises before the fourth ``core_clk`` edge after
+``core_rst_n`` rises (with ``test_mode`` at 0). The testbench checks this
+after every core reset.
 Every clock gate opens while its domain's reset is asserted, so gated flops
 take their synchronous reset. Each reset must be held for at least four
 cycles of its clock. After the release the banks clear their tags (32 sets)
@@ -844,38 +848,57 @@ Floorplan
 Outline and areas
 ~~~~~~~~~~~~~~~~~
 
-The cluster is 435.456 x 212.49 um, four partitions of 195.48 x 99.9 um
-around a vertical spine 44.064 um wide and a horizontal channel 12.15 um
-tall. The spine and the channel together form the top's region. The core
-area lies one row (0.27 um) and four sites (0.216 um) inside each outline,
-and every size is a whole number of rows and sites.
+The cluster is 456.192 x 212.49 um (2.15:1). Four partitions of 195.48 x
+99.9 um sit in its corners around a vertical spine 64.8 um wide and a
+horizontal channel between the north and south partitions. The spine and the
+channel together form the top's region. The core area lies one row (0.27 um)
+and four sites (0.216 um) inside each outline, and every size is a whole
+number of rows and sites.
+
+The spine was planned at 44.064 um. The top's own logic came out at about
+twice its estimate, and in a 44 um spine its rows were 80% full before the
+clock tree, so global routing overflowed (design review row A3). At 64.8 um
+the rows in the top's region are 58% full at placement.
+
+The channel must be at most 12 um, the specification's limit. The partitions
+stand on steps of 0.192 um, a multiple of both the M4 and the M6 pitch, so
+that every partition pin lies on one of the top's tracks. The north
+partitions take the highest step that keeps the channel within the limit.
+The measured channel width is given in the README's table of targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 48
+   :widths: 60 40
 
    * - Quantity
      - Value
    * - Bank macros: 4 x 68.1 + 8 x 702.2 + 4 x 280.9 um2
      - 7,014 um2
+   * - Partition outline, 195.48 x 99.9 um
+     - 19,528 um2
    * - Partition core, 195.048 x 99.36 um
      - 19,380 um2
    * - Placed area at 56% utilization (cells and macros)
      - 10,853 um2
    * - Left for the cells (21,396 at the first synthesis)
      - 3,839 um2
-   * - Cluster width, 2 x 195.48 + 44.064 + 2 x 0.216 um
-     - 435.456 um
-   * - Cluster height, 2 x 99.9 + 12.15 + 2 x 0.27 um
-     - 212.49 um, aspect 2.05
+   * - Cluster width, 2 x 195.48 + 64.8 + 2 x 0.216 um
+     - 456.192 um
+   * - Cluster height, 2 x 99.9 + 12.15 + 2 x 0.27 um, where 12.15 um holds
+       the channel and the strips beside the partitions' steps
+     - 212.49 um, aspect 2.15
    * - Cluster area
-     - 92,530 um2
-   * - Top region, 44.064 x 211.95 + 12.15 x 390.96 um
-     - 14,089 um2
+     - 96,936 um2
+   * - Cluster core, 455.76 x 211.95 um
+     - 96,598 um2
+   * - Top region, the core less the four partitions
+     - 18,485 um2
    * - Sketch macros, 4 x 8.36 x 42 um
      - 1,404 um2
-   * - All macros
-     - 29,460 um2, 32% of the cluster
+   * - All macros, partitions' included
+     - 29,460 um2, 30% of the cluster
+   * - Rows of the top's region filled at placement
+     - 58%
 
 .. list-table::
    :header-rows: 1
@@ -896,14 +919,24 @@ and every size is a whole number of rows and sites.
    * - Channel, east
      - Output stage and repeaters to the east edge
 
-The sketch macros form two facing pairs on the spine's axis, each 2 x 8.36
-um plus a 10 um channel between their pin edges, so 26.7 um of the 44 um
-spine. The pairs stand one above the other from the south edge, taking 84 um
-of the 99.9 um below the channel.
+Global placement keeps the cell density in the channel's arms at 40% or
+less. The arms have only horizontal tracks between the partitions, and the
+output stage packed into the east arm overflowed them. With the limit most of
+that logic moves into the spine.
 
-``u_bank0`` (NW) is placed R0 with its pins on its east edge, ``u_bank1``
-(NE) MY, ``u_bank2`` (SW) MX and ``u_bank3`` (SE) R180, so that every
-partition's pins face the spine and its south end meets the channel.
+The sketch macros form two facing pairs on the spine's axis, each 2 x 8.36
+um plus a 10 um channel between their pin edges, so 26.7 um of the 64.8 um
+spine. The pairs stand one above the other from the south edge, two memory
+grid halos (2 um) apart, and take about 88 um of the height below the
+channel.
+
+``u_bank0`` (NW) and ``u_bank2`` (SW) are placed R0, and ``u_bank1`` (NE)
+and ``u_bank3`` (SE) MY. Every partition has its pins on its east edge, so
+all four face the spine. The plan had the south partitions at MX and R180,
+but a partition mirrored about x cannot put both its M4 and its M6 pins on
+the top's tracks (design review row A2). A partition's M6 pins lie 4 nm
+above its M4 pins modulo 16 nm, as the top's tracks do, and the mirror turns
+that into 12 nm.
 
 Partition
 ~~~~~~~~~
@@ -939,6 +972,13 @@ and the east edge.
 Every gap between macros, between partitions, and from a partition to the
 channel is at most 12 um.
 
+The router reaches a memory pin only on a track. Each memory is therefore
+moved so that its M4 pins lie on the 0.048 um M4 track grid, and so that its
+pin column lies halfway between two M5 tracks. A pin column right under an
+M5 track drew the router into stacking a via on every pin, and the stacks
+shorted one another (r05). The sketch memories at the top are placed on
+tracks the same way.
+
 Pins
 ~~~~
 
@@ -959,7 +999,7 @@ Pins on a vertical edge use the horizontal layers M4 (48 nm pitch) and M6
      - 50
      - M4
      - Every fourth track from 1 um above the channel's floor, 9.6 um of
-       the 12.15 um channel mouth
+       the channel mouth
    * - East
      - ``sum_``
      - 264
@@ -969,13 +1009,13 @@ Pins on a vertical edge use the horizontal layers M4 (48 nm pitch) and M6
      - ``axi_`` (206), ``inv_`` (41)
      - 247
      - M5
-     - Every second track from 8 um into the spine, 23.7 um of its 44 um
+     - Every second track from 8 um into the spine, 23.7 um of its 64.8 um
    * - South
      - ``ahb_`` (86), ``irq``, ``scan_`` (193), ``test_mode``, clocks
        and resets (4)
      - 285
      - M5
-     - Every second track from 8 um into the spine, 27.4 um of its 44 um
+     - Every second track from 8 um into the spine, 27.4 um of its 64.8 um
    * - Partition, spine side
      - All bank ports
      - 647
@@ -983,11 +1023,13 @@ Pins on a vertical edge use the horizontal layers M4 (48 nm pitch) and M6
      - Every third track, in three groups, up to about 82.6 um of 99.9 um
 
 A partition's pins take M4 and M6 in turn, each on every third track. They
-start at the edge's end next to the channel crossing, which is the same end
-in every orientation. The partial sums, completions, drain, clock and reset
-(276 pins) start at 4% of the edge, the lookups, invalidates, scan and
-``bank_ready`` (135) at 40%, and the fill and miss channels (236), which
-come from the spine's north end, at 60%.
+start at the partition's own south end. The partial sums, completions,
+drain, clock and reset (276 pins) start at 4% of the edge, the lookups,
+invalidates, scan and ``bank_ready`` (135) at 40%, and the fill and miss
+channels (236) at 60%. In the north partitions the south end meets the
+channel crossing. The south partitions are not mirrored about x, so their
+south end lies at the cluster's south edge and the partial sums leave them
+farthest from the crossing.
 
 The sums port decides the channel's height. Its 264 pins (256 data, 4 slot,
 valid, ready, last and error) must leave through the channel mouth. A 12 um
@@ -1003,7 +1045,11 @@ Every partition port is registered on both sides of the boundary, so each
 boundary path is one register-to-register path of the core clock, split
 between the top and the bank. The top's register sits in the spine and the
 bank's pins lie on its spine-facing edge, so the longest route on the top's
-side is half the spine plus that edge, about 122 um.
+side is half the spine plus that edge, about 132 um. The terms below were
+derived for the planned 44 um spine (122 um). The wider spine adds about
+10 um of route, some 7 ps at the rate of the route terms, within the 10 ps
+left in the top's share. The flat timing of both levels checks every
+boundary path.
 
 .. list-table::
    :header-rows: 1
@@ -1046,11 +1092,14 @@ Layers, power and clock
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
 carry only power. A partition has M1 and M2 rails, M5 and M6 straps and its
-supply pins on M6. The top adds single-wire M7 straps on ordinary tracks
-(VDD on the second track after a kept one, VSS on the second after the
-next), an M8 and M9 mesh of 1.6 um straps at a 20 um pitch, and its supply
-pins on the M9 straps. The top's M7 straps connect down to the partitions'
-M6 supply pins.
+supply pins on M6. Its memories get M5 straps 1.35 um apart over them, so
+that even a 6 um tag memory has four straps of each net. At 2.7 um a tag
+memory had one VSS strap, and the partition's drop was 1.15% against its
+1% share (r05). The top adds single-wire M7 straps on ordinary tracks (VDD
+on the second track after a kept one, VSS on the second after the next), an
+M8 and M9 mesh of 1.6 um straps at a 20 um pitch, and its supply pins on the
+M9 straps. The top's M7 straps connect down to the partitions' M6 supply
+pins, and the sketch memories get M5 straps 2.7 um apart.
 
 The static drop limit of 3% a rail is shared between the levels, because
 their drops add.
@@ -1083,7 +1132,20 @@ macro powers are the specification's figures, not measurements.
 ``core_clk`` enters on the south edge and runs up the spine to the crossing,
 where it feeds the four partition clock pins and the top's own tree. The
 cluster's skew limit of 100 ps includes the partitions' registers, so the
-top's tree allows for each partition's insertion delay.
+top's tree takes each partition clock pin as a sink with the insertion delay
+of the partition's timing view.
+
+Clock trunks lie on M5 and M6 in a partition and on M6 and M7 at the top,
+set by the lowest clock routing layer of each level. The top's trunks have
+no wide-spacing rule. Such a wire fits M7 only on the middle track between
+two kept tracks, and the router then jogged the trunks down to M5 (r06).
+
+The tree builder would give each memory a clock tree of its own, ahead of
+the registers. Each memory clock pin is therefore taken off the clock before
+the tree is built. Afterwards a copy of the nearest leaf buffer, fed from
+the same branch, is placed at the memory's clock pins and drives them alone.
+Hung directly on the nearest leaf, a row-store memory was 63 um from its
+buffer and the hold repair needed 4,436 buffers (r05).
 
 Manufacturability rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1098,69 +1160,87 @@ These rules come from the product's yield review and are final.
      - How it is met
    * - Clock trunks on M5 and M6 in partitions, M6 and M7 at the top. Only
        the last 10 um to a leaf buffer may be lower.
-     - Clock tree layer settings at each level.
+     - The lowest clock routing layer of each level, and no wide-spacing
+       rule at the top.
    * - One site of padding on each side of every cell with five or more
        signal pins, scan flops included.
      - Placement padding set by a query over cell masters before
-       placement.
+       placement, and again before repair, detailed placement and routing.
    * - Every fourth M7 track over the cluster is kept for chip routes.
      - A routing blockage one wire wide on each kept track, over the whole
-       height of the die. The 435.456 um width holds 6,804 M7 tracks, of
-       which 1,701 are kept. M7 straps lie off the kept tracks.
+       height of the die. The 456.192 um width holds 7,128 M7 tracks, of
+       which 1,782 are kept. M7 straps lie off the kept tracks. The
+       cluster's abstract closes M7 everywhere but on the kept tracks.
 
-The report from the routed databases gives the trunk wire by layer, shows no
-trunk lower than allowed beyond the last 10 um, no signal shape on a kept
-track and no padding violation.
+The rules are reported from the routed databases by the project's own check
+(see `Verification and sign-off`_): the trunk wire by layer, no trunk lower
+than allowed beyond the last 10 um, no signal shape on a kept track and no
+padding violation.
 
 Test
 ----
 
 The design is full scan, with two modes, functional and scan shift. Each
-chain lies in one clock domain and holds at most 500 flops.
+chain lies in one clock domain and holds at most 500 flops. The figures
+below are those of the routed netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 12 16 18 18
+   :widths: 20 12 10 20 18 20
 
    * - Chains
      - Domain
      - Count
      - Cluster ports
-     - Flops, first synthesis
-     - Longest chain
+     - Flops
+     - Chain length
    * - Top
      - core
      - 31
      - 30 to 0
-     - 13,357
-     - 431
+     - 13,428
+     - 408 to 434
    * - Top
      - fabric
      - 1
      - 31
-     - AHB half of the crossing
-     - under 500
+     - 88
+     - 88
    * - Bank ``b``
      - core
      - 16
      - ``32+16b+15`` to ``32+16b``
-     - 6,470
-     - 405
+     - 6,570
+     - 405 to 411
    * - Cluster
      -
      - 96
      - 95 to 0
-     -
-     -
+     - 39,796
+     - at most 434
 
 A domain with ``F`` flops in ``N`` chains gets chains of ``ceil(F / N)``
-flops, which must not exceed 500. The top was planned with 15 core chains,
-but its first synthesis gave 13,357 core flops, which would make chains of
-891, so it has 31. The bank's chains pass through the bank instances' scan ports.
-Synchronizer flops are scanned, but no chain ends on a synchronizer's first
-stage. ``scan_en`` gets a buffer tree. In the functional mode the scan ports
-have a budget of 0 ps, because scan data moves only at the shift clock, and
-``scan_en`` has 250 ps.
+flops, which must not exceed 500. The top was planned with 15 core chains
+and one fabric chain. Its first synthesis gave 13,357 core flops, which
+would make chains of 891, so the top has 32 chains of its own, 31 in the
+core domain and one in the fabric domain (design review row A1). The bank's
+chains pass through the bank instances' scan ports. Synchronizer flops are
+scanned, but no chain ends on a synchronizer's first stage. ``scan_en``
+gets a buffer tree. In the functional mode ``scan_en`` has a budget of
+250 ps, and the scan ports keep the neighbor's 500 ps (see *Culcairn-EMBC
+interface*).
+
+The scan shift simulation of the routed netlists traces each chain's length
+and polarity through the netlist, then shifts patterns through it at the
+10 ns shift clock and compares the length it measures. All 16 bank chains
+and all 96 cluster chains pass, and a bank netlist with one scan input cut
+fails on exactly that chain.
+
+The four-state reset simulation of the RTL starts from unknown values, applies both resets and then
+each alone, and fails if any control output of the cluster is unknown once
+its reset has acted. It found ``sum_slot``, ``sum_last``, ``sum_error`` and
+``axi_arid`` unknown after reset, because their registers had no reset. They
+take the core reset since commit 650f2c0, and the simulation passes.
 
 Size and throughput
 -------------------
@@ -1222,3 +1302,137 @@ bag. Reading drain beats beside the untouched first-row writes recovers most
 of that. The rest comes from the single drain buffer of each bank and from
 draining one bag at a time, so a drain often misses the next bag's first-row
 window and preempts. The goal of 500 is not yet met.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 650f2c0, its last change, which gave the sums
+port's control fields and the AR ID their reset after the four-state
+simulation found them unknown. Every later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, and its commit states that
+reason.
+
+The die outlines join the locked limits at the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Outline
+   * - ``embc_bank``
+     - 195.48 x 99.9 um, 19,528.45 um2
+   * - ``embc_cluster``
+     - As the README's table gives it. It was 456.192 x 212.49 um in the
+       last routed run (r06), and the run that brings the channel within
+       12 um sets the final width and height.
+
+Verification and sign-off
+-------------------------
+
+The sign-off command checks, at each level, the testbench on the RTL and the
+netlists, coverage, mutants, equivalence, clock-domain crossings, timing in
+both modes at the slow and fast corners, the electrical rules, the layout,
+the power grid, DRC and LVS. It is configured in ``signoff/``, one file for
+each level with the locked limits beside it. The project's own checks cover
+what the command does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it covers
+   * - ``checks/`` (``make checks``)
+     - The manufacturability rules on each level's routed database (clock
+       trunk layers, no shape on a kept M7 track, padding), the SLVT share
+       of each level, the core clock's skew across the whole cluster, and
+       setup and hold timed flat across both levels in both modes at the
+       slow and fast corners. ``make checks-fail-cases`` shows each check
+       failing on a bad input.
+   * - ``tools/scanshift.sh`` (``make scanshift``)
+     - Scan shift simulation of the routed netlists through every chain,
+       with the length and polarity traced in the netlist and measured by
+       shifting. A bank netlist with one cut scan input must fail.
+   * - ``tools/fourstate.sh`` (``make fourstate``)
+     - Four-state simulation of the RTL from unknown values through both
+       resets together and each alone, three seeds. No control output of
+       the cluster may be unknown once its reset has acted.
+   * - ``tests/floorplan_targets.tcl`` (``make test-floorplan``)
+     - The placed design and the flow's settings of each level against the
+       floorplan and scan targets: utilization at the start of placement,
+       macro pairs and channels, partition orientations and gaps,
+       keep-outs, pin sides and layers, the sums pins in the channel mouth,
+       routing and clock layers, chain continuity, length and domain.
+       ``make test-floorplan-bad`` shows it failing on an edited copy for
+       each check. It runs in CI.
+
+Coverage and mutants come from every run of the cluster testbench, and run
+on every landing. Four branches that no input reaches are excluded in the
+sign-off configuration, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all modules
+     - Mutants, control logic
+   * - ``embc_cluster``
+     - 99.1%
+     - 99.3%
+     - 28 of 30
+     - 18 of 20
+   * - ``embc_bank``
+     - 98.1%
+     - 99.6%
+     - 28 of 30
+     - 17 of 20
+
+The sign-off command's bars are 26 of 30 and 14 of 20. These mutants
+survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Level
+     - Mutant
+     - Why it survives
+   * - cluster
+     - Bit 17 of the lookup counter stuck at 0
+     - Only 131,072 lookups after a reset reach it.
+   * - cluster
+     - Bit 22 of the fill-error counter stuck at 0
+     - Only millions of fill errors reach it.
+   * - cluster
+     - The busy probe of one way reads the set of the neighbouring sum
+       engine queue slot
+     - It changes an outcome only when a miss chooses that way as its
+       victim while a row queued at that one slot still has to read it.
+       No bench run brings this about.
+   * - cluster
+     - The miss queue writes a waiter slot past the last waiter
+     - Probably equivalent. The banks read no waiter slot beyond the
+       fill's waiter count.
+   * - bank
+     - The busy probe of way 3 never set from one queue condition
+     - As the cluster's busy-probe mutant, it needs a miss to choose way 3
+       as its victim while a queued row still has to read it.
+   * - bank
+     - A fill-buffer clock gate closed during reset
+     - The entry holds only beat data, which the buffer's pointers
+       qualify, and those are reset outside the gate.
+   * - bank
+     - The drain's wait count never advances
+     - It matters only where a drain must be forced after its 64-cycle
+       bound, and every drain in the bench finds a free read cycle first.
+   * - bank
+     - One partial-sum read enable stuck at 1
+     - The extra reads return data that no stage takes.
+   * - bank
+     - The beside-read term ignores a forced drain in the same cycle
+     - Probably equivalent. A forced drain already reads the same address
+       with the same touched bit.
