@@ -9,7 +9,7 @@ include checks/checks.mk
 
 
 .DEFAULT_GOAL := help
-.PHONY: help test test-function test-flow test-early lint model signoff signoff-bank signoff-cluster
+.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster signoff-checks
 
 help:
 	@echo "make test        checks run on every landing (function, bank flow to global placement, early sign-off)"
@@ -42,3 +42,28 @@ test-function:
 # Repository test command
 # Run with -k, so that every check prints its verdict even after a failure.
 test: test-function test-flow test-equiv test-early test-floorplan test-floorplan-bad
+
+# Hand-off views of both levels
+# GDS, abstract, Liberty at each corner, routed netlist, parasitics of the
+# routed database and the constraints of each mode, one folder a level.
+HANDOFF = $(BUILD)/handoff
+handoff: bank-views cluster-views
+	@for level in embc_bank embc_cluster; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp -p $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(HANDOFF)/$$level/; \
+	  cp -p $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_slow.lib \
+	    $(BUILD)/$$level/views/$$level\_typical.lib $(BUILD)/$$level/views/$$level\_fast.lib $(HANDOFF)/$$level/; \
+	  cp -p $(BUILD)/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp -p constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  echo "handoff: $$level views in $(HANDOFF)/$$level"; \
+	done
+
+# Sign-off of every level from a clean checkout, then the project's own checks
+# One whole run at a time: each can take most of the machine's memory.
+signoff: signoff-checks
+signoff-bank: bank-views
+	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES)
+signoff-cluster: signoff-bank cluster-views
+	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES)
+signoff-checks: signoff-cluster handoff
+	$(MAKE) --no-print-directory checks fourstate scanshift test-floorplan
