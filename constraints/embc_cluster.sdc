@@ -69,8 +69,9 @@ set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Core reset, asynchronous assertion
-set_input_delay {*}$core -max 0 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+# The reset has no input delay, because it keeps no relation to the core
+# clock. An input delay at the registers' mean clock arrival would add the
+# tree's latency to a bound that ignores clock latency.
 
 # Bound the asynchronous core reset to one core period; its release is
 # synchronized before any register but the synchronizer's sees it.

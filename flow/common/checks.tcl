@@ -5,8 +5,19 @@ set block [ord::get_db_block]
 set faults {}
 
 # Check every endpoint and input has its constraint
+# An asynchronous input has no input delay, only its set_max_delay bound, so
+# the level's settings name those that the input delay check passes by.
+set asynchronous_inputs [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : {}}]
 foreach kind {-unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks} {
   with_output_to_variable text { check_setup -verbose $kind }
+  if {$kind eq "-no_input_delay"} {
+    set missing {}
+    foreach line [split $text \n] {
+      set port [string trim $line]
+      if {$port ne "" && ![string match Warning* $port] && $port ni $asynchronous_inputs} { lappend missing $port }
+    }
+    if {![llength $missing]} { set text "" }
+  }
   if {[string trim $text] ne ""} {
     lappend faults "check_setup $kind:\n$text"
   }

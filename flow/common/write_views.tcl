@@ -34,9 +34,11 @@ set ::clock_tree_built 1
 read_sdc $views/${level}_${corner}_views.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
+# Extract the routed wires for the timer
+# Without -for_timing the extraction stays out of the timer, and the view's
+# clock tree and arcs would carry no wire delay at all.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 # The view carries no source latency of its own
 set_clock_latency -source 0 [all_clocks]

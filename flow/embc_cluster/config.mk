@@ -10,6 +10,8 @@ export EMBC_FLOW = $(EMBC_ROOT)/flow
 export SYNTH_NETLIST_FILES = $(EMBC_ROOT)/build/embc_cluster/synth/synth.v
 export SDC_FILE = $(EMBC_ROOT)/constraints/embc_cluster.sdc
 export CHECK_SDC_FILE = $(SDC_FILE)
+# The core reset is asynchronous and bounded by set_max_delay alone.
+export ASYNC_INPUTS = core_rst_n
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -20,7 +22,9 @@ export KEEP_VARS = 1
 
 # Floorplan
 # Four partitions of 195.48 x 99.9 um around a spine of 64.8 um and a
-# channel of 12.04 um, in a core one row and four sites inside the die. The
+# channel of 11.84 um, in a core one row and four sites inside the die. The
+# partitions stand on 0.192 um steps, which keep their pins on the top's
+# tracks, so the channel is the widest such step under 12 um. The
 # top's 8,700 um2 of cells, padding included, filled the rows of a 44 um spine
 # to 80%; at 64.8 um they fill 58%, which leaves room for the clock tree and
 # about 12,000 hold buffers.

@@ -6,7 +6,6 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Find the macros of each kind
 proc macros_of {block master_name} {
@@ -29,18 +28,19 @@ if {[llength $banks] != 4 || [llength $sketch] != 4} {
 # 12 nm, so no height puts both layers on the tracks.
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set spine_left [expr {$core_left + $bank_width}]
 set spine_right [expr {$core_right - $bank_width}]
-set channel_bottom [expr {$core_bottom + $bank_height}]
-set channel_top [expr {$core_top - $bank_height}]
+source $::env(EMBC_FLOW)/embc_cluster/partition_bands.tcl
 foreach inst $banks corner {{0 north R0} {1 north MY} {0 south R0} {1 south MY}} {
   lassign $corner east band orientation
   set x [expr {$east ? $spine_right : $core_left}]
-  set y [expr {$band eq "north" ? $channel_top : $core_bottom}]
+  set y [expr {($band eq "north" ? $north_y : $south_y) / double($dbu)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
+  if {[$box yMin] != ($band eq "north" ? $north_y : $south_y)} {
+    error "macros: [$inst getName] moved off its band to y = [expr {[$box yMin] / double($dbu)}] um"
+  }
   puts "macros: [$inst getName] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) $orientation"
 }
 
@@ -56,7 +56,13 @@ set memory_master [[lindex $sketch 0] getMaster]
 set memory_width [expr {[$memory_master getWidth] / double($dbu)}]
 set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
 set row_height [expr {[[$row getSite] getHeight] / double($dbu)}]
-set pair_height [expr {ceil($memory_height / $row_height - 1e-6) * $row_height}]
+
+# Stand the pairs two halos of the memory grid apart
+# The grid of one memory stops at the next one's 1 um halo, and with the
+# pairs abutting, the two M4 supply rails at each memory's facing edge were
+# left without a strap.
+set memory_halo 1.0
+set pair_height [expr {ceil(($memory_height + 2 * $memory_halo) / $row_height - 1e-6) * $row_height}]
 set middle [expr {($spine_left + $spine_right) / 2}]
 set left_x [expr {round(($middle - $channel / 2 - $memory_width) / $site_width) * $site_width}]
 set right_x [expr {round(($middle + $channel / 2) / $site_width) * $site_width}]
@@ -77,7 +83,30 @@ puts "macros: sketch pairs from x = [format %.2f $left_x] to [format %.2f [expr 
 set channel_density 40
 set south_top [expr {[[[lindex $banks 2] getBBox] yMax] / double($dbu)}]
 set north_bottom [expr {[[[lindex $banks 0] getBBox] yMin] / double($dbu)}]
-foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
+set mouth_left [expr {[[$block getDieArea] xMax] / double($dbu) - 20.0}]
+foreach {left right} [list $core_left $spine_left $spine_right $mouth_left] {
   create_blockage -region [list $left $south_top $right $north_bottom] -max_density $channel_density
 }
 puts "macros: channel arms limited to $channel_density% cell density"
+
+# End the channel's rows short of the east mouth
+# The grid has no strap in the last 20 um of the channel, where the sums'
+# pins leave, so cells there hung on 20 um of rail alone and dropped 15 mV,
+# most of the top's share. Without rows the mouth holds wires alone.
+set mouth_x [expr {round($mouth_left * $dbu)}]
+set shortened 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $mouth_x || [$box yMax] <= round($south_top * $dbu) || [$box yMin] >= round($north_bottom * $dbu)} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set sites [expr {($mouth_x - $x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  incr shortened
+}
+puts "macros: $shortened channel rows end [format %.2f [expr {[[$block getDieArea] xMax] / double($dbu) - $mouth_left}]] um short of the east edge"

@@ -14,13 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Keep straps out of the last 20 um of the channel
 # The sums' pins leave there on M4 and M6. The blockages stand only while the
 # grid is built; post_pdn.tcl takes them away.
-set bank_master [[ord::get_db] findMaster embc_bank]
-set core [$block getCoreArea]
-set channel_bottom [expr {[$core yMin] + [$bank_master getHeight]}]
-set channel_top [expr {[$core yMax] - [$bank_master getHeight]}]
+source $::env(EMBC_FLOW)/embc_cluster/partition_bands.tcl
 foreach name {M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [$tech findLayer $name] \
-    [expr {[$die xMax] - 20 * $dbu}] $channel_bottom [$die xMax] $channel_top
+    [expr {[$die xMax] - 20 * $dbu}] [expr {$south_y + $partition_height}] [$die xMax] $north_y
 }
 
 # Rails on M1 and M2, M5 and M6 straps, M7 straps off the kept tracks, M8 and M9 mesh

@@ -6,16 +6,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_height [expr {[$core dy] / double($dbu)}]
 
-# Find the spine and the channel from the partition's size
-set bank_master [[ord::get_db] findMaster embc_bank]
+# Find the spine and the channel from the partitions' places
+source $::env(EMBC_FLOW)/embc_cluster/partition_bands.tcl
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set spine_left [expr {$core_left + $bank_width}]
-set channel_bottom [expr {$core_bottom + $bank_height}]
-set channel_height [expr {$core_height - 2 * $bank_height}]
 
 # Lookups on the west edge in the channel's mouth
 set placed [place_edge_pins [ports_matching {lkp_*}] left [expr {$channel_bottom + 1.0}] {M4} 4]
