@@ -150,3 +150,12 @@ cluster-image: cluster-report
 
 # Both levels through placement, with their reports and pictures
 place-all: bank-image cluster-image
+
+# Pictures of the routed levels for the run records
+# Committed under runs/images, so drawn at 0.4 um a pixel to stay small.
+.PHONY: run-pictures
+run-pictures: bank-final cluster-final
+	LEVEL=embc_bank DEF=$(BUILD)/embc_bank/final/embc_bank.def LEFS="$(BANK_LEFS)" IMAGE_RESOLUTION=0.4 \
+	  IMAGE=runs/images/embc_bank_routed.png $(call picture,flow/common/save_image.tcl)
+	LEVEL=embc_cluster DEF=$(CLUSTER_FINAL)/embc_cluster.def LEFS="$(CLUSTER_LEFS)" IMAGE_RESOLUTION=0.4 \
+	  IMAGE=runs/images/embc_cluster_routed.png $(call picture,flow/common/save_image.tcl)

@@ -18,5 +18,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 $::env(IMAGE)
+# Microns a pixel: 0.1 for the build's own pictures, coarser for the run
+# records, which are committed.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(IMAGE)
 puts "image: $::env(IMAGE)"
