@@ -100,6 +100,17 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(EMBC_SDC)
 set_propagated_clock [all_clocks]
+
+# Give the core inputs more hold margin at a partitioned level
+# Across the hierarchy, the partitions' registers bring the mean clock
+# arrival that port budgets count from about 13 ps earlier than the top's own
+# registers do at the fast corner, and one input missed hold by a fraction of
+# a picosecond there. Only the repair sees the margin.
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set ports [get_ports $::env(PORT_HOLD_INPUTS)]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(PORT_HOLD_MARGIN)}] $ports
+  puts "post_cts: [llength $ports] core inputs repaired for hold with $::env(PORT_HOLD_MARGIN) ps of margin"
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew

@@ -70,6 +70,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                         $(EMBC_ROOT)/build/embc_bank/views/embc_bank_fast.lib
 export HOLD_SLACK_MARGIN = 10
+# Inputs on the core clock take 25 ps more for hold, for timing across the
+# hierarchy (post_cts.tcl).
+export PORT_HOLD_MARGIN = 25
+export PORT_HOLD_INPUTS = lkp_valid lkp_data* sum_ready axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast inv_valid inv_key* scan_in*
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
