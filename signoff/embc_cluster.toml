@@ -91,6 +91,18 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# Fixed fields of the AXI read address
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every fetch is one 128-byte aligned row in eight 16-byte INCR beats, so the low address bits, length, size and burst are fixed by the interface"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "lkp_data[45]", "lkp_data[46]", "lkp_data[47]"]
+reason = "a transfer is taken on HTRANS[1] alone, since SEQ and NONSEQ are handled alike and IDLE and BUSY alike, and the lookup's top three bits are reserved"
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
