@@ -210,9 +210,11 @@ and must stop on that fault's counterexample.
        costs 8 cycles a bank for each bag.
      - medium
      - Drain beats are read beside the untouched first-row writes, which
-       read no partial. The run now measures 487. Still open: the rest of
-       the loss comes from one drain buffer a bank and one bag drained at
-       a time.
+       read no partial. The run now measures 487. Still open: a trial that
+       requested drains ahead into a 12-beat queue a bank reached 497 to
+       499 for 1,050 more flops a bank, which the fixed partition outline
+       cannot take, and was not adopted. The figure and the three designs
+       tried are in the specification's throughput table.
      - ``+test=workload``
    * - A1
      - The first synthesis of the top gives 13,357 core-domain flops. With

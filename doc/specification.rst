@@ -1294,6 +1294,9 @@ specification's goal is 500.
      - 487 to 489
    * - As the design, with a 256-cycle bound (not adopted)
      - 489 to 492
+   * - Drains requested ahead, up to four bags, into a 12-beat drain queue
+       a bank with a 128-cycle bound (not adopted)
+     - 497 to 499
 
 The loss is in the drain. At full hit rate the partial-sum read port is
 exactly full, so a drain that waited for idle cycles found none and
@@ -1302,6 +1305,19 @@ bag. Reading drain beats beside the untouched first-row writes recovers most
 of that. The rest comes from the single drain buffer of each bank and from
 draining one bag at a time, so a drain often misses the next bag's first-row
 window and preempts. The goal of 500 is not yet met.
+
+The third design in the table removes that loss. A count of the sum engine's
+cycles over the window (seed 12) found 164 to 231 cycles a bank lost to
+forced drains with the design, and 0 to 14 with the drains requested ahead.
+Every bank then sums 996 to 1,000 rows in the 1,000 it can, and the figure
+is 497 to 499 for seeds 12, 1, 2 and 3. What remains comes from the
+workload's spread over the banks: a bag's rows beyond a multiple of four go
+to random banks, so over the window one bank is given a few more than a
+quarter of the lookups, and the input waits on its credits. The change costs
+1,050 flops a bank (four more 257-bit drain entries and their control), about
+500 um2 of cells, which the fixed partition outline cannot take at the 56%
+start utilization. It was therefore not adopted, and the goal stays open with
+the design's 487.
 
 RTL freeze
 ----------
