@@ -91,6 +91,49 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# Register access handshake between the fabric and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_ahb.req_reg", "u_regs_core.ack_reg", "u_regs_core.irq_level_reg"]
+reason = "the request and acknowledge levels and the interrupt level each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_ahb.req_write_reg", "u_regs_ahb.req_index_reg", "u_regs_ahb.req_wdata_reg"]
+reason = "the access's direction, register index and write data are held from the request until its acknowledge, and the core clock takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core.ack_rdata_reg"]
+reason = "the read data is held from the acknowledge until the next request, and the fabric clock takes it only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second", "u_regs_ahb.u_core_reset_sync.first"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second"]
+modes = ["func"]
+reason = "the synchronized core reset clears the fabric clock's own two-flop synchronizer of it"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_regs_core.u_fab_reset_sync.first", "u_regs_core.u_fab_reset_sync.second"]
+modes = ["func"]
+reason = "the fabric reset enters the core clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the reset's assertion passes the synchronizer's clear at once and forces the port handshakes and the output stage's gate low, as the interface requires; each register it reaches is also reset synchronously while the reset is held, and the release is synchronized"
+
 # Fixed fields of the AXI read address
 [[allow]]
 what = "constant_output"
