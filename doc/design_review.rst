@@ -150,7 +150,8 @@ and must stop on that fault's counterexample.
      - The sign-off loads each hardened partition instance with the power
        of its own run by default, and the top's analysis is checked to
        include it.
-     - IR-drop analysis of the top level (not run yet)
+     - The cluster's whole sign-off run (``ir``), which reads the bank's
+       own power from the bank's sign-off run
    * - S3
      - An invalidate reaches a bank while its tag stage waits for the answer
        to a miss of the same key. Only the miss queue knows that the entry
@@ -166,7 +167,7 @@ and must stop on that fault's counterexample.
      - HREADYOUT is high during reset. ``fab_rst_n`` is released
        synchronously to ``fab_clk`` and resets the AHB port directly, so an
        access in the first cycle after it rises is taken.
-     - ``+test=fab_reset``, four-state reset simulation (not run yet)
+     - ``+test=fab_reset``, four-state reset simulation (passes)
    * - M1
      - A lookup of K misses and is allocated entry 1. An invalidate of K
        reaches the bank before the miss queue, and a second lookup of K,
@@ -273,10 +274,16 @@ Runs made
    * - Floorplan and placement of both levels
      - Made. The floorplan check in CI covers pins, keep-outs and chains.
    * - Clock tree, routing and GDS of both levels
-     - Made. The bank's whole sign-off run passes every layout, deck and
-       timing check; the cluster's is listed in the sign-off pending list.
+     - Made. The bank's whole sign-off run ends in SIGNOFF PASS. The
+       cluster's result is in the README's table of targets.
    * - Four-state reset simulation
-     - See the sign-off pending list.
+     - Passes for seeds 1 to 3: no control output is unknown after either
+       reset.
    * - Static IR-drop analysis
-     - The bank's drop is 0.43% against its 1% share. The top's is listed
-       in the sign-off pending list.
+     - The bank's drop is 0.43% against its 1% share. The top's figure is
+       in the README's table of targets.
+   * - Scan shift simulation of the routed netlists
+     - All 96 chains shift (16 a bank, 32 at the top). A netlist with one
+       scan input cut fails on exactly that chain.
+   * - Flat timing and cluster-wide skew
+     - Both pass at SS and FF in both modes (README's table of targets).

@@ -63,8 +63,11 @@ stage before it.
      - both
      - ``constraints/LEVEL.shift.sdc``
 
-SPEF is not yet among the hand-off files. The flow's extraction of each
-level stays in that level's results folder as ``6_final.spef``.
+``make handoff`` gathers these files, the routed netlist and GDS of each
+level and its SPEF under ``build/handoff/LEVEL``. The SPEF is the flow's own
+extraction of the routed database at one corner. Sign-off extracts each
+corner again, so for timing at the slow and fast corners use the Liberty
+views or extract the routed database yourself.
 
 The macros of the kit (``fakeram_256x64``, ``fakeram_32x46``,
 ``fakeregfile_128x64``, ``fakeram7_256x32``) have typical views only, so

@@ -79,3 +79,13 @@ means the stage was not reached.
      - 163 edges over the adjusted capacity, none full
      - 0
      - 456.192 x 212.49 um
+   * - `r07 <r07_bank_signoff.rst>`_
+     - a722b1d
+     - embc_bank
+     - whole sign-off, SIGNOFF PASS
+     - +83.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 195.48 x 99.9 um, 59% after routing
