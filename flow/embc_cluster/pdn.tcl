@@ -21,6 +21,12 @@ foreach name {M5 M6 M7 M8 M9} {
 }
 
 # Rails on M1 and M2, M5 and M6 straps, M7 straps off the kept tracks, M8 and M9 mesh
+# The top's grid also carries the four partitions' current, about 470 mA at
+# the typical corner, down to their M6 pins. On a 20 um M8 and M9 mesh with M7
+# straps every 2.56 um that dropped 6.1% against the top's 2% share, mostly
+# along M8 and along the partitions' own M6 pins between M7 straps. M8 and M9
+# carry power alone, so they take a 6.4 um mesh, and the M7 straps stand
+# every 1.28 um.
 # M7's kept tracks lie every 0.256 um, which leaves no room for a wide strap
 # beside them, so the M7 straps are single wires on ordinary tracks: VDD on
 # the second track after a kept one, VSS on the second after the next.
@@ -36,9 +42,9 @@ add_pdn_stripe -grid cluster_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -
 add_pdn_stripe -grid cluster_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid cluster_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid cluster_grid -layer M7 -width 0.032 -spacing 0.224 -pitch 2.56 -offset $m7_offset
-add_pdn_stripe -grid cluster_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid cluster_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid cluster_grid -layer M7 -width 0.032 -spacing 0.224 -pitch 1.28 -offset $m7_offset
+add_pdn_stripe -grid cluster_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid cluster_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
 add_pdn_connect -grid cluster_grid -layers {M1 M2}
 add_pdn_connect -grid cluster_grid -layers {M2 M5}
 add_pdn_connect -grid cluster_grid -layers {M5 M6}
