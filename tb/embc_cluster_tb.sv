@@ -1293,6 +1293,7 @@ module embc_cluster_tb;
       lookup_pct = 85;
     end
     test_victim();
+    test_busy_way();
   endtask
 
   // A key in the given set whose counters no lookup has raised and that
@@ -1374,6 +1375,83 @@ module embc_cluster_tb;
                           fetches, low));
       end
     end
+  endtask
+
+  // A way that a queued row still has to read is no victim, even once an
+  // invalidate has left it invalid. One hit of the way waits behind nine hits
+  // of other sets in the bank while an invalidate clears it, so a new key of
+  // tier 0 finds no candidate and is streamed, and is admitted to that way
+  // only on its second lookup. Each round queues 11 rows in the bank, so the
+  // eight rounds of each way put the waiting row in every queue place.
+  task automatic test_busy_way();
+    key_t residents[$];
+    key_t fillers[$];
+    key_t newcomer;
+    key_t bag[$];
+    int bank;
+    int place;
+    int filler_place;
+    int way;
+    int lookups_before;
+    int fetches;
+    bank = random_range(0, 3);
+    place = empty_set_in_bank(bank);
+    if (place < 0) begin
+      fault("busy way: no empty set left");
+      return;
+    end
+    for (int i = 0; i < 4; i++)
+      residents.push_back(untouched_key(place, residents));
+    foreach (residents[i])
+      claim_key(residents[i]);
+
+    // Fill ways 0 to 3 in order, and cache three keys of other sets
+    bag = residents;
+    push_bag(bag);
+    for (int i = 0; i < 3; i++) begin
+      filler_place = bank * 32 + random_range(0, 31);
+      for (int n = 0; n < 32 && (filler_place == place || set_population[filler_place] >= 3); n++)
+        filler_place = bank * 32 + (filler_place + 1) % 32;
+      if (filler_place == place || set_population[filler_place] >= 3) begin
+        fault("busy way: no set with a free way left for the other rows");
+        return;
+      end
+      fillers.push_back(fresh_key(bank, filler_place % 32));
+    end
+    bag = fillers;
+    push_bag(bag);
+    wait_idle(5000, "busy way residents");
+
+    lookup_pct = 100;
+    for (int round = 0; round < 32; round++) begin
+      way = round / 8;
+      newcomer = untouched_key(place, residents);
+      claim_key(newcomer);
+
+      // Queue a hit of the way behind nine hits of other sets
+      bag.delete();
+      for (int n = 0; n < 9; n++)
+        bag.push_back(fillers[n % 3]);
+      bag.push_back(residents[way]);
+      lookups_before = model.lookups;
+      push_bag(bag);
+      wait_accepted(lookups_before + 10, 500);
+
+      // Invalidate the way while its hit waits, then miss in the set
+      core_cycles(36);
+      invalidate_queue.push_back(residents[way]);
+      push_single(newcomer);
+      wait_idle(5000, "busy way newcomer");
+      push_single(newcomer);
+      wait_idle(5000, "busy way newcomer again");
+      fetches = model.fetch_time.exists(newcomer) ? model.fetch_time[newcomer].size() : 0;
+      if (fetches != 2)
+        fault($sformatf("busy way %0d, round %0d: new key %h fetched %0d times for two lookups; the way was busy at the first and free at the second",
+                        way, round, newcomer, fetches));
+      residents[way] = newcomer;
+    end
+    lookup_pct = 85;
+    $display("[%0t] busy way: 32 rounds in set %0d of bank %0d", $time, place % 32, bank);
   endtask
 
   // Interrupt and the key of the first error
