@@ -1293,7 +1293,8 @@ module embc_cluster_tb;
       lookup_pct = 85;
     end
     test_victim();
-    test_busy_way();
+    for (int bank = 0; bank < 4; bank++)
+      test_busy_way(bank);
   endtask
 
   // A key in the given set whose counters no lookup has raised and that
@@ -1382,23 +1383,29 @@ module embc_cluster_tb;
   // of other sets in the bank while an invalidate clears it, so a new key of
   // tier 0 finds no candidate and is streamed, and is admitted to that way
   // only on its second lookup. Each round queues 11 rows in the bank, so the
-  // eight rounds of each way put the waiting row in every queue place.
-  task automatic test_busy_way();
+  // eight rounds of each way put the waiting row in every queue place. Each
+  // bank has its own queue, so every bank is taken in turn.
+  task automatic test_busy_way(input int bank);
     key_t residents[$];
     key_t fillers[$];
     key_t newcomer;
     key_t bag[$];
-    int bank;
     int place;
     int filler_place;
     int way;
     int lookups_before;
     int fetches;
-    bank = random_range(0, 3);
     place = empty_set_in_bank(bank);
+
+    // Clear a used set when no set is empty
     if (place < 0) begin
-      fault("busy way: no empty set left");
-      return;
+      place = bank * 32 + random_range(0, 31);
+      foreach (used_key[key])
+        if (bank_of(key) * 32 + set_of(key) == place)
+          invalidate_queue.push_back(key);
+      while (invalidate_queue.size() != 0)
+        core_cycles(1);
+      wait_idle(5000, "busy way set cleared");
     end
     for (int i = 0; i < 4; i++)
       residents.push_back(untouched_key(place, residents));
@@ -2112,6 +2119,8 @@ module embc_cluster_tb;
 
     control = 32'h1;
     halve_period = 32'h0;
+    if (test_name == "race")
+      watchdog_us = 150;
     if (test_name == "workload") begin
       control = 32'h3;
       halve_period = 32'd512;
