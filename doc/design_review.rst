@@ -37,7 +37,7 @@ and must stop on that fault's counterexample.
        bit. An invalidate turns a pending tag into reserved, which matches
        no key and is no victim until the stale fill's replays have read it.
      - ``msg.m`` (``msg_r1_reserved``, ``msg_r1_busy``),
-       ``+test=invalidate``
+       ``+test=invalidate``, ``+test=race``
    * - R2
      - A bag's first contribution in a bank is a streamed beat 0. With one
        touched bit for each slot, a later hit of the bag adds its beats 1 to

@@ -1369,7 +1369,9 @@ what the command does not measure:
 
 Coverage and mutants come from every run of the cluster testbench, and run
 on every landing. Four branches that no input reaches are excluded in the
-sign-off configuration, each with its reason.
+sign-off configuration, each with its reason. The figures below are from the
+sign-off command's bench, coverage and mutants checks on each level, with the
+testbench whose ``race`` run has the busy-way rounds in one bank.
 
 .. list-table::
    :header-rows: 1
@@ -1381,18 +1383,22 @@ sign-off configuration, each with its reason.
      - Mutants, all modules
      - Mutants, control logic
    * - ``embc_cluster``
-     - 99.1%
-     - 99.3%
+     - 100% (1,417)
+     - 100% (605)
      - 28 of 30
      - 18 of 20
    * - ``embc_bank``
-     - 98.1%
-     - 99.6%
-     - 28 of 30
+     - 100% (524)
+     - 100% (249)
+     - 29 of 30
      - 17 of 20
 
-The sign-off command's bars are 26 of 30 and 14 of 20. These mutants
-survive:
+The sign-off command's bars are 26 of 30 and 14 of 20. The busy-way rounds
+queue one hit of a way behind nine hits of other sets in its bank, invalidate
+the way, and then miss in its set, so that the way is busy but invalid. The
+new key must be streamed and then admitted on its second lookup. Each way
+takes eight rounds, which put the hit in every place of the sum engine queue.
+These mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -1408,23 +1414,24 @@ survive:
      - Bit 22 of the fill-error counter stuck at 0
      - Only millions of fill errors reach it.
    * - cluster
-     - The busy probe of one way reads the set of the neighbouring sum
-       engine queue slot
-     - It changes an outcome only when a miss chooses that way as its
-       victim while a row queued at that one slot still has to read it.
-       No bench run brings this about.
+     - The busy probe of way 1 in bank 1 reads the set of the neighbouring
+       sum engine queue slot
+     - The measured rounds ran in bank 3 alone. They now run in all four
+       banks, and a repeat of this mutant's ``race`` run with them fails,
+       because its new key is fetched once. The next mutants check is to
+       confirm it.
    * - cluster
-     - The miss queue writes a waiter slot past the last waiter
-     - Probably equivalent. The banks read no waiter slot beyond the
-       fill's waiter count.
-   * - bank
-     - The busy probe of way 3 never set from one queue condition
-     - As the cluster's busy-probe mutant, it needs a miss to choose way 3
-       as its victim while a queued row still has to read it.
+     - The miss queue writes a waiter slot whatever the request and merge
+       conditions
+     - Equivalent. It writes only the slot at an entry's waiter count, past
+       its last waiter, and a merge that makes that slot a waiter's writes
+       the same value in the same cycle. The banks read no slot at or beyond
+       the count.
    * - bank
      - A fill-buffer clock gate closed during reset
-     - The entry holds only beat data, which the buffer's pointers
-       qualify, and those are reset outside the gate.
+     - Equivalent. The reset clears the buffer's pointers and count, so an
+       entry is read only after its first write since the reset, and every
+       use of an unwritten entry is qualified by a count of zero.
    * - bank
      - The drain's wait count never advances
      - It matters only where a drain must be forced after its 64-cycle
