@@ -1381,8 +1381,8 @@ module embc_cluster_tb;
   // A way that a queued row still has to read is no victim, even once an
   // invalidate has left it invalid. One hit of the way waits behind nine hits
   // of other sets in the bank while an invalidate clears it, so a new key of
-  // tier 0 finds no candidate and is streamed, and is admitted to that way
-  // only on its second lookup. Each round queues 11 rows in the bank, so the
+  // tier 0 can take no way and is streamed, and is admitted to that way only
+  // on its second lookup. Each round queues 11 rows in the bank, so the
   // eight rounds of each way put the waiting row in every queue place. Each
   // bank has its own queue, so every bank is taken in turn.
   task automatic test_busy_way(input int bank);
