@@ -1371,7 +1371,8 @@ Coverage and mutants come from every run of the cluster testbench, and run
 on every landing. Four branches that no input reaches are excluded in the
 sign-off configuration, each with its reason. The figures below are from the
 sign-off command's bench, coverage and mutants checks on each level, with the
-testbench whose ``race`` run has the busy-way rounds in one bank.
+testbench whose ``race`` run has the busy-way rounds in one bank. The
+cluster's mutants were checked again once the rounds took all four banks.
 
 .. list-table::
    :header-rows: 1
@@ -1385,7 +1386,7 @@ testbench whose ``race`` run has the busy-way rounds in one bank.
    * - ``embc_cluster``
      - 100% (1,417)
      - 100% (605)
-     - 28 of 30
+     - 29 of 30
      - 18 of 20
    * - ``embc_bank``
      - 100% (524)
@@ -1413,13 +1414,6 @@ These mutants survive:
    * - cluster
      - Bit 22 of the fill-error counter stuck at 0
      - Only millions of fill errors reach it.
-   * - cluster
-     - The busy probe of way 1 in bank 1 reads the set of the neighbouring
-       sum engine queue slot
-     - The measured rounds ran in bank 3 alone. They now run in all four
-       banks, and a repeat of this mutant's ``race`` run with them fails,
-       because its new key is fetched once. The next mutants check is to
-       confirm it.
    * - cluster
      - The miss queue writes a waiter slot whatever the request and merge
        conditions
