@@ -73,7 +73,9 @@ export HOLD_SLACK_MARGIN = 10
 # Inputs on the core clock take 25 ps more for hold, for timing across the
 # hierarchy (post_cts.tcl).
 export PORT_HOLD_MARGIN = 25
-export PORT_HOLD_INPUTS = lkp_valid lkp_data* sum_ready axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast inv_valid inv_key* scan_in*
+# The scan inputs stay out: one of them is on the fabric clock, and a core
+# clock input delay put on it left its hold unrepaired.
+export PORT_HOLD_INPUTS = lkp_valid lkp_data* sum_ready axi_arready axi_rvalid axi_rid* axi_rdata* axi_rresp* axi_rlast inv_valid inv_key*
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
