@@ -89,3 +89,13 @@ means the stage was not reached.
      - 0
      - 0
      - 195.48 x 99.9 um, 59% after routing
+   * - `r08 <r08_cluster_signoff.rst>`_
+     - 6d3a926
+     - embc_cluster
+     - final; whole sign-off on layout 4 not finished
+     - +49.7 (flow)
+     - 0
+     - +1.6 (flat, FF)
+     - 0
+     - 0
+     - 456.192 x 212.49 um
