@@ -35,9 +35,9 @@ corner for setup, with sign-off's in parentheses where it ran.
      - 0
    * - 4: scan inputs out of the input hold margin
      - 6d3a926
-     - +49.7
+     - +49.7 (+78.9)
      - +1.6 at FF (func), +3.9 at FF (shift)
-     - 1.84% estimated
+     - 1.84% / 1.86%
      - 0
 
 Layout 1 put the partitions on 0.192 um steps, which keep their M4 and M6
@@ -83,7 +83,19 @@ Layout 4 leaves the scan inputs out of the margin (229 core inputs take it)
 and is re-laid from the clock tree on. That run was stopped for layout 4
 before ir, drc and mutants.
 
-The whole run on layout 4 was still running when this record was written.
+The whole run on layout 4 (``signoff run signoff/embc_cluster.toml -j 4
+--record``) passed, in its first 67 minutes, every check but three::
+
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  clocks, electrical, sdc, constrained, exceptions, grid, routing, lvs,
+        equiv, rtl, crossings, structure, power, bench, coverage
+
+Sign-off's worst setup slack is +78.9 ps at SS and its worst hold +5.6 ps
+at FF (its timing reports). The static drop is 1.84% on VDD and 1.86% on VSS,
+fed over the 74 M9 pin shapes of each net. The GDS check, gatesim and mutants
+were still running: the GDS check cuts the merged GDS into 203 windows and
+took about five minutes a window at four jobs.
 
 Own checks on layout 4: the rules check (clock trunks on M6 and M7, no signal
 shape on the 1,782 kept M7 tracks, padding), the SLVT share (0%), the scan

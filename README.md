@@ -11,24 +11,25 @@ built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 
 **Status.** `embc_bank` is signed off: its whole sign-off run ends in
 SIGNOFF PASS (run r07). `embc_cluster` is routed, merged with the
-partitions' GDS and passes the project's own checks, but its whole sign-off
-run on the present layout (commit 6d3a926) has not finished, so it is not
-signed off. The previous layout's run passed every check it reached but a
-3.5 ps hold miss on one scan input, which the present layout mends (run
-r08). The figures below come from the runs named in each row (records in
-[runs/](runs/runs.rst)); a figure for a check that has not run says so.
+partitions' GDS and passes the project's own checks. Its whole sign-off run
+on the present layout (commit 6d3a926) has passed every check it has
+finished: slack, clocks, electrical, sdc, constrained, exceptions, ir,
+grid, routing, lvs, equiv, rtl, crossings, structure, power, bench and
+coverage. Its GDS check (drc, 203 windows of the merged GDS), gatesim and
+mutants had not finished, so the cluster is not signed off (run r08). The figures below come from the runs named in each row
+(records in [runs/](runs/runs.rst)).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +83.6 ps (sign-off) | r07 |
 | core clock, hold slack at FF, `embc_bank` | 0 ps | +7.7 ps (sign-off) | r07 |
-| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +49.7 ps in the flow; sign-off not finished | r08 |
-| core clock, hold slack at FF, `embc_cluster` | 0 ps | sign-off not finished | r08 |
+| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +78.9 ps (sign-off) | r08 |
+| core clock, hold slack at FF, `embc_cluster` | 0 ps | +5.6 ps (sign-off) | r08 |
 | flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +71.8 ps (func, SS), hold +1.6 ps (func, FF), hold +3.9 ps (shift, FF) | r08 |
 | clock skew across the cluster, partition registers included | 100 ps | 69.1 ps (SS), 39.2 ps (FF) | r08 |
-| static IR drop, partition / top | 1% / 2% | 0.43% / 1.84% (the same solver with sign-off's resistances; sign-off not finished) | r07, r08 |
-| router and DRC violations | 0 | 0 / 0 (router); sign-off not finished | r07, r08 |
-| LVS | clean | clean / sign-off not finished | r07, r08 |
+| static IR drop, partition / top | 1% / 2% | 0.43% / 1.84% VDD, 1.86% VSS (sign-off) | r07, r08 |
+| router and DRC violations | 0 | 0 / 0 (router and sign-off's routing check); GDS check not finished | r07, r08 |
+| LVS | clean | clean / clean | r07, r08 |
 | cells, `embc_bank` | estimate 25,000, limit 50,000 | 21,698 logic cells, 6,570 registers | r07 |
 | cells, `embc_cluster` own | estimate 19,000, limit 38,000 | 42,405 synthesized (the size check allows 1.5 times the limit) | r08 |
 | partition utilization at the start of placement | 56% | 56% (59% after routing) | r07 |
