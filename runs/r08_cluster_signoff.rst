@@ -95,7 +95,14 @@ Sign-off's worst setup slack is +78.9 ps at SS and its worst hold +5.6 ps
 at FF (its timing reports). The static drop is 1.84% on VDD and 1.86% on VSS,
 fed over the 74 M9 pin shapes of each net. The GDS check, gatesim and mutants
 were still running: the GDS check cuts the merged GDS into 203 windows and
-took about five minutes a window at four jobs.
+took about five minutes a window at four jobs. gatesim then passed (24 of
+24 items). The GDS check had finished 36 windows when this record was
+written. Those windows hold markers of the rules that the bank's passing GDS
+check also had (V4.M5.AUX.2, V5.M6.AUX.2, LIG.S.4-5, M4.S.5 and others) and
+of three that it had not: V7.M8.AUX.2 (20,274, vias narrower than the wide
+M8 straps of the top's grid), M5.W.5 (10) and V1.M2.EN.2 (6). Whether sign-off
+counts them among the rules that stock blocks break is not known until the
+check ends.
 
 Own checks on layout 4: the rules check (clock trunks on M6 and M7, no signal
 shape on the 1,782 kept M7 tracks, padding), the SLVT share (0%), the scan

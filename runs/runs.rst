@@ -92,10 +92,10 @@ means the stage was not reached.
    * - `r08 <r08_cluster_signoff.rst>`_
      - 6d3a926
      - embc_cluster
-     - final; whole sign-off on layout 4 not finished
-     - +49.7 (flow)
+     - whole sign-off, all but drc and mutants passed
+     - +78.9
      - 0
-     - +1.6 (flat, FF)
+     - +5.6
      - 0
      - 0
      - 456.192 x 212.49 um

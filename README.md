@@ -15,8 +15,9 @@ partitions' GDS and passes the project's own checks. Its whole sign-off run
 on the present layout (commit 6d3a926) has passed every check it has
 finished: slack, clocks, electrical, sdc, constrained, exceptions, ir,
 grid, routing, lvs, equiv, rtl, crossings, structure, power, bench and
-coverage. Its GDS check (drc, 203 windows of the merged GDS), gatesim and
-mutants had not finished, so the cluster is not signed off (run r08). The figures below come from the runs named in each row
+coverage, gatesim. Its GDS check (drc, 203 windows of the merged GDS at
+about five minutes each) had not finished, so the cluster is not signed off
+(run r08). The figures below come from the runs named in each row
 (records in [runs/](runs/runs.rst)).
 
 | target (the specification's) | limit | measured | run |
@@ -51,13 +52,25 @@ flat timing, cluster-wide skew, the manufacturability rules (clock trunks,
 kept M7 tracks, padding), SLVT share, scan shift of every chain and the
 four-state reset simulation.
 
-Open, and listed in [signoff/pending](signoff/pending):
+Open:
 
-- Throughput. The workload run measures 487 rows per 1,000 cycles against
+- Throughput, listed in [signoff/pending](signoff/pending). The workload run measures 487 rows per 1,000 cycles against
   the goal of 500. Three drain designs were tried (455, 487, and 497 to
   499); the last needs 1,050 more flops a bank than the fixed partition
   outline holds, so it was not adopted. The specification's section on size
   and throughput gives the cause.
+
+- The cluster's GDS check has not run to its end. Its first 36 windows
+  hold markers of one rule that the bank's GDS has none of, V7.M8.AUX.2 (a
+  V7 via narrower than the wide M8 strap it sits in), from the top's grid.
+  The bank passed with the same kind of marker on V4 and V5 under its wide
+  straps, which sign-off counts among the rules that stock blocks break; it
+  is not known yet whether it counts this one so.
+- The bank's whole sign-off run (r07) was made before the last testbench
+  change, which added the busy-way rounds to the `race` run. The RTL and
+  layout are unchanged since; bench, coverage and mutants with the new
+  testbench pass at both levels in the landing checks, but no new whole run
+  was made.
 
 Also noted, without a failing check: the top's own logic is about twice its
 estimate (see the specification), and the core reset's asynchronous
