@@ -308,11 +308,12 @@ The inputs are timed as driven by a ``BUFx2`` and the outputs as loaded by
 Sign-off state
 --------------
 
-The design is not signed off. Both levels have been taken through clock
+The design is not signed off. The partition's whole sign-off run passes.
+The cluster's passes every check but the GDS check of the merged layout,
+which has not yet run to its end. Both levels have been taken through clock
 tree, routing, fill and GDS, and the views above are written from those
 databases. The design is signed off when one rebuild of every level gives a
-sign-off pass at each level and the project's own checks pass, which has not
-happened yet. The README's table of targets gives every measured
+sign-off pass at each level and the project's own checks pass. The README's table of targets gives every measured
 figure against its limit, and ``signoff/pending`` lists each check that is
 still missed, with its figure. Until both are clear, treat every figure in
 these notes that comes from the layout (outline, pin positions, track
