@@ -309,8 +309,9 @@ Sign-off state
 --------------
 
 The design is not signed off. The partition's whole sign-off run passes.
-The cluster's passes every check but the GDS check of the merged layout,
-which has not yet run to its end. Both levels have been taken through clock
+The cluster's passes every check it has finished. Its GDS check of the
+merged layout and its mutants check have not yet run to their end, and the
+mutants pass in the landing checks. Both levels have been taken through clock
 tree, routing, fill and GDS, and the views above are written from those
 databases. The design is signed off when one rebuild of every level gives a
 sign-off pass at each level and the project's own checks pass. The README's table of targets gives every measured
