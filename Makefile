@@ -9,14 +9,14 @@ include checks/checks.mk
 
 
 .DEFAULT_GOAL := help
-.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster signoff-checks
+.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster
 
 help:
 	@echo "make test        checks run on every landing (function, bank flow to global placement, early sign-off)"
 	@echo "make lint        lint of the RTL"
 	@echo "make model       protocol models (not in CI)"
 	@echo "make place-all   both levels through global placement, with reports and pictures"
-	@echo "make signoff     both levels to GDS and the whole sign-off run of each"
+	@echo "make signoff     both levels to GDS, the whole sign-off run of each and the own checks"
 
 # RTL lint
 lint:
@@ -59,11 +59,21 @@ handoff: bank-views cluster-views
 	done
 
 # Sign-off of every level from a clean checkout, then the project's own checks
-# One whole run at a time: each can take most of the machine's memory.
-signoff: signoff-checks
+# Each step runs even after an earlier one fails, so that one rebuild shows
+# every miss, and the target fails at its end. One whole run at a time: each
+# can take most of the machine's memory.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
+	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-bank"; \
+	$(MAKE) --no-print-directory cluster-views handoff || failed="$$failed cluster-views"; \
+	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-cluster"; \
+	for check in checks fourstate scanshift test-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
 signoff-bank: bank-views
 	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES)
-signoff-cluster: signoff-bank cluster-views
+signoff-cluster: cluster-views
 	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES)
-signoff-checks: signoff-cluster handoff
-	$(MAKE) --no-print-directory checks fourstate scanshift test-floorplan
