@@ -275,13 +275,15 @@ Runs made
      - Made. The floorplan check in CI covers pins, keep-outs and chains.
    * - Clock tree, routing and GDS of both levels
      - Made. The bank's whole sign-off run ends in SIGNOFF PASS. The
-       cluster's result is in the README's table of targets.
+       cluster's passes every check and stays open on the throughput goal
+       alone (row W1), run r09.
    * - Four-state reset simulation
      - Passes for seeds 1 to 3: no control output is unknown after either
        reset.
    * - Static IR-drop analysis
-     - The bank's drop is 0.43% against its 1% share. The top's figure is
-       in the README's table of targets.
+     - The bank's drop is 0.43% against its 1% share, and the top's 1.84%
+       (VDD) and 1.86% (VSS) against its 2% (sign-off, r08; passed again
+       in r09).
    * - Scan shift simulation of the routed netlists
      - All 96 chains shift (16 a bank, 32 at the top). A netlist with one
        scan input cut fails on exactly that chain.

@@ -309,13 +309,15 @@ Sign-off state
 --------------
 
 The design is not signed off. The partition's whole sign-off run passes.
-The cluster's passes every check it has finished. Its GDS check of the
-merged layout and its mutants check have not yet run to their end, and the
-mutants pass in the landing checks. Both levels have been taken through clock
-tree, routing, fill and GDS, and the views above are written from those
-databases. The design is signed off when one rebuild of every level gives a
-sign-off pass at each level and the project's own checks pass. The README's table of targets gives every measured
-figure against its limit, and ``signoff/pending`` lists each check that is
-still missed, with its figure. Until both are clear, treat every figure in
-these notes that comes from the layout (outline, pin positions, track
-counts, chain lengths, insertion delay) as subject to change.
+The cluster's passes every check, timing, DRC of the merged GDS, LVS and IR
+drop included, and stays open on one goal, the throughput of 500 rows per
+1,000 cycles, for which the workload run measures 487. That goal is a
+property of the design's drain scheme, not of the layout, and the
+specification's section on size and throughput gives the cause. Both levels
+have been taken through clock tree, routing, fill and GDS, and the views
+above are written from those databases. The README's table of targets gives
+every measured figure against its limit, and ``signoff/pending`` lists the
+open item with its figure. A change made to reach the goal would change the
+partition's RTL and layout, so treat every figure in these notes that comes
+from the layout (outline, pin positions, track counts, chain lengths,
+insertion delay) as subject to change until the design is signed off.

@@ -109,3 +109,6 @@ shape on the 1,782 kept M7 tracks, padding), the SLVT share (0%), the scan
 shift of all 96 chains and the four-state reset simulation pass. Flat timing (the flow's parasitics of the top, sign-off's
 of the partition) passes at SS and FF in both modes, and the cluster-wide
 skew is 69.1 ps at SS and 39.2 ps at FF, partition registers included.
+
+The whole run on layout 4 was repeated with 12 jobs and reached its end in
+r09.

@@ -99,3 +99,23 @@ means the stage was not reached.
      - 0
      - 0
      - 456.192 x 212.49 um
+   * - `r09 <r09_whole_signoff.rst>`_
+     - 6d3a926
+     - embc_cluster
+     - whole sign-off to its end, SIGNOFF OPEN on the throughput goal alone
+     - +78.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 456.192 x 212.49 um
+   * - `r09 <r09_whole_signoff.rst>`_
+     - a722b1d
+     - embc_bank
+     - whole sign-off with the present testbench, SIGNOFF PASS
+     - +83.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 195.48 x 99.9 um, 59% after routing

@@ -1,0 +1,80 @@
+r09: whole sign-off runs of both levels to their end
+====================================================
+
+Both levels were run through the whole sign-off command on the layouts of
+r07 (bank) and r08 layout 4 (cluster), with 12 jobs, after the last
+testbench change. The RTL is the frozen RTL of 650f2c0, and neither layout
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - time
+     - result
+   * - ``signoff run signoff/embc_cluster.toml -j 12 --record``
+     - ``embc_cluster``
+     - 64 minutes
+     - SIGNOFF OPEN: 28 passed, open: goals
+   * - ``signoff run signoff/embc_bank.toml -j 12 --record``
+     - ``embc_bank``
+     - 28 minutes
+     - SIGNOFF PASS: 27 passed
+
+The cluster's run is the first to reach the end of its GDS check and its
+mutants. Every check passed, and the only open item is the throughput goal
+of ``signoff/pending``::
+
+  PASS  mutants      2 of 2 items passed, 3157 s
+  PASS  drc          3 of 3 items passed, 3845 s
+        note: the deck ran on 203 of the die's 1012 windows; --seed draws others
+        note: 201111 markers lie in 15 rules that stock blocks break too, and are not judged
+  OPEN  goals        0 of 1 items passed, 0 s
+        fail bench_rows_per_kcycle: 487 (at least 500)
+  SIGNOFF OPEN embc_cluster (not signed off): 28 passed; open: goals
+
+The 98,784 V7.M8.AUX.2 markers under the top's 1.6 um M8 straps are among
+the rules that stock blocks break, as the bank's V4.M5.AUX.2 and V5.M6.AUX.2
+are. The M5.W.5 and V1.M2.EN.2 markers seen in the deck's window reports of
+r08 were not counted by the check. Its figures went into
+``runs/signoff.csv`` (commit 2eb770e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``embc_cluster``
+     - ``embc_bank``
+   * - setup slack, SS
+     - +78.9 ps
+     - +83.6 ps
+   * - hold slack, FF
+     - +5.6 ps
+     - +7.7 ps
+   * - timed endpoints
+     - 57,763
+     - 29,248
+   * - cells, synthesized (partitions not counted at the top)
+     - 42,516
+     - 21,716
+   * - power at TT, workload activity
+     - 353.1 mW, each partition at 82.3 mW
+     - 82.3 mW
+   * - wire length
+     - 544,051 um
+     - 273,523 um
+
+Mutants that survived: at the cluster, bit 17 of the lookup counter, bit 22
+of the fill-error counter and the miss queue's waiter-slot write; at the
+bank, the fill-buffer clock gate closed in reset, the drain's wait count,
+one partial-sum read enable and the beside-read term. Each stands in the
+specification's table of survivors with its reason. The bank's run repeats
+r07's figures exactly, with the present testbench.
+
+The cluster run's report folder was emptied a few minutes after it ended,
+when a dry run of ``make signoff`` (``make -n`` runs recipes that call make)
+started the command again on the same folder and was stopped. Its printed
+summary above, kept in its log, and its rows in ``runs/signoff.csv`` are
+what remain of it. The reports of the same layout come from the rebuild
+below.

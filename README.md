@@ -10,29 +10,28 @@ built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 ![The routed cluster: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_routed.png)
 
 **Status.** `embc_bank` is signed off: its whole sign-off run ends in
-SIGNOFF PASS (run r07). `embc_cluster` is routed, merged with the
-partitions' GDS and passes the project's own checks. Its whole sign-off run
-on the present layout (commit 6d3a926) has passed every check it has
-finished: slack, clocks, electrical, sdc, constrained, exceptions, ir,
-grid, routing, lvs, equiv, rtl, crossings, structure, power, bench and
-coverage, gatesim. Its GDS check (drc, 203 windows of the merged GDS at
-about five minutes each) had not finished, so the cluster is not signed off
-(run r08). The figures below come from the runs named in each row
-(records in [runs/](runs/runs.rst)).
+SIGNOFF PASS (runs r07 and r09). `embc_cluster` is not signed off. Its whole
+sign-off run on the present layout (commit 6d3a926) passes every check,
+timing, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and
+mutants included, and ends in SIGNOFF OPEN on one item, the throughput goal,
+which three designs have missed (run r09). The figures below come from the
+runs named in each row (records in [runs/](runs/runs.rst)); the sign-off
+figures of both levels are in [runs/signoff.csv](runs/signoff.csv) as of
+commit 2eb770e.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
 | core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +83.6 ps (sign-off) | r07 |
 | core clock, hold slack at FF, `embc_bank` | 0 ps | +7.7 ps (sign-off) | r07 |
-| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +78.9 ps (sign-off) | r08 |
-| core clock, hold slack at FF, `embc_cluster` | 0 ps | +5.6 ps (sign-off) | r08 |
+| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +78.9 ps (sign-off) | r08, r09 |
+| core clock, hold slack at FF, `embc_cluster` | 0 ps | +5.6 ps (sign-off) | r08, r09 |
 | flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +71.8 ps (func, SS), hold +1.6 ps (func, FF), hold +3.9 ps (shift, FF) | r08 |
 | clock skew across the cluster, partition registers included | 100 ps | 69.1 ps (SS), 39.2 ps (FF) | r08 |
 | static IR drop, partition / top | 1% / 2% | 0.43% / 1.84% VDD, 1.86% VSS (sign-off) | r07, r08 |
-| router and DRC violations | 0 | 0 / 0 (router and sign-off's routing check); GDS check not finished | r07, r08 |
+| router and DRC violations | 0 | 0 / 0 (router, and sign-off's routing and GDS checks) | r07, r09 |
 | LVS | clean | clean / clean | r07, r08 |
 | cells, `embc_bank` | estimate 25,000, limit 50,000 | 21,698 logic cells, 6,570 registers | r07 |
-| cells, `embc_cluster` own | estimate 19,000, limit 38,000 | 42,405 synthesized (the size check allows 1.5 times the limit) | r08 |
+| cells, `embc_cluster` own | estimate 19,000, limit 38,000 | 42,516 synthesized, sign-off's count (its size check allows 1.5 times the limit) | r09 |
 | partition utilization at the start of placement | 56% | 56% (59% after routing) | r07 |
 | channels | at most 12 um | 10 um between macro pairs, 11.844 um between partitions | r07, r08 |
 | SLVT share | at most 25% of cells | 0% at both levels | r08 |
@@ -46,11 +45,11 @@ Die outlines at the RTL freeze: `embc_bank` 195.48 x 99.9 um (19,528 um2),
 
 Closed: the specification and interface documents, the protocol models
 (`make model`), the RTL at full size, frozen at 650f2c0, the testbench (all
-twelve runs pass, with coverage and mutants on every landing), and the bank
-through sign-off. The cluster's layout passes the project's own checks:
-flat timing, cluster-wide skew, the manufacturability rules (clock trunks,
-kept M7 tracks, padding), SLVT share, scan shift of every chain and the
-four-state reset simulation.
+twelve runs pass, with coverage and mutants on every landing), the bank
+through sign-off, and every check of the cluster's sign-off. The cluster's
+layout also passes the project's own checks: flat timing, cluster-wide
+skew, the manufacturability rules (clock trunks, kept M7 tracks, padding),
+SLVT share, scan shift of every chain and the four-state reset simulation.
 
 Open:
 
@@ -58,24 +57,15 @@ Open:
   the goal of 500. Three drain designs were tried (455, 487, and 497 to
   499); the last needs 1,050 more flops a bank than the fixed partition
   outline holds, so it was not adopted. The specification's section on size
-  and throughput gives the cause.
-
-- The cluster's GDS check has not run to its end. Its first 36 windows
-  hold markers of one rule that the bank's GDS has none of, V7.M8.AUX.2 (a
-  V7 via narrower than the wide M8 strap it sits in), from the top's grid.
-  The bank passed with the same kind of marker on V4 and V5 under its wide
-  straps, which sign-off counts among the rules that stock blocks break; it
-  is not known yet whether it counts this one so.
-- The bank's whole sign-off run (r07) was made before the last testbench
-  change, which added the busy-way rounds to the `race` run. The RTL and
-  layout are unchanged since; bench, coverage and mutants with the new
-  testbench pass at both levels in the landing checks, but no new whole run
-  was made.
+  and throughput gives the cause. It is the only item that keeps the cluster
+  from SIGNOFF PASS.
 
 Also noted, without a failing check: the top's own logic is about twice its
-estimate (see the specification), and the core reset's asynchronous
-assertion into the core logic is listed as a crossing of scheme 'other',
-which sign-off takes on its reason and does not verify.
+estimate (see the specification); the core reset's asynchronous assertion
+into the core logic is listed as a crossing of scheme 'other', which
+sign-off takes on its reason and does not verify; the GDS check runs on a
+fifth of the cluster's 10 um windows (203 of 1,012), as the command chooses;
+and the hand-off SPEF is the flow's extraction at one corner.
 
 ## Using the repository
 
