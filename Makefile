@@ -29,15 +29,18 @@ model:
 	$(MAKE) -C model model
 
 # Function checks of both levels
-test-function:
-	@for level in embc_bank embc_cluster; do \
-	  echo "test-function: $$level lock, design, bench, coverage and mutants"; \
-	  if $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$$level; then \
-	    echo "test-function: PASS $$level"; \
-	  else \
-	    echo "test-function: FAIL $$level"; exit 1; \
-	  fi; \
-	done
+# Each level is a target of its own, so that CI can run the two side by side.
+TEST_FUNCTION_LEVELS = test-function-embc_bank test-function-embc_cluster
+.PHONY: $(TEST_FUNCTION_LEVELS)
+test-function: $(TEST_FUNCTION_LEVELS)
+$(TEST_FUNCTION_LEVELS): test-function-%:
+	@echo "test-function: $* lock, design, bench, coverage and mutants"
+	@start=$$(date +%s); \
+	if $(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$*; then \
+	  echo "test-function: PASS $*, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-function: FAIL $*, $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
 
 # Repository test command
 # Run with -k, so that every check prints its verdict even after a failure.
