@@ -78,6 +78,20 @@ BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 # Bank clock tree, routing, final database, GDS and picture
 # Repair from the clock tree on works at the slow and fast corners.
 late_stages = CORNERS="slow fast"
+
+# Final report, then the GDS only where it is missing or older than the DEF
+# The stock GDS rule streams again on every call, and each stream carries a
+# new time stamp, so that a sign-off run made before the call would no longer
+# match the GDS.
+final_files = $(BUILD)/$(1)/logs/asap7/$(1)/base/6_report.log $(call results,$(1))/6_final.v $(call results,$(1))/6_final.sdc
+define final_stages
+	$(call orfs_level,$(1)) $(late_stages) $(call final_files,$(1))
+	@if [ ! -f $(call results,$(1))/6_final.gds ] || [ $(call results,$(1))/6_final.def -nt $(call results,$(1))/6_final.gds ]; then \
+	  $(call orfs_level,$(1)) $(late_stages) finish; \
+	else \
+	  echo "final: $(1) GDS is newer than its final DEF and is kept"; \
+	fi
+endef
 cts_hooks = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/padding.tcl constraints/embc_bank.sdc
 bank-cts: bank-place
 	$(call restart_stale,$(call results,embc_bank)/4_1_cts.odb,$(cts_hooks))
@@ -87,7 +101,7 @@ bank-grt: bank-cts
 bank-route: bank-grt
 	$(call orfs_level,embc_bank) $(late_stages) route
 bank-final: bank-route
-	$(call orfs_level,embc_bank) $(late_stages) finish
+	$(call final_stages,embc_bank)
 	$(MAKE) --no-print-directory $(BUILD)/embc_bank/final/embc_bank.png
 $(BUILD)/embc_bank/final/embc_bank.png: $(call results,embc_bank)/6_final.gds flow/common/save_image.tcl
 	mkdir -p $(BUILD)/embc_bank/final

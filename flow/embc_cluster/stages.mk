@@ -29,8 +29,8 @@ cluster-route: cluster-grt
 # the final DEF is written again from the final database, which keeps them.
 # A newer partition GDS redoes the merge.
 cluster-final: cluster-route
-	$(call restart_stale,$(CLUSTER_RESULTS)/6_1_merged.gds,$(BUILD)/embc_bank/final/embc_bank.gds flow/embc_cluster/final_report.tcl)
-	$(call orfs_level,embc_cluster) $(late_stages) finish
+	$(call restart_stale,$(CLUSTER_RESULTS)/6_final.gds,$(BUILD)/embc_bank/final/embc_bank.gds flow/embc_cluster/final_report.tcl)
+	$(call final_stages,embc_cluster)
 	mkdir -p $(CLUSTER_FINAL)
 	cp -p $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL)/embc_cluster.gds
 	cp -p $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_FINAL)/embc_cluster.v
