@@ -78,3 +78,26 @@ started the command again on the same folder and was stopped. Its printed
 summary above, kept in its log, and its rows in ``runs/signoff.csv`` are
 what remain of it. The reports of the same layout come from the rebuild
 below.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make SIGNOFF_CORES=12 signoff`` was then run in a fresh clone of 22d00af
+with an empty build folder. The flow rebuilt both levels cell for cell (the
+final DEF of each level equals the one above), and the bank's run ended in
+SIGNOFF PASS. The cluster's run passed every check of its own but failed
+two others::
+
+  FAIL  levels       0 of 1 items passed
+        fail embc_bank: no run of its own has judged this GDS
+  FAIL  record       15 of 16 items passed
+        fail power_mw: 23.928, recorded as 353.06 (within 7.06)
+  SIGNOFF FAIL embc_cluster (not signed off): 26 passed; failed: levels, record; open: goals
+
+Between the two runs, ``make cluster-views handoff`` called the bank's
+final stage again, and the flow's stock GDS rule streams on every call,
+with a new time stamp in the file. The cluster's run then found no bank run
+that had judged the new GDS, and counted the top's own 23.9 mW without the
+partitions' power. The final stage of each level now streams the GDS only
+when it is missing or older than the final DEF (d7b674c), and the rebuild
+was started again from a fresh clone of that commit.

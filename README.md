@@ -81,6 +81,12 @@ and the hand-off SPEF is the flow's extraction at one corner.
 | `make scanshift`, `make fourstate` | scan shift simulation of every chain, and the four-state reset simulation |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels under `build/handoff/` |
 
+`.ci/run` runs the targets of `make test`, each to its own verdict, with the
+two levels' function checks and the flow checks side by side. In a fresh
+clone of 22d00af with an empty HOME it passed all nine in 39 minutes, at low
+priority beside a whole sign-off run; the aim is 20 minutes, and the
+function checks (bench, coverage and mutants of each level) are the longest.
+
 `build/` is the output folder; it may be a link to a cache folder. The tools
 the project needs are the sign-off command `signoff` (only its SIGNOFF PASS
 signs a level off), OpenROAD-flow-scripts with OpenROAD, Yosys, KLayout and
