@@ -83,7 +83,7 @@ and the hand-off SPEF is the flow's extraction at one corner.
 
 `.ci/run` runs the targets of `make test`, each to its own verdict, with the
 two levels' function checks and the flow checks side by side. In a fresh
-clone of 22d00af with an empty HOME it passed all nine in 39 minutes, at low
+clone of d7b674c with an empty HOME it passed all nine in 39 minutes, at low
 priority beside a whole sign-off run; the aim is 20 minutes, and the
 function checks (bench, coverage and mutants of each level) are the longest.
 
