@@ -101,3 +101,57 @@ that had judged the new GDS, and counted the top's own 23.9 mW without the
 partitions' power. The final stage of each level now streams the GDS only
 when it is missing or older than the final DEF (d7b674c), and the rebuild
 was started again from a fresh clone of that commit.
+
+The second rebuild (``make SIGNOFF_CORES=12 signoff`` in a fresh clone of
+d7b674c, empty build folder, started 06:54 and through the cluster's
+sign-off by 08:42) made the same layouts and ended as it should::
+
+  SIGNOFF PASS embc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+  PASS  levels       1 of 1 items passed
+  OPEN  goals        0 of 1 items passed
+        fail bench_rows_per_kcycle: 487 (at least 500)
+  PASS  record       16 of 16 items passed
+  SIGNOFF OPEN embc_cluster (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check is not applicable there, since a clone outside the working
+tree has no locked limits beside it. The runs in the working tree above
+compared them (lock, 2 of 2 items passed). Figures from the two reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``embc_bank``
+     - ``embc_cluster``
+   * - setup slack, func, SS / FF
+     - +83.6 / +541.2 ps
+     - +78.9 / +179.3 ps
+   * - hold slack, func, SS / FF
+     - +24.5 / +7.7 ps
+     - +29.5 / +5.6 ps
+   * - setup slack, shift, SS
+     - +5,255.5 ps
+     - +931.9 ps
+   * - clock arrival (core clock, SS), skew, port skew
+     - 237.1 ps, 23.4 ps, 15.7 ps
+     - 391.2 ps, 31.2 ps (top registers), 11.7 ps
+   * - static drop
+     - 0.43% (3.0 mV)
+     - 1.86% (13.1 mV)
+   * - GDS check
+     - 0 judged markers, 16,916 in stock rules (40 of 200 windows)
+     - 0 judged markers, 201,111 in stock rules (203 of 1,012 windows)
+   * - lines, branches
+     - 100%, 100%
+     - 100%, 100%
+   * - power at TT
+     - 82.3 mW, 75.7 mW in the memories
+     - 353.1 mW, 343.1 mW in the partitions and memories
+
+The project's own checks then ran on the rebuilt layouts, now with
+sign-off's parasitics at both levels: rules and SLVT share pass at both
+levels, and the cluster-wide skew at the core clock, partition registers
+included, is 72.5 ps at SS and 41.8 ps at FF (limit 100 ps; it was 69.1
+and 39.2 ps with the flow's parasitics of the top in r08). Flat timing in
+func at SS has a worst setup slack of +78.9 ps and a worst hold slack of
++21.7 ps.

@@ -14,7 +14,10 @@ SIGNOFF PASS (runs r07 and r09). `embc_cluster` is not signed off. Its whole
 sign-off run on the present layout (commit 6d3a926) passes every check,
 timing, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and
 mutants included, and ends in SIGNOFF OPEN on one item, the throughput goal,
-which three designs have missed (run r09). The figures below come from the
+which three designs have missed (run r09). One `make signoff` from a fresh
+clone of d7b674c rebuilt both levels cell for cell and gave the same
+verdicts, SIGNOFF PASS for `embc_bank` and SIGNOFF OPEN on the goal alone
+for `embc_cluster` (r09). The figures below come from the
 runs named in each row (records in [runs/](runs/runs.rst)); the sign-off
 figures of both levels are in [runs/signoff.csv](runs/signoff.csv) as of
 commit 2eb770e.
@@ -26,7 +29,7 @@ commit 2eb770e.
 | core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +78.9 ps (sign-off) | r08, r09 |
 | core clock, hold slack at FF, `embc_cluster` | 0 ps | +5.6 ps (sign-off) | r08, r09 |
 | flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +71.8 ps (func, SS), hold +1.6 ps (func, FF), hold +3.9 ps (shift, FF) | r08 |
-| clock skew across the cluster, partition registers included | 100 ps | 69.1 ps (SS), 39.2 ps (FF) | r08 |
+| clock skew across the cluster, partition registers included | 100 ps | 72.5 ps (SS), 41.8 ps (FF), with sign-off's parasitics of both levels | r09 |
 | static IR drop, partition / top | 1% / 2% | 0.43% / 1.84% VDD, 1.86% VSS (sign-off) | r07, r08 |
 | router and DRC violations | 0 | 0 / 0 (router, and sign-off's routing and GDS checks) | r07, r09 |
 | LVS | clean | clean / clean | r07, r08 |
