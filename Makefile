@@ -75,7 +75,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: PASS"
+	echo "signoff: every step ended without a failure; each level's verdict is in its run above"
 signoff-bank: bank-views
 	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES)
 signoff-cluster: cluster-views

@@ -152,6 +152,10 @@ The project's own checks then ran on the rebuilt layouts, now with
 sign-off's parasitics at both levels: rules and SLVT share pass at both
 levels, and the cluster-wide skew at the core clock, partition registers
 included, is 72.5 ps at SS and 41.8 ps at FF (limit 100 ps; it was 69.1
-and 39.2 ps with the flow's parasitics of the top in r08). Flat timing in
-func at SS has a worst setup slack of +78.9 ps and a worst hold slack of
-+21.7 ps.
+and 39.2 ps with the flow's parasitics of the top in r08). Flat timing
+passes in both modes at both corners: worst setup +78.9 ps (func, SS), worst
+hold +1.6 ps (func, FF) and +3.8 ps (shift, FF). The four-state reset
+simulation passes for seeds 1 to 3, the scan shift passes all 16 chains of
+the bank and all 96 of the cluster, and the netlist with a cut chain fails on
+exactly that chain. The floorplan and scan target checks pass at both
+levels. The rebuild took 2 hours 21 minutes and ended with every step clean.

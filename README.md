@@ -28,7 +28,7 @@ commit 2eb770e.
 | core clock, hold slack at FF, `embc_bank` | 0 ps | +7.7 ps (sign-off) | r07 |
 | core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +78.9 ps (sign-off) | r08, r09 |
 | core clock, hold slack at FF, `embc_cluster` | 0 ps | +5.6 ps (sign-off) | r08, r09 |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +71.8 ps (func, SS), hold +1.6 ps (func, FF), hold +3.9 ps (shift, FF) | r08 |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +78.9 ps (func, SS), hold +1.6 ps (func, FF), hold +3.8 ps (shift, FF) | r09 |
 | clock skew across the cluster, partition registers included | 100 ps | 72.5 ps (SS), 41.8 ps (FF), with sign-off's parasitics of both levels | r09 |
 | static IR drop, partition / top | 1% / 2% | 0.43% / 1.84% VDD, 1.86% VSS (sign-off) | r07, r08 |
 | router and DRC violations | 0 | 0 / 0 (router, and sign-off's routing and GDS checks) | r07, r09 |
@@ -37,8 +37,8 @@ commit 2eb770e.
 | cells, `embc_cluster` own | estimate 19,000, limit 38,000 | 42,516 synthesized, sign-off's count (its size check allows 1.5 times the limit) | r09 |
 | partition utilization at the start of placement | 56% | 56% (59% after routing) | r07 |
 | channels | at most 12 um | 10 um between macro pairs, 11.844 um between partitions | r07, r08 |
-| SLVT share | at most 25% of cells | 0% at both levels | r08 |
-| scan chains | at most 500 flops, one clock each | 16 a bank and 32 at the top, longest 434; all 96 shift in simulation | r08 |
+| SLVT share | at most 25% of cells | 0% at both levels | r08, r09 |
+| scan chains | at most 500 flops, one clock each | 16 a bank and 32 at the top, longest 434; all 96 shift in simulation | r08, r09 |
 | throughput, `FIGURE rows_per_kcycle` | at least 500 | 487 (open) | r03, r07 |
 
 Die outlines at the RTL freeze: `embc_bank` 195.48 x 99.9 um (19,528 um2),
