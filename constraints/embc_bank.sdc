@@ -87,7 +87,7 @@ set_output_delay {*}$outside -min 0 $completions
 set drain_controls [get_ports {drn_req drn_slot* drn_go}]
 set_input_delay {*}$outside -max $input_budget $drain_controls
 set_input_delay {*}$outside -min 0 $drain_controls
-set partials [get_ports {drn_full prt_*}]
+set partials [get_ports {drn_ready prt_*}]
 set_output_delay {*}$outside -max $output_budget $partials
 set_output_delay {*}$outside -min 0 $partials
 

@@ -40,6 +40,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set functional_inputs [get_ports {rst lkq_valid lkq_key* lkq_set* lkq_slot* lkq_tier* inv_* msa_* fil_valid fil_entry* fil_beat* fil_data* fil_last fil_error fil_stale fil_admit fil_set* fil_way* fil_count* fil_slots* drn_req drn_slot* drn_go}]
 set_input_delay {*}$outside -max $input_budget $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
-set functional_outputs [get_ports {bank_ready lkq_credit msq_* fil_credit don_* drn_full prt_*}]
+set functional_outputs [get_ports {bank_ready lkq_credit msq_* fil_credit don_* drn_ready prt_*}]
 set_output_delay {*}$outside -max $output_budget $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -533,6 +533,24 @@ fabric reset leaves them as they are.
      - RO
      - 0
      - Bags sent on the sums port, counted at the last beat.
+   * - 0x064
+     - ``PERF_WINDOW``
+     - RW
+     - 0
+     - Core cycles left in the measurement window. A write starts a window of
+       that many cycles and clears ``PERF_ROWS`` and ``PERF_LOST0`` to
+       ``PERF_LOST3``.
+   * - 0x068
+     - ``PERF_ROWS``
+     - RO
+     - 0
+     - Rows summed by the four banks in the window.
+   * - 0x070 to 0x07C
+     - ``PERF_LOST0`` to ``PERF_LOST3``
+     - RO
+     - 0
+     - Cycles of the window in which bank 0 to 3 had a row waiting for its
+       sum engine and issued no beat of it.
 
 Bits not listed read 0 and ignore writes. A write to a read-only register
 completes with OKAY and changes nothing.
@@ -573,6 +591,18 @@ while traffic moves may lag the ports by a few cycles. After
 100 core cycles with no traffic at any port every counter equals the count
 of its events.
 
+The measurement window gives rates exactly. ``PERF_WINDOW`` counts down by
+one each core cycle to 0, and while it is above 0 ``PERF_ROWS`` adds each
+row whose sum is complete in a bank (an errored row counts too) and each
+``PERF_LOSTn`` adds each cycle in which bank ``n`` held a row for its sum
+engine, hit or fill beat, and issued none of its beats. A write of
+``PERF_WINDOW`` takes effect when it reaches the core domain, so the window
+starts a few core cycles after the AHB transfer. Rows counted in a window
+of ``N`` cycles give the rate ``1000 * PERF_ROWS / N`` rows per 1,000 cycles.
+At full hit rate and a steady stream every bank completes a row every 8
+cycles, so a window of 8,000 cycles counts 4,000 rows, one more or one less
+at its edges, and ``PERF_LOSTn`` is 0.
+
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
 
@@ -596,7 +626,7 @@ A transfer starts at a ``fab_clk`` edge with ``ahb_hsel``, ``ahb_hready`` and
      - ERROR, nothing changes.
    * - ``haddr[1:0]`` not 0
      - ERROR, nothing changes.
-   * - Address not listed (0x00C, 0x01C, 0x030 to 0x03C, 0x064 and up)
+   * - Address not listed (0x00C, 0x01C, 0x030 to 0x03C, 0x06C, 0x080 and up)
      - ERROR, nothing changes.
    * - Any access while the core is in reset, as seen in the fabric
        domain, and for 4 ``fab_clk`` cycles after the fabric domain sees

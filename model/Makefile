@@ -13,7 +13,8 @@ PASS_RUNS := msg msg_few_entries pipe_sum pipe_tag
 # runs with one fix removed: each must stop on its own counterexample
 FAIL_RUNS := msg_r1_reserved msg_r1_busy msg_r3_merge msg_r3_pend msg_r4_replay \
              msg_stale msg_invalidate_order \
-             pipe_r2_touched pipe_address_check pipe_r5_credits pipe_tag_serial
+             pipe_r2_touched pipe_address_check pipe_r5_credits pipe_tag_serial \
+             pipe_drain_room
 
 msg_SOURCE := msg.m
 msg_EDITS :=
@@ -58,6 +59,9 @@ pipe_r5_credits_EXPECT := fill buffer overflow
 pipe_tag_serial_SOURCE := pipe.m
 pipe_tag_serial_EDITS := SUM_PART:false TAG_PART:true FIX_TAG_SERIAL:false
 pipe_tag_serial_EXPECT := tag update lost or made from a stale read
+pipe_drain_room_SOURCE := pipe.m
+pipe_drain_room_EDITS := FIX_DRAIN_ROOM:false
+pipe_drain_room_EXPECT := drain beat lands in a full buffer
 
 .PHONY: model pass fail clean FORCE
 model: pass fail

@@ -7,7 +7,9 @@ const
   MAXROWS: 2;
   MAXVALUE: 7;
   FILL_DEPTH: 2;
-  DRAIN_WAIT: 2;
+  REQUESTS: 2;
+  BOUND: 2;
+  ROOM: 3;
   KEYS: 2;
   TIERS: 2;
 
@@ -21,6 +23,7 @@ const
   FIX_ADDRESS_CHECK: true;
   FIX_R5_CREDITS: true;
   FIX_TAG_SERIAL: true;
+  FIX_DRAIN_ROOM: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -37,7 +40,16 @@ type
     slot: Slot;
     beat: BeatIndex;
     value: Value;
+    first: boolean;
     done: boolean;
+  end;
+
+  -- drain beat on its way to the combine, zero when untouched
+  DrainBeat: record
+    slot: Slot;
+    beat: BeatIndex;
+    touched: boolean;
+    value: Value;
   end;
 
   BagState: enum {B_FREE, B_OPEN, B_LAST, B_DRAIN};
@@ -105,11 +117,22 @@ var
   credit_return: boolean;
   space_seen: array[0..1] of boolean;
 
-  -- drain
-  drain_active: boolean;
-  drain_slot: Slot;
+  -- drain requests, the head's next beat and its wait
+  request: array[0..REQUESTS-1] of Slot;
+  request_count: 0..REQUESTS;
   drain_beat: BeatIndex;
-  drain_wait: 0..DRAIN_WAIT;
+  drain_wait: 0..BOUND;
+
+  -- drain buffer: the beat granted last cycle, queued beats, beats of the head bag sent
+  landing_valid: boolean;
+  landing: DrainBeat;
+  buffer: array[0..ROOM-1] of DrainBeat;
+  buffer_count: 0..ROOM;
+  sent: 0..BEATS-1;
+
+  -- bags requested and not yet sent, in request order
+  order: array[0..SLOTS-1] of Slot;
+  order_count: 0..SLOTS;
 
   -- tag port of one set and one way, with the value that ordered updates give
   tag: TagEntry;
@@ -144,20 +167,20 @@ begin
 end;
 
 -- issue one beat into a partial; a touched address is read, added and written
+-- The touched bit is tested here and set a cycle later, as in the sum engine.
 procedure Issue(s: Slot; b: BeatIndex; done: boolean; var o: Op);
 var
   v: Value;
 begin
-  if Touched(s, b) then
-    assert !Busy(s, b) "read-add-write overlaps another on one address";
-    assert !isundefined(part[s][b]) "partial read before any write";
-    v := part[s][b] + 1;
-  else
+  assert !Busy(s, b) "read-add-write overlaps another on one address";
+  o.first := !Touched(s, b);
+  if o.first then
     assert !written[s][b] "untouched address written twice in one bag";
     written[s][b] := true;
-    touched[s][b] := true;
-    slot_touched[s] := true;
     v := 1;
+  else
+    assert !isundefined(part[s][b]) "partial read before any write";
+    v := part[s][b] + 1;
   end;
   o.valid := true;
   o.slot := s;
@@ -254,30 +277,35 @@ begin
   return n;
 end;
 
--- one clock cycle
+-- the head bag may leave once all its beats are queued
+function MayLeave(): boolean;
+begin
+  return buffer_count > 0 & buffer_count + sent >= BEATS;
+end;
+
+-- one clock cycle of the sum pipeline
 -- hit: a row enters the sum engine queue for that slot (SLOTS: none)
 -- start: a streamed fill starts (0 none, 1..SLOTS one waiter, then two waiters)
 -- beat: the AXI side offers the next beat
 -- last: a slot's last lookup is seen (SLOTS: none)
--- top: a tag operation starts (0 none)
-ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotChoice; top: 0..8 do
+-- ask: the top requests a bag's drain (SLOTS: none)
+-- leave: the top sends the head bag's next beat
+ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotChoice;
+        ask: SlotChoice; leave: boolean do
   rule "cycle"
-    -- inputs allowed in this run
-    (SUM_PART | (hit = SLOTS & start = 0 & !beat & last = SLOTS))
-    & (TAG_PART | top = 0)
+    SUM_PART
 
     -- rows go to free or open bags with room, a fill starts when the AXI side is idle
     & (hit = SLOTS | (!queued & Open(hit)))
     & (start = 0 | !axi_active)
     & forall s: Slot do Extra(s, hit, start) = 0 | (Open(s) & rows[s] + Extra(s, hit, start) <= MAXROWS) endforall
 
-    -- the last lookup of a bag closes it
-    & (last = SLOTS | (bag[last] = B_OPEN & Extra(last, hit, start) = 0))
+    -- the last lookup closes a bag, which may have no row in this bank
+    & (last = SLOTS | (Open(last) & Extra(last, hit, start) = 0))
 
-    -- tag operations only where the tag stage would issue them
-    & (top = 0 | !tag_op.valid | !FIX_TAG_SERIAL)
-    & (top != 7 | reference.pending)
-    & (top != 8 | !reference.pending)
+    -- the top asks for a bag once it is complete here, in any order and after any delay
+    & (ask = SLOTS | (bag[ask] = B_LAST & outstanding[ask] = 0))
+    & (!leave | MayLeave())
   ==>
   var
     land: Op;
@@ -286,20 +314,41 @@ ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotC
     port_read: boolean;
     f: FillBeat;
     s: Slot;
-    t: TagOp;
+    held: 0..ROOM+1;
+    offered: boolean;
+    zero: boolean;
+    ready: boolean;
+    preempt: boolean;
+    granted: boolean;
+    grant: DrainBeat;
+    out: DrainBeat;
     credits_before: 0..FILL_DEPTH;
   begin
     new.valid := false;
 
-    -- drain takes a free read cycle, or preempts after waiting
-    issued := false;
-    port_read := false;
-    if drain_active & drain_wait = DRAIN_WAIT & MayIssue(drain_slot, drain_beat) then
-      port_read := true;
+    -- offer the head beat only while the buffer has room for it and for the beat landing
+    offered := false;
+    if request_count > 0 then
+      held := buffer_count;
+      if FIX_DRAIN_ROOM & landing_valid then
+        held := held + 1;
+      end;
+      offered := held < ROOM;
     end;
 
-    -- streamed beats go before the sum engine
-    if !port_read & fill_count > 0 then
+    -- an untouched beat goes as zero, a touched one needs the read port
+    zero := false;
+    ready := false;
+    if offered & MayIssue(request[0], drain_beat) then
+      zero := !Touched(request[0], drain_beat);
+      ready := !zero;
+    end;
+    preempt := ready & drain_wait = BOUND;
+
+    -- streamed beats go before the sum engine, and an urgent drain before both
+    issued := false;
+    port_read := preempt;
+    if !preempt & fill_count > 0 then
       f := fill[0];
       if fill_waiter = 0 then
         s := f.slot0;
@@ -309,7 +358,7 @@ ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotC
       if MayIssue(s, f.beat) then
         Issue(s, f.beat, f.beat = BEATS - 1, new);
         issued := true;
-        port_read := Touched(s, f.beat) | port_read;
+        port_read := !new.first;
         if fill_waiter + 1 = f.count then
           for i := 0 to FILL_DEPTH - 1 do
             if i < FILL_DEPTH - 1 then
@@ -327,11 +376,11 @@ ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotC
     end;
 
     -- sum engine issues the next beat of its row
-    if !issued & !(drain_active & drain_wait = DRAIN_WAIT) & se_active then
+    if !issued & !preempt & se_active then
       if MayIssue(se_slot, se_beat) then
         Issue(se_slot, se_beat, se_beat = BEATS - 1, new);
         issued := true;
-        port_read := Touched(se_slot, se_beat);
+        port_read := !new.first;
         if se_beat = BEATS - 1 then
           se_active := false;
           undefine se_slot;
@@ -342,33 +391,57 @@ ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotC
       end;
     end;
 
-    -- drain reads a beat when the read port is free
-    if drain_active then
-      if (drain_wait = DRAIN_WAIT | !port_read) & MayIssue(drain_slot, drain_beat) then
-        assert !Busy(drain_slot, drain_beat) "drain reads an address with a write in flight";
-        if rows[drain_slot] = 0 then
-          assert !Touched(drain_slot, drain_beat) "drain finds a beat touched that no row reached";
-        else
-          assert Touched(drain_slot, drain_beat) "drain finds a summed beat untouched";
-          assert part[drain_slot][drain_beat] = rows[drain_slot] "drain reads a wrong partial";
+    -- drain reads beside an access that reads no partial, in an idle cycle, or by preempting
+    granted := zero | preempt | (ready & !port_read);
+    if granted then
+      s := request[0];
+      grant.slot := s;
+      grant.beat := drain_beat;
+      grant.touched := !zero;
+      if zero then
+        assert rows[s] = 0 "drain skips a beat that a row of its bag reached";
+        grant.value := 0;
+      else
+        assert !Busy(s, drain_beat) "drain reads an address with a write in flight";
+        assert !isundefined(part[s][drain_beat]) "drain reads a partial never written";
+        assert part[s][drain_beat] = rows[s] "drain reads a wrong partial";
+        grant.value := part[s][drain_beat];
+        undefine part[s][drain_beat];
+      end;
+      written[s][drain_beat] := false;
+    end;
+
+    -- the head request ends with its last beat, and counts its wait until then
+    if request_count > 0 then
+      if granted & drain_beat = BEATS - 1 then
+        for i := 0 to REQUESTS - 2 do
+          if i + 1 < request_count then
+            request[i] := request[i + 1];
+          end;
         end;
-        touched[drain_slot][drain_beat] := false;
-        written[drain_slot][drain_beat] := false;
-        if drain_beat = BEATS - 1 then
-          slot_touched[drain_slot] := false;
-          bag[drain_slot] := B_FREE;
-          rows[drain_slot] := 0;
-          drain_active := false;
-          undefine drain_slot;
+        undefine request[request_count - 1];
+        request_count := request_count - 1;
+        if request_count > 0 then
+          drain_beat := 0;
+          drain_wait := 0;
+        else
           undefine drain_beat;
           undefine drain_wait;
-        else
-          drain_beat := drain_beat + 1;
-          drain_wait := 0;
         end;
-      elsif drain_wait < DRAIN_WAIT then
-        drain_wait := drain_wait + 1;
+      else
+        if granted then
+          drain_beat := drain_beat + 1;
+        end;
+        if drain_wait < BOUND then
+          drain_wait := drain_wait + 1;
+        end;
       end;
+    end;
+
+    -- set the touched bit of a first write a cycle after its issue
+    if pipe[1].valid & pipe[1].first then
+      touched[pipe[1].slot][pipe[1].beat] := true;
+      slot_touched[pipe[1].slot] := true;
     end;
 
     -- writes land at the end of the loop, so reads in this cycle missed them
@@ -480,25 +553,93 @@ ruleset hit: SlotChoice; start: 0..SLOTS+SLOTS*SLOTS; beat: boolean; last: SlotC
     end;
     credit_return := false;
 
-    -- the top asks for a complete bag's drain
-    if !drain_active then
-      for d: Slot do
-        if !drain_active & bag[d] = B_LAST & outstanding[d] = 0 then
-          bag[d] := B_DRAIN;
-          drain_active := true;
-          drain_slot := d;
-          drain_beat := 0;
-          drain_wait := 0;
+    -- the top sends the head bag a beat at a time, in request order
+    if leave then
+      out := buffer[0];
+      assert out.slot = order[0] & out.beat = sent "bag beats leave out of order";
+      if out.touched then
+        assert rows[out.slot] > 0 & out.value = rows[out.slot] "bag leaves with wrong data";
+      else
+        assert rows[out.slot] = 0 & out.value = 0 "bag leaves with wrong data";
+      end;
+      for i := 0 to ROOM - 2 do
+        if i + 1 < buffer_count then
+          buffer[i] := buffer[i + 1];
         end;
       end;
+      undefine buffer[buffer_count - 1];
+      buffer_count := buffer_count - 1;
+      if sent = BEATS - 1 then
+        sent := 0;
+        bag[out.slot] := B_FREE;
+        rows[out.slot] := 0;
+        for i := 0 to SLOTS - 2 do
+          if i + 1 < order_count then
+            order[i] := order[i + 1];
+          end;
+        end;
+        undefine order[order_count - 1];
+        order_count := order_count - 1;
+      else
+        sent := sent + 1;
+      end;
+    end;
+
+    -- a granted beat reaches the buffer a cycle later, and a read beat clears its touched bit then
+    if landing_valid then
+      if landing.touched then
+        touched[landing.slot][landing.beat] := false;
+      end;
+      if landing.beat = BEATS - 1 then
+        slot_touched[landing.slot] := false;
+      end;
+      assert buffer_count < ROOM "drain beat lands in a full buffer";
+      buffer[buffer_count] := landing;
+      buffer_count := buffer_count + 1;
+    end;
+    if granted then
+      landing_valid := true;
+      landing := grant;
+    else
+      landing_valid := false;
+      undefine landing;
+    end;
+
+    -- the top requests a complete bag's drain
+    if ask < SLOTS then
+      assert request_count < REQUESTS "drain request finds the queue full";
+      bag[ask] := B_DRAIN;
+      request[request_count] := ask;
+      if request_count = 0 then
+        drain_beat := 0;
+        drain_wait := 0;
+      end;
+      request_count := request_count + 1;
+      order[order_count] := ask;
+      order_count := order_count + 1;
     end;
 
     if last < SLOTS then
       bag[last] := B_LAST;
     end;
+  end;
+end;
 
-    -- tag port: an operation reads in its first cycle and writes in its second
-    -- A read in the cycle of another operation's write returns the old entry.
+-- one clock cycle of the tag port (top: 0 idle, else the operation that starts)
+-- An operation reads in its first cycle and writes in its second. A read in the cycle of
+-- another operation's write returns the old entry.
+ruleset top: 0..8 do
+  rule "tag cycle"
+    TAG_PART
+
+    -- tag operations only where the tag stage would issue them
+    & (top = 0 | !tag_op.valid | !FIX_TAG_SERIAL)
+    & (top != 7 | reference.pending)
+    & (top != 8 | !reference.pending)
+  ==>
+  var
+    t: TagOp;
+  begin
     t.valid := false;
     if top > 0 then
       t.valid := true;
@@ -560,7 +701,11 @@ begin
   rready := true;
   space_seen[0] := true;
   space_seen[1] := true;
-  drain_active := false;
+  request_count := 0;
+  landing_valid := false;
+  buffer_count := 0;
+  sent := 0;
+  order_count := 0;
   tag.valid := false;
   tag.pending := false;
   reference := tag;
