@@ -928,7 +928,7 @@ Floorplan
 Outline and areas
 ~~~~~~~~~~~~~~~~~
 
-The cluster is 456.192 x 212.49 um (2.15:1). Four partitions of 195.48 x
+The cluster is 468.072 x 212.49 um (2.2:1). Four partitions of 201.42 x
 99.9 um sit in its corners around a vertical spine 64.8 um wide and a
 horizontal channel between the north and south partitions. The spine and the
 channel together form the top's region. The core area lies one row (0.27 um)
@@ -946,6 +946,16 @@ that every partition pin lies on one of the top's tracks. The north
 partitions take the highest step that keeps the channel within the limit.
 The measured channel width is given in the README's table of targets.
 
+The partition's width follows from its synthesis. Its cells, taps and
+macros at the start of placement fill 56% of a core 3,715 sites wide, and
+the partition is 7 sites wider than that, at 55.9%. The top's M7 straps
+stand every 1.28 um from the cluster's origin, and its M6 straps begin at
+the first M7 strap beside each partition's pin edge. With that strap 0.1 to
+0.15 um from the edge, the ends of the M6 straps and their vias left 72 to
+93 shorts and spacing faults against the M6 wires that leave the pins, so
+the width puts the first strap 0.8 to 1.0 um from both the west and the
+east partitions' pin edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -954,31 +964,31 @@ The measured channel width is given in the README's table of targets.
      - Value
    * - Bank macros: 4 x 68.1 + 8 x 702.2 + 4 x 280.9 um2
      - 7,014 um2
-   * - Partition outline, 195.48 x 99.9 um
-     - 19,528 um2
-   * - Partition core, 195.048 x 99.36 um
-     - 19,380 um2
-   * - Placed area at 56% utilization (cells and macros)
-     - 10,853 um2
-   * - Left for the cells (21,396 at the first synthesis)
-     - 3,839 um2
-   * - Cluster width, 2 x 195.48 + 64.8 + 2 x 0.216 um
-     - 456.192 um
+   * - Partition outline, 201.42 x 99.9 um
+     - 20,122 um2 (goal at most 20,800)
+   * - Partition core, 200.988 x 99.36 um
+     - 19,970 um2
+   * - Cells, taps and macros at the start of placement
+     - 11,163 um2, 55.9% of the core
+   * - Of which cells and taps (23,046 cells at synthesis)
+     - 4,149 um2
+   * - Cluster width, 2 x 201.42 + 64.8 + 2 x 0.216 um
+     - 468.072 um
    * - Cluster height, 2 x 99.9 + 12.15 + 2 x 0.27 um, where 12.15 um holds
        the channel and the strips beside the partitions' steps
-     - 212.49 um, aspect 2.15
+     - 212.49 um, aspect 2.2
    * - Cluster area
-     - 96,936 um2
-   * - Cluster core, 455.76 x 211.95 um
-     - 96,598 um2
+     - 99,461 um2 (goal at most 103,000)
+   * - Cluster core, 467.64 x 211.95 um
+     - 99,116 um2
    * - Top region, the core less the four partitions
-     - 18,485 um2
+     - 18,629 um2
    * - Sketch macros, 4 x 8.36 x 42 um
      - 1,404 um2
    * - All macros, partitions' included
      - 29,460 um2, 30% of the cluster
    * - Rows of the top's region filled at placement
-     - 58%
+     - 59%
 
 .. list-table::
    :header-rows: 1

@@ -20,10 +20,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export KEEP_VARS = 1
 
 # Floorplan
-# 368 rows of 3612 sites: 56% of the core for 21,400 cells after the scan
-# swap, their taps and 7,014 um2 of memories.
-export DIE_AREA = 0 0 195.48 99.9
-export CORE_AREA = 0.216 0.27 195.264 99.63
+# 368 rows of 3722 sites: 56% of the core for 23,000 cells after the scan
+# swap, their taps and 7,014 um2 of memories. That is seven sites more than
+# 56% alone asks, so that the cluster's first M7 strap beside each
+# partition's pin edge stands 0.8 to 1.0 um into the spine. The top's M6
+# straps start at that M7 strap, and at 0.1 to 0.15 um from the edge their
+# ends and vias left 72 to 93 shorts and spacing faults with the pins' M6
+# wires.
+export DIE_AREA = 0 0 201.42 99.9
+export CORE_AREA = 0.216 0.27 201.204 99.63
 export FOOTPRINT_TCL = $(EMBC_FLOW)/embc_bank/pins.tcl
 export POST_FLOORPLAN_TCL = $(EMBC_FLOW)/embc_bank/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -21,15 +21,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export KEEP_VARS = 1
 
 # Floorplan
-# Four partitions of 195.48 x 99.9 um around a spine of 64.8 um and a
+# Four partitions of 201.42 x 99.9 um around a spine of 64.8 um and a
 # channel of 11.84 um, in a core one row and four sites inside the die. The
 # partitions stand on 0.192 um steps, which keep their pins on the top's
 # tracks, so the channel is the widest such step under 12 um. The
 # top's 8,700 um2 of cells, padding included, filled the rows of a 44 um spine
 # to 80%; at 64.8 um they fill 58%, which leaves room for the clock tree and
 # about 12,000 hold buffers.
-export DIE_AREA = 0 0 456.192 212.49
-export CORE_AREA = 0.216 0.27 455.976 212.22
+export DIE_AREA = 0 0 468.072 212.49
+export CORE_AREA = 0.216 0.27 467.856 212.22
 export FOOTPRINT_TCL = $(EMBC_FLOW)/embc_cluster/pins.tcl
 export POST_FLOORPLAN_TCL = $(EMBC_FLOW)/embc_cluster/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
