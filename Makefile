@@ -6,6 +6,7 @@ include tests/tests.mk
 include tools/scanshift.mk
 include tools/fourstate.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 
 .DEFAULT_GOAL := help
@@ -47,19 +48,10 @@ $(TEST_FUNCTION_LEVELS): test-function-%:
 test: test-function test-flow test-equiv test-early test-floorplan test-floorplan-bad
 
 # Hand-off views of both levels
-# GDS, abstract, Liberty at each corner, routed netlist, parasitics of the
-# routed database and the constraints of each mode, one folder a level.
-HANDOFF = $(BUILD)/handoff
+# The levels are brought up to date first; handoff-views then only gathers
+# and writes views from their outputs (flow/handoff.mk).
 handoff: bank-views cluster-views
-	@for level in embc_bank embc_cluster; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp -p $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(HANDOFF)/$$level/; \
-	  cp -p $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level\_slow.lib \
-	    $(BUILD)/$$level/views/$$level\_typical.lib $(BUILD)/$$level/views/$$level\_fast.lib $(HANDOFF)/$$level/; \
-	  cp -p $(BUILD)/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp -p constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	  echo "handoff: $$level views in $(HANDOFF)/$$level"; \
-	done
+	$(MAKE) --no-print-directory handoff-views
 
 # Sign-off of every level from a clean checkout, then the project's own checks
 # Each step runs even after an earlier one fails, so that one rebuild shows
@@ -69,8 +61,9 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
 	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-bank"; \
-	$(MAKE) --no-print-directory cluster-views handoff || failed="$$failed cluster-views"; \
+	$(MAKE) --no-print-directory cluster-views || failed="$$failed cluster-views"; \
 	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-cluster"; \
+	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
 	for check in checks fourstate scanshift test-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

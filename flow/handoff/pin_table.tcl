@@ -1,0 +1,94 @@
+# Pin table of one level
+
+# tclsh pin_table.tcl DEF CSV writes one row for each signal pin: its name,
+# direction, edge, layer, place along the edge in um from the edge's south
+# or west end, and order along that edge from the same end.
+lassign $argv def_path csv_path
+set level [file rootname [file tail $def_path]]
+
+# Read the die and the PINS section
+set def [open $def_path]
+set units ""
+set die ""
+set pins {}
+set inside 0
+set pin ""
+while {[gets $def line] >= 0} {
+  regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+  regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x1 die_y1 die_x2 die_y2
+  if {[regexp {^PINS \d+ ;} $line]} { set inside 1; continue }
+  if {!$inside} { continue }
+  if {[string match "END PINS*" $line]} { break }
+  if {[regexp {^\s*- (\S+) \+ NET \S+(.*)$} $line -> name rest]} {
+    set direction [expr {[regexp {DIRECTION (\w+)} $rest -> value] ? [string tolower $value] : "none"}]
+    set use [expr {[regexp {USE (\w+)} $rest -> value] ? $value : "SIGNAL"}]
+    set pin [dict create name $name direction $direction use $use]
+  }
+  if {$pin eq ""} { continue }
+  if {![dict exists $pin layer] && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+    dict set pin layer $layer
+    dict set pin box [list $x1 $y1 $x2 $y2]
+  }
+  if {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)} $line -> x y orient]} {
+    dict set pin at [list $x $y $orient]
+  }
+  if {[string match "*;" [string trim $line]]} {
+    if {[dict get $pin use] ni {POWER GROUND}} { lappend pins $pin }
+    set pin ""
+  }
+}
+close $def
+if {$units eq "" || ![info exists die_x1]} { error "pin_table: no UNITS or DIEAREA in $def_path" }
+if {!$inside || ![llength $pins]} { error "pin_table: no signal pins in $def_path" }
+
+# Find each pin's edge and place
+# A pin on a vertical edge is placed by y, one on a horizontal edge by x.
+set rows {}
+foreach pin $pins {
+  set name [dict get $pin name]
+  if {![dict exists $pin at] || ![dict exists $pin box]} { error "pin_table: $name has no placed shape" }
+  lassign [dict get $pin at] x y orient
+  if {$orient ne "N"} { error "pin_table: $name is placed $orient, only N is read" }
+  lassign [dict get $pin box] bx1 by1 bx2 by2
+  set x1 [expr {$x + $bx1}]
+  set y1 [expr {$y + $by1}]
+  set x2 [expr {$x + $bx2}]
+  set y2 [expr {$y + $by2}]
+  if {$x1 <= $die_x1} {
+    set edge west
+  } elseif {$x2 >= $die_x2} {
+    set edge east
+  } elseif {$y1 <= $die_y1} {
+    set edge south
+  } elseif {$y2 >= $die_y2} {
+    set edge north
+  } else {
+    error "pin_table: $name lies on no edge"
+  }
+  set along [expr {$edge in {west east} ? ($y1 + $y2) / 2.0 - $die_y1 : ($x1 + $x2) / 2.0 - $die_x1}]
+  lappend rows [list $name [dict get $pin direction] $edge [dict get $pin layer] [expr {$along / $units}]]
+}
+
+# Number the pins along each edge
+set ordered {}
+foreach edge {west north east south} {
+  set order 0
+  foreach row [lsort -real -index 4 [lsearch -all -inline -index 2 $rows $edge]] {
+    lappend ordered [linsert $row end [incr order]]
+  }
+}
+
+# Write the table
+set csv [open $csv_path w]
+puts $csv "# $level pins, written by flow/handoff/pin_table.tcl from the routed DEF ([file tail $def_path])"
+puts $csv "name,direction,edge,layer,position_um,order"
+foreach row $ordered {
+  lassign $row name direction edge layer along order
+  puts $csv [format "%s,%s,%s,%s,%.3f,%d" $name $direction $edge $layer $along $order]
+}
+close $csv
+set counts {}
+foreach edge {west north east south} {
+  lappend counts "[llength [lsearch -all -index 2 $ordered $edge]] $edge"
+}
+puts "pin_table: $level [llength $ordered] signal pins ([join $counts {, }]) in $csv_path"
