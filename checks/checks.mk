@@ -44,12 +44,12 @@ CHECKS_RULES_embc_bank = TRUNK_LAYERS="M5 M6" CLOCK_PORTS="clk"
 CHECKS_RULES_embc_cluster = TRUNK_LAYERS="M6 M7" CLOCK_PORTS="core_clk fab_clk" PARTITION_MASTERS="embc_bank" \
   KEPT_LAYER=M7 KEPT_EVERY=4
 
-.PHONY: checks checks-rules checks-slvt checks-skew checks-flat-timing checks-fail-cases
+.PHONY: checks checks-rules checks-slvt checks-skew checks-flat-timing checks-rail checks-fail-cases
 
 # Every check on the present layouts
 checks:
 	@status=0; \
-	for target in checks-rules checks-slvt checks-skew checks-flat-timing; do \
+	for target in checks-rules checks-slvt checks-skew checks-flat-timing checks-rail; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -126,6 +126,14 @@ checks-skew: $(CHECKS_SKEW_RESULTS)
 $(CHECKS_BUILD)/skew/%.result: $(CHECKS_FLAT_INPUTS) checks-force
 	$(call checks_flat_session,checks/clock_skew.tcl,func,$*,$(CHECKS_SDC_func),$@)
 
+# Static drop of each rail as the chip sees it
+# The top's drop at the worst partition's supply pins plus that partition's
+# own worst, from the two whole sign-off runs, against the 3% of the supply.
+checks-rail:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; python3 checks/rail_drop.py $(CHECKS_SIGNOFF_CLUSTER)/ir $(CHECKS_SIGNOFF_BANK)/ir 3.0 \
+	  | tee $(CHECKS_BUILD)/rail_drop.log
+
 # Failure cases
 # Each check is run on an input that breaks it, and the target fails unless
 # the check does.
@@ -171,6 +179,10 @@ checks-fail-cases: $(CHECKS_CASES)/good.def
 	  $(CHECKS_STA) -no_init -no_splash -exit checks/clock_skew.tcl)
 	$(call checks_expect_failure,summary_missing,1,flat timing: FAIL,\
 	  tclsh checks/summary.tcl "flat timing" tests/cases/checks/flat_pass.result $(CHECKS_CASES)/missing.result)
+	$(call checks_expect_failure,rail_high,1,rail drop: FAIL,\
+	  python3 checks/rail_drop.py tests/cases/checks/rail_high/top tests/cases/checks/rail_high/bank 3.0)
+	$(call checks_expect_failure,rail_unreadable,2,cannot read,\
+	  python3 checks/rail_drop.py tests/cases/checks/rail_high/top $(CHECKS_CASES)/missing 3.0)
 	@echo "checks-fail-cases: every check failed on its bad input"
 $(CHECKS_CASES)/good.def: tests/cases/checks/rules_cases.tcl
 	tclsh $< $(CHECKS_CASES)
