@@ -599,9 +599,9 @@ engine, hit or fill beat, and issued none of its beats. A write of
 ``PERF_WINDOW`` takes effect when it reaches the core domain, so the window
 starts a few core cycles after the AHB transfer. Rows counted in a window
 of ``N`` cycles give the rate ``1000 * PERF_ROWS / N`` rows per 1,000 cycles.
-At full hit rate and a steady stream every bank completes a row every 8
-cycles, so a window of 8,000 cycles counts 4,000 rows, one more or one less
-at its edges, and ``PERF_LOSTn`` is 0.
+At full hit rate, with the lookups spread evenly over the banks and bags of
+16 to 64 rows, every bank completes a row exactly every 8 cycles, so a
+window of 8,000 cycles counts exactly 4,000 rows and ``PERF_LOSTn`` is 0.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~

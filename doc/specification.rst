@@ -600,12 +600,19 @@ drain one earlier bag, and a drain must never wait for a free read that has
 already gone. A bag completes only when its last row is summed in all four
 banks, and its request reaches a bank a few cycles later, by which time that
 bank has usually started the first row of the next bag. The drain is then
-read beside the first row of the bag after next, up to ``8 x 16`` = 128
-cycles after the request when bags have 64 rows. For this reason drains are
-requested ahead and queued in each bank, and the bound after which a drain
-preempts the sum engine is 160 cycles. A bag longer than 64 rows in one
-bank (over 256 rows in all at equal work) may make the next drain wait past
-the bound, and each such drain costs that bank 8 sum-engine cycles.
+read beside the first row of the bag after next, up to about ``8 x 16`` =
+128 cycles after the request when bags have 64 rows. For this reason drains
+are requested ahead and queued in each bank, and the bound after which a
+drain preempts the sum engine is 255 cycles, the most the wait counter
+holds. It covers bags of up to 32 rows in each bank (128 rows at equal work).
+When the next bag has more rows in a bank, that bank's drain waits past the
+bound and preempts, and each such drain costs it 8 sum-engine cycles. The
+other banks then wait on the input, which waits on that bank, so the whole
+cluster loses the rate: bags of 136 rows gave 486 rows per 1,000 cycles. A
+drain past its bound still rides beside an access that reads no partial,
+and preempts only an access that reads one, so it never throws away a free
+read. At 4 lanes a row takes 16 cycles, and the bound covers about 16 rows
+of a bag in each bank.
 
 When the bag tracker sees a slot with its last row seen and no row
 outstanding, the slot enters the drain queue. The drain control pulses
@@ -628,8 +635,10 @@ sends its first ``prt_valid`` 2 cycles after ``drn_go`` reaches its pin,
 then one beat every other cycle, with ``prt_data`` zero whenever
 ``prt_touched`` is 0. The combine takes a beat when all four ``prt_valid``
 are high. The drain control takes the slot and error flag of the bag from
-its own record of the requests, in request order, and may pulse the next
-``drn_go`` once the last beat has arrived.
+its own record of the requests, in request order. A bank sends a bag over
+16 cycles and takes the next ``drn_go`` in the cycle after its last beat, so
+the drain control pulses ``drn_go`` at most once every 16 cycles, and bags
+that are ready follow one another on the combine with no gap.
 
 A beat needs up to 9 cycles to step from the tail to the head of an empty
 buffer, and the first beat of a bag enters at least 7 cycles before its
@@ -1404,6 +1413,10 @@ figure may stay below 500 however the drain is built, because over a window
 such a stream gives one bank more than a quarter of the rows, and the
 cluster can go no faster than that bank while the others wait on its
 credits.
+
+Short bags are bound by the sums port instead. A bag takes 16 cycles on the
+combine, 8 beats at one every other cycle, so bags of fewer than 8 rows
+cannot reach a row every 2 cycles.
 
 The designs tried for the drain are listed below. The first four were
 measured on the bag-wise stream by lookups accepted, as the goal was first
