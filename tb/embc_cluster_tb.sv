@@ -23,7 +23,13 @@ module embc_cluster_tb;
   localparam logic [11:0] REG_CNT_SKETCH_SKIPS = 12'h058;
   localparam logic [11:0] REG_CNT_INVALIDATES = 12'h05C;
   localparam logic [11:0] REG_CNT_BAGS = 12'h060;
+  localparam logic [11:0] REG_PERF_WINDOW = 12'h064;
+  localparam logic [11:0] REG_PERF_ROWS = 12'h068;
+  localparam logic [11:0] REG_PERF_LOST0 = 12'h070;
   localparam logic [31:0] ID_VALUE = 32'h454D_4243;
+
+  // Cycles a drain waits at the head of a bank's queue before it preempts
+  localparam int DRAIN_BOUND = 255;
 
   // Clocks and resets
   real core_period;
@@ -237,10 +243,9 @@ module embc_cluster_tb;
   lookup_t lookup_queue[$];
   bit lookup_fired;
   bit present_in_reset;
-  int measured_lookups;
   int measured_stalls;
+  int measured_idle;
   bit measuring;
-  bit polling;
 
   // Drive lookups on the falling edge
   always @(negedge core_clk) begin
@@ -349,6 +354,11 @@ module embc_cluster_tb;
     sum_ready = core_rst_n && chance(sum_ready_pct);
   end
 
+  // Bags as they leave, and the order that directed cases expect
+  longint bag_left_cycle[16];
+  int bags_left[16];
+  int leave_order[$];
+
   // Core clock monitor
   logic previous_arvalid;
   logic previous_arready;
@@ -392,6 +402,8 @@ module embc_cluster_tb;
       // Lookup transfer
       if (measuring && lkp_valid && lkp_ready !== 1'b1)
         measured_stalls++;
+      if (measuring && !lkp_valid)
+        measured_idle++;
       if (lkp_valid && lkp_ready === 1'b1) begin
         if (!enable_allowed)
           fault("lookup accepted before CTRL.ENABLE was written");
@@ -404,8 +416,6 @@ module embc_cluster_tb;
           void'(lookup_queue.pop_front());
         end
         lookup_fired = 1'b1;
-        if (measuring)
-          measured_lookups++;
       end
 
       // AR channel rules
@@ -459,8 +469,19 @@ module embc_cluster_tb;
         else if ({sum_slot, sum_last, sum_error, sum_data} !== previous_sum)
           fault("sum beat changed while sum_valid was high and sum_ready low");
       end
-      if (sum_valid === 1'b1 && sum_ready)
+      if (sum_valid === 1'b1 && sum_ready) begin
         model.sum_beat(int'(sum_slot), sum_data, sum_last, sum_error);
+        if (sum_last === 1'b1) begin
+          bag_left_cycle[sum_slot] = cycle;
+          bags_left[sum_slot]++;
+          if (leave_order.size() != 0) begin
+            if (int'(sum_slot) != leave_order[0])
+              fault($sformatf("bag of slot %0d left before the bag of slot %0d, which completed first", sum_slot,
+                              leave_order[0]));
+            void'(leave_order.pop_front());
+          end
+        end
+      end
       previous_sum_valid = sum_valid === 1'b1;
       previous_sum_ready = sum_ready;
       previous_sum = {sum_slot, sum_last, sum_error, sum_data};
@@ -482,6 +503,7 @@ module embc_cluster_tb;
       free_slots.delete();
       for (int s = 0; s < 16; s++)
         free_slots.push_back(s);
+      leave_order.delete();
       #(0.05);
       if (lkp_ready === 1'b1 || sum_valid === 1'b1 || axi_arvalid === 1'b1 || axi_rready === 1'b1)
         fault("a port valid or ready did not fall as soon as core_rst_n fell");
@@ -533,74 +555,103 @@ module embc_cluster_tb;
     end
   end
 
-  // One transfer; `now` presents the address phase at once (caller is at a falling edge)
+  // One transfer at a time, run by the manager process below. A caller
+  // posts the transfer and waits for its end, so each call site stays small.
+  bit transfer_posted;
+  bit transfer_write;
+  logic [11:0] transfer_address;
+  logic [31:0] transfer_data;
+  logic [2:0] transfer_size;
+  bit transfer_now;
+  logic [31:0] transfer_read;
+  bit transfer_error;
+  bit transfer_aborted;
+
+  // `now` presents the address phase at once (caller is at a falling edge)
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             input logic [2:0] size, input bit now, output logic [31:0] read_data,
                             output bit error, output bit aborted);
-    int waited;
     ahb_busy = 1;
-    aborted = 0;
-    error = 0;
-    read_data = 32'h0;
-    ahb_address_taken = 0;
-    if (!now)
-      @(negedge fab_clk);
-    if (data_phase_done) begin
-      data_phase = 0;
-      data_phase_done = 0;
-    end
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    ahb_hsize = size;
+    transfer_write = write;
+    transfer_address = address;
+    transfer_data = write_data;
+    transfer_size = size;
+    transfer_now = now;
+    transfer_posted = 1;
+    wait (transfer_posted == 0);
+    read_data = transfer_read;
+    error = transfer_error;
+    aborted = transfer_aborted;
+  endtask
 
-    // Address phase
-    @(posedge fab_clk);
-    if (!fab_rst_n) begin
-      aborted = 1;
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_busy = 0;
-      return;
-    end
-    ahb_address_taken = 1;
-    if (arm_enable && write && address == REG_CTRL && write_data[0]) begin
-      enable_allowed = 1;
-      arm_enable = 0;
-    end
-
-    // Data phase
-    @(negedge fab_clk);
-    data_phase = 1;
-    data_phase_done = 0;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = write_data;
-    waited = 0;
+  initial begin : ahb_manager
+    int waited;
+    transfer_posted = 0;
     forever begin
+      wait (transfer_posted == 1);
+      transfer_aborted = 0;
+      transfer_error = 0;
+      transfer_read = 32'h0;
+      ahb_address_taken = 0;
+      if (!transfer_now)
+        @(negedge fab_clk);
+      if (data_phase_done) begin
+        data_phase = 0;
+        data_phase_done = 0;
+      end
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = transfer_address;
+      ahb_hwrite = transfer_write;
+      ahb_hsize = transfer_size;
+
+      // Address phase
       @(posedge fab_clk);
       if (!fab_rst_n) begin
-        aborted = 1;
-        data_phase = 0;
-        break;
+        transfer_aborted = 1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end else begin
+        ahb_address_taken = 1;
+        if (arm_enable && transfer_write && transfer_address == REG_CTRL && transfer_data[0]) begin
+          enable_allowed = 1;
+          arm_enable = 0;
+        end
+
+        // Data phase
+        @(negedge fab_clk);
+        data_phase = 1;
+        data_phase_done = 0;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwdata = transfer_data;
+        waited = 0;
+        forever begin
+          @(posedge fab_clk);
+          if (!fab_rst_n) begin
+            transfer_aborted = 1;
+            data_phase = 0;
+            break;
+          end
+          if (ahb_hreadyout === 1'b1) begin
+            transfer_read = ahb_hrdata;
+            transfer_error = ahb_hresp === 1'b1;
+            data_phase_done = 1;
+            break;
+          end
+          waited++;
+          if (waited > 2000) begin
+            fault($sformatf("AHB access to %h held HREADYOUT low for 2000 cycles", transfer_address));
+            data_phase_done = 1;
+            transfer_aborted = 1;
+            break;
+          end
+        end
       end
-      if (ahb_hreadyout === 1'b1) begin
-        read_data = ahb_hrdata;
-        error = ahb_hresp === 1'b1;
-        data_phase_done = 1;
-        break;
-      end
-      waited++;
-      if (waited > 2000) begin
-        fault($sformatf("AHB access to %h held HREADYOUT low for 2000 cycles", address));
-        data_phase_done = 1;
-        aborted = 1;
-        break;
-      end
+      ahb_busy = 0;
+      transfer_posted = 0;
     end
-    ahb_busy = 0;
-  endtask
+  end
 
   // Two transfers with the second address phase in the first data phase
   task automatic ahb_pipelined(input bit first_write, input logic [11:0] first_address, input logic [31:0] first_data,
@@ -723,18 +774,30 @@ module embc_cluster_tb;
         $display("  burst %0d key %h sent %0d ready at %0d", i, burst_key[i], burst_sent[i], burst_ready_at[i]);
   endfunction
 
+  // Report a stalled wait once, with the bench's state, and end the run
+  event stalled;
+
+  always @(stalled) begin
+    show_state();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic bit bench_idle();
+    return lookup_queue.size() == 0 && model.idle() && bursts_active() == 0;
+  endfunction
+
   // Wait until every accepted lookup has left as a sum
   task automatic wait_idle(input int limit, input string what);
     int waited;
     waited = 0;
-    while (lookup_queue.size() != 0 || !model.idle() || bursts_active() != 0) begin
+    while (!bench_idle()) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
         fault($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
-        show_state();
-        $display("BENCH FAIL");
-        $finish;
+        -> stalled;
+        @(negedge core_clk);
       end
     end
     $display("[%0t] %s: drained, %0d bags checked so far", $time, what, model.checked_bags);
@@ -761,8 +824,8 @@ module embc_cluster_tb;
       waited++;
       if (waited > limit) begin
         fault($sformatf("lookup not accepted within %0d cycles", limit));
-        show_state();
-        return;
+        -> stalled;
+        @(negedge core_clk);
       end
     end
   endtask
@@ -880,6 +943,10 @@ module embc_cluster_tb;
     reg_expect(REG_CNT_LOOKUPS, 32'h0, "CNT_LOOKUPS after core reset");
     reg_expect(REG_CNT_FILLS, 32'h0, "CNT_FILLS after core reset");
     reg_expect(REG_CNT_BAGS, 32'h0, "CNT_BAGS after core reset");
+    reg_expect(REG_PERF_WINDOW, 32'h0, "PERF_WINDOW after core reset");
+    reg_expect(REG_PERF_ROWS, 32'h0, "PERF_ROWS after core reset");
+    for (int n = 0; n < 4; n++)
+      reg_expect(REG_PERF_LOST0 + 12'(4 * n), 32'h0, $sformatf("PERF_LOST%0d after core reset", n));
     reg_write(REG_BASE_LO, base_value[31:0]);
     reg_write(REG_BASE_HI, {16'h0, base_value[47:32]});
     reg_expect(REG_BASE_LO, {base_value[31:7], 7'h0}, "BASE_LO");
@@ -995,6 +1062,130 @@ module embc_cluster_tb;
     reset_seen = 1;
   endtask
 
+  // Equal-work stream: every four consecutive rows go to four different
+  // banks. The bag-wise stream regroups at each bag's first row instead, so
+  // a bag's rows beyond a multiple of four go to random banks.
+  key_t stream_keys[4][$];
+  int stream_order[4];
+  int stream_position;
+  bit stream_bagwise;
+  bit feeding;
+  int stream_rows_min;
+  int stream_rows_max;
+
+  function automatic int stream_bank(input int row);
+    int position;
+    int swap;
+    int temporary;
+    position = stream_bagwise ? row : stream_position;
+    stream_position++;
+    if (position % 4 == 0) begin
+      for (int i = 0; i < 4; i++)
+        stream_order[i] = i;
+      for (int i = 3; i > 0; i--) begin
+        swap = random_range(0, i);
+        temporary = stream_order[i];
+        stream_order[i] = stream_order[swap];
+        stream_order[swap] = temporary;
+      end
+    end
+    return stream_order[position % 4];
+  endfunction
+
+  function automatic void push_stream_row(input int slot, input int row, input bit last);
+    int bank;
+    bank = stream_bank(row);
+    push_row(stream_keys[bank][random_range(0, stream_keys[bank].size() - 1)], slot, last);
+  endfunction
+
+  function automatic int push_stream_bag(input int rows);
+    int slot;
+    slot = take_slot();
+    for (int r = 0; r < rows; r++)
+      push_stream_row(slot, r, r == rows - 1);
+    free_slots.push_back(slot);
+    return slot;
+  endfunction
+
+  // Keep the lookup queue topped up with stream bags
+  task automatic feed_stream();
+    while (feeding) begin
+      if (lookup_queue.size() < 96)
+        void'(push_stream_bag(random_range(stream_rows_min, stream_rows_max)));
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Keys of sparse sets in each bank, fetched until a pass fetches nothing,
+  // so that directed drain cases run at full hit rate
+  task automatic warm_stream_keys(input int per_bank);
+    key_t keys[$];
+    key_t bag[$];
+    int fills_before;
+    for (int b = 0; b < 4; b++) begin
+      stream_keys[b].delete();
+      for (int i = 0; i < per_bank; i++) begin
+        stream_keys[b].push_back(fresh_key_in_bank(b, 4));
+        keys.push_back(stream_keys[b][i]);
+      end
+    end
+    for (int pass = 0; pass < 4; pass++) begin
+      fills_before = model.fills;
+      for (int i = 0; i < keys.size(); i += 16) begin
+        bag.delete();
+        for (int j = i; j < i + 16 && j < keys.size(); j++)
+          bag.push_back(keys[j]);
+        push_bag(bag);
+      end
+      wait_idle(20000, "stream keys warm");
+      if (pass > 0 && model.fills == fills_before)
+        return;
+    end
+    fault("stream keys still fetched after four warm passes");
+  endtask
+
+  // Measurement window counts
+  logic [31:0] perf_rows;
+  logic [31:0] perf_lost[4];
+
+  task automatic read_perf();
+    reg_read(REG_PERF_ROWS, perf_rows);
+    for (int n = 0; n < 4; n++)
+      reg_read(REG_PERF_LOST0 + 12'(4 * n), perf_lost[n]);
+  endtask
+
+  function automatic int most_lost();
+    int most;
+    most = 0;
+    for (int n = 0; n < 4; n++)
+      if (int'(perf_lost[n]) > most)
+        most = int'(perf_lost[n]);
+    return most;
+  endfunction
+
+  // Poll PERF_WINDOW down to 0, checking that it counts down
+  task automatic wait_window_end(input logic [31:0] length, input int limit, inout int halving_seen);
+    logic [31:0] left;
+    logic [31:0] previous;
+    logic [31:0] status;
+    int polls;
+    previous = length;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      halving_seen += status[1];
+      reg_read(REG_PERF_WINDOW, left);
+      if (left != 0 && left >= previous)
+        fault($sformatf("PERF_WINDOW reads %0d after %0d, it does not count down", left, previous));
+      previous = left;
+      polls++;
+      if (polls > limit) begin
+        fault($sformatf("PERF_WINDOW still reads %0d after %0d polls", left, limit));
+        return;
+      end
+    end while (left != 0);
+  endtask
+
   // Tests
   key_t pool[$];
 
@@ -1058,6 +1249,174 @@ module embc_cluster_tb;
     for (int b = 0; b < 8; b++)
       push_bag(bag);
     wait_idle(30000, "saturated sketch");
+
+    check_perf_registers();
+    warm_stream_keys(6);
+    drain_back_to_back(64, 10);
+    drain_back_to_back(16, 40);
+    drain_back_to_back(128, 6);
+    drain_single_row_bags();
+  endtask
+
+  // Measurement window registers
+  task automatic check_perf_registers();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] rows_before;
+    logic [31:0] lost_before[4];
+    bit error;
+    bit aborted;
+    $display("[%0t] case perf registers: window countdown, clearing, read-only counts, unlisted neighbours", $time);
+    push_random_bags(30, 8, 32, 4, pool, 0, 0);
+    core_cycles(200);
+
+    // The window counts down from the value written
+    reg_write(REG_PERF_WINDOW, 32'd3000);
+    reg_read(REG_PERF_WINDOW, first);
+    reg_read(REG_PERF_WINDOW, second);
+    if (!(second < first && first < 32'd3000 && second != 0))
+      fault($sformatf("PERF_WINDOW reads %0d then %0d after a write of 3000", first, second));
+    core_cycles(500);
+    reg_read(REG_PERF_ROWS, rows_before);
+    if (rows_before == 0)
+      fault("PERF_ROWS still 0 after 500 cycles of an open window with rows being summed");
+
+    // A new write restarts the window and clears the counts
+    reg_write(REG_PERF_WINDOW, 32'd3000);
+    reg_read(REG_PERF_ROWS, value);
+    if (value >= rows_before || value > 32'd40)
+      fault($sformatf("PERF_ROWS reads %0d right after a window write, %0d before it", value, rows_before));
+
+    // Counts stand still once the window has ended
+    value = 0;
+    wait_window_end(32'd3000, 400, value);
+    read_perf();
+    rows_before = perf_rows;
+    lost_before = perf_lost;
+    $display("[%0t] perf registers: PERF_ROWS %0d, PERF_LOST %0d %0d %0d %0d over 3000 cycles of random traffic", $time,
+             perf_rows, perf_lost[0], perf_lost[1], perf_lost[2], perf_lost[3]);
+    if (perf_rows < 32'd100 || perf_rows > 32'd1501)
+      fault($sformatf("PERF_ROWS %0d over a 3000-cycle window of busy traffic", perf_rows));
+    push_random_bags(10, 8, 32, 4, pool, 0, 0);
+    core_cycles(300);
+
+    // Writes to the read-only counts change nothing
+    reg_write(REG_PERF_ROWS, ~rows_before);
+    for (int n = 0; n < 4; n++)
+      reg_write(REG_PERF_LOST0 + 12'(4 * n), ~lost_before[n]);
+    read_perf();
+    if (perf_rows !== rows_before || perf_lost != lost_before)
+      fault($sformatf("window counts moved after the window ended or on a write: PERF_ROWS %0d, was %0d", perf_rows,
+                      rows_before));
+    reg_expect(REG_PERF_WINDOW, 32'h0, "PERF_WINDOW after its window ended");
+
+    // The unlisted neighbours answer ERROR
+    ahb_access(0, 12'h06C, 32'h0, 3'd2, 0, value, error, aborted);
+    if (!error)
+      fault("read of 0x06C did not get ERROR");
+    ahb_access(1, 12'h06C, 32'hFFFF_FFFF, 3'd2, 0, value, error, aborted);
+    if (!error)
+      fault("write of 0x06C did not get ERROR");
+    ahb_access(0, 12'h080, 32'h0, 3'd2, 0, value, error, aborted);
+    if (!error)
+      fault("read of 0x080 did not get ERROR");
+    ahb_access(1, 12'h080, 32'h0000_0100, 3'd2, 0, value, error, aborted);
+    if (!error)
+      fault("write of 0x080 did not get ERROR");
+    reg_expect(REG_PERF_WINDOW, 32'h0, "PERF_WINDOW after writes to unlisted addresses");
+    reg_expect(REG_PERF_ROWS, rows_before, "PERF_ROWS after writes to unlisted addresses");
+
+    // Every bit of the window register
+    reg_write(REG_PERF_WINDOW, 32'hFFFF_FF00);
+    reg_read(REG_PERF_WINDOW, value);
+    if (value >= 32'hFFFF_FF00 || value < 32'hFFFF_FE00)
+      fault($sformatf("PERF_WINDOW reads %h after a write of FFFFFF00", value));
+    reg_write(REG_PERF_WINDOW, 32'h5555_5555);
+    reg_read(REG_PERF_WINDOW, value);
+    if (value >= 32'h5555_5555 || value < 32'h5555_5455)
+      fault($sformatf("PERF_WINDOW reads %h after a write of 55555555", value));
+
+    // A write of 0 closes the window with the counts cleared
+    reg_write(REG_PERF_WINDOW, 32'h0);
+    reg_expect(REG_PERF_WINDOW, 32'h0, "PERF_WINDOW after a write of 0");
+    read_perf();
+    if (perf_rows !== 0 || perf_lost[0] !== 0 || perf_lost[1] !== 0 || perf_lost[2] !== 0 || perf_lost[3] !== 0)
+      fault("window counts not cleared by a write of PERF_WINDOW");
+    wait_idle(30000, "perf registers");
+  endtask
+
+  // Open a window wide enough for a whole directed case
+  task automatic open_case_window();
+    reg_write(REG_PERF_WINDOW, 32'd1000000);
+  endtask
+
+  // Read the case's counts once its traffic has left and close the window
+  task automatic close_case_window(input string name, input int rows);
+    read_perf();
+    reg_write(REG_PERF_WINDOW, 32'h0);
+    $display("[%0t] %s: PERF_ROWS %0d of %0d rows, PERF_LOST %0d %0d %0d %0d", $time, name, perf_rows, rows,
+             perf_lost[0], perf_lost[1], perf_lost[2], perf_lost[3]);
+    if (perf_rows != rows)
+      fault($sformatf("%s: PERF_ROWS %0d, but %0d rows were summed in the window", name, perf_rows, rows));
+  endtask
+
+  // Back-to-back bags at full hit rate: no sum-engine cycle lost to a drain
+  task automatic drain_back_to_back(input int rows, input int count);
+    string name;
+    int fills_before;
+    name = $sformatf("back-to-back %0d-row bags", rows);
+    $display("[%0t] case %s: %0d bags on the equal-work stream at full hit rate", $time, name, count);
+    lookup_pct = 100;
+    sum_ready_pct = 100;
+    stream_bagwise = 0;
+    stream_position = 0;
+    fills_before = model.fills;
+    open_case_window();
+    for (int b = 0; b < count; b++)
+      void'(push_stream_bag(rows));
+    wait_idle(30000, name);
+    close_case_window(name, rows * count);
+    if (model.fills != fills_before)
+      fault($sformatf("%s: %0d fills, the case needs every row to hit", name, model.fills - fills_before));
+    for (int n = 0; n < 4; n++)
+      if (perf_lost[n] != 0)
+        fault($sformatf("%s: bank %0d lost %0d sum-engine cycles", name, n, perf_lost[n]));
+    lookup_pct = 85;
+    sum_ready_pct = 85;
+  endtask
+
+  // Single-row bags between 16-row bags, in each bank in turn. The banks
+  // with no row of a one-row bag send its drain as zero beats. Were those
+  // beats read, each bank would need 24 reads more than its sum engine
+  // leaves free in every four pairs of bags.
+  task automatic drain_single_row_bags();
+    int slot;
+    int bank;
+    int rows;
+    $display("[%0t] case single-row bags: 16-row bags on the equal-work stream, each followed by a one-row bag", $time);
+    lookup_pct = 100;
+    sum_ready_pct = 100;
+    stream_bagwise = 0;
+    stream_position = 0;
+    rows = 0;
+    open_case_window();
+    for (int b = 0; b < 24; b++) begin
+      void'(push_stream_bag(16));
+      bank = b % 4;
+      slot = take_slot();
+      push_row(stream_keys[bank][random_range(0, stream_keys[bank].size() - 1)], slot, 1);
+      free_slots.push_back(slot);
+      rows += 17;
+    end
+    wait_idle(30000, "single-row bags");
+    close_case_window("single-row bags", rows);
+    for (int n = 0; n < 4; n++)
+      if (perf_lost[n] > 16)
+        fault($sformatf("single-row bags: bank %0d lost %0d sum-engine cycles, as if its zero drain beats were read", n,
+                        perf_lost[n]));
+    lookup_pct = 85;
+    sum_ready_pct = 85;
   endtask
 
   // FP32 rules with the order fixed by the lookup order
@@ -1149,6 +1508,87 @@ module embc_cluster_tb;
     // Random orders, all hits
     push_random_bags(80, 1, 14, 3, keys, 0, 0);
     wait_idle(40000, "fp bags");
+    fp_absent_banks(bank_keys);
+  endtask
+
+  // Bags that leave a bank out, or use one bank only. An absent bank leaves
+  // the combine's adds, so a sum of negative zeros stays -0, which it would
+  // not if the absent bank's zero beats were added as +0.
+  task automatic fp_absent_banks(ref key_t others[4][$]);
+    key_t zero_keys[4];
+    key_t mixed_keys[4];
+    key_t plus_keys[4];
+    key_t minus_keys[4];
+    key_t bag[$];
+    logic [1023:0] row;
+    logic [15:0] kinds[8];
+    $display("[%0t] case absent banks: bags with no row in one bank, and bags with rows in one bank only", $time);
+    kinds = '{16'h8000, 16'h0000, 16'h8001, 16'h0042, 16'h3F80, 16'hC000, 16'h7FC1, 16'h7F80};
+    for (int b = 0; b < 4; b++) begin
+      zero_keys[b] = fresh_key_in_bank(b, 3);
+      for (int e = 0; e < 64; e++)
+        row[16 * e +: 16] = 16'h8000;
+      model.fixed_row[zero_keys[b]] = row;
+      mixed_keys[b] = fresh_key_in_bank(b, 3);
+      for (int e = 0; e < 64; e++)
+        row[16 * e +: 16] = (e % 3 == 0) ? 16'h8000 : kinds[(e + b) % 8];
+      model.fixed_row[mixed_keys[b]] = row;
+
+      // A row and its negation, which cancel exactly in the bank's lanes
+      plus_keys[b] = fresh_key_in_bank(b, 3);
+      for (int e = 0; e < 64; e++)
+        row[16 * e +: 16] = int_to_bf16(e + 1 + 64 * b);
+      model.fixed_row[plus_keys[b]] = row;
+      minus_keys[b] = fresh_key_in_bank(b, 3);
+      for (int e = 0; e < 64; e++)
+        row[16 * e +: 16] = int_to_bf16(-(e + 1 + 64 * b));
+      model.fixed_row[minus_keys[b]] = row;
+      push_single(zero_keys[b]);
+      push_single(mixed_keys[b]);
+      push_single(plus_keys[b]);
+      push_single(minus_keys[b]);
+    end
+    wait_idle(20000, "absent banks warm");
+
+    // Back to back, with four-bank bags between them
+    lookup_pct = 100;
+    for (int b = 0; b < 4; b++) begin
+      bag.delete();
+      bag.push_back(zero_keys[b]);
+      bag.push_back(zero_keys[b]);
+      bag.push_back(mixed_keys[b]);
+      push_bag(bag);
+      bag.delete();
+      for (int c = 0; c < 4; c++)
+        if (c != b)
+          bag.push_back(zero_keys[c]);
+      push_bag(bag);
+      bag.delete();
+      for (int c = 0; c < 4; c++)
+        if (c != b) begin
+          bag.push_back(mixed_keys[c]);
+          bag.push_back(zero_keys[c]);
+        end
+      push_bag(bag);
+      bag.delete();
+      for (int c = 0; c < 4; c++)
+        bag.push_back(others[c][random_range(0, others[c].size() - 1)]);
+      push_bag(bag);
+      push_single(zero_keys[b]);
+
+      // One bank only, x + (-x) gives +0 in either order
+      bag.delete();
+      bag.push_back(plus_keys[b]);
+      bag.push_back(minus_keys[b]);
+      push_bag(bag);
+      bag.delete();
+      bag.push_back(minus_keys[b]);
+      bag.push_back(plus_keys[b]);
+      bag.push_back(minus_keys[b]);
+      push_bag(bag);
+    end
+    wait_idle(20000, "absent banks");
+    lookup_pct = 85;
   endtask
 
   // Invalidates racing lookups and fills
@@ -1552,6 +1992,59 @@ module embc_cluster_tb;
     end
     push_random_bags(40, 4, 24, 4, mixed, 0, 0);
     wait_idle(30000, "random errors");
+    drain_error_bag();
+  endtask
+
+  // A flagged bag drained among good bags at full hit rate. Its fill is held
+  // until the good bags behind it have left, so its drain comes after theirs.
+  task automatic drain_error_bag();
+    key_t poison;
+    int slots[4];
+    int rows;
+    int waited;
+    warm_stream_keys(6);
+    lookup_pct = 100;
+    sum_ready_pct = 100;
+    for (int variant = 0; variant < 3; variant++) begin
+      $display("[%0t] case error bag among good bags, variant %0d: error on beat %0d, poisoned row %0s in its bag",
+               $time, variant, (variant == 1) ? 7 : 2, (variant == 2) ? "last" : "fourth");
+      poison = fresh_key_sparse(3);
+      model.poison_beat[poison] = (variant == 1) ? 7 : 2;
+      hold_burst[poison] = 1;
+      stream_bagwise = 0;
+      stream_position = 0;
+
+      // Good bag, flagged bag, two good bags
+      slots[0] = push_stream_bag(16);
+      slots[1] = take_slot();
+      rows = 15;
+      for (int r = 0; r < rows; r++) begin
+        if (variant != 2 && r == 3)
+          push_row(poison, slots[1], 0);
+        push_stream_row(slots[1], r, variant != 2 ? r == rows - 1 : 0);
+      end
+      if (variant == 2)
+        push_row(poison, slots[1], 1);
+      free_slots.push_back(slots[1]);
+      slots[2] = push_stream_bag(16);
+      slots[3] = push_stream_bag(16);
+      leave_order = '{slots[0], slots[2], slots[3], slots[1]};
+
+      // Let the good bags leave, then the fill with its error
+      wait_fetch(poison, 2000);
+      waited = 0;
+      while (leave_order.size() > 1 && waited < 5000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (leave_order.size() > 1)
+        fault("error bag among good bags: the good bags behind the held fill did not leave");
+      core_cycles(50);
+      hold_burst.delete(poison);
+      wait_idle(10000, "error bag among good bags");
+    end
+    lookup_pct = 85;
+    sum_ready_pct = 85;
   endtask
 
   // Core reset alone in mid-traffic
@@ -1631,6 +2124,59 @@ module embc_cluster_tb;
     program_cluster(32'h1, 32'h0);
     push_random_bags(20, 4, 16, 4, pool, 16, 50);
     wait_idle(30000, "after the test-mode core reset");
+    drain_core_reset();
+  endtask
+
+  // Core reset while a bag is being sent and completed bags wait behind it
+  task automatic drain_core_reset();
+    int sending;
+    int queued;
+    int waited;
+    warm_stream_keys(4);
+    $display("[%0t] case core reset in mid-drain: 24 short bags at full hit rate, sum_ready 30%%", $time);
+    sum_ready_pct = 30;
+    lookup_pct = 100;
+    reg_write(REG_PERF_WINDOW, 32'd100000);
+    stream_bagwise = 1;
+    for (int b = 0; b < 24; b++)
+      void'(push_stream_bag(random_range(4, 8)));
+
+    // Wait for a bag partly sent with three complete bags queued behind it
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      waited++;
+      sending = 0;
+      queued = 0;
+      for (int s = 0; s < 16; s++)
+        if (model.slot_bags[s].size() != 0) begin
+          if (model.slot_bags[s][0].beats != 0)
+            sending = 1;
+          else if (model.slot_bags[s][0].closed)
+            queued++;
+        end
+    end while (!(sending && queued >= 3 && sum_valid === 1'b1) && waited < 5000);
+    if (waited >= 5000)
+      fault("core reset in mid-drain: no bag was being sent with three more queued");
+    #(core_period * 0.1 * random_range(1, 7));
+    core_rst_n = 1'b0;
+    $display("[%0t] core reset in mid-drain: core_rst_n asserted with a bag partly sent and %0d closed bags waiting",
+             $time, queued);
+    core_cycles(6);
+    #(core_period * 0.41);
+    core_rst_n = 1'b1;
+    stream_bagwise = 0;
+
+    // The dropped bags never appear, and the next traffic is correct
+    core_cycles(300);
+    if (model.bags != 0)
+      fault("core reset in mid-drain: a bag left after the core reset with nothing taken since");
+    program_cluster(32'h1, 32'h0);
+    sum_ready_pct = 85;
+    lookup_pct = 85;
+    push_random_bags(20, 4, 16, 4, pool, 16, 50);
+    wait_idle(30000, "after the core reset in mid-drain");
   endtask
 
   // Fabric reset alone in mid-traffic
@@ -1703,6 +2249,69 @@ module embc_cluster_tb;
       push_random_bags(25, 8, 40, 6, mixed, 0, 0);
       wait_idle(40000, "reorder traffic");
     end
+    drain_late_fill();
+  endtask
+
+  // A missed row whose fill returns long after the bag's hits have been
+  // summed, admitted or streamed, then the next bag in the same slot
+  task automatic drain_late_fill();
+    key_t hot[$];
+    key_t late;
+    int place;
+    int slot;
+    int rows;
+    int lookups_before;
+    int left_before;
+    arready_pct = 100;
+    rvalid_pct = 100;
+    sum_ready_pct = 100;
+    lookup_pct = 100;
+    latency_min = 10;
+    latency_max = 20;
+    warm_stream_keys(6);
+
+    // A set of frequent keys, so that a new key there is streamed
+    place = empty_set();
+    for (int i = 0; i < 4; i++)
+      hot.push_back(fresh_key(place / 32, place % 32));
+    push_random_bags(12, 8, 16, 2, hot, 0, 0);
+    wait_idle(10000, "late fill hot set");
+
+    for (int variant = 0; variant < 4; variant++) begin
+      late = (variant % 2 == 0) ? fresh_key_sparse(3) : fresh_key(place / 32, place % 32);
+      $display("[%0t] case late fill, variant %0d: %0s row %0d of 13, its fill held 400 cycles after the hits", $time,
+               variant, (variant % 2 == 0) ? "admitted" : "streamed", (variant < 2) ? 5 : 13);
+      hold_burst[late] = 1;
+      stream_bagwise = 0;
+      stream_position = 0;
+      lookups_before = model.lookups;
+      slot = take_slot();
+      left_before = bags_left[slot];
+      rows = 12;
+      for (int r = 0; r < rows; r++) begin
+        if (variant < 2 && r == 4)
+          push_row(late, slot, 0);
+        push_stream_row(slot, r, variant < 2 && r == rows - 1);
+      end
+      if (variant >= 2)
+        push_row(late, slot, 1);
+
+      // The next bag in the same slot, and a bag in another slot
+      for (int r = 0; r < 8; r++)
+        push_stream_row(slot, r, r == 7);
+      free_slots.push_back(slot);
+      void'(push_stream_bag(8));
+
+      // Hold the fill until the hits are long done
+      wait_fetch(late, 2000);
+      wait_accepted(lookups_before + 13, 2000);
+      core_cycles(400);
+      if (bags_left[slot] != left_before)
+        fault($sformatf("late fill: a bag of slot %0d left while its fill was held", slot));
+      hold_burst.delete(late);
+      wait_idle(10000, "late fill");
+    end
+    lookup_pct = 85;
   endtask
 
   // Miss queue overflow, many waiters, slot reuse and sums back-pressure
@@ -1777,6 +2386,149 @@ module embc_cluster_tb;
     push_random_bags(120, 1, 3, 3, pool, 0, 0);
     wait_idle(40000, "slot reuse");
     sum_ready_pct = 100;
+
+    latency_min = 10;
+    latency_max = 60;
+    warm_stream_keys(6);
+    drain_all_slots();
+    for (int bank = 0; bank < 4; bank++)
+      drain_preemption(bank);
+    sum_ready_pct = 85;
+  endtask
+
+  // Every slot holds a complete bag while sum_ready stays low, then the bags
+  // leave in the order they completed. Each bag has a row in every bank and
+  // all of them hit, so each completes after the bag whose rows came before.
+  task automatic drain_all_slots();
+    int order[16];
+    int swap;
+    int temporary;
+    int rows;
+    int first_rows;
+    int later_rows;
+    int lookups_before;
+    $display("[%0t] case all slots held: 16 bags complete with sum_ready low for 3000 cycles, 4 more reuse slots",
+             $time);
+    sum_ready_pct = 0;
+    lookup_pct = 100;
+    stream_bagwise = 1;
+    for (int i = 0; i < 16; i++)
+      order[i] = i;
+    for (int i = 15; i > 0; i--) begin
+      swap = random_range(0, i);
+      temporary = order[i];
+      order[i] = order[swap];
+      order[swap] = temporary;
+    end
+    lookups_before = model.lookups;
+    first_rows = 0;
+    later_rows = 0;
+    for (int i = 0; i < 20; i++) begin
+      rows = random_range(4, 20);
+      for (int r = 0; r < rows; r++)
+        push_stream_row(order[i % 16], r, r == rows - 1);
+      leave_order.push_back(order[i % 16]);
+      if (i < 16)
+        first_rows += rows;
+      else
+        later_rows += rows;
+    end
+
+    // Nothing leaves and nothing is lost while the sums wait
+    core_cycles(3000);
+    $display("[%0t] all slots held: %0d of %0d lookups taken, %0d bags left", $time, model.lookups - lookups_before,
+             first_rows + later_rows, 20 - leave_order.size());
+    if (model.lookups - lookups_before < first_rows)
+      fault($sformatf("all slots held: only %0d of the 16 bags' %0d rows taken", model.lookups - lookups_before,
+                      first_rows));
+    if (model.lookups - lookups_before >= first_rows + later_rows)
+      fault("all slots held: every lookup was taken, though four bags reuse slots whose bags cannot leave");
+    if (leave_order.size() != 20)
+      fault("all slots held: a bag left with sum_ready low");
+
+    // Release the sums
+    sum_ready_pct = 100;
+    wait_idle(20000, "all slots held");
+    if (leave_order.size() != 0)
+      fault($sformatf("all slots held: %0d bags never left", leave_order.size()));
+    stream_bagwise = 0;
+    lookup_pct = 85;
+  endtask
+
+  // A short bag followed by a long bag that keeps one bank busy. That bank
+  // has no free read cycle once the long bag's first row has passed, so the
+  // short bag's drain waits for the 255-cycle bound and preempts the sum
+  // engine for its 8 reads. The short bag's last row is the loaded bank's
+  // and the bag completes a few cycles after it, so its drain request reaches
+  // the bank after the long bag's first row.
+  task automatic drain_preemption(input int bank);
+    string name;
+    int short_slot;
+    int long_slot;
+    int short_left;
+    int long_left;
+    int lookups_before;
+    int waited;
+    int short_to_leave;
+    longint short_accepted;
+    embc_bag short_bag;
+    name = $sformatf("preemption bound in bank %0d", bank);
+    $display("[%0t] case %s: a 5-row bag, then a 128-row bag all in bank %0d", $time, name, bank);
+    lookup_pct = 100;
+    sum_ready_pct = 100;
+    open_case_window();
+    lookups_before = model.lookups;
+    short_slot = take_slot();
+    push_row(stream_keys[(bank + 1) % 4][0], short_slot, 0);
+    push_row(stream_keys[(bank + 1) % 4][1], short_slot, 0);
+    push_row(stream_keys[(bank + 2) % 4][0], short_slot, 0);
+    push_row(stream_keys[(bank + 3) % 4][0], short_slot, 0);
+    push_row(stream_keys[bank][0], short_slot, 1);
+    free_slots.push_back(short_slot);
+    long_slot = take_slot();
+    for (int r = 0; r < 128; r++)
+      push_row(stream_keys[bank][r % stream_keys[bank].size()], long_slot, r == 127);
+    free_slots.push_back(long_slot);
+    short_left = bags_left[short_slot];
+    long_left = bags_left[long_slot];
+
+    // Time the short bag from its last lookup to its last beat
+    short_accepted = -1;
+    waited = 0;
+    while (bags_left[short_slot] == short_left && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+      if (short_accepted < 0 && model.lookups >= lookups_before + 5) begin
+        short_bag = model.slot_bags[short_slot][model.slot_bags[short_slot].size() - 1];
+        short_accepted = short_bag.accepted[4];
+      end
+    end
+    if (bags_left[long_slot] != long_left)
+      fault($sformatf("%s: the long bag left before the short bag", name));
+    short_to_leave = int'(bag_left_cycle[short_slot] - short_accepted);
+    wait_idle(10000, name);
+    $display("[%0t] %s: short bag left %0d cycles after its last lookup, %0d cycles before the long bag", $time, name,
+             short_to_leave, int'(bag_left_cycle[long_slot] - bag_left_cycle[short_slot]));
+    close_case_window(name, 133);
+
+    // Check the bound and the drain's 8 reads. The other 100 cycles allowed
+    // cover the lookup path, the row, the bag tracker, the request, drn_go,
+    // the 8 beats of the combine and the output stage.
+    if (short_to_leave < DRAIN_BOUND + 8)
+      fault($sformatf("%s: short bag left %0d cycles after its last lookup, sooner than the %0d-cycle bound allows",
+                      name, short_to_leave, DRAIN_BOUND));
+    if (short_to_leave > DRAIN_BOUND + 8 + 100)
+      fault($sformatf("%s: short bag left %0d cycles after its last lookup, later than the bound allows", name,
+                      short_to_leave));
+    if (bag_left_cycle[long_slot] - bag_left_cycle[short_slot] < 600)
+      fault($sformatf("%s: the short bag did not leave well before the long bag", name));
+
+    // The forced drain costs the loaded bank its 8 reads and no other bank anything
+    for (int n = 0; n < 4; n++)
+      if (n == bank ? (perf_lost[n] != 8) : (perf_lost[n] != 0))
+        fault($sformatf("%s: bank %0d lost %0d sum-engine cycles, expected %0d", name, n, perf_lost[n],
+                        (n == bank) ? 8 : 0));
+    lookup_pct = 85;
   endtask
 
   // Streamed rows: first rows of bags, two streamed rows of one bag, slot reuse
@@ -1963,28 +2715,52 @@ module embc_cluster_tb;
     end
   endtask
 
-  // Sustained hits for the throughput figure
-  task automatic test_workload();
-    key_t bank_keys[4][$];
-    key_t warm[$];
-    int order[4];
-    int rows;
-    int slot;
-    int bank;
-    int swap;
-    int temporary;
-    longint window_start;
+  // One 8,000-cycle window of the workload, with the input always offering lookups
+  task automatic measure_window(input string stream, inout int halving_seen);
+    int lookups_before;
+    int accepted;
     int fills_before;
-    int bag_rows_min;
-    int bag_rows_max;
+    longint opened;
+    measured_stalls = 0;
+    measured_idle = 0;
+    lookups_before = model.lookups;
+    fills_before = model.fills;
+    measuring = 1;
+    reg_write(REG_PERF_WINDOW, 32'd8000);
+    opened = cycle;
+    wait_window_end(32'd8000, 2000, halving_seen);
+    measuring = 0;
+    accepted = model.lookups - lookups_before;
+    read_perf();
+    $display("[%0t] %s window closed after cycle %0d: PERF_ROWS %0d, PERF_LOST %0d %0d %0d %0d", $time, stream, opened,
+             perf_rows, perf_lost[0], perf_lost[1], perf_lost[2], perf_lost[3]);
+    $display("[%0t] %s window: %0d lookups accepted in the %0d cycles polled, %0d with a lookup held by lkp_ready",
+             $time, stream, accepted, cycle - opened, measured_stalls);
+
+    // The input offered a lookup in every cycle, all of them hits
+    if (measured_idle != 0)
+      fault($sformatf("%s window: lkp_valid low in %0d cycles", stream, measured_idle));
+    if (model.fills != fills_before)
+      fault($sformatf("%s window: %0d fills at what should be full hit rate", stream, model.fills - fills_before));
+
+    // Rows summed track the lookups taken over about the same span
+    if (int'(perf_rows) > accepted + 100 || int'(perf_rows) + 100 < accepted)
+      fault($sformatf("%s window: PERF_ROWS %0d is far from the %0d lookups taken", stream, perf_rows, accepted));
+  endtask
+
+  // Sustained hits for the throughput figures
+  task automatic test_workload();
+    key_t warm[$];
     int halving_seen;
-    logic [31:0] status;
-    bag_rows_min = 16;
-    bag_rows_max = 64;
-    void'($value$plusargs("bag_rows_min=%d", bag_rows_min));
-    void'($value$plusargs("bag_rows_max=%d", bag_rows_max));
+    int switch_lookup;
+    stream_rows_min = 16;
+    stream_rows_max = 64;
+    void'($value$plusargs("bag_rows_min=%d", stream_rows_min));
+    void'($value$plusargs("bag_rows_max=%d", stream_rows_max));
+    for (int b = 0; b < 4; b++)
+      stream_keys[b].delete();
     foreach (pool[i])
-      bank_keys[bank_of(pool[i])].push_back(pool[i]);
+      stream_keys[bank_of(pool[i])].push_back(pool[i]);
 
     // Warm every key once
     lookup_pct = 100;
@@ -1994,9 +2770,9 @@ module embc_cluster_tb;
     latency_min = 8;
     latency_max = 24;
     for (int i = 0; i < 128; i++)
-      for (bank = 0; bank < 4; bank++)
-        if (model.fetch_epoch.exists(bank_keys[bank][i]) == 0)
-          warm.push_back(bank_keys[bank][i]);
+      for (int b = 0; b < 4; b++)
+        if (model.fetch_epoch.exists(stream_keys[b][i]) == 0)
+          warm.push_back(stream_keys[b][i]);
     while (warm.size() != 0) begin
       key_t bag[$];
       for (int i = 0; i < 32 && warm.size() != 0; i++)
@@ -2006,52 +2782,35 @@ module embc_cluster_tb;
     wait_idle(40000, "workload warm");
     $display("[%0t] warm: %0d keys fetched", $time, model.fills);
 
-    // Bags of 16 to 64 rows, banks in turn
-    window_start = cycle + 1500;
-    fills_before = model.fills;
-    halving_seen = 0;
-    polling = 1;
+    // Equal-work stream, bags of 16 to 64 rows
+    stream_bagwise = 0;
+    stream_position = 0;
+    feeding = 1;
     fork
-      while (polling) begin
-        reg_read(REG_STATUS, status);
-        if (status[1])
-          halving_seen++;
-        fab_cycles(20);
-      end
+      feed_stream();
     join_none
-    while (cycle < window_start + 8000) begin
-      if (lookup_queue.size() < 96) begin
-        rows = random_range(bag_rows_min, bag_rows_max);
-        slot = take_slot();
-        for (int r = 0; r < rows; r++) begin
-          if (r % 4 == 0) begin
-            for (int i = 0; i < 4; i++)
-              order[i] = i;
-            for (int i = 3; i > 0; i--) begin
-              swap = random_range(0, i);
-              temporary = order[i];
-              order[i] = order[swap];
-              order[swap] = temporary;
-            end
-          end
-          bank = order[r % 4];
-          push_row(bank_keys[bank][random_range(0, 127)], slot, r == rows - 1);
-        end
-        free_slots.push_back(slot);
-      end
-      if (cycle >= window_start)
-        measuring = 1;
-      @(posedge core_clk);
-    end
-    measuring = 0;
-    polling = 0;
-    wait (ahb_busy == 0);
+    $display("[%0t] equal-work stream started, settling for 1500 cycles", $time);
+    core_cycles(1500);
+    halving_seen = 0;
+    measure_window("equal-work", halving_seen);
+    $display("FIGURE rows_per_kcycle %0d", longint'(perf_rows) * 1000 / 8000);
+    $display("FIGURE sum_cycles_lost %0d", most_lost());
+
+    // Bag-wise stream under the same traffic
+    stream_bagwise = 1;
+    switch_lookup = model.lookups + lookup_queue.size();
+    $display("[%0t] bag-wise stream from lookup %0d on", $time, switch_lookup);
+    while (model.lookups < switch_lookup)
+      core_cycles(1);
+    $display("[%0t] first bag-wise lookup taken, settling for 1500 cycles", $time);
+    core_cycles(1500);
+    measure_window("bag-wise", halving_seen);
+    $display("FIGURE rows_per_kcycle_bagwise %0d", longint'(perf_rows) * 1000 / 8000);
+    feeding = 0;
+
     if (halving_seen == 0)
-      fault("STATUS.HALVING never seen during the window with HALVE_EN set and HALVE_PERIOD 512");
+      fault("STATUS.HALVING never seen during the windows with HALVE_EN set and HALVE_PERIOD 512");
     $display("[%0t] STATUS.HALVING seen in %0d polls", $time, halving_seen);
-    $display("[%0t] window of 8000 cycles from cycle %0d: %0d lookups accepted, %0d cycles with a lookup held by lkp_ready, %0d fills",
-             $time, window_start, measured_lookups, measured_stalls, model.fills - fills_before);
-    $display("FIGURE rows_per_kcycle %0d", measured_lookups / 8);
     wait_idle(40000, "workload drain");
   endtask
 
@@ -2093,8 +2852,12 @@ module embc_cluster_tb;
     reset_seen = 0;
     measuring = 0;
     present_in_reset = 0;
-    measured_lookups = 0;
     measured_stalls = 0;
+    measured_idle = 0;
+    for (int s = 0; s < 16; s++) begin
+      bags_left[s] = 0;
+      bag_left_cycle[s] = 0;
+    end
     rready_stall_cycles = 0;
     first_error_seen = 0;
     current_id = 0;
