@@ -211,11 +211,11 @@ and must stop on that fault's counterexample.
        costs 8 cycles a bank for each bag.
      - medium
      - Drain beats are read beside the untouched first-row writes, which
-       read no partial. The run now measures 487. Still open: a trial that
-       requested drains ahead into a 12-beat queue a bank reached 497 to
-       499 for 1,050 more flops a bank, which the fixed partition outline
-       cannot take, and was not adopted. The figure and the three designs
-       tried are in the specification's throughput table.
+       read no partial, and the run measured 487. The drain was then
+       redesigned, with drains requested ahead into a queue (rows D1 to
+       E6), and the run measures 500 rows per 1,000 cycles with no lost
+       sum-engine cycle. The designs tried are in the specification's
+       throughput table.
      - ``+test=workload``
    * - A1
      - The first synthesis of the top gives 13,357 core-domain flops. With
@@ -247,10 +247,138 @@ and must stop on that fault's counterexample.
        (2.15:1). Rows in the top's region are 58% full at placement.
      - cluster global and detailed routing (0 violations)
 
-One point was noted without a fault. At full hit rate the partial-sum read
-port is exactly full, so a drain waits for the first row of a later bag,
-whose writes need no read. The wait is bounded at 64 cycles, after which
-the drain preempts the sum engine. Row W1 shows what this costs.
+One point was noted without a fault in the first review. At full hit rate
+the partial-sum read port is exactly full, so a drain waits for the first
+row of a later bag, whose writes need no read. Row W1 and the drain change
+below show what this cost and how it was removed.
+
+The drain and throughput change
+-------------------------------
+
+After the first full pass the throughput goal stood at 487 against 500.
+The changed plan for the drain was reviewed first, by working cases by hand
+against the specification's latencies (rows D1 to D5). The design that
+followed, its RTL and the specification's section on the sum engine and
+drains, was then reviewed by working cases cycle by cycle through the RTL
+and confirming them in trial simulations (rows E1 to E6). Rows E1 to E3 led
+to RTL changes. The other rows are documented limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A design that loses no cycle prints 499 when the input stage holds
+       one lookup fewer at the window's end than at its start, and one that
+       loses 8 cycles in a bank can print 500. Lookups accepted, read
+       through a floor at two arbitrary window edges, cannot decide a goal
+       set at exactly the ceiling.
+     - high
+     - The figure counts rows summed by the four banks over an exact window
+       of core cycles (``PERF_WINDOW`` and ``PERF_ROWS``), which are
+       exactly periodic at full rate, and the run also prints
+       ``sum_cycles_lost`` from ``PERF_LOST0`` to ``PERF_LOST3``.
+     - ``+test=workload`` (``rows_per_kcycle``, ``sum_cycles_lost``)
+   * - D2
+     - Bag k is followed by a 64-row bag. Each bank's next free read window,
+       the first row of bag k+2, comes about 110 to 116 cycles after bag
+       k's drain request, so a 64-cycle bound forces the drain in every
+       bank for about half the bags.
+     - high
+     - Drains are requested ahead, up to four bags, and queued in each
+       bank. The preemption bound is 255 cycles (row E1), and the loss for
+       longer bags is stated in the specification.
+     - ``+test=hits`` (back-to-back bags of 64, 16 and 128 rows, no lost
+       cycle), ``+test=workload``
+   * - D3
+     - Capture at a bank's last write of a bag: the bank port carries no
+       last flag, and a missed row of the bag streamed 60 cycles later
+       lands after the "last" hit, so the bag would leave without it.
+     - high
+     - The design does not capture at the last write. Every drain reads
+       its touched beats after the bag has completed in all four banks.
+     - ``+test=reorder`` (late fill: a missed row's fill held 400 cycles
+       after the bag's hits)
+   * - D4
+     - A bank with no row of a bag still spends 8 reads on its drain. With
+       16-row bags alternating with single-row bags a bank has 40 free read
+       cycles for 64 drain reads.
+     - medium
+     - A beat whose touched bit is clear is sent as zero without a read.
+       With this stream the sum engines lose no cycle, but the rate is
+       bound by the drain queue and the slots (row E3).
+     - ``+test=fp`` (bags absent from a bank, or in one bank only),
+       ``+test=hits`` (single-row bags), ``pipe.m`` (``pipe_sum``)
+   * - D5
+     - A 12-entry drain queue built with read and write pointers needs a
+       12-to-1 multiplexer on 257 bits besides its flops, and the fixed
+       outline cannot take it.
+     - medium
+     - The drain buffer is a fall-through queue of 10 beats whose head
+       drives the port, and the bank's outline grows with it at the same
+       56% start utilization (20,122 um2 against the goal of 20,800).
+     - floorplan check (``utilization``), sign-off goal ``die_area_um2``
+   * - E1
+     - Equal-work bags of 84 rows (21 a bank): the wait for the free reads
+       of the bag after next reaches 166 cycles, past the 160-cycle bound.
+       Bank 0 preempts for 246 cycles and the input stalls on it, so the
+       cluster gives 486 rows per 1,000 cycles.
+     - medium
+     - The bound is 255 cycles, the wait counter's top value. Bags of 84,
+       96 and 128 rows then give 500 with no lost cycle, and 136-row bags
+       486, as the specification states.
+     - ``+test=hits`` (128-row bags, no lost cycle), ``+test=pressure``
+       (a drain that goes only through the bound, 8 cycles lost in that
+       bank alone)
+   * - E2
+     - A drain past its bound preempts even an untouched first-row write,
+       which reads no partial, so the free read of that cycle is lost.
+     - low
+     - A forced drain preempts only an access that reads a partial, and
+       rides beside any other.
+     - ``+test=pressure``, trial runs with 84-row bags
+   * - E3
+     - With short bags the send path, not the sum engine, sets the rate. A
+       bag took 19 cycles on the combine, because ``drn_go`` waited for the
+       last beat. Zero beats of a bag with no row in a bank also fill its
+       drain queue, so 16-row bags alternating with single-row bags gave
+       286 rows per 1,000 cycles.
+     - medium
+     - Sends now start every 16 cycles. The alternating stream gives 292,
+       with no sum-engine cycle lost, bound by the drain queue and the 16
+       slots, and bags of fewer than 8 rows cannot reach 500 on the sums
+       port. Both are stated in the specification. Keeping zero beats out
+       of the queue was not done.
+     - ``+test=hits`` (single-row bags), trial runs of the workload with
+       alternating and short bags
+   * - E4
+     - Documents still gave the old drain (a 64-cycle bound, 487), and the
+       interface allowed 4,000 rows "one more or one less" in a window,
+       where 3,999 would print 499.
+     - low
+     - The documents follow the design, and the interface says a window of
+       8,000 cycles counts exactly 4,000 rows.
+     - reading of the documents after the workload run
+   * - E5
+     - A first beat needs up to DEPTH - 1 cycles to reach the head, and the
+       path from ``drn_ready`` to the first ``prt_valid`` is fixed. With 14
+       beats every bank sent an empty head entry and every sum was wrong.
+     - low
+     - The specification states the limit. The depth is fixed at 10 and the
+       testbench checks every beat of every bag.
+     - every bench run (reference model)
+   * - E6
+     - At 4 lanes a row takes 16 cycles and the bound covers fewer rows a
+       bank: 64-row bags gave 245.5 rows per 1,000 cycles against 250.
+     - low
+     - The specification states the bound's cover at 4 lanes. The design
+       uses 8 lanes.
+     - not tested (4 lanes is not built)
 
 Runs made
 ---------

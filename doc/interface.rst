@@ -377,8 +377,8 @@ offset ``2i``, so it travels in beat ``i/8`` of a fill.
 The cluster takes lookups in order, one at a time. ``lkp_ready`` goes low
 while the lookup at the head has to wait, which holds every later lookup
 too. A lookup waits when its bank's queue is full, when its slot still holds
-a closed bag that has not been drained into the output stage, or when its
-slot has 255 rows outstanding.
+a closed bag whose last beat has not yet been taken on the sums port, or
+when its slot has 255 rows outstanding.
 
 Each bag leaves as 8 beats in order 0 to 7, with ``sum_last`` on beat 7 and
 the same ``sum_slot`` and ``sum_error`` on all of them. Beats of different

@@ -776,7 +776,7 @@ one fix and passes only when the verifier stops on that case's own check.
 the sketch, slots beyond one, bag closing and drains, hashing and other
 banks, and AR back-pressure. ``pipe.m`` leaves out FP32 values, errors, the
 row store port, two streamed fills interleaved, half beats at 4 lanes, the
-design's drain sizes (4 requests, 160 cycles, 10 beats), the other banks
+design's drain sizes (4 requests, 255 cycles, 10 beats), the other banks
 (only the delay of requests and sends), the fall-through movement of the
 drain buffer and the fixed latency from ``drn_ready`` to the first
 ``prt_valid``, and every rate, such as the cycles a drain costs the sum
@@ -1552,14 +1552,14 @@ the landing checks with the busy-way rounds in all four banks.
      - Mutants, all modules
      - Mutants, control logic
    * - ``embc_cluster``
-     - 100% (1,417)
-     - 100% (605)
+     - 100% (1,472)
+     - 100% (625)
      - 29 of 30
      - 18 of 20
    * - ``embc_bank``
-     - 100% (524)
-     - 100% (249)
-     - 29 of 30
+     - 100% (542)
+     - 100% (255)
+     - 28 of 30
      - 17 of 20
 
 The sign-off command's bars are 26 of 30 and 14 of 20. The busy-way rounds
@@ -1595,9 +1595,17 @@ These mutants survive:
        entry is read only after its first write since the reset, and every
        use of an unwritten entry is qualified by a count of zero.
    * - bank
-     - The drain's wait count never advances
-     - It matters only where a drain must be forced after its 64-cycle
-       bound, and every drain in the bench finds a free read cycle first.
+     - A drain-buffer entry's clock gate closed during reset
+     - Equivalent. The entries have no reset. The reset clears the
+       occupancy bits and count, and an entry is sent only after a beat has
+       been loaded into it.
+   * - bank
+     - The fill path writes an admitted fill's last beat again in every
+       cycle while it waits for the tag stage to take its completion
+     - Each write puts the same data at the same address. It changes only
+       how long a queued row of the same way waits for the row store, and
+       the specification states no cycle count for that wait, so no test
+       from it can tell the two apart.
    * - bank
      - One partial-sum read enable stuck at 1
      - The extra reads return data that no stage takes.

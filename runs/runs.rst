@@ -119,3 +119,23 @@ means the stage was not reached.
      - 0
      - 0
      - 195.48 x 99.9 um, 59% after routing
+   * - `r10 <r10_drain_and_outline.rst>`_
+     - b5ba7c6, bank 3,715 sites wide (not committed)
+     - embc_cluster
+     - detailed route, 72 violations at the partition edges
+     - \-
+     - \-
+     - \-
+     - 0
+     - 72
+     - 467.316 x 212.49 um
+   * - `r10 <r10_drain_and_outline.rst>`_
+     - d82a2cd
+     - both
+     - GDS, no route violation
+     - +58.8 (bank), +48.4 (cluster), flow's report
+     - 0
+     - met
+     - 0
+     - 0
+     - 201.42 x 99.9 um, 468.072 x 212.49 um
