@@ -98,7 +98,9 @@ bank-cts: bank-place
 	$(call orfs_level,embc_bank) $(late_stages) cts
 bank-grt: bank-cts
 	$(call orfs_level,embc_bank) $(late_stages) grt
+route_hooks = flow/common/clock_layer_eco.tcl
 bank-route: bank-grt
+	$(call restart_stale,$(call results,embc_bank)/5_2_route.odb,$(route_hooks))
 	$(call orfs_level,embc_bank) $(late_stages) route
 bank-final: bank-route
 	$(call final_stages,embc_bank)

@@ -76,6 +76,7 @@ export EMBC_SDC = $(EMBC_ROOT)/constraints/embc_bank.sdc
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(EMBC_FLOW)/common/padding.tcl
+export POST_DETAIL_ROUTE_TCL = $(EMBC_FLOW)/common/clock_layer_eco.tcl
 
 # Final database and GDS
 # The register file has no layout of its own in the platform.

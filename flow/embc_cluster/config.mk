@@ -93,6 +93,7 @@ export EMBC_SDC = $(EMBC_ROOT)/constraints/embc_cluster.sdc
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(EMBC_FLOW)/embc_cluster/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(EMBC_FLOW)/common/clock_layer_eco.tcl
 
 # Final database and GDS
 # The partitions' layout comes from their own GDS; the memories have none.

@@ -22,6 +22,7 @@ cluster-grt: cluster-cts
 	$(call restart_stale,$(CLUSTER_RESULTS)/5_1_grt.odb,flow/embc_cluster/pre_global_route.tcl)
 	$(call orfs_level,embc_cluster) $(late_stages) grt
 cluster-route: cluster-grt
+	$(call restart_stale,$(CLUSTER_RESULTS)/5_2_route.odb,$(route_hooks))
 	$(call orfs_level,embc_cluster) $(late_stages) route
 
 # Cluster final database, GDS with the partitions merged, DEF and picture
