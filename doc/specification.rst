@@ -1260,15 +1260,18 @@ These rules come from the product's yield review and are final.
    * - Clock trunks on M5 and M6 in partitions, M6 and M7 at the top. Only
        the last 10 um to a leaf buffer may be lower.
      - The lowest clock routing layer of each level, and no wide-spacing
-       rule at the top.
+       rule at the top. A stage after detailed routing finds any trunk
+       wire that the router jogged below the trunk layers away from a pin,
+       guides that trunk over the jog on the trunk layers and routes it
+       again (one 0.192 um M4 jog in the bank, run r11).
    * - One site of padding on each side of every cell with five or more
        signal pins, scan flops included.
      - Placement padding set by a query over cell masters before
        placement, and again before repair, detailed placement and routing.
    * - Every fourth M7 track over the cluster is kept for chip routes.
      - A routing blockage one wire wide on each kept track, over the whole
-       height of the die. The 456.192 um width holds 7,128 M7 tracks, of
-       which 1,782 are kept. M7 straps lie off the kept tracks. The
+       height of the die. The 468.072 um width holds 7,314 M7 tracks, of
+       which 1,829 are kept. M7 straps lie off the kept tracks. The
        cluster's abstract closes M7 everywhere but on the kept tracks.
 
 The rules are reported from the routed databases by the project's own check
