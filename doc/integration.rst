@@ -19,65 +19,196 @@ rely on any view.
 Hand-off views
 --------------
 
-Every view is built by ``make`` from a clean checkout into the repository's
-``build`` folder. None is committed. ``make bank-views`` builds the
-partition's views and ``make cluster-views`` the cluster's, each with every
-stage before it.
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level. It first brings each level up to date (``make bank-views``
+and ``make cluster-views``, each with every stage before it) and then runs
+``make handoff-views``. That target rebuilds nothing. It reads the routed
+databases and the sign-off runs under ``build``, so you can also run it alone
+on the layouts that are there. None of these files is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 18 32 50
 
    * - View
-     - Level
-     - File
-   * - GDS, DEF, netlist, SDC
-     - ``embc_bank``
-     - ``build/embc_bank/final/embc_bank.{gds,def,v,sdc}``, from the final
-       routed and filled database
-   * - LEF abstract
-     - ``embc_bank``
-     - ``build/embc_bank/views/embc_bank.lef``
-   * - Liberty, slow, typical and fast
-     - ``embc_bank``
-     - ``build/embc_bank/views/embc_bank_{slow,typical,fast}.lib``, one
-       session a corner, with parasitics extracted from the routed database
-   * - GDS, DEF, netlist, SDC
-     - ``embc_cluster``
-     - ``build/embc_cluster/final/embc_cluster.{gds,def,v,sdc}``. The GDS
-       has the partitions' GDS merged in. The DEF is written again from
-       the final database, so that it keeps the blockages of the kept M7
-       tracks.
-   * - LEF abstract
-     - ``embc_cluster``
-     - ``build/embc_cluster/views/embc_cluster.lef``. M7 is closed except
-       on the 1,782 kept tracks, which stay open for your routes.
-   * - Liberty, slow, typical and fast
-     - ``embc_cluster``
-     - ``build/embc_cluster/views/embc_cluster_{slow,typical,fast}.lib``,
-       each read with the partition's view of the same corner
-   * - SDC, functional mode
-     - both
-     - ``constraints/LEVEL.sdc`` read with ``constraints/LEVEL.func.sdc``
-   * - SDC, scan shift mode
-     - both
-     - ``constraints/LEVEL.shift.sdc``
+     - File in ``build/handoff/LEVEL``
+     - Source
+   * - GDS
+     - ``LEVEL.gds``
+     - The file that the level's sign-off configuration names, copied. The
+       cluster's GDS has the four partitions merged in.
+   * - Netlist and DEF
+     - ``LEVEL.v``, ``LEVEL.def``
+     - The routed netlist and DEF. The cluster's DEF keeps the routing
+       blockages of the kept M7 tracks.
+   * - Constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Written by the timer from the mode's constraints on the routed design
+       at SS. Each port budget names its reference register, so the file
+       reads without the helper script that the constraints source. Times
+       are in ps, the kit's unit.
+   * - Parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Sign-off's own extraction, one file for each corner that sign-off
+       timed. The kit's extraction rules have one corner, so the three files
+       are equal.
+   * - Abstract
+     - ``embc_cluster.lef``
+     - Written from the routed database, see `Abstract`_.
+   * - Timing model
+     - ``embc_cluster_MODE_CORNER.lib``, ``MODE`` ``func`` or ``shift``,
+       ``CORNER`` ``SS``, ``TT`` or ``FF``
+     - Written from the routed database, see `Timing model`_.
+   * - Pin table
+     - ``LEVEL_pins.csv``
+     - Written from the routed DEF, see `Outline and pins`_.
+   * - Scan chains
+     - ``LEVEL_scan_chains.csv``
+     - Each chain traced through the routed netlist: its index, ``scan_in``
+       and ``scan_out`` ports, clock port, length in flops and, at the
+       cluster, the partition chain it passes through.
+   * - Rules report
+     - ``LEVEL_rules.txt``
+     - The manufacturability rules measured on the routed DEF.
 
-``make handoff`` gathers these files, the routed netlist and GDS of each
-level and its SPEF under ``build/handoff/LEVEL``. The SPEF is the flow's own
-extraction of the routed database at one corner. Sign-off extracts each
-corner again, so for timing at the slow and fast corners use the Liberty
-views or extract the routed database yourself.
+``build/handoff/reports`` holds the abstract's kept-track check, the
+comparison of the timing models with the routed design, and the rules
+excerpt. ``build/handoff/MANIFEST`` gives the commit and whether the working
+tree had changes, each level's sign-off run with its verdict, whether the
+GDS, the DEF and the constraints are those that the run read, and the
+SHA-256 and source of every file. Run ``sha256sum -c SHA256SUMS`` in
+``build/handoff`` to check a copy.
+
+A view that cannot be made, or that does not match the level's sign-off run,
+is a miss. It is written to ``build/handoff/NOTES`` and to the manifest, and
+the target fails once it has written everything else. The parasitics come
+from the sign-off run alone. A corner that sign-off timed without leaving its
+SPEF, or a level whose run folder holds no timed corner, is a miss, and the
+flow's one-corner extraction is never handed over in its place. Constraints
+that match nothing in the layout, such as a port that newer constraints
+name, are a miss too, because the views would lack that port's budget.
+
+``make handoff-record`` copies the model and rules excerpts into ``runs/``,
+and the cluster's pin table and both levels' scan chain lists into
+``doc/generated``. ``make handoff-fail-cases`` runs each check on an input
+that breaks it and fails unless every check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - Bad input
+     - Expected
+   * - ``kept_blocked``
+     - The abstract with an M7 obstruction over the 21st kept track
+     - ``kept tracks blocked: 1``
+   * - ``kept_pin``
+     - The abstract with a pin shape of ``lkp_valid`` on that track
+     - blocked by ``pin lkp_valid``
+   * - ``track_open``
+     - The abstract without its first M7 obstruction
+     - ``other tracks left open: 3``
+   * - ``model_slow_setup``
+     - The func model at SS with the setup of ``lkp_valid`` 25 ps higher
+     - ``lkp_valid setup differs``
+   * - ``sdc_unmatched``
+     - The bank's written functional constraints with a delay on a port
+       that does not exist
+     - ``port 'no_such_port' not found``
+   * - ``spef_missing``
+     - A run folder that timed SS and FF and holds only ``SS.spef``
+     - ``sign-off timed FF``
+   * - ``chain_cut``
+     - The bank's netlist with one scan input cut
+     - ``scan_chains embc_bank: FAIL``
+   * - ``rules_cut``
+     - The bank's rules report cut before its padding verdict
+     - ``no verdict for padding``
 
 The macros of the kit (``fakeram_256x64``, ``fakeram_32x46``,
 ``fakeregfile_128x64``, ``fakeram7_256x32``) have typical views only, so
 every timing and power figure that rests on them is an estimate. This
-includes the Liberty views of both levels at the slow and fast corners.
+includes the timing models of the cluster at SS and FF.
+
+Abstract
+~~~~~~~~
+
+The abstract is written from the cluster's routed database with every layer
+that the cluster uses closed over the whole outline, and then opened where
+your routes may pass:
+
+* M7 stays closed between the kept tracks and is open on them (see `Kept M7
+  tracks`_).
+* The M8 straps are obstructions of their own shapes, and M8 is open
+  between them.
+* The M9 straps are the ``VDD`` and ``VSS`` pins, with no obstruction on
+  M9.
+
+M1 to M6 stay closed over the whole outline. The kept-track check reads the
+abstract back into OpenROAD with the technology LEF and takes the M7 track
+grid from the routed DEF. It fails when an obstruction or pin shape comes
+closer to a kept track's centre than half a wire width plus the minimum
+spacing, and when any other M7 track is not closed over the whole height, so
+that a chip wire could run over the cluster's own wires. On the layout in
+the last run all 1,782 kept tracks were open and none of the other 5,346 was.
+
+Timing model
+~~~~~~~~~~~~
+
+The cluster has six Liberty models, for the functional and the scan shift
+mode at SS, TT and FF. Each is written in a session with only that corner's
+cells and the partition views of the same corner loaded, and from the
+mode's constraints without their ``set_driving_cell`` lines, because the
+model writer counts the clock port's driving cell into every arc. Every
+check and arc of a model counts from the clock edge at the cluster's clock
+pin, with the clock tree inside the model. The port budgets of
+*Culcairn-EMBC interface* count from the mean clock arrival at the port
+registers instead, which is later by the tree's insertion delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean clock arrival at the registers, ps
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 374.9
+     - 276.4
+     - 221.2
+   * - ``fab_clk``
+     - 169.5
+     - 124.1
+     - 98.6
+
+Each model is timed again in a top of its own, with the constraints that it
+was written with, and compared port by port with the routed design timed at
+the same corner with the same constraints and extracted wires: the setup and
+hold time of every input, the earliest and latest clock-to-output delay of
+every output, and every input-to-output delay. The comparison fails on a gap
+above 5 ps at any port of the lookup, sum, AXI, invalidate, AHB (with
+``irq`` and ``fab_rst_n``) and scan groups, and on a check that only one
+side has. Both sides read the same
+constraints and wires, so a gap is the model's own error, from table lookup
+at the port's slew and load and from arcs merged over many paths. 5 ps lies
+under the 8 ps hold uncertainty that the constraints keep at every port, so
+an integration timed on the model loses at most that margin, and it is 0.4%
+of the core period. In the last run the largest gap was 1.46 ps
+(``scan_out[33]``, clock to output, functional mode at SS).
+
+The bounds on the reset inputs are not in the models. ``core_rst_n`` and
+``fab_rst_n`` are bounded by ``set_max_delay`` with the clock latency
+ignored, and a model states their checks against its clock pin, so its
+figures are 200 to 360 ps more lenient than the routed design's. Time the
+resets' assertion with the bounds in the hand-off constraints, which keep
+them.
 
 Outline and pins
 ----------------
 
-The outline is 456.192 x 212.49 um in the last routed run. Four partitions
+The outline is 468.072 x 212.49 um. Four partitions of 201.42 x 99.9 um
 sit in the corners, with a vertical spine 64.8 um wide in the middle and a
 horizontal channel across it, at most 12 um tall. The final width and
 height, and the measured channel, are given in the README's table. The
@@ -118,18 +249,28 @@ script from the partitions' places.
      - 247
      - M5
      - Every second track, from 8 um east of the spine's west side
-       (about x = 203.7 um), 23.7 um long
+       (about x = 209.6 um), 23.7 um long
    * - South
      - ``ahb_`` (86), ``irq``, ``scan_en``, ``test_mode``, ``core_rst_n``,
        ``fab_rst_n``, ``core_clk``, ``fab_clk``, ``scan_in``,
        ``scan_out`` (192)
      - 285
      - M5
-     - Every second track, from about x = 203.7 um, 27.4 um long, in the
+     - Every second track, from about x = 209.6 um, 27.4 um long, in the
        order listed
 
 The cluster's signals use M1 to M7. M8 and M9 carry power only, and no pin
 lies on them but the supply pins.
+
+Every pin of the routed layout is listed in
+``doc/generated/embc_cluster_pins.csv``, which the pin table script writes
+from the routed DEF. Each row gives the pin's name, direction, edge, layer,
+place along the edge in um from the edge's low end, and its order along the
+edge from the same end. ``make handoff`` writes the same table for both
+levels, and ``make handoff-record`` copies the cluster's into ``doc``. The
+floorplan check holds every pin to its edge: lookups west, sums east, AXI
+and invalidates north, and AHB, interrupt, scan, test, clocks and resets
+south.
 
 Kept M7 tracks
 ~~~~~~~~~~~~~~
@@ -137,20 +278,30 @@ Kept M7 tracks
 Every fourth M7 track over the whole cluster is kept for your routes: the
 tracks with index 0, 4, 8 and so on of the M7 track grid, counted from the
 west. Each is covered by a routing blockage one wire wide over the whole
-height of the die, so 1,782 of the 7,128 M7 tracks are yours. The cluster
-puts no wire or strap on them, and the last routed run (r06) found no shape
-on any of them. The abstract leaves these tracks open on M7 and closes the
-rest.
-You may route across the cluster on the kept tracks, on M8 and M9 between
-the straps, and above.
+height of the die, so 1,829 of the 7,314 M7 tracks are yours. The cluster
+puts no wire or strap on them, and the rules report of the routed layout
+(run r11) found no shape
+on any of them.
+
+Your router sees the kept tracks as openings in the abstract. M7 is one
+obstruction between each pair of neighbouring kept tracks, ending 0.048 um
+from the kept track's centre, so each kept track is an opening 0.096 um wide
+over the whole height of the cluster: room for one 0.032 um wire with the
+0.032 um spacing on each side. The openings are centred 0.016 um plus a
+multiple of 0.256 um from the cluster's west edge. Place the cluster so that
+its M7 grid (first track 0.016 um from its west edge, 0.064 um pitch) lies
+on your M7 tracks, and the router takes every opening as a free track. A
+wire on a kept track can change to M8 between the M8 straps, and M8 and M9
+are open between their straps too.
 
 Power
 ~~~~~
 
-``VDD`` and ``VSS`` pins are the cluster's M9 straps, 1.6 um wide at a
-20 um pitch, running north to south over the whole cluster. Connect your
-grid to every strap. Inside the cluster the M9 straps feed an M8 mesh of the
-same size, single-wire M7 straps off the kept tracks, M5 and M6 straps and
+``VDD`` and ``VSS`` pins are the cluster's M9 straps, 1.6 um wide and
+1.6 um apart, one pair every 6.4 um, running north to south over the whole
+cluster. They are cut across the last 20 um of the channel at the east edge,
+to leave the sums' pins free. Connect your grid to every strap. Inside the cluster
+the M9 straps feed an M8 mesh of the same size, single-wire M7 straps off the kept tracks, M5 and M6 straps and
 M1 and M2 rails, and each partition's own grid with its supply pins on M6.
 The static drop limit of 3% a rail is shared as 2% for the top's grid and
 1% for a partition's, measured from the M9 pins. Your grid's drop to those
@@ -239,7 +390,7 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - core
      - ``core_clk``
      - 30 to 0
-     - 408 to 434 flops
+     - at most 441 flops
    * - Top, 1 chain
      - fabric
      - ``fab_clk``
@@ -249,7 +400,7 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - core
      - ``core_clk``
      - ``32+16b+15`` to ``32+16b`` for bank ``b``
-     - 405 to 411 flops
+     - 443 to 445 flops
 
 The scan shift simulation of the routed netlists passes on all 96 chains.
 The chain lengths are final only with the signed-off netlist.

@@ -1,17 +1,19 @@
 name,figure,value
-embc_bank,bench_rows_per_kcycle,487
-embc_bank,cell_area_um2,4307.81
-embc_bank,core_area_um2,19380
-embc_bank,die_area_um2,19528.5
+embc_bank,bench_rows_per_kcycle,500
+embc_bank,bench_rows_per_kcycle_bagwise,498
+embc_bank,bench_sum_cycles_lost,0
+embc_bank,cell_area_um2,4613.04
+embc_bank,core_area_um2,19970.2
+embc_bank,die_area_um2,20121.9
 embc_bank,excepted_endpoints,0
 embc_bank,exceptions,2
-embc_bank,hold_slack_ns,0.007674
+embc_bank,hold_slack_ns,0.00898
 embc_bank,period_ns,1.25
-embc_bank,power_mw,82.2835
-embc_bank,setup_slack_ns,0.083644
-embc_bank,synth_cells,21716
-embc_bank,timed_endpoints,29248
-embc_bank,wire_length_um,273523
+embc_bank,power_mw,82.5127
+embc_bank,setup_slack_ns,0.069696
+embc_bank,synth_cells,23187
+embc_bank,timed_endpoints,31460
+embc_bank,wire_length_um,278014
 embc_cluster,bench_rows_per_kcycle,487
 embc_cluster,cell_area_um2,10580.2
 embc_cluster,core_area_um2,92397.9
