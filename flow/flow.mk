@@ -29,7 +29,8 @@ orfs_level = $(ORFS) DESIGN_CONFIG=$(EMBC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(
 # its hooks is removed and the level restarts from there.
 floorplan_hooks = flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/kept_tracks.tcl) \
   $(wildcard flow/$(1)/partition_bands.tcl) flow/$(1)/pins.tcl flow/common/scan_swap.tcl flow/common/pins.tcl
-pdn_hooks = flow/$(1)/pdn.tcl $(wildcard flow/$(1)/post_pdn.tcl) $(wildcard flow/$(1)/partition_bands.tcl)
+pdn_hooks = flow/$(1)/pdn.tcl $(wildcard flow/$(1)/post_pdn.tcl) $(wildcard flow/$(1)/partition_bands.tcl) \
+  $(wildcard flow/$(1)/strap_ends.tcl)
 place_hooks = flow/common/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/padding.tcl flow/common/checks.tcl
 define restart_stale
 	@for script in $(2); do \

@@ -13,3 +13,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "pdn: $removed blockages of the channel's mouth removed"
+
+# Run each M7 strap at least 12 nm past its end cuts
+source $::env(EMBC_FLOW)/embc_cluster/strap_ends.tcl
+puts "pdn: [lengthen_strap_ends $block M7 0.012] M7 strap ends run on past their V7 cuts"
