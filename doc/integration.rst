@@ -5,7 +5,7 @@ Culcairn-EMBC integration notes
 for each compute tile of the training accelerator. It takes lookups on its
 west edge, sends pooled sums out of its east edge, fetches rows as an AXI4
 read manager and takes row invalidates on its north edge, and is controlled
-over AHB-Lite on its south edge. It is a hard macro of about 456 x 212 um
+over AHB-Lite on its south edge. It is a hard macro of 468.072 x 212.49 um
 on ASAP7, built from four instances of the hardened partition ``embc_bank``
 and the top's own logic, timed at 800 MHz at SS, 0.63 V, 100 C with hold at
 FF. These notes give you what you need to place it in the chip. The ports and

@@ -1493,11 +1493,13 @@ The die outlines join the locked limits at the freeze:
    * - Level
      - Outline
    * - ``embc_bank``
-     - 195.48 x 99.9 um, 19,528.45 um2
+     - 195.48 x 99.9 um, 19,528.45 um2 at the freeze. With the drain queue
+       201.42 x 99.9 um, 20,121.86 um2 (run r10), against the goal of at
+       most 20,800 um2.
    * - ``embc_cluster``
-     - As the README's table gives it. It was 456.192 x 212.49 um in the
-       last routed run (r06), and the run that brings the channel within
-       12 um sets the final width and height.
+     - 456.192 x 212.49 um at the freeze (runs r06 to r09). With the larger
+       partitions 468.072 x 212.49 um, 99,460.62 um2 (run r10), against the
+       goal of at most 103,000 um2.
 
 Verification and sign-off
 -------------------------
