@@ -9,7 +9,8 @@ were kept. The plan was fixed for every one, and *Culcairn-EMBC
 specification* carries the fixes. Rows R1 to R11 come from the first review
 and rows S1 to S4 from a second review of the fixed plan. Rows M1 to M3 are
 faults that the protocol models found in the fixed plan, and row W1 is a
-shortfall that the workload run found in the design.
+shortfall that the workload run found in the design. Rows A1 to A3 are
+faults in the floorplan that the top's synthesis and layout found.
 
 The last column names the covering runs. ``+test=NAME`` is a run of the
 cluster testbench. ``msg.m`` (message model) and ``pipe.m`` (pipeline
@@ -98,7 +99,7 @@ and must stop on that fault's counterexample.
      - Every port valid and ready is ANDed with the synchronized reset,
        which asserts at once. Clock gates open during their domain's reset,
        and each clock runs four cycles with its reset held.
-     - ``+test=core_reset``, four-state reset simulation (not run yet)
+     - ``+test=core_reset``, four-state reset simulation (passes)
    * - R8
      - A streamed fill with waiters in slots 2 and 6 returns an error on beat
        5 after beats 0 to 4 were added. The rule that an errored row adds
@@ -115,7 +116,7 @@ and must stop on that fault's counterexample.
      - 132 pins on M4 and 132 on M6 at one-track spacing, with no top strap
        or clock trunk in the last 20 um of the channel.
      - Floorplan check in CI (pins by edge and layer), global routing of
-       the top (not run yet)
+       the top (runs r06 and r10)
    * - R10
      - Four 8.36 x 42 um sketch macros do not fit a 30 um spine end of
        99.5 um, and the top's cells would fill 58% of the rest of the spine
@@ -123,7 +124,8 @@ and must stop on that fault's counterexample.
      - high
      - The spine is 44 um wide, the cluster about 440 x 211 um, and the
        sketch is two facing pairs below the crossing.
-     - Top placement, global routing of the top (not run yet)
+     - Top placement (run r04), global routing of the top (runs r06 and
+       r10)
    * - R11
      - At a lookup every 2 cycles, a read and a write of each single-port
        sketch macro for every lookup keep the ports fully busy. No halving
@@ -225,7 +227,8 @@ and must stop on that fault's counterexample.
      - high
      - The top has 32 chains of its own, 31 in the core domain and one in
        the fabric domain (``scan_in[31:0]``); the banks' 64 chains follow.
-       The longest chain holds 434 flops.
+       On the final layout the longest chain holds 445 flops, in a bank,
+       and the top's longest holds 441 (run r11).
      - floorplan check in CI (``chain_length``, ``chain_domains``), scan
        shift simulation of the routed netlists
    * - A2
@@ -243,8 +246,10 @@ and must stop on that fault's counterexample.
        before the clock tree, and global routing overflows by 167,690
        tracks.
      - high
-     - The spine is 64.8 um wide, so the cluster is 456.192 x 212.49 um
-       (2.15:1). Rows in the top's region are 58% full at placement.
+     - The spine is 64.8 um wide, so the cluster was 456.192 x 212.49 um
+       (2.15:1) at the freeze, and its rows in the top's region were 58%
+       full at placement (run r06). With the partitions of the drain change
+       it is 468.072 x 212.49 um (2.2:1).
      - cluster global and detailed routing (0 violations)
 
 One point was noted without a fault in the first review. At full hit rate

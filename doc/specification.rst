@@ -13,12 +13,12 @@ software controls the cluster over AHB-Lite.
 
 The accelerator has 64 clusters, one for each compute tile. The design is
 implemented on ASAP7 at 800 MHz (SS, 0.63 V, 100 C, hold also at FF) as
-about 119,000 placed cells and 68 SRAM macros. This document describes how
-the design works. What is seen at the cluster's ports and registers, with
-every outcome a testbench checks, is specified in *Culcairn-EMBC interface*.
-The faults found in the plan and their fixes are listed in *Culcairn-EMBC
-design review*, and what the chip team needs to place the cluster is in
-*Culcairn-EMBC integration notes*.
+about 136,300 cells over both levels (run r11) and 68 SRAM macros. This
+document describes how the design works. What is seen at the cluster's
+ports and registers, with every outcome a testbench checks, is specified in
+*Culcairn-EMBC interface*. The faults found in the plan and their fixes are
+listed in *Culcairn-EMBC design review*, and what the chip team needs to
+place the cluster is in *Culcairn-EMBC integration notes*.
 
 Levels, clocks and modes
 ------------------------
@@ -608,10 +608,10 @@ holds. It covers bags of up to 32 rows in each bank (128 rows at equal work).
 When the next bag has more rows in a bank, that bank's drain waits past the
 bound and preempts, and each such drain costs it 8 sum-engine cycles. The
 other banks then wait on the input, which waits on that bank, so the whole
-cluster loses the rate: bags of 136 rows gave 486 rows per 1,000 cycles. A
-drain past its bound still rides beside an access that reads no partial,
-and preempts only an access that reads one, so it never throws away a free
-read. At 4 lanes a row takes 16 cycles, and the bound covers about 16 rows
+cluster loses the rate: bags of 136 rows gave 486 rows per 1,000 cycles (run
+r10). A drain past its bound still rides beside an access that reads no
+partial, and preempts only an access that reads one, so it never throws away
+a free read. At 4 lanes a row takes 16 cycles, and the bound covers about 16 rows
 of a bag in each bank.
 
 When the bag tracker sees a slot with its last row seen and no row
@@ -819,9 +819,10 @@ plan: the miss queue applying an invalidate later than the bank (rule 1),
 a tag read in the cycle of a tag write (rule 7), and a miss request taking
 the miss channel ahead of a waiting acknowledgement (rule 5). Each
 counterexample is also a directed case of the cluster testbench, as listed
-in the design review, except that of ``pipe_drain_room`` (a bank's drain
-buffer full while its oldest bag waits for the other banks), which is not
-yet a directed case.
+in the design review, except those of ``pipe_address_check`` (a streamed
+beat that reads a partial in the cycle after an untouched write to it) and
+``pipe_drain_room`` (a bank's drain buffer full while its oldest bag waits
+for the other banks), which are not yet directed cases.
 
 The drain part of ``pipe.m`` follows the bank's RTL, and writing it fixed
 these points:
@@ -926,8 +927,8 @@ synchronized signal is a level or one bit of the handshake, never a bus
 value.
 
 Clock gates sit behind ``embc_clock_gate``, enabled by their function or the
-reset, with their test enable on ``scan_en``. A bank has 14: one for the
-drain buffer, one for each of the 8 fill-buffer entries and 4 lookup-queue
+reset, with their test enable on ``scan_en``. A bank has 23: one for each
+of the 10 drain-buffer entries, 8 fill-buffer entries and 4 lookup-queue
 entries, and one for the streamed-data register. The miss queue has 32, on
 the entry fields written only at allocation.
 
@@ -947,13 +948,14 @@ number of rows and sites.
 The spine was planned at 44.064 um. The top's own logic came out at about
 twice its estimate, and in a 44 um spine its rows were 80% full before the
 clock tree, so global routing overflowed (design review row A3). At 64.8 um
-the rows in the top's region are 58% full at placement.
+the rows in the top's region were 58% full at placement (run r06, at the
+456.192 um width).
 
 The channel must be at most 12 um, the specification's limit. The partitions
 stand on steps of 0.192 um, a multiple of both the M4 and the M6 pitch, so
 that every partition pin lies on one of the top's tracks. The north
 partitions take the highest step that keeps the channel within the limit.
-The measured channel width is given in the README's table of targets.
+The channel measures 11.844 um (floorplan target check, run r11).
 
 The partition's width follows from its synthesis. Its cells, taps and
 macros at the start of placement fill 56% of a core 3,715 sites wide, and
@@ -979,7 +981,7 @@ east partitions' pin edges.
      - 19,970 um2
    * - Cells, taps and macros at the start of placement
      - 11,163 um2, 55.9% of the core
-   * - Of which cells and taps (23,046 cells at synthesis)
+   * - Of which cells and taps (23,046 cells at synthesis, run r10)
      - 4,149 um2
    * - Cluster width, 2 x 201.42 + 64.8 + 2 x 0.216 um
      - 468.072 um
@@ -997,7 +999,7 @@ east partitions' pin edges.
    * - All macros, partitions' included
      - 29,460 um2, 30% of the cluster
    * - Rows of the top's region filled at placement
-     - 59%
+     - 58% (run r06, at the 456.192 um width)
 
 .. list-table::
    :header-rows: 1
@@ -1059,10 +1061,10 @@ and the east edge.
      - 95.8 um
    * - Four pair channels of 10 um
      - 40 um
-   * - Band length used, of the 195.0 um core
+   * - Band length used, of the 200.988 um core
      - 135.8 um
    * - Left, half for the lanes' gap and half at the east edge
-     - 59.3 um, 29.6 um each
+     - 65.2 um, 32.6 um each
    * - Middle strip between the row-store bands, 99.36 - 2 x 42 um
      - 15.4 um
    * - Middle strip between the partial-sum pairs, 99.36 - 2 x 33.6 um
@@ -1117,13 +1119,13 @@ Pins on a vertical edge use the horizontal layers M4 (48 nm pitch) and M6
      - Every second track from 8 um into the spine, 27.4 um of its 64.8 um
    * - Partition, spine side
      - All bank ports
-     - 647
-     - 324 on M4, 323 on M6
+     - 648
+     - 325 on M4, 323 on M6
      - Every third track, in three groups, up to about 82.6 um of 99.9 um
 
 A partition's pins take M4 and M6 in turn, each on every third track. They
 start at the partition's own south end. The partial sums, completions,
-drain, clock and reset (276 pins) start at 4% of the edge, the lookups,
+drain, clock and reset (277 pins) start at 4% of the edge, the lookups,
 invalidates, scan and ``bank_ready`` (135) at 40%, and the fill and miss
 channels (236) at 60%. In the north partitions the south end meets the
 channel crossing. The south partitions are not mirrored about x, so their
@@ -1196,9 +1198,15 @@ that even a 6 um tag memory has four straps of each net. At 2.7 um a tag
 memory had one VSS strap, and the partition's drop was 1.15% against its
 1% share (r05). The top adds single-wire M7 straps on ordinary tracks (VDD
 on the second track after a kept one, VSS on the second after the next), an
-M8 and M9 mesh of 1.6 um straps at a 20 um pitch, and its supply pins on the
+M8 and M9 mesh of 1.6 um straps at a 6.4 um pitch, and its supply pins on the
 M9 straps. The top's M7 straps connect down to the partitions' M6 supply
 pins, and the sketch memories get M5 straps 2.7 um apart.
+
+Each M7 strap end runs on to 12 nm past its last V7 cut (334 strap ends),
+because the grid builder left only 4 nm of M7 beyond that cut where the
+design rules ask for 11 nm (V7.M7.EN.1, found by the sign-off command's DRC
+in run r11). A single-wire strap is exactly one cut wide, so only its length
+can give that enclosure.
 
 The static drop limit of 3% a rail is shared between the levels, because
 their drops add.
@@ -1284,7 +1292,8 @@ Test
 
 The design is full scan, with two modes, functional and scan shift. Each
 chain lies in one clock domain and holds at most 500 flops. The figures
-below are those of the routed netlists.
+below are those of the routed netlists on the final layout, from the scan
+shift simulation of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -1300,8 +1309,8 @@ below are those of the routed netlists.
      - core
      - 31
      - 30 to 0
-     - 13,428
-     - 408 to 434
+     - 13,665
+     - 435 to 441
    * - Top
      - fabric
      - 1
@@ -1312,14 +1321,14 @@ below are those of the routed netlists.
      - core
      - 16
      - ``32+16b+15`` to ``32+16b``
-     - 6,570
-     - 405 to 411
+     - 7,118
+     - 443 to 445
    * - Cluster
      -
      - 96
      - 95 to 0
-     - 39,796
-     - at most 434
+     - 42,225
+     - at most 445
 
 A domain with ``F`` flops in ``N`` chains gets chains of ``ceil(F / N)``
 flops, which must not exceed 500. The top was planned with 15 core chains
@@ -1335,7 +1344,7 @@ interface*).
 The scan shift simulation of the routed netlists traces each chain's length
 and polarity through the netlist, then shifts patterns through it at the
 10 ns shift clock and compares the length it measures. All 16 bank chains
-and all 96 cluster chains pass, and a bank netlist with one scan input cut
+and all 96 cluster chains pass (run r11), and a bank netlist with one scan input cut
 fails on exactly that chain.
 
 The four-state reset simulation of the RTL starts from unknown values, applies both resets and then
@@ -1359,12 +1368,13 @@ Size and throughput
    * - ``embc_bank``
      - 25,000 cells
      - 25,000 cells
-     - 23,046 cells, 7,118 registers, 25 clock gates, 16 macros
+     - 23,187 cells and 7,118 registers (run r11), 23 clock gates,
+       16 macros
      - 50,000
    * - ``embc_cluster``, own cells
      - 19,000 cells
      - 43,000 cells
-     - see the README's table of targets
+     - 43,706 cells, 13,757 registers (run r11)
      - 86,000
    * - Cluster, all levels
      - 119,000 cells
@@ -1417,6 +1427,10 @@ such a stream gives one bank more than a quarter of the rows, and the
 cluster can go no faster than that bank while the others wait on its
 credits.
 
+The present design meets the goal. In run r11 the workload run printed 500
+for ``rows_per_kcycle``, 0 for ``sum_cycles_lost`` and 498 for
+``rows_per_kcycle_bagwise``.
+
 Short bags are bound by the sums port instead. A bag takes 16 cycles on the
 combine, 8 beats at one every other cycle, so bags of fewer than 8 rows
 cannot reach a row every 2 cycles.
@@ -1426,7 +1440,10 @@ measured on the bag-wise stream by lookups accepted, as the goal was first
 stated. The last three were measured with trial builds of the testbench that
 count rows summed on the equal-work stream, with only the drain buffer's
 depth changed, on seeds 1 to 7, 12 and 20 to 40 (bags of 16 to 64 rows) and
-on seeds 20 to 40 with bags of 16, 16 to 24 and 32 to 64 rows.
+on seeds 20 to 40 with bags of 16, 16 to 24 and 32 to 64 rows. The first
+three rows come from run r03, and the last three rows and the second row's
+lost cycles from run r10. The fourth row was a trial build on seeds 1 to 3
+and 12, before the drain change, and no run record keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -1478,11 +1495,19 @@ same 56% start utilization (see `Outline and areas`_).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 650f2c0, its last change, which gave the sums
-port's control fields and the AR ID their reset after the four-state
-simulation found them unknown. Every later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, and its commit states that
-reason.
+The RTL was frozen at commit 650f2c0, which gave the sums port's control
+fields and the AR ID their reset after the four-state simulation found them
+unknown. Every later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its commit states that reason.
+
+The RTL has changed twice since the freeze, both times in the drain and for
+the throughput goal, which stood at 487 against 500 (run r09). Commit
+b5ba7c6 requests drains ahead into a queue in each bank, sends untouched
+beats as zero without a read, makes the drain buffer a fall-through queue of
+10 beats, and adds ``don_lost`` and the measurement window registers. Commit
+d82a2cd raises the drain bound from 160 to 255 cycles, lets a forced drain
+ride beside free reads and starts a send every 16 cycles. Both were reviewed
+(design review rows D1 to E6), and run r10 records them.
 
 The die outlines join the locked limits at the freeze:
 

@@ -7,10 +7,12 @@ set dbu [$block getDbUnitsPerMicron]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
 # Place every pin on the east edge, which faces the spine
-# The bank's south end lies at the spine's crossing in every orientation, so
-# the partial sums, completions, clock and reset start there. Lookups and scan
-# follow, and the fill and miss channels, from the spine's north end, come
-# last. M4 and M6 take the pins in turn, on every third track.
+# The partial sums, completions, clock and reset start at the bank's south
+# end, which meets the channel crossing in the north partitions. The south
+# partitions are not mirrored about x, so theirs lies at the cluster's south
+# edge. Lookups and scan follow, and the fill and miss channels, from the
+# spine's north end, come last. M4 and M6 take the pins in turn, on every
+# third track.
 set groups [list \
   [list 0.04 {clk rst prt_valid prt_beat* prt_touched prt_data* drn_* don_*}] \
   [list 0.40 {bank_ready lkq_* inv_* scan_en scan_in* scan_out*}] \
