@@ -14,17 +14,19 @@ embc_bank,setup_slack_ns,0.069696
 embc_bank,synth_cells,23187
 embc_bank,timed_endpoints,31460
 embc_bank,wire_length_um,278014
-embc_cluster,bench_rows_per_kcycle,487
-embc_cluster,cell_area_um2,10580.2
-embc_cluster,core_area_um2,92397.9
-embc_cluster,die_area_um2,96936.2
-embc_cluster,excepted_endpoints,880
+embc_cluster,bench_rows_per_kcycle,500
+embc_cluster,bench_rows_per_kcycle_bagwise,498
+embc_cluster,bench_sum_cycles_lost,0
+embc_cluster,cell_area_um2,10584.8
+embc_cluster,core_area_um2,94915.9
+embc_cluster,die_area_um2,99460.6
+embc_cluster,excepted_endpoints,1648
 embc_cluster,exceptions,18
-embc_cluster,hold_slack_ns,0.005613
+embc_cluster,hold_slack_ns,0.006792
 embc_cluster,max_delays_ns,13.75
 embc_cluster,period_ns,1.25
-embc_cluster,power_mw,353.062
-embc_cluster,setup_slack_ns,0.078886
-embc_cluster,synth_cells,42516
-embc_cluster,timed_endpoints,57763
-embc_cluster,wire_length_um,544051
+embc_cluster,power_mw,354.425
+embc_cluster,setup_slack_ns,0.024206
+embc_cluster,synth_cells,43706
+embc_cluster,timed_endpoints,58711
+embc_cluster,wire_length_um,560069
