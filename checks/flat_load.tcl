@@ -93,6 +93,11 @@ proc load_flat {} {
       set pin [get_ports -quiet $name]
       set net [get_nets -quiet $name]
     }
+    # A pin on no net comes back as NULL rather than empty
+    if {$net eq "NULL"} {
+      puts "flat: driver on no net: $name"
+      set net {}
+    }
     if {[llength $pin] && ![llength $net]} {
       incr constant
       continue
