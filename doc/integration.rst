@@ -12,9 +12,8 @@ FF. These notes give you what you need to place it in the chip. The ports and
 registers are specified in *Culcairn-EMBC interface*, and the design in
 *Culcairn-EMBC specification*.
 
-The design is not signed off. The README's table of targets and the list in
-``signoff/pending`` give the open items. Read `Sign-off state`_ before you
-rely on any view.
+Both levels are signed off, and `Sign-off state`_ names the runs behind
+every view.
 
 Hand-off views
 --------------
@@ -150,8 +149,8 @@ abstract back into OpenROAD with the technology LEF and takes the M7 track
 grid from the routed DEF. It fails when an obstruction or pin shape comes
 closer to a kept track's centre than half a wire width plus the minimum
 spacing, and when any other M7 track is not closed over the whole height, so
-that a chip wire could run over the cluster's own wires. On the layout in
-the last run all 1,782 kept tracks were open and none of the other 5,346 was.
+that a chip wire could run over the cluster's own wires. On the layout of
+run r11 all 1,829 kept tracks were open and none of the other 5,485 was.
 
 Timing model
 ~~~~~~~~~~~~
@@ -164,7 +163,9 @@ model writer counts the clock port's driving cell into every arc. Every
 check and arc of a model counts from the clock edge at the cluster's clock
 pin, with the clock tree inside the model. The port budgets of
 *Culcairn-EMBC interface* count from the mean clock arrival at the port
-registers instead, which is later by the tree's insertion delay:
+registers instead, which is later by the tree's insertion delay. Balance
+the chip's clock tree to these insertion delays, from each clock pin to the
+mean arrival at the registers on the layout of run r11:
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +176,13 @@ registers instead, which is later by the tree's insertion delay:
      - TT
      - FF
    * - ``core_clk``
-     - 374.9
-     - 276.4
-     - 221.2
+     - 374.5
+     - 274.1
+     - 217.5
    * - ``fab_clk``
-     - 169.5
-     - 124.1
-     - 98.6
+     - 172.3
+     - 126.1
+     - 99.8
 
 Each model is timed again in a top of its own, with the constraints that it
 was written with, and compared port by port with the routed design timed at
@@ -195,8 +196,9 @@ constraints and wires, so a gap is the model's own error, from table lookup
 at the port's slew and load and from arcs merged over many paths. 5 ps lies
 under the 8 ps hold uncertainty that the constraints keep at every port, so
 an integration timed on the model loses at most that margin, and it is 0.4%
-of the core period. In the last run the largest gap was 1.46 ps
-(``scan_out[33]``, clock to output, functional mode at SS).
+of the core period. On the layout of run r11 the largest gap was 1.55 ps
+(``sum_data[212]``, clock to output, functional mode at SS), and the table
+of gaps by port group is in ``runs/handoff_timing_model.txt``.
 
 The bounds on the reset inputs are not in the models. ``core_rst_n`` and
 ``fab_rst_n`` are bounded by ``set_max_delay`` with the clock latency
@@ -301,12 +303,38 @@ Power
 1.6 um apart, one pair every 6.4 um, running north to south over the whole
 cluster. They are cut across the last 20 um of the channel at the east edge,
 to leave the sums' pins free. Connect your grid to every strap. Inside the cluster
-the M9 straps feed an M8 mesh of the same size, single-wire M7 straps off the kept tracks, M5 and M6 straps and
-M1 and M2 rails, and each partition's own grid with its supply pins on M6.
-The static drop limit of 3% a rail is shared as 2% for the top's grid and
-1% for a partition's, measured from the M9 pins. Your grid's drop to those
-pins is not included. The README's table gives the measured drop of each
-level.
+the M9 straps feed an M8 mesh of the same size, single-wire M7 straps off
+the kept tracks, M5 and M6 straps and M1 and M2 rails, and each partition's
+own grid with its supply pins on M6.
+
+The cluster draws 354.4 mW at TT, 0.7 V, on the workload run of its
+testbench, so each rail carries about 506 mA. Of that, 343.9 mW is the four
+partitions' (82.5 mW each, from the partition's own run) and the sketch
+memories', and the rest is the top's logic. The static drop limit of 3% a
+rail is shared as 2% for the top's grid and 1% for a partition's, measured
+from the M9 pins. Your grid's drop to those pins is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Top, to the worst partition's supply pins
+     - Inside that partition
+     - As the chip sees it
+   * - ``VDD``
+     - 13.11 mV, 1.87% (``u_bank3``)
+     - 3.01 mV, 0.43%
+     - 16.12 mV, 2.30%
+   * - ``VSS``
+     - 13.10 mV, 1.87% (``u_bank0``)
+     - 2.44 mV, 0.35%
+     - 15.54 mV, 2.22%
+
+The figures are the sign-off command's static analysis of each level on the
+layouts of run r11, added by ``make checks-rail``. Power and drop are
+estimates, because the memories have typical views only and sign-off counts
+their power from the specification's figures.
 
 Clocks and resets
 -----------------
@@ -402,8 +430,10 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - ``32+16b+15`` to ``32+16b`` for bank ``b``
      - 443 to 445 flops
 
-The scan shift simulation of the routed netlists passes on all 96 chains.
-The chain lengths are final only with the signed-off netlist.
+The scan shift simulation of the signed-off netlists passes on all 96
+chains (run r11). ``doc/generated/embc_cluster_scan_chains.csv`` lists
+every chain with its ports, clock, length and the partition chain it passes
+through, written from the routed netlist.
 
 Port budgets
 ------------
@@ -459,16 +489,29 @@ The inputs are timed as driven by a ``BUFx2`` and the outputs as loaded by
 Sign-off state
 --------------
 
-The design is not signed off. The partition's whole sign-off run passes.
-The cluster's passes every check, timing, DRC of the merged GDS, LVS and IR
-drop included, and stays open on one goal, the throughput of 500 rows per
-1,000 cycles, for which the workload run measures 487. That goal is a
-property of the design's drain scheme, not of the layout, and the
-specification's section on size and throughput gives the cause. Both levels
-have been taken through clock tree, routing, fill and GDS, and the views
-above are written from those databases. The README's table of targets gives
-every measured figure against its limit, and ``signoff/pending`` lists the
-open item with its figure. A change made to reach the goal would change the
-partition's RTL and layout, so treat every figure in these notes that comes
-from the layout (outline, pin positions, track counts, chain lengths,
-insertion delay) as subject to change until the design is signed off.
+Both levels are signed off. On the layouts that these views are written
+from, the whole sign-off run of each level ends in SIGNOFF PASS, and so does
+its release run, which also holds every figure to the recorded one (run
+r11). The project's own checks pass on the same layouts: flat timing across
+both levels in both modes at SS and FF, the cluster-wide skew, the
+manufacturability rules, the SLVT share, the scan shift of every chain, the
+four-state reset simulation, the floorplan targets and the combined rail
+drop. The README's table gives every target with its measured figure and
+run.
+
+Limitations you should know of:
+
+* Timing and power figures that rest on the memories are estimates, since
+  the memories have typical views only. This includes the timing models at
+  SS and FF and the rail currents.
+* The three SPEF corners are equal, because the kit has one set of
+  extraction rules.
+* The bounds on the resets are in the hand-off constraints, not in the
+  timing models (see `Timing model`_).
+* Sign-off's DRC runs on a fifth of the cluster's 10 um windows (207 of
+  1,034), as the command draws them. Another draw of 207 windows found no
+  judged marker on the same layout.
+* Bags of fewer than 8 rows are bound by the sums port, and a bag with more
+  than 32 rows in one bank can make that bank's drain wait past its
+  preemption bound (*Culcairn-EMBC specification*, section "Size and
+  throughput").

@@ -1188,6 +1188,19 @@ with no credit for the top's clock-to-output. Hold across the boundary is
 timed flat and repaired on the top's side. In the scan shift mode the
 bank's ports get 4,000 ps of the 10 ns period each way.
 
+The thinnest hold paths lie at the top, in flat timing at FF (run r11). The
+scan inputs of the combine's output registers (``u_combine.upper_data``,
++3.7 ps in the functional mode) and of the miss queue's key registers
+(``u_miss_queue.hold_key``, +4.8 ps, and +5.6 ps in the shift mode) take
+their neighbour's output in chain order with little wire between them. The
+drain control's partial-sum registers (``u_drain_control.part_data``,
++5.7 ps) take the partitions' outputs across the boundary, where the
+partition's clock-to-output is short at FF. Each slack is counted after the
+8 ps hold uncertainty. The hold repair after the clock tree works to a
+10 ps margin, and 25 ps on the core input ports, on estimated wires and with
+the partitions seen through their timing views. With the extracted wires of
+both levels timed flat, the slacks above are what is left of that margin.
+
 Layers, power and clock
 ~~~~~~~~~~~~~~~~~~~~~~~
 
