@@ -388,37 +388,42 @@ to RTL changes. The other rows are documented limits.
 Runs made
 ---------
 
+The runs below are those of the final layouts (run r11) unless a row says
+otherwise.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Run
      - Result
-   * - Cluster testbench, all twelve runs (``hits``, ``fp``,
-       ``invalidate``, ``race``, ``errors``, ``core_reset``,
-       ``fab_reset``, ``reorder``, ``pressure``, ``stream``, ``random``,
-       ``workload``) at a 1.25 ns core period
-     - All pass. ``workload`` reports 487 rows per 1,000 cycles, below the
-       goal of 500 (row W1).
+   * - Cluster testbench, every run (``hits``, ``fp``, ``invalidate``,
+       ``race``, ``errors``, ``core_reset``, ``fab_reset``, ``reorder``,
+       ``pressure``, ``stream``, ``random``, ``workload`` and the directed
+       drain cases) at a 1.25 ns core period, in the sign-off command's
+       bench check at both levels
+     - All pass. ``workload`` reports 500 rows per 1,000 cycles on the
+       equal-work stream with no sum-engine cycle lost, and 498 bag-wise
+       (row W1).
    * - ``make model``
      - The 4 passing runs (``msg``, ``msg_few_entries``, ``pipe_sum``,
-       ``pipe_tag``) find no error. The 11 counterexample runs each stop on
-       their own check, as expected.
+       ``pipe_tag``) find no error. The 12 counterexample runs each stop on
+       their own check, as expected (run r11).
    * - Floorplan and placement of both levels
-     - Made. The floorplan check in CI covers pins, keep-outs and chains.
+     - Made. The floorplan check passes at both levels and runs in CI.
    * - Clock tree, routing and GDS of both levels
-     - Made. The bank's whole sign-off run ends in SIGNOFF PASS. The
-       cluster's passes every check and stays open on the throughput goal
-       alone (row W1), run r09.
+     - Made. The whole sign-off run and the release run of each level end
+       in SIGNOFF PASS.
    * - Four-state reset simulation
      - Passes for seeds 1 to 3: no control output is unknown after either
        reset.
    * - Static IR-drop analysis
-     - The bank's drop is 0.43% against its 1% share, and the top's 1.84%
-       (VDD) and 1.86% (VSS) against its 2% (sign-off, r08; passed again
-       in r09).
-   * - Scan shift simulation of the routed netlists
+     - The bank's drop is 0.43% against its 1% share, and the top's 1.87%
+       on both rails against its 2%. As the chip sees them, 2.30% (VDD) and
+       2.22% (VSS) against 3%.
+   * - Scan shift simulation of the signed-off netlists
      - All 96 chains shift (16 a bank, 32 at the top). A netlist with one
        scan input cut fails on exactly that chain.
    * - Flat timing and cluster-wide skew
-     - Both pass at SS and FF in both modes (README's table of targets).
+     - Both pass at SS and FF in both modes: worst setup +24.2 ps, worst
+       hold +3.7 ps, skew 75.8 ps at SS and 40.3 ps at FF.

@@ -396,6 +396,22 @@ miss queue's arbitration over the banks' miss requests, so an ``inv_valid``
 held high by a fault stops every miss from being answered and the lookup
 port stalls. The cluster does not detect this.
 
+AXI read port
+-------------
+
+The cluster is an AXI4 read manager on ``core_clk``, reset by
+``core_rst_n``, with no write channels. Each fetch is one AR request for a
+whole 128-byte row: address aligned to 128 bytes, ``axi_arlen`` 7,
+``axi_arsize`` 16 bytes and ``axi_arburst`` INCR, so those fields are
+constant. ``axi_arid`` is the miss-queue entry, 0 to 31. At most 32
+requests are outstanding, each with its own ID, and at most one for any
+key. Your interconnect must return exactly 8 beats for each request, with
+``axi_rlast`` on the eighth and the beats of one ID in order. Beats of
+different IDs may come back interleaved and in any order. A response other
+than OKAY fails the whole fill: the row is not installed, and every bag
+that waited on it leaves with zero data and ``sum_error`` set
+(*Culcairn-EMBC interface*, sections "Fills" and "Where requests meet").
+
 Scan
 ----
 
