@@ -139,3 +139,43 @@ means the stage was not reached.
      - 0
      - 0
      - 201.42 x 99.9 um, 468.072 x 212.49 um
+   * - `r11 <r11_final_signoff.rst>`_
+     - e2595d6
+     - embc_bank
+     - whole sign-off, SIGNOFF PASS
+     - +69.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 201.42 x 99.9 um, 58.8% after routing
+   * - `r11 <r11_final_signoff.rst>`_
+     - 8253d80
+     - embc_cluster
+     - whole sign-off, DRC failed on V7.M7.EN.1 (3 markers)
+     - +24.2
+     - 0
+     - +6.8
+     - 0
+     - 3
+     - 468.072 x 212.49 um
+   * - `r11 <r11_final_signoff.rst>`_
+     - 7ab51d1
+     - embc_cluster
+     - whole sign-off, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 468.072 x 212.49 um
+   * - `r11 <r11_final_signoff.rst>`_
+     - a5120ed
+     - both
+     - release runs and make signoff from a fresh clone, SIGNOFF PASS at both levels
+     - +69.7 (bank), +24.2 (cluster)
+     - 0
+     - +9.0 (bank), +6.8 (cluster)
+     - 0
+     - 0
+     - equal final DEFs and netlists

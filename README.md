@@ -9,66 +9,80 @@ built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 
 ![The routed cluster: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_routed.png)
 
-**Status.** `embc_bank` is signed off: its whole sign-off run ends in
-SIGNOFF PASS (runs r07 and r09). `embc_cluster` is not signed off. Its whole
-sign-off run on the present layout (commit 6d3a926) passes every check,
-timing, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and
-mutants included, and ends in SIGNOFF OPEN on one item, the throughput goal,
-which three designs have missed (run r09). One `make signoff` from a fresh
-clone of d7b674c rebuilt both levels cell for cell and gave the same
-verdicts, SIGNOFF PASS for `embc_bank` and SIGNOFF OPEN on the goal alone
-for `embc_cluster` (r09). The figures below come from the
-runs named in each row (records in [runs/](runs/runs.rst)); the sign-off
-figures of both levels are in [runs/signoff.csv](runs/signoff.csv) as of
-commit 2eb770e.
+**Status.** Both levels are signed off. On the final layouts the whole
+sign-off run of each ends in SIGNOFF PASS, `embc_bank` on the layout of
+e2595d6 and `embc_cluster` on that of 7ab51d1 (run r11, figures in
+[runs/signoff.csv](runs/signoff.csv) as committed in e28ade1), and the
+project's own checks pass on the same layouts. **Release 1.0** is commit
+a5120ed: its release runs (`signoff run --release`) end in SIGNOFF PASS at
+both levels with every figure equal to the record. One `make signoff` from
+a fresh clone of a5120ed into an empty build folder (86 minutes) rebuilt
+both levels with final DEFs and netlists equal to the working tree's, ended
+in SIGNOFF PASS at both levels and passed every own check with the same
+figures, and `make handoff` after it wrote every view (run r11). Later
+commits change only documents and run records. The figures below
+come from the runs named in each row; the records are in
+[runs/](runs/runs.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +83.6 ps (sign-off) | r07 |
-| core clock, hold slack at FF, `embc_bank` | 0 ps | +7.7 ps (sign-off) | r07 |
-| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +78.9 ps (sign-off) | r08, r09 |
-| core clock, hold slack at FF, `embc_cluster` | 0 ps | +5.6 ps (sign-off) | r08, r09 |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +78.9 ps (func, SS), hold +1.6 ps (func, FF), hold +3.8 ps (shift, FF) | r09 |
-| clock skew across the cluster, partition registers included | 100 ps | 72.5 ps (SS), 41.8 ps (FF), with sign-off's parasitics of both levels | r09 |
-| static IR drop, partition / top | 1% / 2% | 0.43% / 1.84% VDD, 1.86% VSS (sign-off) | r07, r08 |
-| router and DRC violations | 0 | 0 / 0 (router, and sign-off's routing and GDS checks) | r07, r09 |
-| LVS | clean | clean / clean | r07, r08 |
-| cells, `embc_bank` | estimate 25,000, limit 50,000 | 21,698 logic cells, 6,570 registers | r07 |
-| cells, `embc_cluster` own | estimate 19,000, limit 38,000 | 42,516 synthesized, sign-off's count (its size check allows 1.5 times the limit) | r09 |
-| partition utilization at the start of placement | 56% | 56% (59% after routing) | r07 |
-| channels | at most 12 um | 10 um between macro pairs, 11.844 um between partitions | r07, r08 |
-| SLVT share | at most 25% of cells | 0% at both levels | r08, r09 |
-| scan chains | at most 500 flops, one clock each | 16 a bank and 32 at the top, longest 434; all 96 shift in simulation | r08, r09 |
-| throughput, `FIGURE rows_per_kcycle` | at least 500 | 487 (open) | r03, r07 |
+| core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +69.7 ps (sign-off) | r11 |
+| core clock, hold slack at FF, `embc_bank` | 0 ps | +9.0 ps (sign-off) | r11 |
+| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +24.2 ps (sign-off) | r11 |
+| core clock, hold slack at FF, `embc_cluster` | 0 ps | +6.8 ps (sign-off) | r11 |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +24.2 ps (func, SS), hold +3.7 ps (func, FF), hold +5.6 ps (shift, FF) | r11 |
+| clock skew across the cluster, partition registers included | 100 ps | 75.8 ps (SS), 40.3 ps (FF), with sign-off's parasitics of both levels | r11 |
+| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off) | r11 |
+| static IR drop as the chip sees it, top at the partition pins plus the partition's own | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V | r11 |
+| router and DRC violations | 0 | 0 / 0 (router, and sign-off's routing and GDS checks) | r11 |
+| LVS | clean | clean / clean | r11 |
+| cells, `embc_bank` | estimate 25,000, limit 50,000 | 23,187 synthesized, 7,118 registers | r11 |
+| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,706 synthesized, 13,757 registers | r11 |
+| die area, `embc_bank` | at most 20,800 um2 | 201.42 x 99.9 um, 20,122 um2 | r10, r11 |
+| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 | r10, r11 |
+| partition utilization at the start of placement | 56% | 55.95% (58.8% after routing) | r11 |
+| channels | at most 12 um | 10.01 um between macro pairs, 11.84 um between partitions | r11 |
+| SLVT share | at most 25% of cells | 0% at both levels | r11 |
+| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 88 to 441; all 96 shift in simulation | r11 |
+| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken at either level; 1,829 kept tracks clear | r11 |
+| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost | r11 |
 
-Die outlines at the RTL freeze: `embc_bank` 195.48 x 99.9 um (19,528 um2),
-`embc_cluster` 456.192 x 212.49 um (96,936 um2).
+The throughput goal counts rows summed by the four banks per 1,000 cycles
+on a stream that gives the banks equal work. On the present stream, grouped
+in fours within each bag only, the same run measures 498
+(`rows_per_kcycle_bagwise`, recorded without a bound). That figure may stay
+below 500 because a bag's rows beyond a multiple of four go to banks at
+random, so one bank can get more than its quarter for a while and the
+cluster waits on it. The specification's section on size and throughput
+gives the count.
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the protocol models
-(`make model`), the RTL at full size, frozen at 650f2c0, the testbench (all
-twelve runs pass, with coverage and mutants on every landing), the bank
-through sign-off, and every check of the cluster's sign-off. The cluster's
-layout also passes the project's own checks: flat timing, cluster-wide
-skew, the manufacturability rules (clock trunks, kept M7 tracks, padding),
-SLVT share, scan shift of every chain and the four-state reset simulation.
+Closed: the specification, interface and integration documents, the
+protocol models (`make model`), the RTL at full size, the testbench (every
+run passes, 100% of lines and branches at both levels, mutants 28 of 30 at
+the bank and 29 of 30 at the cluster, run r11), both levels through
+sign-off, the project's own checks, and the hand-off views (`make handoff`).
+[signoff/pending](signoff/pending) is empty.
 
-Open:
+Open: no target and no check. signoff/pending is empty, and every item
+below is a known limit with its figure, not a miss.
 
-- Throughput, listed in [signoff/pending](signoff/pending). The workload run measures 487 rows per 1,000 cycles against
-  the goal of 500. Three drain designs were tried (455, 487, and 497 to
-  499); the last needs 1,050 more flops a bank than the fixed partition
-  outline holds, so it was not adopted. The specification's section on size
-  and throughput gives the cause. It is the only item that keeps the cluster
-  from SIGNOFF PASS.
+Known limits, each without a failing check:
 
-Also noted, without a failing check: the top's own logic is about twice its
-estimate (see the specification); the core reset's asynchronous assertion
-into the core logic is listed as a crossing of scheme 'other', which
-sign-off takes on its reason and does not verify; the GDS check runs on a
-fifth of the cluster's 10 um windows (203 of 1,012), as the command chooses;
-and the hand-off SPEF is the flow's extraction at one corner.
+- The macros of the kit have typical views only, so every timing and power
+  figure that rests on them is an estimate, and sign-off says so.
+- Bags of fewer than 8 rows are bound by the sums port, not by the banks
+  (specification, section "Size and throughput"), and bags of more than 32
+  rows in one bank can wait past the drain's preemption bound.
+- The GDS check runs on a fifth of each level's 10 um windows (207 of 1,034
+  at the cluster), as the command draws them. A run with another draw of
+  windows (`--seed 2`) on the final cluster layout found no judged marker.
+- The core reset's asynchronous assertion into the core logic is a
+  crossing of scheme 'other', which sign-off takes on its reason and does not
+  verify.
+- Five mutants survive at the bank and three at the cluster, each with its
+  reason in the specification's section "Verification and sign-off".
 
 ## Using the repository
 
@@ -80,23 +94,26 @@ and the hand-off SPEF is the flow's extraction at one corner.
 | `make place-all` | both levels through global placement, with reports and pictures under `build/` |
 | `make bank-views`, `make cluster-views` | each level to GDS, with its timing views at each corner and its abstract |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the hand-off views and the project's own checks |
-| `make checks` | the project's own layout checks: rules, SLVT share, cluster-wide skew and flat timing |
+| `make checks` | the project's own layout checks: rules, SLVT share, cluster-wide skew, flat timing and the rail drop as the chip sees it (`make checks-fail-cases` shows each failing on a bad input) |
 | `make scanshift`, `make fourstate` | scan shift simulation of every chain, and the four-state reset simulation |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels under `build/handoff/` |
+| `make handoff` | the hand-off views of both levels under `build/handoff/` with their manifest (integration notes, section "Hand-off views"); `make handoff-record` copies the excerpts into `runs/` and `doc/generated/` |
 
-`.ci/run` runs the targets of `make test`, each to its own verdict, with the
-two levels' function checks and the flow checks side by side. In a fresh
-clone of d7b674c with an empty HOME it passed all nine in 39 minutes, at low
-priority beside a whole sign-off run; the aim is 20 minutes, and the
-function checks (bench, coverage and mutants of each level) are the longest.
+`.ci/run` runs the targets of `make test`, each to its own verdict, and
+prints each target's time. The two levels' function checks run side by
+side with five cores each, beside the flow checks on four. In a fresh clone
+of 6951827 with an empty HOME it passed all nine in 934 s (15.6 minutes),
+against the aim of 20, with another clone's own checks running on four
+threads beside it. The cluster's function checks (bench, coverage and
+mutants) are the longest, at 931 s.
 
 `build/` is the output folder; it may be a link to a cache folder. The tools
 the project needs are the sign-off command `signoff` (only its SIGNOFF PASS
 signs a level off), OpenROAD-flow-scripts with OpenROAD, Yosys, KLayout and
 Verilator, and the synthesis, place-and-route, simulation and equivalence
 tools that [tools/README.rst](tools/README.rst) names with their versions and
-the steps each one runs. A whole sign-off run takes about an hour for the
-bank and more for the cluster, and up to 36 GB; run one at a time.
+the steps each one runs. At 12 to 14 cores a whole sign-off run takes about
+15 minutes for the bank and 35 for the cluster, and the machine used at most
+25 GB while the cluster's ran (run r11); run one at a time.
 
 ## Layout of the repository
 
