@@ -63,7 +63,10 @@ protocol models (`make model`), the RTL at full size, the testbench (every
 run passes, 100% of lines and branches at both levels, mutants 28 of 30 at
 the bank and 29 of 30 at the cluster, run r11), both levels through
 sign-off, the project's own checks, and the hand-off views (`make handoff`).
-[signoff/pending](signoff/pending) is empty.
+[signoff/pending](signoff/pending) is empty. The release note,
+*Culcairn-EMBC release 1.0* ([doc/release.rst](doc/release.rst)), lists
+the hand-off views, what was run, the surviving mutants, every allowed item
+and exception with its reason, and what was not run.
 
 Open: no target and no check. signoff/pending is empty, and every item
 below is a known limit with its figure, not a miss.
