@@ -1582,8 +1582,8 @@ what the command does not measure:
 Coverage and mutants come from every run of the cluster testbench, and run
 on every landing. Four branches that no input reaches are excluded in the
 sign-off configuration, each with its reason. The figures below are from the
-sign-off command's bench, coverage and mutants checks on each level, run by
-the landing checks with the busy-way rounds in all four banks.
+sign-off command's bench, coverage and mutants checks on each level, in
+the whole runs of run r11, with the busy-way rounds in all four banks.
 
 .. list-table::
    :header-rows: 1
