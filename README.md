@@ -85,7 +85,14 @@ Known limits, each without a failing check:
   crossing of scheme 'other', which sign-off takes on its reason and does not
   verify.
 - Five mutants survive at the bank and three at the cluster, each with its
-  reason in the specification's section "Verification and sign-off".
+  reason in the specification's section "Verification and sign-off". One
+  of them (the fill path's repeated last-beat write) changes only a wait
+  for which the specification gives no cycle count, so no test from the
+  specification can kill it.
+- The margins are thin in two places: the cluster's setup slack is
+  +24.2 ps at SS (the combine's valid pipeline into its adders), and the
+  thinnest flat hold slack is +3.7 ps at FF, after the 8 ps hold
+  uncertainty (the specification's section on timing says where).
 
 ## Using the repository
 
