@@ -90,7 +90,7 @@ Known limits, each without a failing check:
   for which the specification gives no cycle count, so no test from the
   specification can kill it.
 - The margins are thin in two places: the cluster's setup slack is
-  +24.2 ps at SS (the combine's valid pipeline into its adders), and the
+  +24.2 ps at SS (into the alignment stage of the combine's adders), and the
   thinnest flat hold slack is +3.7 ps at FF, after the 8 ps hold
   uncertainty (the specification's section on timing says where).
 
