@@ -470,12 +470,12 @@ fabric reset leaves them as they are.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - Bit 0 ``FILL_ERROR``.
+     - Bit 0 ``FILL_ERROR``. From release 1.1, bit 1 ``HALVE_DONE``.
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Bit 0 ``FILL_ERROR``.
+     - Bit 0 ``FILL_ERROR``. From release 1.1, bit 1 ``HALVE_DONE``.
    * - 0x028
      - ``ERR_KEY_LO``
      - RO
@@ -582,6 +582,34 @@ from 0 to 1 and holds until it is cleared. Writing 1 to bit 0 of
 same core cycle as the clear, the bit stays set and ``ERR_KEY`` takes the
 new key. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` a few ``fab_clk``
 cycles later.
+
+Halving-done interrupt (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, ``HALVE_DONE`` (bit 1 of ``IRQ_STATUS``) is set in the
+core cycle after ``HALVING`` falls, so once for each halving pass that ends.
+With ``HALVE_PERIOD`` = 0, ``HALVING`` is low for exactly one core cycle
+between back-to-back passes, and each of those passes sets the bit once.
+Writing 1 to bit 1 of ``IRQ_STATUS`` clears it and writing 0 leaves it. If
+a pass ends in the same core cycle as the clear, the bit stays set. The two
+bits are cleared independently. ``IRQ_ENABLE`` bit 1 enables ``HALVE_DONE``
+onto ``irq``, which follows the OR of ``IRQ_STATUS & IRQ_ENABLE`` over both
+bits a few ``fab_clk`` cycles later.
+
+A pass that is cut short by a core reset sets nothing, because the reset
+clears the pass and ``IRQ_STATUS`` together. A fabric reset leaves
+``HALVE_DONE`` as it is. Clearing ``HALVE_EN`` during a pass lets the pass
+finish, and its end sets the bit.
+
+Note that ``HALVING`` falls as the read of the pass's last word is issued,
+so the last halved word may still wait in the sketch's write queue when
+``HALVE_DONE`` is set. Lookups read queued words through the queue, so their
+admission decisions already see the halved counters.
+
+Release 1.0 reads 0 from bit 1 of both registers and ignores writes to it.
+Software that wrote ones to the undefined bits of ``IRQ_ENABLE`` in release
+1.0 enables ``HALVE_DONE`` in release 1.1 and can take an interrupt at the
+end of every halving pass.
 
 Each counter counts its events since the last core reset and wraps at 2^32.
 ``CNT_LOOKUPS`` counts at the port's handshake, ``CNT_FILLS`` at the AR
@@ -760,6 +788,9 @@ entry or port, or states that the order is free.
      - They complete and their bags leave.
    * - An error in the cycle that ``IRQ_STATUS`` is cleared
      - The bit stays set and ``ERR_KEY`` takes the new error's key.
+   * - A halving pass ends in the cycle that ``HALVE_DONE`` is cleared
+       (release 1.1)
+     - The bit stays set.
 
 Resets
 ------
