@@ -27,3 +27,23 @@ bank-equiv: bank-place
 	cp -r $(BUILD)/embc_bank/synth/stages $(BANK_EQUIV)/in/stages
 	{ cat tools/equiv_bank.yaml; echo "liberty_files: $(BANK_EQUIV_LIBS)"; echo "threads: $(THREADS)"; } > $(BANK_EQUIV)/job.yaml
 	cd -P $(BANK_EQUIV) && $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log
+
+# Equivalence of the ECO's routed cluster with the patched RTL
+# The banks are hardened blocks, compared at their pins by their Liberty
+# view. The stages of the patched RTL's synthesis guide the matching.
+ECO_EQUIV = $(BUILD)/embc_cluster_eco/equiv
+ECO_EQUIV_LIBS = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(SLOW_CELL_LIBS) $(CLUSTER_MEMORY_LIBS) $(BANK_SLOW_VIEW)))]
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_FINAL)/embc_cluster.def $(ECO_BUILD)/synth/synth.v
+	rm -rf $(ECO_EQUIV)
+	mkdir -p $(ECO_EQUIV)/in
+	ODB=$(ECO_RESULTS)/6_final.odb NETLIST=$(ECO_EQUIV)/in/net.v \
+	  REMOVE_PORTS='scan_out*' PHYSICAL_CELLS='TAPCELL* FILLER* DECAP* ECO_FILLER*' \
+	  $(call pnr_script,tools/equiv_netlist.tcl) 2>&1 | tee $(ECO_EQUIV)/netlist.log
+	$(SYNTH_EXE) ref --top embc_cluster $(foreach library,$(SLOW_CELL_LIBS) $(CLUSTER_MEMORY_LIBS) $(BANK_SLOW_VIEW),--lib $(library)) \
+	  --remove-port scan_out --findings $(ECO_EQUIV)/in/ref.findings --threads $(THREADS) \
+	  -o $(ECO_EQUIV)/in/ref.v $(ECO_CLUSTER_RTL) 2>&1 | tee $(ECO_EQUIV)/ref.log
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_EQUIV)/in/stages
+	{ cat tools/equiv_cluster_eco.yaml; echo "liberty_files: $(ECO_EQUIV_LIBS)"; echo "threads: $(THREADS)"; } > $(ECO_EQUIV)/job.yaml
+	cd -P $(ECO_EQUIV) && $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log
