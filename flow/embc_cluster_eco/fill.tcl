@@ -9,10 +9,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match FILLER_* [$inst getName]]} { dict set filler_masters [[$inst getMaster] getName] 1 }
 }
 puts "eco_fill: filler cells [lsort [dict keys $filler_masters]]"
-filler_placement -prefix ECO_FILLER_ [dict keys $filler_masters]
+filler_placement -prefix FILLER_ECO_ [dict keys $filler_masters]
 set added 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ECO_FILLER_* [$inst getName]]} { incr added }
+  if {[string match FILLER_ECO_* [$inst getName]]} { incr added }
 }
 puts "eco_fill: $added filler cells added"
 

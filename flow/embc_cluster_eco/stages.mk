@@ -56,6 +56,21 @@ eco-start-check:
 	else \
 	  echo "eco-start: FAIL $(ECO_START_DEF) has SHA-256 $${actual:-none}, release 1.0's is $$expected"; exit 1; \
 	fi
+# A start with one cell moved by a site must fail the check
+.PHONY: eco-start-changed
+eco-start-changed:
+	@mkdir -p $(ECO_BUILD)/start_changed
+	@awk '!moved && / PLACED \( / { for (i = 1; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 54; moved = 1; break } } { print }' \
+	  $(CLUSTER_FINAL)/embc_cluster.def > $(ECO_BUILD)/start_changed/embc_cluster.def
+	@if $(MAKE) --no-print-directory eco-start-check ECO_START_DEF=$(ECO_BUILD)/start_changed/embc_cluster.def \
+	     > $(ECO_BUILD)/start_changed/check.log 2>&1; then \
+	  echo "eco-start-changed: FAIL a changed start DEF passed the check"; exit 1; \
+	elif grep -q "^eco-start: FAIL" $(ECO_BUILD)/start_changed/check.log; then \
+	  echo "eco-start-changed: PASS the changed start DEF failed the check"; \
+	else \
+	  echo "eco-start-changed: FAIL the check did not run, see $(ECO_BUILD)/start_changed/check.log"; exit 1; \
+	fi
+
 $(ECO_BUILD)/start.ok: $(CLUSTER_FINAL)/embc_cluster.def eco/release-1.0.sha256
 	mkdir -p $(dir $@)
 	$(MAKE) --no-print-directory eco-start-check
