@@ -41,7 +41,7 @@ eco-equiv: $(ECO_FINAL)/embc_cluster.def $(ECO_BUILD)/synth/synth.v
 	rm -rf $(ECO_EQUIV)
 	mkdir -p $(ECO_EQUIV)/in
 	ODB=$(ECO_EQUIV_ODB) NETLIST=$(ECO_EQUIV)/in/net.v \
-	  REMOVE_PORTS='scan_out*' PHYSICAL_CELLS='TAPCELL* FILLER* DECAP* ECO_FILLER*' \
+	  REMOVE_PORTS='scan_out*' PHYSICAL_CELLS='TAPCELL* FILLER* DECAP*' \
 	  $(call pnr_script,tools/equiv_netlist.tcl) 2>&1 | tee $(ECO_EQUIV)/netlist.log
 	$(if $(ECO_EQUIV_EDIT),cp $(ECO_EQUIV)/in/net.v $(ECO_EQUIV)/net.v.orig && sed -i -f $(ECO_EQUIV_EDIT) $(ECO_EQUIV)/in/net.v \
 	  && ! cmp -s $(ECO_EQUIV)/net.v.orig $(ECO_EQUIV)/in/net.v)
