@@ -2,9 +2,16 @@
 
 FOURSTATE_SEEDS ?= 1 2 3
 
-.PHONY: fourstate
+.PHONY: fourstate fourstate-eco
 fourstate:
 	@for seed in $(FOURSTATE_SEEDS); do \
 	  echo "fourstate: seed $$seed"; \
 	  bash tools/fourstate.sh $$seed || exit 1; \
+	done
+
+# Release 1.1: the patched copy of the RTL and testbench
+fourstate-eco: eco-sources
+	@for seed in $(FOURSTATE_SEEDS); do \
+	  echo "fourstate: release 1.1, seed $$seed"; \
+	  FOURSTATE_DIR=$(BUILD)/fourstate-eco bash tools/fourstate.sh $$seed $(ECO_SOURCES) || exit 1; \
 	done

@@ -2,7 +2,7 @@
 # Four-state reset simulation
 set -u
 
-# Take the seed, and a folder that holds a changed copy of rtl/ to run instead
+# Take the seed, and a folder that holds changed copies of rtl/ and tb/ to run instead
 root=$(cd "$(dirname "$0")/.." && pwd)
 seed=${1:-1}
 rtl_root=${2:-$root}
@@ -20,7 +20,7 @@ command -v python3 > /dev/null || fail "python3 is not on the path"
 mkdir -p "$work" || fail "cannot make $work"
 
 # List the sources: memory and clock gate models, the design, the testbench
-echo "fourstate: listing sources from designs/embc_cluster.json (RTL from $rtl_root)"
+echo "fourstate: listing sources from designs/embc_cluster.json (RTL and testbench from $rtl_root)"
 python3 - "$root" "$rtl_root" > "$work/files.f" <<'PY' || fail "cannot read designs/embc_cluster.json"
 import json, os, sys
 root, rtl_root = sys.argv[1], sys.argv[2]
@@ -30,7 +30,7 @@ for name in sorted(os.listdir(os.path.join(root, "models"))):
         print(os.path.join(root, "models", name))
 for name in design["files"]:
     print(os.path.join(rtl_root, name))
-print(os.path.join(root, "tb/embc_fourstate_tb.sv"))
+print(os.path.join(rtl_root, "tb/embc_fourstate_tb.sv"))
 PY
 while read -r file; do
   [ -f "$file" ] || fail "missing source $file"
@@ -39,7 +39,9 @@ done < "$work/files.f"
 # Compile and run in four states
 log="$work/fourstate_seed$seed.log"
 echo "fourstate: running $top with seed $seed, log in $log"
-poppy sim -f "$work/files.f" --top "$top" --seed "$seed" --timescale 1ns/1ps --threads 1 > "$log" 2>&1
+# The testbench takes its clock phase from +seed, the simulator its random
+# numbers from --seed, so both are given.
+poppy sim -f "$work/files.f" --top "$top" --seed "$seed" +seed="$seed" --timescale 1ns/1ps --threads 1 > "$log" 2>&1
 status=$?
 grep -E '^\[|FOURSTATE' "$log"
 

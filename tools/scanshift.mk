@@ -7,6 +7,8 @@ SCANSHIFT_THREADS ?= 2
 SCANSHIFT_RESET ?= released
 SCANSHIFT_BANK_NETLIST ?= $(BUILD)/embc_bank/final/embc_bank.v
 SCANSHIFT_CLUSTER_NETLIST ?= $(BUILD)/embc_cluster/final/embc_cluster.v
+SCANSHIFT_ECO_BUILD = $(BUILD)/scanshift-eco
+SCANSHIFT_ECO_NETLIST ?= $(BUILD)/embc_cluster_eco/final/embc_cluster.v
 
 # scanshift_run LEVEL,FOLDER,NETLISTS: the shift of one netlist, logged
 define scanshift_run
@@ -14,7 +16,7 @@ define scanshift_run
 	  bash tools/scanshift.sh $(1) $(3)
 endef
 
-.PHONY: scanshift scanshift-bank scanshift-cluster scanshift-broken
+.PHONY: scanshift scanshift-bank scanshift-cluster scanshift-broken scanshift-eco
 
 # Every chain of both levels, and the check on a cut chain
 scanshift: scanshift-bank scanshift-cluster scanshift-broken
@@ -29,6 +31,12 @@ scanshift-cluster:
 	@mkdir -p $(SCANSHIFT_BUILD)
 	@set -o pipefail; $(call scanshift_run,embc_cluster,$(SCANSHIFT_BUILD)/embc_cluster,$(SCANSHIFT_CLUSTER_NETLIST) $(SCANSHIFT_BANK_NETLIST)) \
 	  2>&1 | tee $(SCANSHIFT_BUILD)/embc_cluster.log
+
+# Release 1.1's cluster, with release 1.0's bank
+scanshift-eco:
+	@mkdir -p $(SCANSHIFT_ECO_BUILD)
+	@set -o pipefail; $(call scanshift_run,embc_cluster,$(SCANSHIFT_ECO_BUILD)/embc_cluster,$(SCANSHIFT_ECO_NETLIST) $(SCANSHIFT_BANK_NETLIST)) \
+	  2>&1 | tee $(SCANSHIFT_ECO_BUILD)/embc_cluster.log
 
 # A bank netlist with one scan input cut must fail on exactly that chain
 # Exit status 1 is a failed chain; 2 would mean the check could not run.
