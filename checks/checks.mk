@@ -1,6 +1,8 @@
 # Project checks beyond the sign-off command
 
 CHECKS_BUILD = $(BUILD)/checks
+CHECKS_LEVELS = embc_bank embc_cluster
+CHECKS_CLUSTER_BUILD = $(BUILD)/embc_cluster
 CHECKS_OPENROAD ?= openroad
 CHECKS_STA ?= sta
 CHECKS_THREADS ?= 4
@@ -37,7 +39,8 @@ CHECKS_LEFS_embc_bank = $(CHECKS_CELL_LEFS) \
   $(foreach memory,fakeram_256x64 fakeram_32x46 fakeregfile_128x64,$(CHECKS_LEF_DIR)/$(memory).lef)
 CHECKS_LEFS_embc_cluster = $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeram7_256x32.lef $(BUILD)/embc_bank/views/embc_bank.lef
 CHECKS_DEF_embc_bank = $(or $(call checks_first,$(BUILD)/embc_bank/final/embc_bank.def $(BUILD)/embc_bank/placed.def),$(BUILD)/embc_bank/final/embc_bank.def)
-CHECKS_DEF_embc_cluster = $(or $(call checks_first,$(BUILD)/embc_cluster/final/embc_cluster.def $(BUILD)/embc_cluster/placed.def),$(BUILD)/embc_cluster/final/embc_cluster.def)
+CHECKS_DEF_embc_cluster = $(or $(call checks_first,$(CHECKS_CLUSTER_BUILD)/final/embc_cluster.def $(CHECKS_CLUSTER_BUILD)/placed.def),\
+  $(CHECKS_CLUSTER_BUILD)/final/embc_cluster.def)
 
 # Rule settings of each level
 CHECKS_RULES_embc_bank = TRUNK_LAYERS="M5 M6" CLOCK_PORTS="clk"
@@ -45,6 +48,7 @@ CHECKS_RULES_embc_cluster = TRUNK_LAYERS="M6 M7" CLOCK_PORTS="core_clk fab_clk" 
   KEPT_LAYER=M7 KEPT_EVERY=4
 
 .PHONY: checks checks-rules checks-slvt checks-skew checks-flat-timing checks-rail checks-fail-cases
+.PHONY: checks-eco eco-checks
 
 # Every check on the present layouts
 checks:
@@ -55,10 +59,10 @@ checks:
 	exit $$status
 
 # Manufacturability rules and SLVT share of each level
-# Both levels are checked even when the first fails.
+# Every level is checked even when an earlier one fails.
 checks-rules checks-slvt:
 	@status=0; \
-	for level in embc_bank embc_cluster; do \
+	for level in $(CHECKS_LEVELS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $@-$$level || status=1; \
 	done; \
 	exit $$status
@@ -78,16 +82,16 @@ checks-slvt-%:
 # its placed DEF and parasitics estimated from the placement.
 CHECKS_BANK_SIGNED = $(wildcard $(CHECKS_SIGNOFF_BANK)/layout/final.v)
 CHECKS_CLUSTER_SIGNED = $(wildcard $(CHECKS_SIGNOFF_CLUSTER)/layout/final.v)
-CHECKS_CLUSTER_ROUTED = $(wildcard $(BUILD)/embc_cluster/final/embc_cluster.v)
+CHECKS_CLUSTER_ROUTED = $(wildcard $(CHECKS_CLUSTER_BUILD)/final/embc_cluster.v)
 CHECKS_BANK_NETLIST = $(if $(CHECKS_BANK_SIGNED),$(CHECKS_BANK_SIGNED),$(BUILD)/embc_bank/final/embc_bank.v)
 CHECKS_BANK_SPEF = $(strip $(if $(CHECKS_BANK_SIGNED),$(CHECKS_SIGNOFF_BANK)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
   $(BUILD)/embc_bank/results/asap7/embc_bank/base/6_final.spef))
 CHECKS_CLUSTER_NETLIST = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_CLUSTER_SIGNED),\
   $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_ROUTED),$(CHECKS_BUILD)/placed/embc_cluster.v)))
 CHECKS_CLUSTER_SPEF = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_SIGNOFF_CLUSTER)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
-  $(if $(CHECKS_CLUSTER_ROUTED),$(BUILD)/embc_cluster/results/asap7/embc_cluster/base/6_final.spef,$(CHECKS_BUILD)/placed/embc_cluster.spef)))
+  $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_BUILD)/results/asap7/embc_cluster/base/6_final.spef,$(CHECKS_BUILD)/placed/embc_cluster.spef)))
 
-$(CHECKS_BUILD)/placed/embc_cluster.v: $(BUILD)/embc_cluster/placed.def checks/placed_parasitics.tcl
+$(CHECKS_BUILD)/placed/embc_cluster.v: $(CHECKS_CLUSTER_BUILD)/placed.def checks/placed_parasitics.tcl
 	mkdir -p $(dir $@)
 	set -o pipefail; DEF=$< LEFS="$(CHECKS_LEFS_embc_cluster)" LIBS="$(CHECKS_LIBS_slow) $(BUILD)/embc_bank/views/embc_bank_slow.lib" \
 	  RC_SCRIPT=$(CHECKS_PLATFORM)/setRC.tcl NETLIST=$@ SPEF=$(CHECKS_BUILD)/placed/embc_cluster.spef \
@@ -133,6 +137,30 @@ checks-rail:
 	mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; python3 checks/rail_drop.py $(CHECKS_SIGNOFF_CLUSTER)/ir $(CHECKS_SIGNOFF_BANK)/ir 3.0 \
 	  | tee $(CHECKS_BUILD)/rail_drop.log
+
+# Every check on release 1.1's cluster
+# The ECO's layout and its own sign-off run stand in for the cluster's, beside
+# release 1.0's bank, which the ECO leaves as it is. The bank's rules and SLVT
+# share are therefore those of release 1.0, and are not checked again. The
+# results go to a folder of their own, so that release 1.0's stay.
+CHECKS_ECO_BUILD = $(BUILD)/embc_cluster_eco
+CHECKS_SIGNOFF_CLUSTER_ECO ?= $(BUILD)/signoff/embc_cluster_eco
+checks-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	  CHECKS_BUILD=$(BUILD)/checks-eco CHECKS_LEVELS=embc_cluster \
+	  CHECKS_CLUSTER_BUILD=$(CHECKS_ECO_BUILD) CHECKS_SIGNOFF_CLUSTER=$(CHECKS_SIGNOFF_CLUSTER_ECO)
+
+# Own checks of release 1.1
+# Each runs even after an earlier one fails, and the target fails at its end.
+ECO_CHECKS = checks-eco scanshift-eco fourstate-eco test-floorplan-eco
+eco-checks:
+	@failed=""; \
+	for target in $(ECO_CHECKS); do \
+	  echo "eco-checks: $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-checks: PASS, release 1.1's own checks"
 
 # Failure cases
 # Each check is run on an input that breaks it, and the target fails unless

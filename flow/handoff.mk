@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of both levels, release 1.0 and release 1.1
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
@@ -6,14 +6,29 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_REPORTS = $(HANDOFF)/reports
 HANDOFF_NOTES = $(HANDOFF)/NOTES
 HANDOFF_CLUSTER = $(HANDOFF)/embc_cluster
-HANDOFF_LEVELS = embc_bank embc_cluster
-HANDOFF_SIGNOFF_embc_bank ?= $(BUILD)/signoff/embc_bank
-HANDOFF_SIGNOFF_embc_cluster ?= $(BUILD)/signoff/embc_cluster
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# Files of each level
-handoff_odb = $(call results,$(1))/6_final.odb
-handoff_final = $(BUILD)/$(1)/final/$(1)
+# Views and their sources
+# Each view is a level of one release, written to a folder and files of its
+# own name. The bank is unchanged in release 1.1, so its views serve both
+# releases. Release 1.1's cluster comes from the ECO's build and sign-off run.
+HANDOFF_VIEWS = embc_bank embc_cluster embc_cluster_1.1
+HANDOFF_CLUSTER_VIEWS = embc_cluster embc_cluster_1.1
+HANDOFF_SIGNOFF_embc_bank ?= $(BUILD)/signoff/embc_bank
+HANDOFF_SIGNOFF_embc_cluster ?= $(BUILD)/signoff/embc_cluster
+HANDOFF_SIGNOFF_embc_cluster_1.1 ?= $(BUILD)/signoff/embc_cluster_eco
+HANDOFF_DESIGN_embc_cluster_1.1 = embc_cluster
+HANDOFF_BUILD_embc_cluster_1.1 = $(BUILD)/embc_cluster_eco
+HANDOFF_CONFIG_embc_cluster_1.1 = signoff/embc_cluster_eco.toml
+HANDOFF_RELEASE_embc_cluster_1.1 = 1.1
+
+# Files of each view
+handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
+handoff_build = $(or $(HANDOFF_BUILD_$(1)),$(BUILD)/$(1))
+handoff_config = $(or $(HANDOFF_CONFIG_$(1)),signoff/$(1).toml)
+handoff_suffix = $(if $(HANDOFF_RELEASE_$(1)),_$(HANDOFF_RELEASE_$(1)))
+handoff_odb = $(call handoff_build,$(1))/results/asap7/$(call handoff_design,$(1))/base/6_final.odb
+handoff_final = $(call handoff_build,$(1))/final/$(call handoff_design,$(1))
 handoff_sdc = $(if $(filter func,$(2)),constraints/$(1).sdc constraints/$(1).func.sdc,constraints/$(1).shift.sdc)
 handoff_memory_libs = $(if $(filter embc_bank,$(1)),$(BANK_MEMORY_LIBS),$(CLUSTER_MEMORY_LIBS) $(BUILD)/embc_bank/views/embc_bank_$(2).lib)
 
@@ -34,8 +49,8 @@ HANDOFF_UNMATCHED = '^\[WARNING STA-[0-9]+\] .* not found'
 handoff_unmatched = if grep -qE $(HANDOFF_UNMATCHED) $(1); then \
   note "$(2): constraints of the $(3) match nothing in the layout (warnings: $$(grep -cE $(HANDOFF_UNMATCHED) $(1)), first: $$(grep -m1 -E $(HANDOFF_UNMATCHED) $(1) | cut -d' ' -f3-))"; fi;
 
-.PHONY: handoff-views handoff-gds handoff-abstract handoff-models handoff-files handoff-pins
-.PHONY: handoff-rules handoff-scan handoff-manifest handoff-record handoff-fail-cases
+.PHONY: handoff-views handoff-gds handoff-abstract handoff-abstract-compare handoff-models handoff-files handoff-pins
+.PHONY: handoff-rules handoff-scan handoff-manifest handoff-record handoff-record-1.0 handoff-record-1.1 handoff-fail-cases
 
 # Every view from the present build outputs
 # Nothing is rebuilt here. Each step runs even after an earlier one fails, so
@@ -43,82 +58,117 @@ handoff_unmatched = if grep -qE $(HANDOFF_UNMATCHED) $(1); then \
 HANDOFF_STEPS = gds abstract models files pins rules scan
 handoff-views:
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_REPORTS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_REPORTS) $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(view))
 	@failed=""; \
 	for step in $(HANDOFF_STEPS); do \
 	  echo "handoff: $$step"; \
 	  $(MAKE) --no-print-directory handoff-$$step || failed="$$failed $$step"; \
 	done; \
 	$(MAKE) --no-print-directory handoff-manifest || failed="$$failed manifest"; \
-	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; sed -n '/^misses/,$$p' $(HANDOFF)/MANIFEST 2>/dev/null; exit 1; fi; \
-	echo "handoff: PASS, views of both levels in $(HANDOFF)"
+	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
+	echo "handoff: PASS, views of $(HANDOFF_VIEWS) in $(HANDOFF)"
 
-# GDS named by each level's sign-off configuration
+# GDS named by each view's sign-off configuration
 handoff-gds:
 	@$(HANDOFF_SHELL) \
-	for level in $(HANDOFF_LEVELS); do \
-	  gds=$$(sed -n '/^\[files\]/,/^\[/s/^gds *= *"\(.*\)"/\1/p' signoff/$$level.toml); \
-	  if [ -z "$$gds" ]; then note "$$level: signoff/$$level.toml names no GDS"; continue; fi; \
-	  if [ ! -f "$$gds" ]; then note "$$level: no GDS at $$gds"; continue; fi; \
-	  cp -p $$gds $(HANDOFF)/$$level/$$level.gds && record $$level $$level.gds $$gds; \
-	  echo "handoff: $$level GDS from $$gds"; \
-	done; \
+	$(foreach view,$(HANDOFF_VIEWS),\
+	  gds=$$(sed -n '/^\[files\]/,/^\[/s/^gds *= *"\(.*\)"/\1/p' $(call handoff_config,$(view))); \
+	  if [ -z "$$gds" ]; then \
+	    note "$(view): $(call handoff_config,$(view)) names no GDS"; \
+	  elif [ ! -f "$$gds" ]; then \
+	    note "$(view): no GDS at $$gds"; \
+	  else \
+	    cp -p $$gds $(HANDOFF)/$(view)/$(view).gds && record $(view) $(view).gds $$gds; \
+	    echo "handoff: $(view) GDS from $$gds"; \
+	  fi;) \
 	exit $$status
 
-# Cluster abstract and its kept-track check
+# Cluster abstracts and their kept-track checks
 handoff-abstract:
-	@$(HANDOFF_SHELL) \
-	lef=$(HANDOFF_CLUSTER)/embc_cluster.lef; \
-	if ODB=$(call handoff_odb,embc_cluster) LEF=$$lef \
-	     $(call handoff_pnr,flow/handoff/cluster_abstract.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1 \
-	   && ODB=$(call handoff_odb,embc_cluster) LEF=$$lef \
-	     $(call handoff_pnr,flow/embc_cluster/open_kept_tracks.tcl) >> $(HANDOFF_WORK)/abstract.log 2>&1; then \
-	  record embc_cluster embc_cluster.lef "written from $(call handoff_odb,embc_cluster)"; \
-	else \
-	  note "embc_cluster: the abstract was not written, see $(HANDOFF_WORK)/abstract.log"; \
-	fi; \
-	grep -E '^(cluster_abstract|open_kept_tracks):|rror' $(HANDOFF_WORK)/abstract.log; \
-	LEVEL=embc_cluster TECH_LEF=$(HANDOFF_TECH_LEF) LEF=$$lef DEF=$(call handoff_final,embc_cluster).def \
-	  $(call checks_openroad,flow/handoff/lef_kept_tracks.tcl) > $(HANDOFF_REPORTS)/lef_kept_tracks.txt 2>&1 \
-	  || note "embc_cluster: the abstract does not leave exactly the kept M7 tracks open, see $(HANDOFF_REPORTS)/lef_kept_tracks.txt"; \
-	grep -E '^(lef_kept_tracks|  )' $(HANDOFF_REPORTS)/lef_kept_tracks.txt; \
+	@status=0; \
+	for view in $(HANDOFF_CLUSTER_VIEWS); do \
+	  $(MAKE) --no-print-directory handoff-abstract-$$view || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff-abstract-compare || status=1; \
 	exit $$status
+handoff-abstract-%:
+	@$(HANDOFF_SHELL) \
+	lef=$(HANDOFF)/$*/$*.lef; log=$(HANDOFF_WORK)/abstract$(call handoff_suffix,$*).log; \
+	report=$(HANDOFF_REPORTS)/lef_kept_tracks$(call handoff_suffix,$*).txt; \
+	if ODB=$(call handoff_odb,$*) LEF=$$lef \
+	     $(call handoff_pnr,flow/handoff/cluster_abstract.tcl) > $$log 2>&1 \
+	   && ODB=$(call handoff_odb,$*) LEF=$$lef \
+	     $(call handoff_pnr,flow/embc_cluster/open_kept_tracks.tcl) >> $$log 2>&1; then \
+	  record $* $*.lef "written from $(call handoff_odb,$*)"; \
+	else \
+	  note "$*: the abstract was not written, see $$log"; \
+	fi; \
+	grep -E '^(cluster_abstract|open_kept_tracks):|rror' $$log; \
+	LEVEL=$(call handoff_design,$*) TECH_LEF=$(HANDOFF_TECH_LEF) LEF=$$lef DEF=$(call handoff_final,$*).def \
+	  $(call checks_openroad,flow/handoff/lef_kept_tracks.tcl) > $$report 2>&1 \
+	  || note "$*: the abstract does not leave exactly the kept M7 tracks open, see $$report"; \
+	grep -E '^(lef_kept_tracks|  )' $$report; \
+	exit $$status
+
+# Release 1.1's abstract against release 1.0's
+# The ECO keeps the outline, ports and pins, so the two should be equal. Any
+# difference is written out for the chip's integration, and is no miss.
+handoff-abstract-compare:
+	@old=$(HANDOFF)/embc_cluster/embc_cluster.lef; new=$(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1.lef; \
+	report=$(HANDOFF_REPORTS)/abstract_1.0_1.1.txt; \
+	if [ ! -f $$old ] || [ ! -f $$new ]; then echo "handoff: no abstract of both releases to compare"; exit 1; fi; \
+	{ echo "Cluster abstract of release 1.1 against release 1.0"; \
+	  echo "1.0: $$(sha256sum < $$old | cut -d' ' -f1) embc_cluster/embc_cluster.lef"; \
+	  echo "1.1: $$(sha256sum < $$new | cut -d' ' -f1) embc_cluster_1.1/embc_cluster_1.1.lef"; \
+	  if cmp -s $$old $$new; then echo "abstracts: equal"; \
+	  else echo "abstracts: differ in $$(diff $$old $$new | grep -c '^[<>]') lines"; diff $$old $$new | head -200; fi; } > $$report; \
+	grep -E '^abstracts:' $$report | sed 's/^/handoff: /'
 
 # Cluster timing models, each corner and mode in a session of its own
 # Each model is timed again in a top of its own with the constraints it was
 # written with, and compared with the routed design's ports.
-HANDOFF_MODEL_WORK = $(HANDOFF_WORK)/model
-HANDOFF_MODEL_TABLES = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
-  $(HANDOFF_MODEL_WORK)/design_$(mode)_$(corner).tsv $(HANDOFF_MODEL_WORK)/model_$(mode)_$(corner).tsv))
+handoff_model_work = $(HANDOFF_WORK)/model$(call handoff_suffix,$(1))
+handoff_model_tables = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+  $(call handoff_model_work,$(1))/design_$(mode)_$(corner).tsv $(call handoff_model_work,$(1))/model_$(mode)_$(corner).tsv))
 handoff-models:
-	@mkdir -p $(HANDOFF_MODEL_WORK)
+	@status=0; \
+	for view in $(HANDOFF_CLUSTER_VIEWS); do \
+	  $(MAKE) --no-print-directory handoff-models-$$view || status=1; \
+	done; \
+	exit $$status
+handoff-models-%:
+	@mkdir -p $(call handoff_model_work,$*)
 	@$(HANDOFF_SHELL) \
+	work=$(call handoff_model_work,$*); \
 	for mode in func shift; do \
-	  sdc="$(call handoff_sdc,embc_cluster,shift)"; \
-	  [ $$mode = func ] && sdc="$(call handoff_sdc,embc_cluster,func)"; \
+	  sdc="$(call handoff_sdc,$(call handoff_design,$*),shift)"; \
+	  [ $$mode = func ] && sdc="$(call handoff_sdc,$(call handoff_design,$*),func)"; \
 	  for corner in SS TT FF; do \
 	    flow=$$(case $$corner in SS) echo slow;; TT) echo typical;; *) echo fast;; esac); \
-	    name=embc_cluster_$${mode}_$$corner; \
-	    if PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) LEVEL=embc_cluster CORNER_NAME=$$flow MODE=$$mode \
-	         SDC="$$sdc" MEMORY_LIBS="$(CLUSTER_MEMORY_LIBS) $(BUILD)/embc_bank/views/embc_bank_$$flow.lib" \
-	         ODB=$(call handoff_odb,embc_cluster) MODEL=$(HANDOFF_CLUSTER)/$$name.lib \
-	         MODEL_SDC=$(HANDOFF_MODEL_WORK)/$${mode}_$$corner.sdc PORTS=$(HANDOFF_MODEL_WORK)/design_$${mode}_$$corner.tsv \
-	         $(call handoff_pnr,flow/handoff/timing_model.tcl) > $(HANDOFF_MODEL_WORK)/$$name.log 2>&1; then \
-	      record embc_cluster $$name.lib "written from $(call handoff_odb,embc_cluster), $$mode mode, $$corner"; \
-	      $(call handoff_unmatched,$(HANDOFF_MODEL_WORK)/$$name.log,embc_cluster,$$mode model at $$corner) \
+	    name=$*_$${mode}_$$corner; \
+	    if PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) LEVEL=$(call handoff_design,$*) \
+	         LIBRARY_NAME=$(subst .,_,$*)_$${mode}_$$flow CORNER_NAME=$$flow MODE=$$mode SDC="$$sdc" \
+	         MEMORY_LIBS="$(call handoff_memory_libs,$(call handoff_design,$*),$$flow)" \
+	         ODB=$(call handoff_odb,$*) MODEL=$(HANDOFF)/$*/$$name.lib \
+	         MODEL_SDC=$$work/$${mode}_$$corner.sdc PORTS=$$work/design_$${mode}_$$corner.tsv \
+	         $(call handoff_pnr,flow/handoff/timing_model.tcl) > $$work/$$name.log 2>&1; then \
+	      record $* $$name.lib "written from $(call handoff_odb,$*), $$mode mode, $$corner"; \
+	      $(call handoff_unmatched,$$work/$$name.log,$*,$$mode model at $$corner) \
 	    else \
-	      note "embc_cluster: no $$mode model at $$corner, see $(HANDOFF_MODEL_WORK)/$$name.log"; \
+	      note "$*: no $$mode model at $$corner, see $$work/$$name.log"; \
 	    fi; \
-	    LEVEL=embc_cluster NETLIST=$(call handoff_final,embc_cluster).v WRAPPER=$(HANDOFF_MODEL_WORK)/model_top.v \
-	      MODEL=$(HANDOFF_CLUSTER)/$$name.lib MODEL_SDC=$(HANDOFF_MODEL_WORK)/$${mode}_$$corner.sdc \
-	      PORTS=$(HANDOFF_MODEL_WORK)/model_$${mode}_$$corner.tsv \
-	      $(call handoff_pnr,flow/handoff/model_ports.tcl) > $(HANDOFF_MODEL_WORK)/$${name}_ports.log 2>&1 \
-	      || note "embc_cluster: the $$mode model at $$corner could not be timed, see $(HANDOFF_MODEL_WORK)/$${name}_ports.log"; \
-	    grep -hE '^(timing_model|model_ports):' $(HANDOFF_MODEL_WORK)/$$name.log $(HANDOFF_MODEL_WORK)/$${name}_ports.log; \
+	    LEVEL=$(call handoff_design,$*) NETLIST=$(call handoff_final,$*).v WRAPPER=$$work/model_top.v \
+	      MODEL=$(HANDOFF)/$*/$$name.lib MODEL_SDC=$$work/$${mode}_$$corner.sdc \
+	      PORTS=$$work/model_$${mode}_$$corner.tsv \
+	      $(call handoff_pnr,flow/handoff/model_ports.tcl) > $$work/$${name}_ports.log 2>&1 \
+	      || note "$*: the $$mode model at $$corner could not be timed, see $$work/$${name}_ports.log"; \
+	    grep -hE '^(timing_model|model_ports):' $$work/$$name.log $$work/$${name}_ports.log; \
 	  done; \
 	done; \
-	tclsh flow/handoff/model_compare.tcl $(HANDOFF_REPORTS)/timing_model.txt $(HANDOFF_REPORTS)/timing_model_excerpt.txt $(HANDOFF_MODEL_TABLES) \
-	  || note "embc_cluster: the timing models differ from the routed design, see $(HANDOFF_REPORTS)/timing_model.txt"; \
+	RELEASE="$(HANDOFF_RELEASE_$*)" tclsh flow/handoff/model_compare.tcl \
+	  $(HANDOFF_REPORTS)/timing_model$(call handoff_suffix,$*).txt $(HANDOFF_REPORTS)/timing_model$(call handoff_suffix,$*)_excerpt.txt \
+	  $(call handoff_model_tables,$*) \
+	  || note "$*: the timing models differ from the routed design, see $(HANDOFF_REPORTS)/timing_model$(call handoff_suffix,$*).txt"; \
 	exit $$status
 
 # Routed netlist, DEF, constraints by mode and sign-off's parasitics
@@ -126,38 +176,37 @@ handoff-models:
 # A corner without them is a miss, never made up from another extraction.
 handoff-files:
 	@$(HANDOFF_SHELL) \
-	for level in $(HANDOFF_LEVELS); do \
+	$(foreach view,$(HANDOFF_VIEWS),\
 	  for kind in v def; do \
-	    file=$(BUILD)/$$level/final/$$level.$$kind; \
-	    if [ -f $$file ]; then cp -p $$file $(HANDOFF)/$$level/ && record $$level $$level.$$kind $$file; \
-	    else note "$$level: no routed $$kind at $$file"; fi; \
-	  done; \
-	done; \
-	for level in $(HANDOFF_LEVELS); do \
+	    file=$(call handoff_final,$(view)).$$kind; \
+	    if [ -f $$file ]; then cp -p $$file $(HANDOFF)/$(view)/$(view).$$kind && record $(view) $(view).$$kind $$file; \
+	    else note "$(view): no routed $$kind at $$file"; fi; \
+	  done;) \
+	for view in $(HANDOFF_VIEWS); do \
 	  for mode in func shift; do \
-	    $(MAKE) --no-print-directory handoff-sdc-$$level.$$mode || status=1; \
+	    $(MAKE) --no-print-directory handoff-sdc-$$view.$$mode || status=1; \
 	  done; \
 	done; \
-	for level in $(HANDOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory handoff-spef-$$level || status=1; \
+	for view in $(HANDOFF_VIEWS); do \
+	  $(MAKE) --no-print-directory handoff-spef-$$view || status=1; \
 	done; \
 	exit $$status
 
-# Constraints of one level and mode, LEVEL.MODE
-handoff_level = $(word 1,$(subst ., ,$(1)))
-handoff_mode = $(word 2,$(subst ., ,$(1)))
+# Constraints of one view and mode, VIEW.MODE
+handoff_view = $(basename $(1))
+handoff_mode = $(patsubst .%,%,$(suffix $(1)))
 handoff-sdc-%:
 	@$(HANDOFF_SHELL) \
-	level=$(call handoff_level,$*); mode=$(call handoff_mode,$*); log=$(HANDOFF_WORK)/$*_sdc.log; \
-	sources="$(or $(HANDOFF_SDC_FILES),$(call handoff_sdc,$(call handoff_level,$*),$(call handoff_mode,$*)))"; \
-	if PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) ODB=$(call handoff_odb,$(call handoff_level,$*)) \
-	     MEMORY_LIBS="$(call handoff_memory_libs,$(call handoff_level,$*),slow)" SDC="$$sources" \
-	     OUT=$(HANDOFF)/$$level/$*.sdc $(call handoff_pnr,flow/handoff/write_sdc.tcl) > $$log 2>&1; then \
-	  record $$level $*.sdc "written from $$sources on $(call handoff_odb,$(call handoff_level,$*))"; \
-	  echo "handoff: $$level $$mode constraints"; \
-	  $(call handoff_unmatched,$$log,$$level,$$mode mode) \
+	view=$(call handoff_view,$*); mode=$(call handoff_mode,$*); log=$(HANDOFF_WORK)/$*_sdc.log; \
+	sources="$(or $(HANDOFF_SDC_FILES),$(call handoff_sdc,$(call handoff_design,$(call handoff_view,$*)),$(call handoff_mode,$*)))"; \
+	if PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) ODB=$(call handoff_odb,$(call handoff_view,$*)) \
+	     MEMORY_LIBS="$(call handoff_memory_libs,$(call handoff_design,$(call handoff_view,$*)),slow)" SDC="$$sources" \
+	     OUT=$(HANDOFF)/$$view/$*.sdc $(call handoff_pnr,flow/handoff/write_sdc.tcl) > $$log 2>&1; then \
+	  record $$view $*.sdc "written from $$sources on $(call handoff_odb,$(call handoff_view,$*))"; \
+	  echo "handoff: $$view $$mode constraints"; \
+	  $(call handoff_unmatched,$$log,$$view,$$mode mode) \
 	else \
-	  note "$$level: the $$mode constraints were not written, see $$log"; \
+	  note "$$view: the $$mode constraints were not written, see $$log"; \
 	fi; \
 	exit $$status
 
@@ -178,56 +227,70 @@ handoff-spef-%:
 	done; \
 	exit $$status
 
-# Pin table of each level
+# Pin table of each view
 handoff-pins:
 	@$(HANDOFF_SHELL) \
-	for level in $(HANDOFF_LEVELS); do \
-	  tclsh flow/handoff/pin_table.tcl $(BUILD)/$$level/final/$$level.def $(HANDOFF)/$$level/$${level}_pins.csv \
-	    && record $$level $${level}_pins.csv "written from $(BUILD)/$$level/final/$$level.def" \
-	    || note "$$level: no pin table"; \
-	done; \
+	$(foreach view,$(HANDOFF_VIEWS),\
+	  tclsh flow/handoff/pin_table.tcl $(call handoff_final,$(view)).def $(HANDOFF)/$(view)/$(view)_pins.csv $(view) \
+	    && record $(view) $(view)_pins.csv "written from $(call handoff_final,$(view)).def" \
+	    || note "$(view): no pin table";) \
 	exit $$status
 
-# Manufacturability rules of each level, and their excerpt
+# Manufacturability rules of each view, and an excerpt for each release
+# The bank's report serves both releases.
+HANDOFF_RULES_1.0 = embc_bank embc_cluster
+HANDOFF_RULES_1.1 = embc_bank embc_cluster_1.1
 handoff-rules:
 	@$(HANDOFF_SHELL) \
-	$(foreach level,$(HANDOFF_LEVELS),\
-	  LEVEL=$(level) DEF=$(CHECKS_DEF_$(level)) LEFS="$(CHECKS_LEFS_$(level))" $(CHECKS_RULES_$(level)) \
-	    $(call checks_openroad,checks/rules.tcl) 2>&1 | grep -v '^\[INFO' > $(HANDOFF)/$(level)/$(level)_rules.txt; \
-	  record $(level) $(level)_rules.txt "checks/rules.tcl on $(CHECKS_DEF_$(level))";) \
+	$(foreach view,$(HANDOFF_VIEWS),\
+	  LEVEL=$(call handoff_design,$(view)) DEF=$(call handoff_final,$(view)).def \
+	    LEFS="$(CHECKS_LEFS_$(call handoff_design,$(view)))" $(CHECKS_RULES_$(call handoff_design,$(view))) \
+	    $(call checks_openroad,checks/rules.tcl) 2>&1 | grep -v '^\[INFO' > $(HANDOFF)/$(view)/$(view)_rules.txt; \
+	  record $(view) $(view)_rules.txt "checks/rules.tcl on $(call handoff_final,$(view)).def";) \
 	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules.txt \
-	  $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF)/$(level)/$(level)_rules.txt) \
-	  || note "the rules report has a failed or missing rule, see $(HANDOFF_REPORTS)/rules.txt"; \
+	  $(foreach view,$(HANDOFF_RULES_1.0),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
+	  || note "the rules report of release 1.0 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules.txt"; \
+	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.1.txt \
+	  $(foreach view,$(HANDOFF_RULES_1.1),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
+	  || note "the rules report of release 1.1 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.1.txt"; \
 	exit $$status
 
-# Scan chains of each level, the bank's first for the cluster's list
+# Scan chains of each view, the bank's first for the clusters' lists
 HANDOFF_SCAN_LIBS_embc_bank = $(CHECKS_LIBS_slow)
 HANDOFF_SCAN_LIBS_embc_cluster = $(CHECKS_LIBS_slow) $(BUILD)/embc_bank/views/embc_bank_slow.lib
 HANDOFF_SCAN_BLOCKS_embc_cluster = embc_bank $(HANDOFF)/embc_bank/embc_bank_scan_chains.csv
 handoff-scan:
 	@$(HANDOFF_SHELL) \
-	$(foreach level,$(HANDOFF_LEVELS),\
-	  LEVEL=$(level) NETLIST=$(call handoff_final,$(level)).v LIBS="$(HANDOFF_SCAN_LIBS_$(level))" \
-	    BLOCK_CHAINS="$(HANDOFF_SCAN_BLOCKS_$(level))" CSV=$(HANDOFF)/$(level)/$(level)_scan_chains.csv \
+	$(foreach view,$(HANDOFF_VIEWS),\
+	  LEVEL=$(call handoff_design,$(view)) NAME=$(view) NETLIST=$(call handoff_final,$(view)).v \
+	    LIBS="$(HANDOFF_SCAN_LIBS_$(call handoff_design,$(view)))" \
+	    BLOCK_CHAINS="$(HANDOFF_SCAN_BLOCKS_$(call handoff_design,$(view)))" CSV=$(HANDOFF)/$(view)/$(view)_scan_chains.csv \
 	    $(CHECKS_STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/scan_chains.tcl \
-	    > $(HANDOFF_WORK)/$(level)_scan_chains.log 2>&1 \
-	    && record $(level) $(level)_scan_chains.csv "written from $(call handoff_final,$(level)).v" \
-	    || note "$(level): the scan chains could not be listed, see $(HANDOFF_WORK)/$(level)_scan_chains.log"; \
-	  grep -E '^(scan_chains|  fault)' $(HANDOFF_WORK)/$(level)_scan_chains.log;) \
+	    > $(HANDOFF_WORK)/$(view)_scan_chains.log 2>&1 \
+	    && record $(view) $(view)_scan_chains.csv "written from $(call handoff_final,$(view)).v" \
+	    || note "$(view): the scan chains could not be listed, see $(HANDOFF_WORK)/$(view)_scan_chains.log"; \
+	  grep -E '^(scan_chains|  fault)' $(HANDOFF_WORK)/$(view)_scan_chains.log;) \
 	exit $$status
 
 # Manifest of the views
 handoff-manifest:
 	python3 flow/handoff/manifest.py $(HANDOFF) --folder reports \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_SIGNOFF_$(level)))
+	  $(foreach view,$(HANDOFF_VIEWS),--level $(view)=$(HANDOFF_SIGNOFF_$(view)))
 
-# Copy the excerpts into runs/ and the cluster's tables into doc/generated/
-handoff-record:
+# Copy the excerpts into runs/ and the clusters' tables into doc/generated/
+# Release 1.1's go under names of their own, so that release 1.0's stay.
+handoff-record: handoff-record-1.0 handoff-record-1.1
+handoff-record-1.0:
 	cp $(HANDOFF_REPORTS)/timing_model_excerpt.txt runs/handoff_timing_model.txt
 	cp $(HANDOFF_REPORTS)/rules.txt runs/handoff_rules.txt
 	mkdir -p doc/generated
 	cp $(HANDOFF_CLUSTER)/embc_cluster_pins.csv $(HANDOFF_CLUSTER)/embc_cluster_scan_chains.csv doc/generated/
 	cp $(HANDOFF)/embc_bank/embc_bank_scan_chains.csv doc/generated/
+handoff-record-1.1:
+	cp $(HANDOFF_REPORTS)/timing_model_1.1_excerpt.txt runs/handoff_1.1_timing_model.txt
+	cp $(HANDOFF_REPORTS)/rules_1.1.txt runs/handoff_1.1_rules.txt
+	mkdir -p doc/generated
+	cp $(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1_pins.csv $(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1_scan_chains.csv doc/generated/
 
 # Bad inputs of the hand-off checks
 # Each check runs on an input that breaks it, from the views that
@@ -256,11 +319,11 @@ handoff-fail-cases:
 	  $(HANDOFF_CASE_LEF) LEF=$(HANDOFF_CASES)/track_open.lef $(call checks_openroad,flow/handoff/lef_kept_tracks.tcl))
 	@tclsh tests/cases/handoff/model_cases.tcl $(HANDOFF_CLUSTER)/embc_cluster_func_SS.lib $(HANDOFF_CASES)/model_slow_setup.lib
 	@LEVEL=embc_cluster NETLIST=$(call handoff_final,embc_cluster).v WRAPPER=$(HANDOFF_CASES)/model_top.v \
-	  MODEL=$(HANDOFF_CASES)/model_slow_setup.lib MODEL_SDC=$(HANDOFF_MODEL_WORK)/func_SS.sdc \
+	  MODEL=$(HANDOFF_CASES)/model_slow_setup.lib MODEL_SDC=$(call handoff_model_work,embc_cluster)/func_SS.sdc \
 	  PORTS=$(HANDOFF_CASES)/model_func_SS.tsv $(call handoff_pnr,flow/handoff/model_ports.tcl) > $(HANDOFF_CASES)/model_ports.log 2>&1
 	$(call handoff_expect,model_slow_setup,lkp_valid setup differs by,\
 	  tclsh flow/handoff/model_compare.tcl $(HANDOFF_CASES)/model_compare.txt $(HANDOFF_CASES)/model_excerpt.txt \
-	    $(HANDOFF_MODEL_WORK)/design_func_SS.tsv $(HANDOFF_CASES)/model_func_SS.tsv)
+	    $(call handoff_model_work,embc_cluster)/design_func_SS.tsv $(HANDOFF_CASES)/model_func_SS.tsv)
 	@mkdir -p $(HANDOFF_CASES)/run/timing/func/SS $(HANDOFF_CASES)/run/timing/func/FF $(HANDOFF_CASES)/run/parasitics
 	@echo '*SPEF "ieee 1481-1999"' > $(HANDOFF_CASES)/run/parasitics/SS.spef
 	@cat $(HANDOFF)/embc_bank/embc_bank.func.sdc > $(HANDOFF_CASES)/unmatched.sdc
@@ -277,4 +340,16 @@ handoff-fail-cases:
 	@sed '/^rule padding:/,$$d' $(HANDOFF)/embc_bank/embc_bank_rules.txt > $(HANDOFF_CASES)/embc_bank_rules_cut.txt
 	$(call handoff_expect,rules_cut,embc_bank: no verdict for padding,\
 	  tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_CASES)/rules.txt embc_bank=$(HANDOFF_CASES)/embc_bank_rules_cut.txt)
+	@mkdir -p $(HANDOFF_CASES)/manifest/embc_cluster_1.1 $(HANDOFF_CASES)/manifest/work $(HANDOFF_CASES)/partial $(HANDOFF_CASES)/start
+	@echo 'GDS of the ECO' > $(HANDOFF_CASES)/manifest/embc_cluster_1.1/embc_cluster_1.1.gds
+	@echo 'embc_cluster_1.1.gds build/embc_cluster_eco/final/embc_cluster.gds' > $(HANDOFF_CASES)/manifest/work/embc_cluster_1.1.sources
+	@digest=$$(sha256sum < $(HANDOFF_CASES)/manifest/embc_cluster_1.1/embc_cluster_1.1.gds | cut -d' ' -f1); \
+	echo "{\"verdict\": \"PARTIAL\", \"inputs\": {\"build/embc_cluster_eco/final/embc_cluster.gds\": \"$$digest\"}}" \
+	  > $(HANDOFF_CASES)/partial/report.json; \
+	echo "{\"verdict\": \"PASS\", \"inputs\": {\"build/embc_cluster/final/embc_cluster.gds\": \"$$digest\"}}" \
+	  > $(HANDOFF_CASES)/start/report.json
+	$(call handoff_expect,run_partial,ended in PARTIAL,\
+	  python3 flow/handoff/manifest.py $(HANDOFF_CASES)/manifest --level embc_cluster_1.1=$(HANDOFF_CASES)/partial)
+	$(call handoff_expect,run_start_gds,records no GDS at build/embc_cluster_eco/final/embc_cluster.gds,\
+	  python3 flow/handoff/manifest.py $(HANDOFF_CASES)/manifest --level embc_cluster_1.1=$(HANDOFF_CASES)/start)
 	@echo "handoff-fail-cases: every hand-off check failed on its bad input"

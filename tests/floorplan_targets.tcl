@@ -424,9 +424,11 @@ proc repeater_output {inst} {
 }
 
 # Find the scan inputs and scan outputs that a net reaches
+# A routed design has up to about a dozen repeaters on the way to a scan
+# output, against a few in the placed one, so the search goes 32 deep.
 proc chain_steps {net depth} {
   set steps {}
-  if {$net eq "NULL" || $depth > 8} { return $steps }
+  if {$net eq "NULL" || $depth > 32} { return $steps }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]

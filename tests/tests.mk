@@ -13,7 +13,7 @@ CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/
   $(BUILD)/embc_bank/views/embc_bank.lef
 
 .PHONY: test-flow test-equiv test-early test-early-bank test-early-cluster
-.PHONY: test-floorplan test-floorplan-bank test-floorplan-cluster test-floorplan-bad
+.PHONY: test-floorplan test-floorplan-bank test-floorplan-cluster test-floorplan-bad test-floorplan-eco
 .PHONY: floorplan-inputs-bank floorplan-inputs-cluster
 
 # Bank through global placement with the flow's checks
@@ -125,6 +125,22 @@ test-floorplan-cluster: floorplan-inputs-cluster
 	  echo "test-floorplan: PASS embc_cluster, $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "test-floorplan: FAIL embc_cluster, $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# Floorplan and scan targets of release 1.1's cluster
+# The ECO has no floorplan or placement of its own: its final DEF stands for
+# both, with the cluster's settings, which the ECO's stages read too.
+FLOORPLAN_ECO_DEF = $(BUILD)/embc_cluster_eco/final/embc_cluster.def
+FLOORPLAN_ECO_BUILD = $(BUILD)/floorplan-eco
+test-floorplan-eco:
+	@mkdir -p $(FLOORPLAN_ECO_BUILD)
+	@echo "test-floorplan: embc_cluster release 1.1 from $(FLOORPLAN_ECO_DEF)"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(call cluster_floorplan_check,$(FLOORPLAN_ECO_DEF),$(FLOORPLAN_ECO_DEF),flow/embc_cluster/config.mk) \
+	  | tee $(FLOORPLAN_ECO_BUILD)/embc_cluster.log; then \
+	  echo "test-floorplan: PASS embc_cluster release 1.1, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_cluster release 1.1, $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
 
 # The floorplan check on bad inputs

@@ -35,35 +35,41 @@ def read_sources(path):
     return sources
 
 
-def describe_run(level, run, folder, misses):
+def describe_run(view, run, folder, sources, misses):
     # Tie the hand-off to the sign-off run by the checksums it recorded
     lines = [f"  sign-off run: {relative(run)}"]
     report = pathlib.Path(run) / "report.json"
     if not report.is_file():
         lines.append("  verdict: none, the run left no report.json")
-        misses.append(f"{level}: no finished sign-off run in {relative(run)}")
+        misses.append(f"{view}: no finished sign-off run in {relative(run)}")
         return lines
     data = json.loads(report.read_text())
-    lines.append(f"  verdict: {data.get('verdict', 'none')}, report.json sha256 {sha256(report)}")
+    verdict = data.get("verdict", "none")
+    lines.append(f"  verdict: {verdict}, report.json sha256 {sha256(report)}")
+    if verdict != "PASS":
+        misses.append(f"{view}: the sign-off run in {relative(run)} ended in {verdict}, not PASS")
+
+    # The GDS and DEF are matched by the file each was copied from, since a
+    # run can read more than one of a name, such as an ECO's start and result.
     inputs = data.get("inputs", {})
     for suffix in ("gds", "def"):
-        handed = folder / f"{level}.{suffix}"
-        read = [digest for name, digest in inputs.items() if name.endswith(f"/{level}.{suffix}")]
+        handed = folder / f"{view}.{suffix}"
         if not handed.is_file():
             continue
-        if not read:
-            lines.append(f"  {suffix.upper()}: the run records no {suffix.upper()}")
-            misses.append(f"{level}: the sign-off run records no {suffix.upper()}")
-        elif read[0] == sha256(handed):
+        source = sources.get(handed.name, "")
+        if source not in inputs:
+            lines.append(f"  {suffix.upper()}: the run records no {suffix.upper()} at {source}")
+            misses.append(f"{view}: the sign-off run records no {suffix.upper()} at {source}")
+        elif inputs[source] == sha256(handed):
             lines.append(f"  {suffix.upper()}: the one the run read")
         else:
-            lines.append(f"  {suffix.upper()}: not the one the run read ({read[0][:16]}... there)")
-            misses.append(f"{level}: the handed {suffix.upper()} is not the one that sign-off read")
+            lines.append(f"  {suffix.upper()}: not the one the run read ({inputs[source][:16]}... there)")
+            misses.append(f"{view}: the handed {suffix.upper()} is not the one that sign-off read")
     changed = [name for name, digest in sorted(inputs.items())
                if name.startswith("constraints/") and (not pathlib.Path(name).is_file() or sha256(name) != digest)]
     if changed:
         lines.append(f"  constraints changed since the run: {', '.join(changed)}")
-        misses.append(f"{level}: {', '.join(changed)} changed since the sign-off run")
+        misses.append(f"{view}: {', '.join(changed)} changed since the sign-off run")
     else:
         lines.append("  constraints: those the run read")
     return lines
@@ -72,8 +78,8 @@ def describe_run(level, run, folder, misses):
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off manifest and checksums.")
     parser.add_argument("handoff", type=pathlib.Path)
-    parser.add_argument("--level", action="append", default=[], metavar="NAME=RUN",
-                        help="a level and its sign-off run folder")
+    parser.add_argument("--level", action="append", default=[], metavar="VIEW=RUN",
+                        help="a view's folder, named by its level and release, and its sign-off run folder")
     parser.add_argument("--folder", action="append", default=[],
                         help="a further folder of the hand-off to list, such as its reports")
     arguments = parser.parse_args()
@@ -94,18 +100,18 @@ def main():
     misses = []
     sums = []
     for entry in arguments.level:
-        level, _, run = entry.partition("=")
-        folder = handoff / level
-        lines += ["", level]
-        lines += describe_run(level, run, folder, misses)
-        sources = read_sources(handoff / "work" / f"{level}.sources")
+        view, _, run = entry.partition("=")
+        folder = handoff / view
+        sources = read_sources(handoff / "work" / f"{view}.sources")
+        lines += ["", view]
+        lines += describe_run(view, run, folder, sources, misses)
         files = sorted(path for path in folder.iterdir() if path.is_file()) if folder.is_dir() else []
         if not files:
-            misses.append(f"{level}: no views in {relative(folder)}")
+            misses.append(f"{view}: no views in {relative(folder)}")
         lines.append("  files (sha256, bytes, name, source):")
         for path in files:
             digest = sha256(path)
-            sums.append(f"{digest}  {level}/{path.name}")
+            sums.append(f"{digest}  {view}/{path.name}")
             source = sources.get(path.name, "")
             lines.append(f"    {digest} {path.stat().st_size:>11} {path.name}  {source}".rstrip())
 
@@ -127,6 +133,8 @@ def main():
     (handoff / "MANIFEST").write_text("\n".join(lines) + "\n")
     (handoff / "SHA256SUMS").write_text("\n".join(sums) + "\n")
     print(f"manifest: {len(sums)} files, commit {commit[:12]} ({state}), {len(misses)} misses, in {handoff / 'MANIFEST'}")
+    for miss in dict.fromkeys(misses):
+        print(f"manifest: miss: {miss}")
     return 1 if misses else 0
 
 

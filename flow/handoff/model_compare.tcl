@@ -140,7 +140,8 @@ lappend lines $summary
 foreach failure [lrange $failures 0 19] { lappend lines "  fault: $failure" }
 lappend lines "model_compare: $verdict"
 puts [join $lines \n]
-set title "Cluster timing model against the routed design, written by flow/handoff/model_compare.tcl"
+set release [expr {[info exists ::env(RELEASE)] && $::env(RELEASE) ne "" ? " of release $::env(RELEASE)" : ""}]
+set title "Cluster timing model${release} against the routed design, written by flow/handoff/model_compare.tcl"
 set file [open $report_path w]
 puts $file $title
 puts $file [join $lines \n]

@@ -1,10 +1,12 @@
 # Pin table of one level
 
-# tclsh pin_table.tcl DEF CSV writes one row for each signal pin: its name,
-# direction, edge, layer, place along the edge in um from the edge's south
-# or west end, and order along that edge from the same end.
-lassign $argv def_path csv_path
+# tclsh pin_table.tcl DEF CSV [VIEW] writes one row for each signal pin: its
+# name, direction, edge, layer, place along the edge in um from the edge's
+# south or west end, and order along that edge from the same end. VIEW, the
+# name in the table's title, is the DEF's level unless given.
+lassign $argv def_path csv_path view
 set level [file rootname [file tail $def_path]]
+if {$view eq ""} { set view $level }
 
 # Read the die and the PINS section
 set def [open $def_path]
@@ -80,7 +82,7 @@ foreach edge {west north east south} {
 
 # Write the table
 set csv [open $csv_path w]
-puts $csv "# $level pins, written by flow/handoff/pin_table.tcl from the routed DEF ([file tail $def_path])"
+puts $csv "# $view pins, written by flow/handoff/pin_table.tcl from the routed DEF ([file tail $def_path])"
 puts $csv "name,direction,edge,layer,position_um,order"
 foreach row $ordered {
   lassign $row name direction edge layer along order
@@ -91,4 +93,4 @@ set counts {}
 foreach edge {west north east south} {
   lappend counts "[llength [lsearch -all -index 2 $ordered $edge]] $edge"
 }
-puts "pin_table: $level [llength $ordered] signal pins ([join $counts {, }]) in $csv_path"
+puts "pin_table: $view [llength $ordered] signal pins ([join $counts {, }]) in $csv_path"

@@ -1,9 +1,10 @@
 # Manufacturability rules excerpt
 
-# tclsh rules_excerpt.tcl EXCERPT LEVEL=REPORT... writes the figures of each
-# level's rules report (checks/rules.tcl) to EXCERPT. A report without its
-# verdict, or without a rule that its level must report, fails, and so does
-# any failed rule.
+# tclsh rules_excerpt.tcl EXCERPT VIEW=REPORT... writes the figures of each
+# view's rules report (checks/rules.tcl) to EXCERPT. A view is a level, or a
+# level of a later release with the release appended (embc_cluster_1.1). A
+# report without its verdict, or without a rule that its level must report,
+# fails, and so does any failed rule.
 set excerpt_path [lindex $argv 0]
 set logs [lrange $argv 1 end]
 
@@ -20,9 +21,10 @@ if {![llength $logs]} {
   exit 2
 }
 foreach entry $logs {
-  lassign [split $entry =] wanted path
+  lassign [split $entry =] view path
+  regsub {_\d+(\.\d+)+$} $view {} wanted
   if {![dict exists $level_rules $wanted]} {
-    lappend failures "no rules known for $wanted"
+    lappend failures "no rules known for $view"
     continue
   }
   if {![file readable $path]} {
@@ -39,13 +41,13 @@ foreach entry $logs {
     if {[regexp {^rules: (\S+) from (\S+)} $line -> level def]} { break }
   }
   if {$level ne $wanted} {
-    lappend failures "$path is no rules report of $wanted"
+    lappend failures "$path is no rules report of $view"
     continue
   }
   set rules [dict get $level_rules $level]
 
   # Keep the figures and the verdicts
-  lappend lines "$level ([file tail $def])"
+  lappend lines "$view ([file tail $def])"
   set in_table 0
   foreach line $report {
     if {[regexp {^layer\s+trunk um} $line]} { set in_table 1 }
@@ -61,16 +63,16 @@ foreach entry $logs {
   foreach rule $rules {
     set verdict [lsearch -inline -regexp $report "^rule $rule: (PASS|FAIL)"]
     if {$verdict eq ""} {
-      lappend failures "$level: no verdict for $rule"
+      lappend failures "$view: no verdict for $rule"
     } elseif {[string match *FAIL $verdict]} {
-      lappend failures "$level: $rule failed"
+      lappend failures "$view: $rule failed"
     }
   }
   set overall [lsearch -inline -regexp $report "^rules $level: (PASS|FAIL)"]
   if {$overall eq ""} {
-    lappend failures "$level: the report did not finish"
+    lappend failures "$view: the report did not finish"
   } elseif {[string match "*FAIL*" $overall]} {
-    lappend failures "$level: $overall"
+    lappend failures "$view: $overall"
   }
 }
 

@@ -1,6 +1,7 @@
 # Scan chain list of one level
 
 set level $::env(LEVEL)
+set view [expr {[info exists ::env(NAME)] ? $::env(NAME) : $level}]
 set csv_path $::env(CSV)
 
 if {[catch {
@@ -168,27 +169,27 @@ if {[catch {
 
   # Write the list
   set csv [open $csv_path w]
-  puts $csv "# $level scan chains, written by flow/handoff/scan_chains.tcl from the routed netlist ([file tail $::env(NETLIST)])"
+  puts $csv "# $view scan chains, written by flow/handoff/scan_chains.tcl from the routed netlist ([file tail $::env(NETLIST)])"
   puts $csv "chain,scan_in,scan_out,clock,length,partition_chain"
   foreach row [lsort -integer -index 0 $rows] {
     puts $csv [join $row ,]
   }
   close $csv
   set lengths [lmap row $rows { lindex $row 4 }]
-  puts "scan_chains: $level [llength $rows] chains, [dict size $on_chain] of $scan_flops own scan flops on them, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops a chain"
+  puts "scan_chains: $view [llength $rows] chains, [dict size $on_chain] of $scan_flops own scan flops on them, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops a chain"
   foreach clock [lsort -unique [lmap row $rows { lindex $row 3 }]] {
     puts "scan_chains: [llength [lsearch -all -index 3 $rows $clock]] chains on $clock"
   }
   puts "scan_chains: $csv_path"
 } message]} {
   puts "scan_chains: cannot complete: $message"
-  puts "scan_chains $level: FAIL"
+  puts "scan_chains $view: FAIL"
   exit 2
 }
 foreach fault [lrange $faults 0 19] { puts "  fault: $fault" }
 if {[llength $faults]} {
-  puts "scan_chains $level: FAIL, [llength $faults] faults"
+  puts "scan_chains $view: FAIL, [llength $faults] faults"
   exit 1
 }
-puts "scan_chains $level: PASS"
+puts "scan_chains $view: PASS"
 exit 0

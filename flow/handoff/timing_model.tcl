@@ -41,7 +41,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 
 # Write the model
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_${mode}_$corner $::env(MODEL)
+set model_library [expr {[info exists ::env(LIBRARY_NAME)] ? $::env(LIBRARY_NAME) : "${level}_${mode}_$corner"}]
+write_timing_model -library_name $model_library $::env(MODEL)
 puts "timing_model: $::env(MODEL)"
 
 # Time the routed design's ports with the same constraints
