@@ -11,14 +11,15 @@ include flow/handoff.mk
 
 
 .DEFAULT_GOAL := help
-.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster
+.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster signoff-eco
 
 help:
 	@echo "make test        checks run on every landing (function, bank flow to global placement, early sign-off)"
 	@echo "make lint        lint of the RTL"
 	@echo "make model       protocol models (not in CI)"
 	@echo "make place-all   both levels through global placement, with reports and pictures"
-	@echo "make signoff     both levels to GDS, the whole sign-off run of each and the own checks"
+	@echo "make signoff     release 1.0 and its ECO to GDS, the whole sign-off run of each and the own checks"
+	@echo "make handoff     the hand-off views of release 1.0 and of release 1.1"
 
 # RTL lint
 lint:
@@ -30,15 +31,22 @@ lint:
 model:
 	$(MAKE) -C model model
 
-# Function checks of both levels
-# Each level is a target of its own, so that CI can run the two side by side.
-TEST_FUNCTION_LEVELS = test-function-embc_bank test-function-embc_cluster
+# Function checks of both levels and of the ECO
+# Each is a target of its own, so that CI can run them side by side. Release
+# 1.0's cluster RTL is locked and its bench is the ECO's less the patch, so
+# its coverage and mutants run in its whole sign-off run of make signoff, and
+# here it gets the lock, design and bench. The ECO's design names the patched
+# copies, which its make step writes first.
+TEST_FUNCTION_LEVELS = test-function-embc_bank test-function-embc_cluster test-function-embc_cluster_eco
+TEST_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+TEST_FUNCTION_CHECKS_embc_cluster = lock,design,bench
 .PHONY: $(TEST_FUNCTION_LEVELS)
 test-function: $(TEST_FUNCTION_LEVELS)
+test-function-embc_cluster_eco: eco-sources
 $(TEST_FUNCTION_LEVELS): test-function-%:
-	@echo "test-function: $* lock, design, bench, coverage and mutants"
+	@echo "test-function: $* $(or $(TEST_FUNCTION_CHECKS_$*),$(TEST_FUNCTION_CHECKS))"
 	@start=$$(date +%s); \
-	if $(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$*; then \
+	if $(SIGNOFF) run signoff/$*.toml --only $(or $(TEST_FUNCTION_CHECKS_$*),$(TEST_FUNCTION_CHECKS)) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-ci/$*; then \
 	  echo "test-function: PASS $*, $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "test-function: FAIL $*, $$(( $$(date +%s) - start )) s"; exit 1; \
@@ -51,21 +59,26 @@ test: test-function test-flow test-equiv test-early test-floorplan test-floorpla
 # Hand-off views of both levels
 # The levels are brought up to date first; handoff-views then only gathers
 # and writes views from their outputs (flow/handoff.mk).
-handoff: bank-views cluster-views
+handoff: bank-views cluster-views eco-final
 	$(MAKE) --no-print-directory handoff-views
 
-# Sign-off of every level from a clean checkout, then the project's own checks
-# Each step runs even after an earlier one fails, so that one rebuild shows
-# every miss, and the target fails at its end. One whole run at a time: each
-# can take most of the machine's memory.
+# Sign-off of release 1.0 and of its ECO from a clean checkout, then the
+# project's own checks of both
+# Release 1.0 is rebuilt and signed off first, and the ECO starts from its
+# routed cluster. Each step runs even after an earlier one fails, so that
+# one rebuild shows every miss, and the target fails at its end. One whole
+# run at a time: each can take most of the machine's memory.
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
 	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-bank"; \
 	$(MAKE) --no-print-directory cluster-views || failed="$$failed cluster-views"; \
 	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-cluster"; \
+	$(MAKE) --no-print-directory eco-final eco-synth || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
+	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
-	for check in checks fourstate scanshift test-floorplan; do \
+	for check in checks fourstate scanshift test-floorplan eco-checks eco-start-changed eco-equiv-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
@@ -74,3 +87,5 @@ signoff-bank: bank-views
 	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES)
 signoff-cluster: cluster-views
 	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES)
+signoff-eco: eco-final eco-synth
+	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_CORES)
