@@ -385,6 +385,105 @@ to RTL changes. The other rows are documented limits.
        uses 8 lanes.
      - not tested (4 lanes is not built)
 
+ECO 1, the halving-done interrupt
+---------------------------------
+
+After release 1.0 the plan gained ECO 1, an interrupt source for the end of
+a halving pass, made on release 1.0's routed cluster and released as 1.1.
+The change and how it is built were reviewed by reading the RTL, the flow
+and the sign-off command's configuration, with nothing run. No fault was
+found in the interrupt's behaviour itself: with ``HALVE_PERIOD`` 0,
+``HALVING`` is low for one core cycle between passes, which a one-cycle
+delay register catches; a core reset clears the pass and the new bits
+together; and a pass left to finish after ``HALVE_EN`` is cleared sets the
+bit. The rows below are faults in how the change is built and checked.
+``errors`` and the other names are runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The ECO's incremental route leaves a short jog of a top clock trunk
+       on M5. The own checks read release 1.0's final DEF and sign-off
+       folder, so every own check passes and 1.1 ships with a rule broken.
+     - high
+     - The clock-trunk stage runs again after the ECO's route, and every
+       own check runs on the ECO's layout and sign-off folder as well as on
+       release 1.0's.
+     - ``make eco-checks`` (rules, flat timing, skew, rail, SLVT, scan
+       shift, four-state, floorplan targets), run r13; the trunk stage
+       found no jog
+   * - H2
+     - From a fresh clone the ECO's design check fails, because its design
+       description names patched files that only a make step writes. The
+       ECO's function checks are a second cluster bench with mutants, with
+       no cores left beside the present CI jobs.
+     - high
+     - CI applies the patch by ``make eco-sources``, then runs the ECO's
+       lock, design, bench, coverage and mutants. Release 1.0's cluster,
+       whose RTL is locked, keeps lock, design and bench in CI, and its
+       coverage and mutants run in ``make signoff``.
+     - ``.ci/run`` from a fresh clone with an empty HOME, run r13
+   * - H3
+     - No ``embc_cluster_eco`` rows in ``runs/signoff.csv``, so the record
+       check fails.
+     - low
+     - A whole run with ``--record``, committed.
+     - the ECO's whole run, run r13
+   * - H4
+     - An ECO design description that takes the bank's files from a build
+       copy gives the check of levels no bank RTL to compare.
+     - low
+     - ``designs/embc_cluster_eco.json`` takes only the register block and
+       the testbench from the patched copy, and the rest from the locked
+       ``rtl/``.
+     - the ECO's check of levels, run r13
+   * - H5
+     - A clear cannot be placed in the same core cycle as a set by a fixed
+       AHB write, because the write crosses a synchronizer.
+     - low
+     - The ``errors`` run moves the pass end instead, one core cycle a
+       step, against a clear at a fixed fabric edge, places each clear
+       against its set from a read sweep and a measurement of the crossing
+       with ``PERF_WINDOW``, checks every outcome, and fails unless one
+       clear landed in the set's own cycle and left the bit set.
+     - ``errors`` (``sweep_halving_clear``, cover 1 of 1 sweeps)
+   * - H6
+     - OR-ing the two sources after the ``irq_level`` register would put
+       logic ahead of the synchronizer.
+     - low
+     - The OR is taken at that register's D input (cell
+       ``eco_irq_level_d``).
+     - the ECO's crossings check, run r13
+   * - H7
+     - Rerouted neighbours shift an untouched path by a few ps, against
+       +6.8 ps of hold, and a resized start cell can be moved by
+       legalization.
+     - low
+     - A failing path is repaired by inserted buffers or sizes that fit in
+       place, never by moving a start cell. None was needed.
+     - ``[frozen]`` placement and the goals on moved and removed cells;
+       the ECO's slack check, run r13
+   * - H8
+     - Software that wrote ones to release 1.0's undefined ``IRQ_ENABLE``
+       bits now enables ``HALVE_DONE``.
+     - low
+     - The interface and the release note say so.
+     - *Culcairn-EMBC release 1.1*
+   * - H9
+     - The new flops lengthen a chain, and the hand-off record would
+       overwrite release 1.0's committed chain table.
+     - low
+     - The views and tables of the two releases are kept under separate
+       names (``embc_cluster_1.1_*``).
+     - ``make handoff``, run r13
+
 Runs made
 ---------
 

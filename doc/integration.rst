@@ -12,85 +12,172 @@ FF. These notes give you what you need to place it in the chip. The ports and
 registers are specified in *Culcairn-EMBC interface*, and the design in
 *Culcairn-EMBC specification*.
 
-Both levels are signed off, and `Sign-off state`_ names the runs behind
-every view.
+Two releases are handed off. Both levels of release 1.0 are signed off.
+Release 1.1 is a functional ECO on release 1.0's routed cluster that adds a
+second interrupt source (see `Interrupt`_). It keeps release 1.0's outline,
+ports, pins, kept tracks and bank partitions, so either release fits the
+same place in the chip. `Release 1.1 against release 1.0`_ gives what
+differs in the views, and `Sign-off state`_ names the runs behind every
+view.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder a level. It first brings each level up to date (``make bank-views``
-and ``make cluster-views``, each with every stage before it) and then runs
-``make handoff-views``. That target rebuilds nothing. It reads the routed
-databases and the sign-off runs under ``build``, so you can also run it alone
-on the layouts that are there. None of these files is committed.
+``make handoff`` writes three views into ``build/handoff``, one folder
+each: ``embc_bank`` and ``embc_cluster`` of release 1.0, and
+``embc_cluster_1.1`` of release 1.1. The bank is unchanged in release 1.1, so
+its one view serves both releases. The target first brings the layouts up to
+date (``make bank-views``, ``make cluster-views`` and ``make eco-final``,
+each with every stage before it) and then runs ``make handoff-views``. That
+target rebuilds nothing. It reads the routed databases and the sign-off runs
+under ``build``, so you can also run it alone on the layouts that are there.
+None of these files is committed.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 32 50
 
    * - View
-     - File in ``build/handoff/LEVEL``
+     - File in ``build/handoff/VIEW``
      - Source
    * - GDS
-     - ``LEVEL.gds``
-     - The file that the level's sign-off configuration names, copied. The
+     - ``VIEW.gds``
+     - The file that the view's sign-off configuration names, copied. The
        cluster's GDS has the four partitions merged in.
    * - Netlist and DEF
-     - ``LEVEL.v``, ``LEVEL.def``
+     - ``VIEW.v``, ``VIEW.def``
      - The routed netlist and DEF. The cluster's DEF keeps the routing
        blockages of the kept M7 tracks.
    * - Constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``VIEW.func.sdc``, ``VIEW.shift.sdc``
      - Written by the timer from the mode's constraints on the routed design
        at SS. Each port budget names its reference register, so the file
        reads without the helper script that the constraints source. Times
        are in ps, the kit's unit.
    * - Parasitics
-     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``VIEW_SS.spef``, ``VIEW_TT.spef``, ``VIEW_FF.spef``
      - Sign-off's own extraction, one file for each corner that sign-off
        timed. The kit's extraction rules have one corner, so the three files
        are equal.
    * - Abstract
-     - ``embc_cluster.lef``
+     - ``embc_cluster.lef``, ``embc_cluster_1.1.lef``
      - Written from the routed database, see `Abstract`_.
    * - Timing model
-     - ``embc_cluster_MODE_CORNER.lib``, ``MODE`` ``func`` or ``shift``,
-       ``CORNER`` ``SS``, ``TT`` or ``FF``
+     - ``VIEW_MODE_CORNER.lib`` of the two cluster views, ``MODE``
+       ``func`` or ``shift``, ``CORNER`` ``SS``, ``TT`` or ``FF``
      - Written from the routed database, see `Timing model`_.
    * - Pin table
-     - ``LEVEL_pins.csv``
+     - ``VIEW_pins.csv``
      - Written from the routed DEF, see `Outline and pins`_.
    * - Scan chains
-     - ``LEVEL_scan_chains.csv``
+     - ``VIEW_scan_chains.csv``
      - Each chain traced through the routed netlist: its index, ``scan_in``
        and ``scan_out`` ports, clock port, length in flops and, at the
        cluster, the partition chain it passes through.
    * - Rules report
-     - ``LEVEL_rules.txt``
+     - ``VIEW_rules.txt``
      - The manufacturability rules measured on the routed DEF.
 
-``build/handoff/reports`` holds the abstract's kept-track check, the
-comparison of the timing models with the routed design, and the rules
-excerpt. ``build/handoff/MANIFEST`` gives the commit and whether the working
-tree had changes, each level's sign-off run with its verdict, whether the
-GDS, the DEF and the constraints are those that the run read, and the
-SHA-256 and source of every file. Run ``sha256sum -c SHA256SUMS`` in
-``build/handoff`` to check a copy.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
 
-A view that cannot be made, or that does not match the level's sign-off run,
-is a miss. It is written to ``build/handoff/NOTES`` and to the manifest, and
-the target fails once it has written everything else. The parasitics come
-from the sign-off run alone. A corner that sign-off timed without leaving its
-SPEF, or a level whose run folder holds no timed corner, is a miss, and the
-flow's one-corner extraction is never handed over in its place. Constraints
-that match nothing in the layout, such as a port that newer constraints
-name, are a miss too, because the views would lack that port's budget.
+   * - View
+     - Layout
+     - Sign-off run
+   * - ``embc_bank``
+     - ``build/embc_bank``
+     - ``build/signoff/embc_bank``
+   * - ``embc_cluster``
+     - ``build/embc_cluster``
+     - ``build/signoff/embc_cluster``
+   * - ``embc_cluster_1.1``
+     - ``build/embc_cluster_eco``, the ECO's layout
+     - ``build/signoff/embc_cluster_eco``, from
+       ``signoff/embc_cluster_eco.toml``
 
-``make handoff-record`` copies the model and rules excerpts into ``runs/``,
-and the cluster's pin table and both levels' scan chain lists into
-``doc/generated``. ``make handoff-fail-cases`` runs each check on an input
-that breaks it and fails unless every check fails.
+Only the file names carry the release. Inside the files the design is
+``embc_cluster`` in both releases: the GDS top cell, the LEF macro, the
+Liberty cell, the netlist module and the DEF and SPEF design. The Liberty
+libraries are named by view, mode and corner (``embc_cluster_func_slow``
+against ``embc_cluster_1_1_func_slow``). Load the views of one release at a
+time.
+
+``build/handoff/reports`` holds the hand-off's own checks of each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Report
+     - Release 1.0
+     - Release 1.1
+   * - Kept tracks in the abstract
+     - ``lef_kept_tracks.txt``
+     - ``lef_kept_tracks_1.1.txt``
+   * - Timing models against the routed design, and the excerpt
+     - ``timing_model.txt``, ``timing_model_excerpt.txt``
+     - ``timing_model_1.1.txt``, ``timing_model_1.1_excerpt.txt``
+   * - Rules excerpt of the cluster and the bank
+     - ``rules.txt``
+     - ``rules_1.1.txt``
+   * - The two abstracts compared
+     - ``abstract_1.0_1.1.txt``
+     - ``abstract_1.0_1.1.txt``
+
+``build/handoff/MANIFEST`` gives the commit and whether the working tree had
+changes, and for each of the three views its sign-off run with the verdict,
+whether the GDS, the DEF and the constraints are those that the run read,
+and the SHA-256 and source of every file. The reports follow. Run
+``sha256sum -c SHA256SUMS`` in ``build/handoff`` to check a copy.
+
+A view that cannot be made, or that does not match its sign-off run, is a
+miss. It is written to ``build/handoff/NOTES`` and to the manifest, and the
+target fails once it has written everything else. A sign-off run that left
+no report, or whose verdict is not PASS, is a miss too, so a hand-off without
+a miss holds only views whose sign-off run passed. The GDS and the DEF are
+matched to the run by the file that each was copied from as well as by its
+SHA-256, because the ECO's run reads release 1.0's final DEF as its start
+beside its own layout, so release 1.0's GDS cannot pass as release 1.1's. The
+parasitics come from the sign-off run alone. A corner that sign-off timed
+without leaving its SPEF, or a view whose run folder holds no timed corner,
+is a miss, and the flow's one-corner extraction is never handed over in its
+place. Constraints that match nothing in the layout, such as a port that
+newer constraints name, are a miss too, because the views would lack that
+port's budget. The abstracts of the two releases are compared in
+``abstract_1.0_1.1.txt``, and a difference there is written out for you but
+is no miss.
+
+``make handoff-record`` runs ``make handoff-record-1.0`` and
+``make handoff-record-1.1``, which copy the excerpts into ``runs/`` and the
+cluster's tables into ``doc/generated``. Release 1.1's files have names of
+their own, so release 1.0's committed files are never overwritten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Committed file
+     - Copied from ``build/handoff``
+   * - ``runs/handoff_timing_model.txt``
+     - ``reports/timing_model_excerpt.txt``
+   * - ``runs/handoff_rules.txt``
+     - ``reports/rules.txt``
+   * - ``doc/generated/embc_cluster_pins.csv``,
+       ``doc/generated/embc_cluster_scan_chains.csv``
+     - ``embc_cluster/``
+   * - ``doc/generated/embc_bank_scan_chains.csv``
+     - ``embc_bank/``
+   * - ``runs/handoff_1.1_timing_model.txt``
+     - ``reports/timing_model_1.1_excerpt.txt``
+   * - ``runs/handoff_1.1_rules.txt``
+     - ``reports/rules_1.1.txt``
+   * - ``doc/generated/embc_cluster_1.1_pins.csv``,
+       ``doc/generated/embc_cluster_1.1_scan_chains.csv``
+     - ``embc_cluster_1.1/``
+
+``make handoff-fail-cases`` runs each check on an input that breaks it and
+fails unless every check fails.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +211,14 @@ that breaks it and fails unless every check fails.
    * - ``rules_cut``
      - The bank's rules report cut before its padding verdict
      - ``no verdict for padding``
+   * - ``run_partial``
+     - A sign-off report of ``embc_cluster_1.1`` with the verdict PARTIAL,
+       which records the handed GDS
+     - ``ended in PARTIAL``
+   * - ``run_start_gds``
+     - A sign-off report with the verdict PASS that records the handed GDS's
+       SHA-256 under release 1.0's path, ``build/embc_cluster/final``
+     - ``records no GDS at build/embc_cluster_eco/final/embc_cluster.gds``
 
 The macros of the kit (``fakeram_256x64``, ``fakeram_32x46``,
 ``fakeregfile_128x64``, ``fakeram7_256x32``) have typical views only, so
@@ -155,8 +250,8 @@ run r11 all 1,829 kept tracks were open and none of the other 5,485 was.
 Timing model
 ~~~~~~~~~~~~
 
-The cluster has six Liberty models, for the functional and the scan shift
-mode at SS, TT and FF. Each is written in a session with only that corner's
+Each release of the cluster has six Liberty models, for the functional and
+the scan shift mode at SS, TT and FF. Each is written in a session with only that corner's
 cells and the partition views of the same corner loaded, and from the
 mode's constraints without their ``set_driving_cell`` lines, because the
 model writer counts the clock port's driving cell into every arc. Every
@@ -184,6 +279,10 @@ mean arrival at the registers on the layout of run r11:
      - 126.1
      - 99.8
 
+These are release 1.0's. For release 1.1, balance to the arrivals that the
+same script measures on the ECO's layout, given at the end of
+``runs/handoff_1.1_timing_model.txt``.
+
 Each model is timed again in a top of its own, with the constraints that it
 was written with, and compared port by port with the routed design timed at
 the same corner with the same constraints and extracted wires: the setup and
@@ -198,7 +297,9 @@ under the 8 ps hold uncertainty that the constraints keep at every port, so
 an integration timed on the model loses at most that margin, and it is 0.4%
 of the core period. On the layout of run r11 the largest gap was 1.55 ps
 (``sum_data[212]``, clock to output, functional mode at SS), and the table
-of gaps by port group is in ``runs/handoff_timing_model.txt``.
+of gaps by port group is in ``runs/handoff_timing_model.txt``. Release
+1.1's models are compared in the same way, with their table in
+``runs/handoff_1.1_timing_model.txt``.
 
 The bounds on the reset inputs are not in the models. ``core_rst_n`` and
 ``fab_rst_n`` are bounded by ``set_max_delay`` with the clock latency
@@ -206,6 +307,60 @@ ignored, and a model states their checks against its clock pin, so its
 figures are 200 to 360 ps more lenient than the routed design's. Time the
 resets' assertion with the bounds in the hand-off constraints, which keep
 them.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds 14 cells to the top's core register block of release 1.0's
+routed cluster, in sites that filler cells gave up, and routes the nets that
+they touch again. Apart from those fillers, no cell of release 1.0 is moved,
+resized or removed, and the bank partitions are release 1.0's. The ECO's
+sign-off run holds release 1.0's ports, pins, pin order, outline and
+placement as frozen. *Culcairn-EMBC specification*, section "ECO 1:
+halving-done interrupt (release 1.1)", lists the cells and how they were
+placed and routed. Every view of ``embc_cluster_1.1`` is written again from
+the ECO's layout and sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - View
+     - Release 1.1
+     - Why
+   * - GDS, netlist, DEF
+     - The new cells and their wires, the nets routed again and the fillers
+       next to the new cells differ.
+     - The change itself.
+   * - Parasitics
+     - Extracted by the ECO's own sign-off run.
+     - The routed nets changed.
+   * - Abstract
+     - Equal to release 1.0's (``abstract_1.0_1.1.txt``).
+     - The abstract shows the outline, the pins, the kept tracks and the M8
+       and M9 straps, and the ECO changes none of them.
+   * - Constraints
+     - Equal but for the register that the core clock's port budgets name
+       with ``-reference_pin``, now ``u_regs_core.count_merges[22]`` in
+       place of ``u_output_stage.g_entry[8].stored[124]``. The budgets and
+       the fabric clock's reference register are unchanged.
+     - The reference is the register whose clock arrival at SS lies nearest
+       the mean arrival, and the three new flip-flops move the core clock's
+       mean.
+   * - Timing models
+     - The same pins, arcs and checks, with figures from the ECO's layout,
+       under library names of their own.
+     - The routed nets and the clock's leaf loads changed.
+   * - Pin table
+     - Equal but for its title line.
+     - The pins are frozen.
+   * - Scan chains
+     - Chain 7 is 444 flops long instead of 441 (see `Scan`_). Every other
+       chain is unchanged.
+     - The new flip-flops are stitched into chain 7.
+   * - Rules report
+     - Measured on the ECO's DEF.
+     - The ECO's route must keep the rules too.
 
 Outline and pins
 ----------------
@@ -268,8 +423,9 @@ Every pin of the routed layout is listed in
 ``doc/generated/embc_cluster_pins.csv``, which the pin table script writes
 from the routed DEF. Each row gives the pin's name, direction, edge, layer,
 place along the edge in um from the edge's low end, and its order along the
-edge from the same end. ``make handoff`` writes the same table for both
-levels, and ``make handoff-record`` copies the cluster's into ``doc``. The
+edge from the same end. ``make handoff`` writes the same table for every
+view, and ``make handoff-record`` copies each release's cluster table into
+``doc/generated`` (``embc_cluster_1.1_pins.csv`` for release 1.1). The
 floorplan check holds every pin to its edge: lookups west, sums east, AXI
 and invalidates north, and AHB, interrupt, scan, test, clocks and resets
 south.
@@ -332,7 +488,9 @@ from the M9 pins. Your grid's drop to those pins is not included.
      - 15.54 mV, 2.22%
 
 The figures are the sign-off command's static analysis of each level on the
-layouts of run r11, added by ``make checks-rail``. Power and drop are
+layouts of release 1.0 in run r11, added by ``make checks-rail``.
+``make checks-eco`` adds release 1.1's drops in the same way, from the ECO's
+own sign-off run and release 1.0's bank. Power and drop are
 estimates, because the memories have typical views only and sign-off counts
 their power from the specification's figures.
 
@@ -412,6 +570,47 @@ than OKAY fails the whole fill: the row is not installed, and every bag
 that waited on it leaves with zero data and ``sum_error`` set
 (*Culcairn-EMBC interface*, sections "Fills" and "Where requests meet").
 
+Interrupt
+---------
+
+``irq`` is an active-high level interrupt on ``fab_clk``, driven from a
+register. It is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and
+follows a change of either register a few ``fab_clk`` cycles later, because
+the status lives in the core domain and crosses a synchronizer. Take it into
+a level-sensitive input of your interrupt controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 52 20
+
+   * - Bit
+     - Source
+     - Set when
+     - Releases
+   * - 0
+     - ``FILL_ERROR``
+     - A fill completes with an error response.
+     - 1.0 and 1.1
+   * - 1
+     - ``HALVE_DONE``
+     - A halving pass of the sketch ends.
+     - 1.1
+
+Each source is enabled by its bit of ``IRQ_ENABLE`` (0x024) and cleared by
+writing 1 to its bit of ``IRQ_STATUS`` (0x020), so a handler reads
+``IRQ_STATUS`` to find the source. *Culcairn-EMBC interface*, section
+"Halving-done interrupt (release 1.1)", specifies when ``HALVE_DONE`` is set
+and cleared.
+
+Release 1.0 reads 0 from bit 1 of both registers and ignores writes to it.
+Note that software that wrote ones to the undefined bits of ``IRQ_ENABLE``
+on release 1.0, such as 0xFFFFFFFF, enables ``HALVE_DONE`` on release 1.1.
+``irq`` then also rises at the end of every halving pass and stays high
+until bit 1 of ``IRQ_STATUS`` is cleared. Such software must either
+write ``IRQ_ENABLE`` with bit 1 at 0 or handle ``HALVE_DONE``. ``ID`` reads
+the same in both releases. To tell them apart, write 1 to bit 1 of
+``IRQ_ENABLE`` and read it back, which gives 0 on release 1.0 only.
+
 Scan
 ----
 
@@ -434,7 +633,7 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - core
      - ``core_clk``
      - 30 to 0
-     - at most 441 flops
+     - at most 441 flops, 444 in release 1.1
    * - Top, 1 chain
      - fabric
      - ``fab_clk``
@@ -446,9 +645,21 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - ``32+16b+15`` to ``32+16b`` for bank ``b``
      - 443 to 445 flops
 
-The scan shift simulation of the signed-off netlists passes on all 96
-chains (run r11). ``doc/generated/embc_cluster_scan_chains.csv`` lists
-every chain with its ports, clock, length and the partition chain it passes
+Release 1.1 adds three flip-flops to chain 7 (``scan_in[7]`` to
+``scan_out[7]``, ``core_clk``), which grows from 441 to 444 flops. They
+follow ``irq_level_reg`` in ``u_regs_core``, so that part of the chain runs
+``irq_level_reg``, ``halving_last``, ``halve_done_reg``,
+``halve_done_enable_reg``, then ``ack_rdata_reg[13]``, which followed
+``irq_level_reg`` directly in release 1.0.
+Every other chain is the same in both releases. Patterns made for release
+1.0 do not fit chain 7 of release 1.1.
+
+The scan shift simulation of release 1.0's signed-off netlists passes on all
+96 chains (run r11). ``make scanshift-eco`` shifts every chain of release
+1.1's routed netlist, with release 1.0's bank netlist, in the same way.
+``doc/generated/embc_cluster_scan_chains.csv`` and
+``doc/generated/embc_cluster_1.1_scan_chains.csv`` list every chain of each
+release with its ports, clock, length and the partition chain it passes
 through, written from the routed netlist.
 
 Port budgets
@@ -505,15 +716,32 @@ The inputs are timed as driven by a ``BUFx2`` and the outputs as loaded by
 Sign-off state
 --------------
 
-Both levels are signed off. On the layouts that these views are written
-from, the whole sign-off run of each level ends in SIGNOFF PASS, and so does
-its release run, which also holds every figure to the recorded one (run
-r11). The project's own checks pass on the same layouts: flat timing across
-both levels in both modes at SS and FF, the cluster-wide skew, the
-manufacturability rules, the SLVT share, the scan shift of every chain, the
-four-state reset simulation, the floorplan targets and the combined rail
-drop. The README's table gives every target with its measured figure and
+Both levels of release 1.0 are signed off. On the layouts that its views
+are written from, the whole sign-off run of each level ends in SIGNOFF PASS,
+and so does its release run, which also holds every figure to the recorded
+one (run r11). The project's own checks pass on the same layouts: flat
+timing across both levels in both modes at SS and FF, the cluster-wide skew,
+the manufacturability rules, the SLVT share, the scan shift of every chain,
+the four-state reset simulation, the floorplan targets and the combined rail
+drop. In run r11 the four-state simulation's three seeds all ran with the
+testbench's seed 1, which sets the phase between the two clocks, because the
+seed reached the simulator only. The script now passes it to the testbench
+too. The README's table gives every target with its measured figure and
 run.
+
+Release 1.1's cluster has a whole sign-off run of its own
+(``signoff/embc_cluster_eco.toml``, into ``build/signoff/embc_cluster_eco``)
+on the ECO's layout with release 1.0's bank partitions. It includes release
+1.0's limits unchanged, takes release 1.0's final layout as its frozen
+start, allows no cell of release 1.0 but fillers to be moved or removed, and
+proves the ECO's layout equal to the patched RTL. ``make eco-checks`` runs
+the project's own checks on the ECO's layout and sign-off run: the
+manufacturability rules, the SLVT share, the cluster-wide skew, flat timing
+in both modes at SS and FF, the combined rail drop, the scan shift of every
+chain, the four-state reset simulation of the patched RTL and testbench, and
+the floorplan targets. Release 1.1's views are signed off only when that run
+ends in SIGNOFF PASS, which the manifest checks, and ``make eco-checks``
+passes.
 
 Limitations you should know of:
 
@@ -526,7 +754,7 @@ Limitations you should know of:
   timing models (see `Timing model`_).
 * Sign-off's DRC runs on a fifth of the cluster's 10 um windows (207 of
   1,034), as the command draws them. Another draw of 207 windows found no
-  judged marker on the same layout.
+  judged marker on release 1.0's layout.
 * Bags of fewer than 8 rows are bound by the sums port, and a bag with more
   than 32 rows in one bank can make that bank's drain wait past its
   preemption bound (*Culcairn-EMBC specification*, section "Size and

@@ -1569,7 +1569,10 @@ what the command does not measure:
    * - ``tools/fourstate.sh`` (``make fourstate``)
      - Four-state simulation of the RTL from unknown values through both
        resets together and each alone, three seeds. No control output of
-       the cluster may be unknown once its reset has acted.
+       the cluster may be unknown once its reset has acted. The seed reaches
+       both the simulator and the testbench's clock phase. Up to run r11
+       only the simulator got it, so those three runs used the testbench's
+       seed 1 alike.
    * - ``tests/floorplan_targets.tcl`` (``make test-floorplan``)
      - The placed design and the flow's settings of each level against the
        floorplan and scan targets: utilization at the start of placement,
@@ -1604,6 +1607,11 @@ the whole runs of run r11, with the busy-way rounds in all four banks.
      - 100% (255)
      - 28 of 30
      - 17 of 20
+   * - ``embc_cluster_eco`` (release 1.1, run r13)
+     - 100% (1,484)
+     - 100% (630)
+     - 29 of 30
+     - 18 of 20
 
 The sign-off command's bars are 26 of 30 and 14 of 20. The busy-way rounds
 queue one hit of a way behind nine hits of other sets in its bank, invalidate
@@ -1656,3 +1664,184 @@ These mutants survive:
      - The beside-read term ignores a forced drain in the same cycle
      - Probably equivalent. A forced drain already reads the same address
        with the same touched bit.
+
+ECO 1: halving-done interrupt (release 1.1)
+-------------------------------------------
+
+Release 1.1 adds an interrupt source for the end of a halving pass:
+``HALVE_DONE`` in bit 1 of ``IRQ_STATUS`` and its enable in bit 1 of
+``IRQ_ENABLE``. *Culcairn-EMBC interface*, section "Halving-done interrupt
+(release 1.1)", specifies its behaviour. Nothing else changes: bit 0, every
+other register, every port and the banks are as in release 1.0.
+
+Why an ECO
+~~~~~~~~~~
+
+Release 1.0 is signed off and handed off. The change is three flip-flops and
+eleven gates in the top's core register block, all in the core domain. A new
+pass through synthesis and layout would move every cell of the top and
+reopen every sign-off item, so the change is made as an ECO on release 1.0's
+routed cluster instead. Every start cell keeps its place and orientation, and
+the sign-off command's frozen check shows it. Release 1.0's RTL (locked),
+testbench, constraints and flow scripts stay as they are, so ``make`` still
+rebuilds release 1.0 unchanged, and the ECO starts from that rebuild.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``eco/rtl.patch`` and ``eco/tb.patch`` hold the change to the RTL and the
+testbench. ``make eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/embc_cluster_eco/sources`` and applies them there.
+``designs/embc_cluster_eco.json`` names the patched register block and
+testbench and takes every other file from the locked ``rtl/``.
+``make eco-synth`` synthesizes the patched RTL with release 1.0's synthesis
+script (43,726 cells against 43,706). That netlist is the reference of the
+sign-off equivalence check and no input of the layout.
+
+The layout stage (``flow/embc_cluster_eco``, ``make eco-final``) runs these
+steps, each saving its database:
+
+1. ``eco-start-check``: the SHA-256 of release 1.0's final cluster DEF must
+   equal the one committed in ``eco/release-1.0.sha256``, or the stage stops.
+2. ``change.tcl`` (``eco_1_change.odb``): adds the cells below by name with
+   their connections, places each one, and routes the touched nets globally
+   within an incremental session.
+3. ``route.tcl`` (``eco_2_route.odb``, ``eco_3_clock.odb``): routes the
+   touched nets in detail on M2 to M7 with the other wires kept, then runs
+   the flow's clock-trunk stage again.
+4. ``fill.tcl`` (``6_1_fill.odb``): fills the sites left over with the flow's
+   own filler cells.
+5. The flow's final report and GDS merge, as for release 1.0, then the final
+   DEF with the kept tracks' blockages and the picture.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The three flip-flops carry the names that synthesis gives the patched RTL's
+registers, so that they pair by name in every check. All cells are RVT. The
+start nets named in ``change.tcl`` are checked against their drivers before
+they are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Cell (``u_regs_core.``)
+     - Kind
+     - Function
+   * - ``eco_halving``
+     - INVx1
+     - ``HALVING`` from the buffered complement of ``u_sketch.halve_active``
+   * - ``eco_halving_last_d``
+     - NOR2x1
+     - D of ``halving_last``: ``HALVING`` and not reset
+   * - ``halving_last$_SDFF_PP0_``
+     - SDFHx1
+     - ``HALVING`` one core cycle late
+   * - ``eco_halve_done_clear``
+     - AND3x1
+     - Register write, index ``IRQ_STATUS``, write data bit 1
+   * - ``eco_halve_done_next``
+     - OAI22x1
+     - Set at a pass end (``halving_last`` and not ``HALVING``), else hold
+       unless cleared
+   * - ``eco_halve_done_d``
+     - AND2x2
+     - D of ``halve_done_reg``: the above and not reset
+   * - ``halve_done_reg$_SDFFE_PP0P_``
+     - SDFHx1
+     - ``HALVE_DONE``
+   * - ``eco_halve_done_enable_select``
+     - AOI22x1
+     - Write data bit 1 on a write of ``IRQ_ENABLE``, else hold
+   * - ``eco_halve_done_enable_d``
+     - AND2x2
+     - D of ``halve_done_enable_reg``: the above and not reset
+   * - ``halve_done_enable_reg$_SDFFE_PP0P_``
+     - SDFHx1
+     - ``IRQ_ENABLE`` bit 1, on the configuration clock gate's clock like
+       bit 0
+   * - ``eco_irq_halve_done``
+     - NOR2x1
+     - ``HALVE_DONE`` and its enable
+   * - ``eco_irq_level_d``
+     - AO21x1
+     - D of ``irq_level_reg``: the fill-error term of release 1.0, or the
+       enabled ``HALVE_DONE`` when not in reset
+   * - ``eco_index_not_irq_status``
+     - INVx1
+     - Index is not ``IRQ_STATUS``
+   * - ``eco_read_bit_1_next``
+     - OA221x2
+     - Read data bit 1: release 1.0's term, or ``HALVE_DONE`` at index
+       ``IRQ_STATUS``, or its enable at index ``IRQ_ENABLE``
+
+Three pins of release 1.0's cells move to new nets: the input of the buffer
+ahead of ``irq_level_reg``'s D (``load_slew22742/A``), the read data bit 1
+input of the NOR2 ahead of ``ack_rdata_reg[1]`` (``_46954_/B``), and the scan
+input of ``ack_rdata_reg[13]``. So the OR of both interrupt sources is taken
+at the D input of the present ``irq_level`` register, and one register still
+drives the synchronizer to ``fab_clk``.
+
+The new flip-flops take the core clock from the leaf net of their
+neighbours (``clknet_leaf_236_core_clk``, which also clocks
+``irq_level_reg``) and, for the enable, the leaf behind the configuration
+clock gate (``clknet_leaf_6__15216_``). They join the core-domain scan chain
+of ``irq_level_reg`` right behind it: ``irq_level_reg``, ``halving_last``,
+``halve_done_reg``, ``halve_done_enable_reg``, then ``ack_rdata_reg[13]`` as
+before. That chain grows from 441 to 444 flip-flops, within 500.
+
+Layout change
+~~~~~~~~~~~~~
+
+Each new cell is placed in a run of filler cells at least as wide as itself
+near the middle of the pins it joins (nets of more than eight pins, such as
+the resets and scan enables, are left out of that aim), with filler left on
+each side so that every padded cell keeps its site of padding, and a site
+left over counts as three microns of distance. The fillers of that run are
+removed. No start cell is moved, resized or removed, and the placement
+check with the flow's padding passes. 18 filler cells (all decap cells) gave
+way, 7 sites were left over, and the fill step put 6 new filler cells
+(``FILLER_ECO_*``) into them. The cells lie 0.7 to 21 um from their aim.
+
+The incremental route takes the 30 nets whose pins changed (16 new nets and
+14 of release 1.0's, among them the two clock leaf nets and two scan enable
+nets) and ends with no violation. The sign-off command's frozen check counts
+43 nets rerouted, since the router also moved 13 neighbouring wires. The
+clock-trunk stage found no trunk below M6.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench adds directed cases to the present runs (design
+review rows H1 to H9 name them), and all twelve runs pass on the patched
+RTL and on the ECO's netlists. Four runs (``errors``, ``core_reset``,
+``fab_reset`` and ``workload``) fail on release 1.0's RTL in the new cases.
+The twelve runs take 5.2 s of wall time against 4.3 s before. Coverage stays
+at 100% of lines (1,484) and branches (630).
+
+The same-cycle set and clear cannot be made by placing the clear, because
+an access moves in steps of one fabric cycle and back-to-back passes repeat
+every 512 core cycles. The ``errors`` run therefore moves the pass end one
+core cycle a step against a clear at a fixed fabric edge, places each clear
+against its set from a sweep of reads and a measurement of the crossing with
+``PERF_WINDOW``, checks all twelve outcomes against that placement, and
+fails unless one clear landed in the set's own cycle and left the bit set.
+That placement assumes that every register write takes effect, and every
+read samples, at the same point of the crossing. The interface does not
+state this, and the bench checks it only through the agreement of all
+twelve outcomes.
+
+The sign-off command's mutant check passes at 29 of 30 (18 of 20 in control
+logic) with the three survivors of release 1.0. Its draw puts none of its 50
+mutants into the new logic, so it says nothing about the new bits. Fourteen
+mutants of the added lines, made by hand outside the repository, were all
+killed by the ``errors`` run; none of them swapped the priority of set over
+clear, which only the sweep guards.
+
+``make eco-equiv`` proves the ECO's routed netlist equal to the patched RTL
+with the equivalence checker, from both resets with the scan enable held
+low (about 11 s). ``make eco-equiv-bad`` moves one input of the new
+``irq_level`` logic in a copy of the netlist and must fail with a proven
+difference. The sign-off command's equivalence check compares the routed
+netlist with the resynthesized patched RTL.
