@@ -30,3 +30,19 @@ embc_cluster,setup_slack_ns,0.024206
 embc_cluster,synth_cells,43706
 embc_cluster,timed_endpoints,58711
 embc_cluster,wire_length_um,560069
+embc_cluster_eco,bench_rows_per_kcycle,500
+embc_cluster_eco,bench_rows_per_kcycle_bagwise,498
+embc_cluster_eco,bench_sum_cycles_lost,0
+embc_cluster_eco,cell_area_um2,10587
+embc_cluster_eco,core_area_um2,94915.9
+embc_cluster_eco,die_area_um2,99460.6
+embc_cluster_eco,excepted_endpoints,1656
+embc_cluster_eco,exceptions,18
+embc_cluster_eco,hold_slack_ns,0.006808
+embc_cluster_eco,max_delays_ns,13.75
+embc_cluster_eco,period_ns,1.25
+embc_cluster_eco,power_mw,354.426
+embc_cluster_eco,setup_slack_ns,0.024211
+embc_cluster_eco,synth_cells,43726
+embc_cluster_eco,timed_endpoints,58723
+embc_cluster_eco,wire_length_um,560478
