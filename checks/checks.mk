@@ -48,7 +48,7 @@ CHECKS_RULES_embc_cluster = TRUNK_LAYERS="M6 M7" CLOCK_PORTS="core_clk fab_clk" 
   KEPT_LAYER=M7 KEPT_EVERY=4
 
 .PHONY: checks checks-rules checks-slvt checks-skew checks-flat-timing checks-rail checks-fail-cases
-.PHONY: checks-eco eco-checks
+.PHONY: checks-eco eco-checks eco-paths
 
 # Every check on the present layouts
 checks:
@@ -214,3 +214,16 @@ checks-fail-cases: $(CHECKS_CASES)/good.def
 	@echo "checks-fail-cases: every check failed on its bad input"
 $(CHECKS_CASES)/good.def: tests/cases/checks/rules_cases.tcl
 	tclsh $< $(CHECKS_CASES)
+
+# Slack at the endpoints that the ECO touched, in release 1.0 and in 1.1
+# For the ECO's run record: each release's own netlist and parasitics, at
+# SS and FF in the functional mode.
+ECO_PATH_RESULTS = $(foreach release,1.0 1.1,$(foreach corner,slow fast,$(BUILD)/eco-paths/$(release)_$(corner).result))
+eco-paths: $(ECO_PATH_RESULTS)
+	cat $(ECO_PATH_RESULTS)
+$(BUILD)/eco-paths/1.0_%.result: checks-force
+	$(call checks_flat_session,checks/eco_paths.tcl,func,$*,$(CHECKS_SDC_func),$@)
+$(BUILD)/eco-paths/1.1_%.result: CHECKS_CLUSTER_BUILD = $(CHECKS_ECO_BUILD)
+$(BUILD)/eco-paths/1.1_%.result: CHECKS_SIGNOFF_CLUSTER = $(CHECKS_SIGNOFF_CLUSTER_ECO)
+$(BUILD)/eco-paths/1.1_%.result: checks-force
+	$(call checks_flat_session,checks/eco_paths.tcl,func,$*,$(CHECKS_SDC_func),$@)

@@ -142,3 +142,9 @@ $(ECO_FINAL)/embc_cluster.def: $(ECO_RESULTS)/6_1_fill.odb content-check
 	else \
 	  echo "eco-final: kept, its inputs are unchanged"; \
 	fi
+
+# Picture of release 1.1's routed cluster for the run records
+.PHONY: run-pictures-eco
+run-pictures-eco: eco-final
+	LEVEL=embc_cluster DEF=$(ECO_FINAL)/embc_cluster.def LEFS="$(CLUSTER_LEFS)" IMAGE_RESOLUTION=0.4 \
+	  IMAGE=runs/images/embc_cluster_1.1_routed.png $(call picture,flow/common/save_image.tcl)
