@@ -179,3 +179,23 @@ means the stage was not reached.
      - 0
      - 0
      - equal final DEFs and netlists
+   * - `r12 <r12_content_restarts.rst>`_
+     - a6e4bb7
+     - both
+     - flow rebuilt under content records, final DEFs equal to release 1.0's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - equal final DEFs and netlists
+   * - `r13 <r13_eco1_signoff.rst>`_
+     - 955cd33
+     - embc_cluster_eco
+     - ECO 1 on release 1.0's routed cluster, whole sign-off, SIGNOFF PASS
+     - +24.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 468.072 x 212.49 um, 14 cells added, none moved
