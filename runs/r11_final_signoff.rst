@@ -190,3 +190,8 @@ same commit: the 4 passing runs found no error, and each of the 12 runs
 with one fix removed stopped on its own counterexample.
 
 Not run here: the DRC deck on the windows that neither draw reached.
+
+Note added with release 1.1: the four-state runs above took their seed in
+the simulator alone, and the testbench took its clock phase from a seed of
+its own, which was 1 in all three. Since run r13 the script gives the seed
+to both, and seeds 1 to 3 pass on release 1.0's RTL.
