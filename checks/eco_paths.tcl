@@ -8,7 +8,6 @@ set result [setting RESULT]
 
 # Endpoints that the ECO gave new logic or a new scan input
 # Those of release 1.0 exist in both releases, the new flops only in 1.1.
-# The timer reports slack in the libraries' unit, ps.
 set pattern {u_regs_core\.(irq_level_reg|ack_rdata_reg\\?\[1\\?\]|ack_rdata_reg\\?\[13\\?\]|halving_last|halve_done_reg|halve_done_enable_reg)\$.*}
 
 if {[catch {
@@ -22,8 +21,8 @@ if {[catch {
       if {![llength $pin]} { continue }
       set slacks {}
       foreach side {max min} {
-        set path [find_timing_paths -to $pin -path_delay $side]
-        lappend slacks [expr {[llength $path] ? [format "%.1f ps" [get_property $path slack]] : "untimed"}]
+        set ends [find_timing_paths -to $pin -path_delay $side]
+        lappend slacks [expr {[llength $ends] ? [format "%.1f ps" [expr {[[lindex $ends 0] slack] * 1e12}]] : "untimed"}]
       }
       set line [format "%s %s %s/%s setup %s hold %s" $mode $corner $cell $pin_name {*}$slacks]
       puts "eco_paths: $line"

@@ -142,6 +142,54 @@ this run):
 No path failed after the change, so no repair was made. The worst paths
 of both releases are the same ones, away from the new cells.
 
+``make eco-paths`` times the endpoints that the ECO touched, flat across
+both levels in the functional mode, with each release's own netlist and
+sign-off parasitics (slack in ps, setup / hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint (``u_regs_core.``)
+     - 1.0, SS
+     - 1.1, SS
+     - 1.0, FF
+     - 1.1, FF
+   * - ``irq_level_reg`` D
+     - 646.4 / 131.9
+     - 602.2 / 175.6
+     - 931.1 / 59.7
+     - 911.2 / 80.1
+   * - ``ack_rdata_reg[1]`` D
+     - 359.3 / 203.3
+     - 311.2 / 205.3
+     - 815.6 / 97.1
+     - 789.4 / 94.9
+   * - ``ack_rdata_reg[13]`` SI
+     - 1,055.4 / 59.6
+     - 948.8 / 102.4
+     - 1,137.9 / 21.5
+     - 1,086.8 / 46.5
+   * - ``halving_last`` D / SI
+     - \-
+     - 905.2 / 141.5, 1,053.9 / 90.8
+     - \-
+     - 1,059.3 / 66.3, 1,140.8 / 34.5
+   * - ``halve_done_reg`` D / SI
+     - \-
+     - 802.3 / 118.4, 1,074.0 / 75.7
+     - \-
+     - 1,037.7 / 48.5, 1,147.6 / 28.2
+   * - ``halve_done_enable_reg`` D / SI
+     - \-
+     - 764.5 / 236.8, 999.4 / 70.2
+     - \-
+     - 1,015.8 / 105.4, 1,114.6 / 22.8
+
+The thinnest of the new paths is the enable flop's scan input at FF,
++22.8 ps of hold, against +17.8 ps at ``irq_level_reg``'s scan input in the
+same run and the design's thinnest flat hold of +3.9 ps.
+
 Equivalence proof
 -----------------
 
@@ -155,6 +203,72 @@ synthesis stages as hints, against which the patched reference's registers
 found no relation. With both resets held and the patched RTL's own stages
 it passes. ``make eco-equiv-bad`` (irq_level's new AND input moved to
 ``HALVE_DONE`` alone) ends ``NOT-EQUIVALENT (exit 1)`` in about a minute.
+
+Release run
+-----------
+
+``signoff run signoff/embc_cluster_eco.toml --release -j 12`` with its own
+output folder, 31 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS embc_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Own checks
+----------
+
+``make eco-checks`` on the ECO's layout and its whole run's folder, beside
+release 1.0's figures of run r11:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - 1.0 (r11)
+     - 1.1
+   * - Rules: trunk layers, kept tracks, padding
+     - pass, 1,829 kept tracks clear, 27,294 padded cells
+     - pass, 1,829 kept tracks clear, 27,300 padded cells, 0 violations,
+       no trunk wire off M6 and M7
+   * - SLVT share
+     - 0% of 72,654 cells
+     - 0% of 72,668 cells
+   * - Flat timing, func SS, setup / hold
+     - +24.2 / +24.1 ps
+     - +24.2 / +24.1 ps
+   * - Flat timing, func FF, setup / hold
+     - +176.0 / +3.7 ps
+     - +176.0 / +3.9 ps
+   * - Flat timing, shift SS, setup / hold
+     - +974.0 / +21.3 ps
+     - +974.3 / +21.2 ps
+   * - Flat timing, shift FF, setup / hold
+     - +1,424.5 / +5.6 ps
+     - +1,424.7 / +5.7 ps
+   * - Cluster-wide skew, SS / FF
+     - 75.8 / 40.3 ps
+     - 75.8 / 40.3 ps
+   * - Rail drop as the chip sees it, VDD / VSS
+     - 2.30% / 2.22%
+     - 2.30% / 2.22%
+   * - Scan shift
+     - 96 chains pass
+     - 96 chains pass; chain 7 traced and shifted at 444 flops
+   * - Four-state reset simulation
+     - pass, seeds 1 to 3 (the testbench's seed 1 in all three)
+     - pass, seeds 1 to 3 on the patched RTL and testbench
+   * - Floorplan and scan targets
+     - pass (on the placed DEF)
+     - pass (on the ECO's final DEF), chains of 88 to 444 flops
+
+``make handoff-views`` then wrote release 1.1's views beside release 1.0's.
+The timing model lies within 1.55 ps of the routed design
+(``runs/handoff_1.1_timing_model.txt``), the abstract is byte-equal to
+release 1.0's, and the chain table differs from release 1.0's in chain 7
+alone. In this working tree the manifest missed one item, release 1.0's
+cluster GDS: the flow's rebuild under content records (run r12) streamed
+it again with new time stamps after release 1.0's whole run had read it.
+The clean rebuild of release 1.1 (run r14) runs both in order.
 
 Faults on the way
 -----------------
