@@ -279,9 +279,10 @@ mean arrival at the registers on the layout of run r11:
      - 126.1
      - 99.8
 
-These are release 1.0's. For release 1.1, balance to the arrivals that the
-same script measures on the ECO's layout, given at the end of
-``runs/handoff_1.1_timing_model.txt``.
+These are release 1.0's. On release 1.1's layout the same script measures
+core_clk at 374.53, 274.10 and 217.52 ps and fab_clk at 172.25, 126.08 and
+99.78 ps (SS, TT, FF, run r13), given at the end of
+``runs/handoff_1.1_timing_model.txt``; balance to those for release 1.1.
 
 Each model is timed again in a top of its own, with the constraints that it
 was written with, and compared port by port with the routed design timed at
@@ -299,7 +300,8 @@ of the core period. On the layout of run r11 the largest gap was 1.55 ps
 (``sum_data[212]``, clock to output, functional mode at SS), and the table
 of gaps by port group is in ``runs/handoff_timing_model.txt``. Release
 1.1's models are compared in the same way, with their table in
-``runs/handoff_1.1_timing_model.txt``.
+``runs/handoff_1.1_timing_model.txt``. Their largest gap is also 1.55 ps,
+at the same port (run r13).
 
 The bounds on the reset inputs are not in the models. ``core_rst_n`` and
 ``fab_rst_n`` are bounded by ``set_max_delay`` with the clock latency
@@ -490,7 +492,8 @@ from the M9 pins. Your grid's drop to those pins is not included.
 The figures are the sign-off command's static analysis of each level on the
 layouts of release 1.0 in run r11, added by ``make checks-rail``.
 ``make checks-eco`` adds release 1.1's drops in the same way, from the ECO's
-own sign-off run and release 1.0's bank. Power and drop are
+own sign-off run and release 1.0's bank. They are the same, 2.30% (VDD) and
+2.22% (VSS), in run r13. Power and drop are
 estimates, because the memories have typical views only and sign-off counts
 their power from the specification's figures.
 
@@ -656,7 +659,8 @@ Every other chain is the same in both releases. Patterns made for release
 
 The scan shift simulation of release 1.0's signed-off netlists passes on all
 96 chains (run r11). ``make scanshift-eco`` shifts every chain of release
-1.1's routed netlist, with release 1.0's bank netlist, in the same way.
+1.1's routed netlist, with release 1.0's bank netlist, in the same way, and
+all 96 pass, chain 7 at 444 flops (run r13).
 ``doc/generated/embc_cluster_scan_chains.csv`` and
 ``doc/generated/embc_cluster_1.1_scan_chains.csv`` list every chain of each
 release with its ports, clock, length and the partition chain it passes
@@ -741,7 +745,9 @@ in both modes at SS and FF, the combined rail drop, the scan shift of every
 chain, the four-state reset simulation of the patched RTL and testbench, and
 the floorplan targets. Release 1.1's views are signed off only when that run
 ends in SIGNOFF PASS, which the manifest checks, and ``make eco-checks``
-passes.
+passes. Both hold in run r13: the whole run and the release run end in
+SIGNOFF PASS, and every own check passes, the four-state runs on seeds 1 to
+3.
 
 Limitations you should know of:
 
