@@ -199,3 +199,13 @@ means the stage was not reached.
      - 0
      - 0
      - 468.072 x 212.49 um, 14 cells added, none moved
+   * - `r14 <r14_release_1.1_clean_rebuild.rst>`_
+     - 06360ae
+     - all three
+     - make signoff and make handoff from a fresh clone, SIGNOFF PASS for embc_bank, embc_cluster and embc_cluster_eco
+     - +69.7 (bank), +24.2 (1.0), +24.2 (1.1)
+     - 0
+     - +9.0 (bank), +6.8 (1.0), +6.8 (1.1)
+     - 0
+     - 0
+     - equal final DEFs and netlists

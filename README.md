@@ -7,45 +7,62 @@ the bag's partial sum, and sends each finished bag as eight 256-bit beats. It is
 built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 `embc_bank`, hardened once and placed four times, and the top `embc_cluster`.
 
-![The routed cluster: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_routed.png)
+![The routed cluster of release 1.1: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_1.1_routed.png)
 
-**Status.** Both levels are signed off. On the final layouts the whole
-sign-off run of each ends in SIGNOFF PASS, `embc_bank` on the layout of
-e2595d6 and `embc_cluster` on that of 7ab51d1 (run r11, figures in
-[runs/signoff.csv](runs/signoff.csv) as committed in e28ade1), and the
-project's own checks pass on the same layouts. **Release 1.0** is commit
-a5120ed: its release runs (`signoff run --release`) end in SIGNOFF PASS at
-both levels with every figure equal to the record. One `make signoff` from
-a fresh clone of a5120ed into an empty build folder (86 minutes) rebuilt
-both levels with final DEFs and netlists equal to the working tree's, ended
-in SIGNOFF PASS at both levels and passed every own check with the same
-figures, and `make handoff` after it wrote every view (run r11). Later
-commits change only documents and run records. The figures below
-come from the runs named in each row; the records are in
-[runs/](runs/runs.rst).
+**Release 1.1** is commit a70cd2a. It adds the halving-done interrupt
+(`IRQ_STATUS` and `IRQ_ENABLE` bit 1, `HALVE_DONE`) as an ECO on release
+1.0's routed cluster: three scan flip-flops and eleven gates in the core
+register block, placed in filler sites with every start cell where it was
+(18 filler cells gave way, 6 new ones fill the rest), the touched nets
+routed again, and the bank partition unchanged. The RTL and testbench
+change is a patch in `eco/`, which `make` applies to a copy, so release
+1.0's RTL (locked), testbench, constraints and flow stay as released and
+`make` still rebuilds release 1.0, from whose routed cluster the ECO starts.
+The ECO's whole sign-off run ends in SIGNOFF PASS (run r13, its rows in
+[runs/signoff.csv](runs/signoff.csv)), with ports, pins, pin order, outline
+and placement of release 1.0 frozen, and the project's own checks pass on
+its layout. Its release run (`signoff run --release`) ends in SIGNOFF PASS
+with every recorded figure equal (run r13). One `make signoff` from a fresh
+clone into an empty build folder (121 minutes) rebuilt release 1.0 with its
+final DEFs, signed off both levels, made the ECO byte-equal to the working
+tree's, ended in SIGNOFF PASS for all three runs with every figure equal to
+the record, and passed every own check of both releases; `make handoff`
+after it wrote the views of both releases with no miss (run r14). The
+release note is
+[doc/release_1.1.rst](doc/release_1.1.rst).
 
-| target (the specification's) | limit | measured | run |
+**Release 1.0** is commit a5120ed and stays signed off: the whole sign-off
+run of each level ends in SIGNOFF PASS (run r11), `embc_bank` on the layout
+of e2595d6 and `embc_cluster` on that of 7ab51d1, and its release runs
+(`signoff run --release`) too. Its release note is
+[doc/release.rst](doc/release.rst).
+
+The figures below come from the runs named in each row; the records are in
+[runs/](runs/runs.rst). The bank is the same in both releases.
+
+| target (the specification's) | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
-| core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +69.7 ps (sign-off) | r11 |
-| core clock, hold slack at FF, `embc_bank` | 0 ps | +9.0 ps (sign-off) | r11 |
-| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +24.2 ps (sign-off) | r11 |
-| core clock, hold slack at FF, `embc_cluster` | 0 ps | +6.8 ps (sign-off) | r11 |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +24.2 ps (func, SS), hold +3.7 ps (func, FF), hold +5.6 ps (shift, FF) | r11 |
-| clock skew across the cluster, partition registers included | 100 ps | 75.8 ps (SS), 40.3 ps (FF), with sign-off's parasitics of both levels | r11 |
-| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off) | r11 |
-| static IR drop as the chip sees it, top at the partition pins plus the partition's own | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V | r11 |
-| router and DRC violations | 0 | 0 / 0 (router, and sign-off's routing and GDS checks) | r11 |
-| LVS | clean | clean / clean | r11 |
-| cells, `embc_bank` | estimate 25,000, limit 50,000 | 23,187 synthesized, 7,118 registers | r11 |
-| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,706 synthesized, 13,757 registers | r11 |
-| die area, `embc_bank` | at most 20,800 um2 | 201.42 x 99.9 um, 20,122 um2 | r10, r11 |
-| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 | r10, r11 |
-| partition utilization at the start of placement | 56% | 55.95% (58.8% after routing) | r11 |
-| channels | at most 12 um | 10.01 um between macro pairs, 11.84 um between partitions | r11 |
-| SLVT share | at most 25% of cells | 0% at both levels | r11 |
-| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 88 to 441; all 96 shift in simulation | r11 |
-| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken at either level; 1,829 kept tracks clear | r11 |
-| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost | r11 |
+| core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +69.7 ps (sign-off, r11) | the same bank |
+| core clock, hold slack at FF, `embc_bank` | 0 ps | +9.0 ps (sign-off, r11) | the same bank |
+| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +24.2 ps (sign-off, r11) | +24.2 ps (sign-off, r13) |
+| core clock, hold slack at FF, `embc_cluster` | 0 ps | +6.8 ps (sign-off, r11) | +6.8 ps (sign-off, r13) |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +24.2 ps (func, SS), hold +3.7 ps (func, FF), hold +5.6 ps (shift, FF) (r11) | setup +24.2 ps (func, SS), hold +3.9 ps (func, FF), hold +5.7 ps (shift, FF) (r13) |
+| clock skew across the cluster, partition registers included | 100 ps | 75.8 ps (SS), 40.3 ps (FF) (r11) | 75.8 ps (SS), 40.3 ps (FF) (r13) |
+| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off, r11) | the same bank / 1.87% VDD, 1.87% VSS (sign-off, r13) |
+| static IR drop as the chip sees it | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V (r11) | 2.30% VDD, 2.22% VSS, as in release 1.0 (r13) |
+| router and DRC violations | 0 | 0 / 0 (r11) | 0 / 0 (r13) |
+| LVS | clean | clean / clean (r11) | clean (r13) |
+| cells, `embc_bank` | estimate 25,000, limit 50,000 | 23,187 synthesized, 7,118 registers (r11) | the same bank |
+| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,706 synthesized, 13,757 registers (r11) | 43,726 resynthesized, 13,760 registers; 14 cells added by the ECO (r13) |
+| ECO cells added / moved / removed | 28 / 0 / 0 (the ECO's goals) | \- | 14 / 0 / 0 (sign-off's frozen check, r13) |
+| die area, `embc_bank` | at most 20,800 um2 | 201.42 x 99.9 um, 20,122 um2 (r10, r11) | the same bank |
+| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 (r10, r11) | the same outline (r13) |
+| partition utilization at the start of placement | 56% | 55.95% (58.8% after routing) (r11) | the same bank |
+| channels | at most 12 um | 10.01 um between macro pairs, 11.84 um between partitions (r11) | the same floorplan (r13) |
+| SLVT share | at most 25% of cells | 0% at both levels (r11) | 0% (r13) |
+| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 88 to 441; all 96 shift in simulation (r11) | the top's chain 7 grows to 444; all 96 shift (r13) |
+| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken at either level; 1,829 kept tracks clear (r11) | none broken; 1,829 kept tracks clear (r13) |
+| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost (r11) | 500, with no sum-engine cycle lost (r13) |
 
 The throughput goal counts rows summed by the four banks per 1,000 cycles
 on a stream that gives the banks equal work. On the present stream, grouped
@@ -58,15 +75,17 @@ gives the count.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and integration documents, the
-protocol models (`make model`), the RTL at full size, the testbench (every
-run passes, 100% of lines and branches at both levels, mutants 28 of 30 at
-the bank and 29 of 30 at the cluster, run r11), both levels through
-sign-off, the project's own checks, and the hand-off views (`make handoff`).
-[signoff/pending](signoff/pending) is empty. The release note,
-*Culcairn-EMBC release 1.0* ([doc/release.rst](doc/release.rst)), lists
-the hand-off views, what was run, the surviving mutants, every allowed item
-and exception with its reason, and what was not run.
+Closed for release 1.1: the ECO (its patch, layout stage, equivalence
+proof, whole sign-off run, release run and own checks), the testbench's
+directed cases for `HALVE_DONE` (every run passes, 100% of lines and
+branches, mutants 29 of 30 with release 1.0's survivors, run r13), the
+hand-off views of both releases under separate names (`make handoff`), the
+flow's restarts by content (run r12), and the documents (specification,
+interface, design review rows H1 to H9, integration notes, release note).
+
+Closed for release 1.0 and unchanged: the protocol models (`make model`),
+the RTL at full size, both levels through sign-off, the project's own
+checks and the hand-off views. [signoff/pending](signoff/pending) is empty.
 
 Open: no target and no check. signoff/pending is empty, and every item
 below is a known limit with its figure, not a miss.
@@ -91,30 +110,49 @@ Known limits, each without a failing check:
   specification can kill it.
 - The margins are thin in two places: the cluster's setup slack is
   +24.2 ps at SS (into the alignment stage of the combine's adders), and the
-  thinnest flat hold slack is +3.7 ps at FF, after the 8 ps hold
-  uncertainty (the specification's section on timing says where).
+  thinnest flat hold slack is +3.7 ps at FF (+3.9 ps in release 1.1),
+  after the 8 ps hold uncertainty (the specification's section on timing
+  says where).
+- The sign-off command's mutant draw puts no mutant into the ECO's new
+  logic, so for it the directed cases rest on the bench's own checks and on
+  14 mutants made by hand outside the repository. The same-cycle set and
+  clear of `HALVE_DONE` is shown through a measurement of the register
+  crossing that assumes every register's write takes effect, and every
+  read samples, at the same point of the crossing.
+- Release 1.0's four-state runs (run r11) all used the testbench's seed 1,
+  because the script gave the seed to the simulator only. It now gives it
+  to both, and seeds 1 to 3 pass on both releases.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: sign-off of lock, design, bench, coverage and mutants at both levels, the bank through global placement with the flow's checks, equivalence of the placed bank, early sign-off of both levels, and the floorplan and scan targets |
+| `make test` | the landing checks: sign-off of lock, design, bench, coverage and mutants of the bank and of the ECO (with the patch applied first), lock, design and bench of release 1.0's cluster, the bank through global placement with the flow's checks, equivalence of the placed bank, early sign-off of both levels, and the floorplan and scan targets |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | the Murphi protocol models (needs `rumur`; not in CI) |
 | `make place-all` | both levels through global placement, with reports and pictures under `build/` |
-| `make bank-views`, `make cluster-views` | each level to GDS, with its timing views at each corner and its abstract |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, the hand-off views and the project's own checks |
-| `make checks` | the project's own layout checks: rules, SLVT share, cluster-wide skew, flat timing and the rail drop as the chip sees it (`make checks-fail-cases` shows each failing on a bad input) |
-| `make scanshift`, `make fourstate` | scan shift simulation of every chain, and the four-state reset simulation |
-| `make handoff` | the hand-off views of both levels under `build/handoff/` with their manifest (integration notes, section "Hand-off views"); `make handoff-record` copies the excerpts into `runs/` and `doc/generated/` |
+| `make bank-views`, `make cluster-views` | each level of release 1.0 to GDS, with its timing views at each corner and its abstract |
+| `make eco-sources`, `make eco-synth` | the ECO's patches applied to a copy of the sources, and that copy synthesized with the release's script |
+| `make eco-final` | the ECO on release 1.0's routed cluster, after the check of its final DEF's checksum, to the merged GDS |
+| `make eco-equiv` | the ECO's routed netlist proven equal to the patched RTL (`make eco-equiv-bad` and `make eco-start-changed` show the proof and the start check failing on bad inputs) |
+| `make signoff` | release 1.0's levels and then the ECO from a clean checkout to GDS, the whole sign-off run of each, the hand-off views and the project's own checks of both releases |
+| `make checks`, `make eco-checks` | the project's own layout checks of release 1.0: rules, SLVT share, cluster-wide skew, flat timing and the rail drop as the chip sees it (`make checks-fail-cases` shows each failing on a bad input); and of release 1.1 with its scan shift, four-state and floorplan checks |
+| `make scanshift`, `make fourstate` | scan shift simulation of every chain, and the four-state reset simulation, of release 1.0 |
+| `make handoff` | the hand-off views of both releases under `build/handoff/` with their manifest (integration notes, section "Hand-off views"); `make handoff-record-1.0` and `make handoff-record-1.1` copy each release's excerpts into `runs/` and `doc/generated/` |
+
+Stages are made again only when the content of their inputs changes (run
+r12), so a new checkout on a kept build folder makes nothing.
 
 `.ci/run` runs the targets of `make test`, each to its own verdict, and
-prints each target's time. The two levels' function checks run side by
-side with five cores each, beside the flow checks on four. In a fresh clone
-of 6951827 with an empty HOME it passed all nine in 934 s (15.6 minutes),
-against the aim of 20, with another clone's own checks running on four
-threads beside it. The cluster's function checks (bench, coverage and
-mutants) are the longest, at 931 s.
+prints each target's time. The bank's and the ECO's function checks run
+side by side with five cores each, release 1.0's cluster on one, beside the
+flow checks on four. Release 1.0's cluster RTL is locked, so its coverage
+and mutants run only in the whole sign-off run of `make signoff`. In a
+fresh clone of d3a714b with an empty HOME it passed all ten in 1,238 s
+(20.6 minutes), against the aim of 20, at low priority beside the ECO's
+whole sign-off run at 12 jobs. The ECO's function checks (bench, coverage
+and mutants) are the longest, at 1,237 s; release 1.0's alone took 934 s
+on a machine less loaded (run r11).
 
 `build/` is the output folder; it may be a link to a cache folder. The tools
 the project needs are the sign-off command `signoff` (only its SIGNOFF PASS
@@ -129,11 +167,12 @@ the steps each one runs. At 12 to 14 cores a whole sign-off run takes about
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog: `common/` (FP32 adder, wrappers of macros, clock gate and synchronizers), `bank/`, `top/` |
+| `rtl/` | Verilog of release 1.0, locked: `common/` (FP32 adder, wrappers of macros, clock gate and synchronizers), `bank/`, `top/` |
+| `eco/` | ECO 1 as patches to the RTL and the testbench, and release 1.0's final DEF checksum |
 | `models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/`, `model/` | the cluster testbench, the four-state testbench, the reference model and the Murphi models |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | floorplan, pins, power grid, padding, scan, clock tree and stage scripts |
+| `flow/` | floorplan, pins, power grid, padding, scan, clock tree and stage scripts, the content records, and the ECO's stage (`flow/embc_cluster_eco/`) |
 | `checks/` | the project's own layout checks |
 | `tests/` | the floorplan and scan target check and its bad cases |
 | `tools/` | tool settings, the synthesis script and tool notes |
