@@ -1810,6 +1810,13 @@ nets) and ends with no violation. The sign-off command's frozen check counts
 43 nets rerouted, since the router also moved 13 neighbouring wires. The
 clock-trunk stage found no trunk below M6.
 
+No path failed after the change, so no repair was needed. Against release
+1.0, sign-off's worst setup slack at SS moved by +0.005 ps and its worst
+hold slack at FF by +0.016 ps, power by +0.001 mW and the IR drop not at
+all. The endpoints that the ECO touched keep at least +311 ps of setup at
+SS and +22.8 ps of hold at FF. Run r13 records these figures, the whole and
+release sign-off runs, and the own checks of release 1.1.
+
 Verification of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
