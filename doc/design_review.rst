@@ -429,7 +429,8 @@ bit. The rows below are faults in how the change is built and checked.
        lock, design, bench, coverage and mutants. Release 1.0's cluster,
        whose RTL is locked, keeps lock, design and bench in CI, and its
        coverage and mutants run in ``make signoff``.
-     - ``.ci/run`` from a fresh clone with an empty HOME, run r13
+     - ``.ci/run`` from a fresh clone with an empty HOME, 10 passed in
+       824 s, run r14
    * - H3
      - No ``embc_cluster_eco`` rows in ``runs/signoff.csv``, so the record
        check fails.

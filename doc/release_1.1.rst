@@ -111,9 +111,10 @@ What was run
        same figures (run r14). ``make handoff`` then rebuilt nothing and
        wrote all 56 files of both releases with no miss.
    * - Landing checks (``.ci/run``)
-     - In a fresh clone of d3a714b with an empty HOME: 10 passed, 0 failed,
-       in 1,238 s, run at low priority beside the ECO's whole sign-off run
-       at 12 jobs. The ECO's function checks took 1,237 s of it.
+     - In a fresh clone of f52a0cb with an empty HOME on an idle machine:
+       10 passed, 0 failed, in 824 s against the aim of 20 minutes. The
+       ECO's function checks took 823 s of it (run r14). A run of d3a714b
+       beside the ECO's whole sign-off run took 1,238 s.
 
 Verification of the change
 --------------------------

@@ -114,3 +114,13 @@ Time
 The DRC check, the longest of each whole run, took 754 s for the bank,
 1,586 s for release 1.0's cluster and 1,666 s for the ECO. Nothing else ran
 on the machine but document edits.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of f52a0cb with an empty HOME, after the
+rebuild, on an otherwise idle machine: 10 passed, 0 failed, in 824 s. The
+ECO's function checks (lock, design, bench, coverage, mutants, after
+``make eco-sources``) took 823 s, the bank's 437 s, and release 1.0's
+cluster lock, design and bench 240 s; the flow checks ran beside them on
+four cores.

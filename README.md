@@ -148,11 +148,12 @@ prints each target's time. The bank's and the ECO's function checks run
 side by side with five cores each, release 1.0's cluster on one, beside the
 flow checks on four. Release 1.0's cluster RTL is locked, so its coverage
 and mutants run only in the whole sign-off run of `make signoff`. In a
-fresh clone of d3a714b with an empty HOME it passed all ten in 1,238 s
-(20.6 minutes), against the aim of 20, at low priority beside the ECO's
-whole sign-off run at 12 jobs. The ECO's function checks (bench, coverage
-and mutants) are the longest, at 1,237 s; release 1.0's alone took 934 s
-on a machine less loaded (run r11).
+fresh clone of f52a0cb with an empty HOME, on an otherwise idle machine, it
+passed all ten in 824 s (13.7 minutes) against the aim of 20 (run r14). The
+ECO's function checks (bench, coverage and mutants) are the longest, at
+823 s, then the bank's at 437 s and release 1.0's cluster lock, design and
+bench at 240 s. An earlier run of d3a714b beside the ECO's whole sign-off
+run at 12 jobs took 1,238 s.
 
 `build/` is the output folder; it may be a link to a cache folder. The tools
 the project needs are the sign-off command `signoff` (only its SIGNOFF PASS
