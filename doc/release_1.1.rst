@@ -3,8 +3,9 @@ Culcairn-EMBC release 1.1
 
 Release 1.1 is release 1.0 with ECO 1, the halving-done interrupt, made on
 release 1.0's routed cluster. Its design, constraints and flow are those of
-commit a70cd2a. The documentation commits after it change no file that a
-build reads. The bank partition is release 1.0's. Every figure below names
+commit a70cd2a. The commits after it change documents and run records,
+and ``checks/eco_paths.tcl``, which only the run record's ``make eco-paths``
+reads; no file that ``make signoff`` or ``make handoff`` reads. The bank partition is release 1.0's. Every figure below names
 the run that made it; the records are in ``runs/``.
 
 The change
