@@ -53,3 +53,36 @@ scanshift-broken:
 	else \
 	  echo "scanshift-broken: FAIL exit status $$status with $$failed failed chains, see $(SCANSHIFT_BUILD)/broken.log"; exit 1; \
 	fi
+
+# Release 1.2's levels with their spares
+# The cluster runs with the bank's netlist of release 1.2. Both levels run
+# even when the first fails.
+SCANSHIFT_SPARES_BUILD = $(BUILD)/scanshift-spares
+SCANSHIFT_SPARES_BANK_NETLIST ?= $(BUILD)/embc_bank_spares/final/embc_bank.v
+SCANSHIFT_SPARES_CLUSTER_NETLIST ?= $(BUILD)/embc_cluster_spares/final/embc_cluster.v
+.PHONY: scanshift-spares scanshift-spare-clock
+scanshift-spares:
+	@mkdir -p $(SCANSHIFT_SPARES_BUILD)
+	@set -o pipefail; status=0; \
+	$(call scanshift_run,embc_bank,$(SCANSHIFT_SPARES_BUILD)/embc_bank,$(SCANSHIFT_SPARES_BANK_NETLIST)) \
+	  2>&1 | tee $(SCANSHIFT_SPARES_BUILD)/embc_bank.log || status=1; \
+	$(call scanshift_run,embc_cluster,$(SCANSHIFT_SPARES_BUILD)/embc_cluster,$(SCANSHIFT_SPARES_CLUSTER_NETLIST) $(SCANSHIFT_SPARES_BANK_NETLIST)) \
+	  2>&1 | tee $(SCANSHIFT_SPARES_BUILD)/embc_cluster.log || status=1; \
+	exit $$status
+
+# A bank netlist whose spare flop is clocked from a leaf net must fail
+# Exit status 1 is a failed check; 2 would mean the check could not run.
+scanshift-spare-clock:
+	@mkdir -p $(SCANSHIFT_SPARES_BUILD)/spare_clock
+	@tclsh tests/cases/spares/spare_flop_clock.tcl $(SCANSHIFT_SPARES_BANK_NETLIST) \
+	  $(SCANSHIFT_SPARES_BUILD)/spare_clock/embc_bank_spare_clock.v \
+	  || { echo "case scan shift: the bad netlist could not be written"; exit 1; }
+	@echo "case scan shift: expecting a failure on spare_0_sdff0"
+	@$(call scanshift_run,embc_bank,$(SCANSHIFT_SPARES_BUILD)/spare_clock,$(SCANSHIFT_SPARES_BUILD)/spare_clock/embc_bank_spare_clock.v) \
+	  > $(SCANSHIFT_SPARES_BUILD)/spare_clock.log 2>&1; status=$$?; \
+	grep -E "^scanshift: (spare_0_sdff0 |.*in no chain|.*passed, .*failed)|^(PASS|FAIL)$$" $(SCANSHIFT_SPARES_BUILD)/spare_clock.log; \
+	if [ $$status -eq 1 ] && grep -q "^scanshift: spare_0_sdff0 is in no chain and is no listed spare: CLK on" $(SCANSHIFT_SPARES_BUILD)/spare_clock.log; then \
+	  echo "case scan shift: failed as expected"; \
+	else \
+	  echo "case scan shift: exit status $$status, not the expected failure, see $(SCANSHIFT_SPARES_BUILD)/spare_clock.log"; exit 1; \
+	fi

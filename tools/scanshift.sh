@@ -407,6 +407,46 @@ def trace_chain(module, drivers, clock_of, start, blocks, visited, label):
             return None, f"{label}: net {net} is driven by {cell} {instance} ({pin}), no chain element", flops, inversions, clocks
 
 
+# Count the connections of each net bit: pins, assignments and ports
+def net_uses(module):
+    uses = {}
+    for _, pins in module.instances.values():
+        for expression in pins.values():
+            for bit in bits(module, expression):
+                uses[bit] = uses.get(bit, 0) + 1
+    for left, right in module.assigns:
+        for bit in bits(module, left) + bits(module, right):
+            uses[bit] = uses.get(bit, 0) + 1
+    for port in module.ports:
+        for bit in port_bits(module, port):
+            uses[bit] = uses.get(bit, 0) + 1
+    return uses
+
+
+# Check that a scan flop off the chains is a listed spare
+# A spare flop is named spare_<island>_sdff<n>, has its clock, data, scan
+# input and scan enable on its island's tie net, and drives nothing. The
+# reason it is no such spare comes back, or None.
+def spare_fault(module, instance, uses):
+    match = re.match(r"^spare_(0|[1-9][0-9]*)_sdff(0|[1-9][0-9]*)$", instance)
+    if not match:
+        return "no spare"
+    tie = f"spare_{match.group(1)}_tie"
+    for pin in ("CLK", "D", "SI", "SE"):
+        net = pin_net(module, instance, pin)
+        if net != tie:
+            return f"{pin} on {net or 'no net'}, not {tie}"
+    cell, pins = module.instances[instance]
+    directions = pin_directions(cell)
+    for pin, expression in pins.items():
+        if directions.get(pin) != "output":
+            continue
+        for bit in bits(module, expression):
+            if uses.get(bit, 0) > 1:
+                return f"{pin} drives {bit}"
+    return None
+
+
 def trace_level(module, blocks_of, label_prefix):
     drivers = drivers_of(module)
     clock_of = clock_tracer(module, drivers)
@@ -427,23 +467,43 @@ def trace_level(module, blocks_of, label_prefix):
                          "inversions": inversions, "clock": ",".join(sorted(clocks)) or "none"}
     scan_flops = [instance for instance, (cell, _) in module.instances.items()
                   if cell_kind(cell) in ("scan_flop", "falling_scan_flop")]
-    outside = [instance for instance in scan_flops if instance not in visited]
-    return chains, len(scan_flops), outside
+    outside = []
+    spares = 0
+    uses = None
+    for instance in scan_flops:
+        if instance in visited:
+            continue
+        if not instance.startswith("spare_"):
+            outside.append(instance)
+            continue
+        if uses is None:
+            uses = net_uses(module)
+        fault = spare_fault(module, instance, uses)
+        if fault is None:
+            spares += 1
+        else:
+            outside.append(instance)
+            print(f"scanshift: {instance} is in no chain and is no listed spare: {fault}")
+    return chains, len(scan_flops), outside, spares
 
 
 # Trace the bank's chains, then the level's
 bank_chains = {}
+bank_spares = 0
 if bank is not None:
-    bank_chains, bank_flops, bank_outside = trace_level(bank, {}, "bank chain ")
+    bank_chains, bank_flops, bank_outside, bank_spares = trace_level(bank, {}, "bank chain ")
     broken = [chain["problem"] for chain in bank_chains.values() if chain["problem"]]
-    print(f"scanshift: bank netlist has {bank_flops} scan flops, {bank_flops - len(bank_outside)} in its "
+    print(f"scanshift: bank netlist has {bank_flops} scan flops, {bank_flops - len(bank_outside) - bank_spares} in its "
           f"{len(bank_chains)} chains, {len(broken)} broken")
     for problem in broken:
         print(f"scanshift: {problem}")
-chains, scan_flops, outside = trace_level(top, bank_chains, "chain ")
+chains, scan_flops, outside, spares = trace_level(top, bank_chains, "chain ")
 blocks = sum(1 for cell, _ in top.instances.values() if cell == "embc_bank")
-print(f"scanshift: {level} has {scan_flops} scan flops of its own, {scan_flops - len(outside)} in chains, "
+print(f"scanshift: {level} has {scan_flops} scan flops of its own, {scan_flops - len(outside) - spares} in chains, "
       f"{blocks} bank blocks, {len(chains)} chains")
+if spares or bank_spares:
+    print(f"scanshift: spare scan flops off the chains accepted, tied and open: {spares} at the level"
+          + (f", {bank_spares} in the bank netlist" if bank is not None else ""))
 if outside or (bank is not None and bank_outside):
     names = outside[:5] + (bank_outside[:5] if bank is not None else [])
     print(f"scanshift: scan flops in no chain: {len(outside)} at the level"
@@ -452,6 +512,7 @@ if outside or (bank is not None and bank_outside):
 # Write the trace: index, clock, flops, inversions, problem
 with open(os.path.join(work, "chains.txt"), "w") as output:
     output.write(f"outside {len(outside) + (len(bank_outside) if bank is not None else 0)}\n")
+    output.write(f"spares {spares + bank_spares}\n")
     for index in sorted(chains):
         chain = chains[index]
         output.write(f"chain {index} {chain['clock'].replace(' ', '_')} {chain['flops']} {chain['inversions']} {chain['problem'] or '-'}\n")
@@ -620,10 +681,14 @@ def main():
     # Read the trace, the patterns and the samples
     traced = {}
     outside = 0
+    spares = 0
     for line in open(f"{work}/chains.txt"):
         fields = line.split(None, 5)
         if fields[0] == "outside":
             outside = int(fields[1])
+            continue
+        if fields[0] == "spares":
+            spares = int(fields[1])
             continue
         index = int(fields[1])
         traced[index] = {"clock": fields[2], "flops": int(fields[3]), "inversions": int(fields[4]),
@@ -681,6 +746,8 @@ def main():
             print(f"scanshift:   {reason}")
     if outside:
         print(f"scanshift: {outside} scan flops lie in no chain")
+    if spares:
+        print(f"scanshift: {spares} spare scan flops lie in no chain, each tied and open as a listed spare")
     print(f"scanshift: {level} {passed} passed, {failed} failed")
     verdict = failed == 0 and passed == count and outside == 0
     print("PASS" if verdict else "FAIL")
