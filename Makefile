@@ -3,6 +3,7 @@
 include flow/flow.mk
 include flow/embc_cluster/stages.mk
 include flow/embc_cluster_eco/stages.mk
+include flow/spares/stages.mk
 include tests/tests.mk
 include tools/scanshift.mk
 include tools/fourstate.mk
@@ -11,15 +12,15 @@ include flow/handoff.mk
 
 
 .DEFAULT_GOAL := help
-.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster signoff-eco
+.PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster signoff-eco signoff-spares
 
 help:
 	@echo "make test        checks run on every landing (function, bank flow to global placement, early sign-off)"
 	@echo "make lint        lint of the RTL"
 	@echo "make model       protocol models (not in CI)"
 	@echo "make place-all   both levels through global placement, with reports and pictures"
-	@echo "make signoff     release 1.0 and its ECO to GDS, the whole sign-off run of each and the own checks"
-	@echo "make handoff     the hand-off views of release 1.0 and of release 1.1"
+	@echo "make signoff     releases 1.0, 1.1 and 1.2 to GDS, the whole sign-off run of each level and the own checks"
+	@echo "make handoff     the hand-off views of releases 1.0, 1.1 and 1.2"
 
 # RTL lint
 lint:
@@ -56,29 +57,46 @@ $(TEST_FUNCTION_LEVELS): test-function-%:
 # Run with -k, so that every check prints its verdict even after a failure.
 test: test-function test-flow test-equiv test-early test-floorplan test-floorplan-bad
 
-# Hand-off views of both levels
+# Hand-off views of every release
 # The levels are brought up to date first; handoff-views then only gathers
 # and writes views from their outputs (flow/handoff.mk).
-handoff: bank-views cluster-views eco-final
+handoff: bank-views cluster-views eco-final spares-cluster
 	$(MAKE) --no-print-directory handoff-views
 
-# Sign-off of release 1.0 and of its ECO from a clean checkout, then the
-# project's own checks of both
-# Release 1.0 is rebuilt and signed off first, and the ECO starts from its
-# routed cluster. Each step runs even after an earlier one fails, so that
-# one rebuild shows every miss, and the target fails at its end. One whole
-# run at a time: each can take most of the machine's memory.
+# Sign-off of releases 1.0, 1.1 and 1.2 from a clean checkout, then the
+# project's own checks of each
+# Release 1.0 is rebuilt and signed off first; ECO 1 (release 1.1) starts
+# from its routed cluster, and the spare stages (release 1.2) from the routed
+# bank and from release 1.1's cluster. Each step runs even after an earlier
+# one fails, so that one rebuild shows every miss, and the target fails at
+# its end. The bank's runs go beside the cluster's on SIGNOFF_SIDE_CORES of
+# the cores, since a bank run and a cluster run fit in memory together; the
+# cluster's runs go one at a time.
+SIGNOFF_SIDE_CORES ?= 4
+SIGNOFF_MAIN_CORES = $(shell echo $$(( $(SIGNOFF_CORES) > $(SIGNOFF_SIDE_CORES) + 2 ? $(SIGNOFF_CORES) - $(SIGNOFF_SIDE_CORES) : 2 )))
+SIGNOFF_LOGS = $(BUILD)/signoff-logs
+RELEASE_CHECKS = checks fourstate scanshift test-floorplan eco-checks eco-start-changed eco-equiv-bad spares-checks
 signoff:
-	@failed=""; \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	side() { echo "signoff: $$1 started beside, log in $(SIGNOFF_LOGS)/$$1.log"; \
+	  $(SIGNOFF) run signoff/$$1.toml -j $(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/$$1.log 2>&1; }; \
+	ended() { if wait $$2; then tail -n 3 $(SIGNOFF_LOGS)/$$1.log; \
+	  else tail -n 40 $(SIGNOFF_LOGS)/$$1.log; failed="$$failed signoff-$$1"; fi; }; \
 	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
-	$(SIGNOFF) run signoff/embc_bank.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-bank"; \
+	side embc_bank & bank=$$!; \
+	$(MAKE) --no-print-directory spares-bank-views || failed="$$failed spares-bank"; \
 	$(MAKE) --no-print-directory cluster-views || failed="$$failed cluster-views"; \
-	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-cluster"; \
+	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster"; \
+	ended embc_bank $$bank; \
+	side embc_bank_spares & bank_spares=$$!; \
 	$(MAKE) --no-print-directory eco-final eco-synth || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
-	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff-eco"; \
+	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster_eco"; \
+	$(MAKE) --no-print-directory spares-cluster || failed="$$failed spares-cluster"; \
+	$(SIGNOFF) run signoff/embc_cluster_spares.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster_spares"; \
+	ended embc_bank_spares $$bank_spares; \
 	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
-	for check in checks fourstate scanshift test-floorplan eco-checks eco-start-changed eco-equiv-bad; do \
+	for check in $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
@@ -89,3 +107,6 @@ signoff-cluster: cluster-views
 	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_CORES)
 signoff-eco: eco-final eco-synth
 	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_CORES)
+signoff-spares: spares-cluster
+	$(SIGNOFF) run signoff/embc_bank_spares.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/embc_cluster_spares.toml -j $(SIGNOFF_CORES)
