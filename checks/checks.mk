@@ -227,3 +227,69 @@ $(BUILD)/eco-paths/1.1_%.result: CHECKS_CLUSTER_BUILD = $(CHECKS_ECO_BUILD)
 $(BUILD)/eco-paths/1.1_%.result: CHECKS_SIGNOFF_CLUSTER = $(CHECKS_SIGNOFF_CLUSTER_ECO)
 $(BUILD)/eco-paths/1.1_%.result: checks-force
 	$(call checks_flat_session,checks/eco_paths.tcl,func,$*,$(CHECKS_SDC_func),$@)
+
+# Spare-cell islands of release 1.2
+# Reach, count and share, ties, open outputs and names of each level's
+# spares, on the level's final DEF with the spares. The cluster is read with
+# the bank abstract of release 1.2. Every level is checked even when an
+# earlier one fails.
+.PHONY: checks-spares checks-spares-bank checks-spares-cluster checks-spares-fail-cases
+CHECKS_SPARES_BUILD = $(BUILD)/checks-spares
+CHECKS_SPARES_LEVEL_bank = embc_bank
+CHECKS_SPARES_LEVEL_cluster = embc_cluster
+CHECKS_SPARES_DEF_bank ?= $(BUILD)/embc_bank_spares/final/embc_bank.def
+CHECKS_SPARES_DEF_cluster ?= $(BUILD)/embc_cluster_spares/final/embc_cluster.def
+CHECKS_SPARES_LEFS_bank = $(CHECKS_LEFS_embc_bank)
+CHECKS_SPARES_LEFS_cluster = $(CHECKS_CELL_LEFS) $(CHECKS_LEF_DIR)/fakeram7_256x32.lef $(BUILD)/embc_bank_spares/views/embc_bank.lef
+checks-spares:
+	@status=0; \
+	for level in bank cluster; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-spares-$$level || status=1; \
+	done; \
+	exit $$status
+checks-spares-bank checks-spares-cluster: checks-spares-%:
+	mkdir -p $(CHECKS_SPARES_BUILD)
+	set -o pipefail; LEVEL=$(CHECKS_SPARES_LEVEL_$*) DEF=$(CHECKS_SPARES_DEF_$*) LEFS="$(CHECKS_SPARES_LEFS_$*)" \
+	  $(call checks_openroad,checks/spares.tcl) 2>&1 | grep -v '^\[INFO' | tee $(CHECKS_SPARES_BUILD)/spares_$(CHECKS_SPARES_LEVEL_$*).log
+
+# The spare check on the bank's layout with one island removed, and on a
+# missing layout
+checks-spares-fail-cases: CHECKS_CASES = $(CHECKS_SPARES_BUILD)/cases
+checks-spares-fail-cases:
+	@mkdir -p $(CHECKS_CASES)
+	@tclsh tests/cases/spares/remove_island.tcl $(CHECKS_SPARES_DEF_bank) $(CHECKS_CASES)/island_removed.def \
+	  || { echo "checks-spares-fail-cases: FAIL the case could not be written"; exit 1; }
+	$(call checks_expect_failure,spares_island_removed,1,spare reach: FAIL,\
+	  LEVEL=embc_bank DEF=$(CHECKS_CASES)/island_removed.def LEFS="$(CHECKS_SPARES_LEFS_bank)" \
+	  $(call checks_openroad,checks/spares.tcl))
+	$(call checks_expect_failure,spares_unreadable,2,cannot read,\
+	  LEVEL=embc_bank DEF=$(CHECKS_CASES)/missing.def LEFS="$(CHECKS_SPARES_LEFS_bank)" \
+	  $(call checks_openroad,checks/spares.tcl))
+	@echo "checks-spares-fail-cases: the spare check failed on each bad input"
+
+# Every check on release 1.2's levels
+# The spare layouts and their own sign-off runs stand in for both levels,
+# and the results go to a folder of their own, so that the other releases'
+# stay.
+CHECKS_SPARES_OWN_BUILD = $(BUILD)/checks-1.2
+checks-1.2:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	  CHECKS_BUILD=$(CHECKS_SPARES_OWN_BUILD) CHECKS_LEVELS="embc_bank embc_cluster" \
+	  CHECKS_DEF_embc_bank=$(CHECKS_SPARES_DEF_bank) CHECKS_LEFS_embc_cluster="$(CHECKS_SPARES_LEFS_cluster)" \
+	  CHECKS_CLUSTER_BUILD=$(BUILD)/embc_cluster_spares CHECKS_SIGNOFF_CLUSTER=$(BUILD)/signoff/embc_cluster_spares \
+	  CHECKS_SIGNOFF_BANK=$(BUILD)/signoff/embc_bank_spares
+
+# Own checks of release 1.2, and their bad inputs
+# The RTL of release 1.2 is release 1.1's, so the four-state run is 1.1's.
+# Each runs even after an earlier one fails, and the target fails at its end.
+SPARES_CHECKS = checks-1.2 checks-spares scanshift-spares test-floorplan-spares fourstate-eco \
+  spares-start-changed checks-spares-fail-cases spares-scan-fail-cases
+.PHONY: checks-1.2 spares-checks
+spares-checks:
+	@failed=""; \
+	for target in $(SPARES_CHECKS); do \
+	  echo "spares-checks: $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spares-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "spares-checks: PASS, release 1.2's own checks"

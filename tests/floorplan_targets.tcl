@@ -470,6 +470,29 @@ proc clock_port {inst} {
   return "none"
 }
 
+# Check that a scan flop off the chains is a listed spare
+# A spare flop is named spare_<island>_sdff<n>, has its clock, data, scan
+# input and scan enable on its island's tie net, and drives nothing. The
+# reason it is no such spare comes back, or nothing.
+proc spare_flop_fault {inst} {
+  if {![regexp {^spare_(0|[1-9][0-9]*)_sdff(0|[1-9][0-9]*)$} [$inst getName] -> island]} { return "no spare" }
+  set tie spare_${island}_tie
+  foreach pin {CLK D SI SE} {
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {$name ne $tie} { return "$pin on $name, not $tie" }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return "[[$iterm getMTerm] getName] drives [$net getName]"
+    }
+  }
+  return ""
+}
+
 # Name each clock port by its clock in the constraints
 set clock_of_port {}
 check clock_ports {
@@ -538,15 +561,25 @@ if {!$placed} {
     }
     set scan_flops 0
     set left_out {}
+    set spares 0
     foreach inst [$block getInsts] {
       if {[string match SDF* [[$inst getMaster] getName]]} {
         incr scan_flops
-        if {![dict exists $on_chain $inst]} { lappend left_out [$inst getName] }
+        if {[dict exists $on_chain $inst]} { continue }
+        set fault [spare_flop_fault $inst]
+        if {$fault eq ""} {
+          incr spares
+        } elseif {$fault eq "no spare"} {
+          lappend left_out "[$inst getName] is on no chain"
+        } else {
+          lappend left_out "[$inst getName] is on no chain and is no listed spare: $fault"
+        }
       }
     }
     set figure "$count chains traced, [dict size $on_chain] of $scan_flops scan flops on them"
+    if {$spares} { append figure ", $spares spare flops off them accepted" }
     if {[llength $broken] || [llength $left_out]} {
-      list FAIL "$figure; [expr {[llength $broken] ? [lindex $broken 0] : "[lindex $left_out 0] is on no chain"}]"
+      list FAIL "$figure; [expr {[llength $broken] ? [lindex $broken 0] : [lindex $left_out 0]}]"
     } else {
       list PASS "$figure, each from scan_in to scan_out of its index"
     }

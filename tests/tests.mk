@@ -176,3 +176,73 @@ test-floorplan-bad: floorplan-inputs-bank floorplan-inputs-cluster
 	else \
 	  echo "test-floorplan-bad: FAIL $$missed bad cases were not caught, $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
+
+# Floorplan and scan targets of release 1.2
+# The spares move no start cell, so the bank's floorplan is release 1.0's,
+# written from its floorplan database, and each level's final DEF with the
+# spares stands for its placed design. The cluster has no floorplan of its
+# own, as in release 1.1, and is read with the bank abstract of release 1.2.
+.PHONY: floorplan-spares-start test-floorplan-spares spares-scan-fail-cases
+FLOORPLAN_SPARES_BUILD = $(BUILD)/floorplan-spares
+FLOORPLAN_SPARES_BANK_DEF ?= $(BUILD)/embc_bank_spares/final/embc_bank.def
+FLOORPLAN_SPARES_CLUSTER_DEF ?= $(BUILD)/embc_cluster_spares/final/embc_cluster.def
+SPARES_CASE_NETLIST ?= $(BUILD)/embc_bank_spares/final/embc_bank.v
+FLOORPLAN_SPARES_CLUSTER_LEFS = $(filter-out $(BUILD)/embc_bank/views/embc_bank.lef,$(CLUSTER_LEFS)) \
+  $(BUILD)/embc_bank_spares/views/embc_bank.lef
+spares_cluster_floorplan_check = $(call floorplan_check,embc_cluster,$(FLOORPLAN_SPARES_CLUSTER_LEFS),$(1),$(2),$(3))
+floorplan-spares-start:
+	@mkdir -p $(FLOORPLAN_SPARES_BUILD)
+	@rm -f $(FLOORPLAN_SPARES_BUILD)/embc_bank_start.def
+	@ODB=$(call results,embc_bank)/2_floorplan.odb DEF=$(FLOORPLAN_SPARES_BUILD)/embc_bank_start.def \
+	  $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_SPARES_BUILD)/embc_bank_start.log 2>&1 \
+	  || echo "test-floorplan: embc_bank floorplan of release 1.0 not written as DEF"
+test-floorplan-spares: floorplan-spares-start
+	@set -o pipefail; status=0; start=$$(date +%s); \
+	echo "test-floorplan: embc_bank release 1.2 from $(FLOORPLAN_SPARES_BANK_DEF)"; \
+	if $(call bank_floorplan_check,$(FLOORPLAN_SPARES_BUILD)/embc_bank_start.def,$(FLOORPLAN_SPARES_BANK_DEF),flow/embc_bank/config.mk) \
+	  | tee $(FLOORPLAN_SPARES_BUILD)/embc_bank.log; then \
+	  echo "test-floorplan: PASS embc_bank release 1.2, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_bank release 1.2, $$(( $$(date +%s) - start )) s"; status=1; \
+	fi; \
+	start=$$(date +%s); \
+	echo "test-floorplan: embc_cluster release 1.2 from $(FLOORPLAN_SPARES_CLUSTER_DEF)"; \
+	if $(call spares_cluster_floorplan_check,$(FLOORPLAN_SPARES_CLUSTER_DEF),$(FLOORPLAN_SPARES_CLUSTER_DEF),flow/embc_cluster/config.mk) \
+	  | tee $(FLOORPLAN_SPARES_BUILD)/embc_cluster.log; then \
+	  echo "test-floorplan: PASS embc_cluster release 1.2, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_cluster release 1.2, $$(( $$(date +%s) - start )) s"; status=1; \
+	fi; \
+	exit $$status
+
+# The scan scripts on a spare flop whose clock is on a leaf net
+# The bank's spare_0_sdff0 takes the leaf clock net of a flop on a chain, in
+# a copy of the final DEF and of the netlist. The floorplan check, the chain
+# table and the shift simulation must each fail on it, the floorplan check
+# at scan_chains. Each case runs even after an earlier one is missed, and
+# the target fails at its end.
+SPARES_CASES = $(FLOORPLAN_SPARES_BUILD)/cases
+spares-scan-fail-cases: floorplan-spares-start
+	@rm -rf $(SPARES_CASES) && mkdir -p $(SPARES_CASES)
+	@tclsh tests/cases/spares/spare_flop_clock.tcl $(FLOORPLAN_SPARES_BANK_DEF) $(SPARES_CASES)/embc_bank_spare_clock.def \
+	  && tclsh tests/cases/spares/spare_flop_clock.tcl $(SPARES_CASE_NETLIST) $(SPARES_CASES)/embc_bank_spare_clock.v \
+	  || { echo "spares-scan-fail-cases: FAIL the bad cases could not be written"; exit 1; }
+	@set -o pipefail; missed=""; \
+	echo "case floorplan: expecting scan_chains to fail on spare_0_sdff0"; \
+	$(call bank_floorplan_check,$(FLOORPLAN_SPARES_BUILD)/embc_bank_start.def,$(SPARES_CASES)/embc_bank_spare_clock.def,flow/embc_bank/config.mk) \
+	  > $(SPARES_CASES)/floorplan.log 2>&1; status=$$?; \
+	grep -E "^FAIL " $(SPARES_CASES)/floorplan.log; \
+	if [ $$status -eq 1 ] && grep -qE "^FAIL +embc_bank +scan_chains .*spare_0_sdff0 is on no chain and is no listed spare: CLK on" $(SPARES_CASES)/floorplan.log; then \
+	  echo "case floorplan: failed as expected"; else echo "case floorplan: exit $$status, not the expected failure"; missed="$$missed floorplan"; fi; \
+	echo "case chain table: expecting a fault on spare_0_sdff0"; \
+	LEVEL=embc_bank NETLIST=$(SPARES_CASES)/embc_bank_spare_clock.v LIBS="$(CHECKS_LIBS_slow)" \
+	  CSV=$(SPARES_CASES)/embc_bank_scan_chains.csv \
+	  $(CHECKS_STA) -no_init -no_splash -exit -threads $(CHECKS_THREADS) flow/handoff/scan_chains.tcl \
+	  > $(SPARES_CASES)/scan_chains.log 2>&1; status=$$?; \
+	grep -E "^(  fault|scan_chains embc_bank)" $(SPARES_CASES)/scan_chains.log; \
+	if [ $$status -eq 1 ] && grep -q "fault: spare_0_sdff0 is on no chain (spare with CLK on" $(SPARES_CASES)/scan_chains.log; then \
+	  echo "case chain table: failed as expected"; else echo "case chain table: exit $$status, not the expected failure"; missed="$$missed chain_table"; fi; \
+	$(MAKE) --no-print-directory scanshift-spare-clock SCANSHIFT_SPARES_BANK_NETLIST=$(SPARES_CASE_NETLIST) \
+	  || missed="$$missed scan_shift"; \
+	if [ -n "$$missed" ]; then echo "spares-scan-fail-cases: FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "spares-scan-fail-cases: PASS, each scan script failed on the spare flop clocked from a leaf net"

@@ -160,11 +160,46 @@ if {[catch {
     lappend rows [list $chain $input $ended [join [dict keys $clocks] " "] $length [join $through " "]]
   }
 
-  # Check every scan flop lies on a chain
+  # Find why a spare flop is not a tied spare
+  # A spare flop stays off the chains until a metal-only change connects
+  # it, so its clock, data and scan pins must sit on its island's tie net
+  # and its output must drive nothing.
+  proc spare_fault {inst} {
+    set name [get_full_name $inst]
+    if {![regexp {^spare_(0|[1-9][0-9]*)_sdff(0|[1-9][0-9]*)$} $name -> island]} { return "not a spare" }
+    foreach port {CLK D SI SE} {
+      set net [get_nets -quiet -of_objects [instance_pin $inst $port]]
+      set net_name [expr {[llength $net] ? [get_full_name $net] : "nothing"}]
+      if {$net_name ne "spare_${island}_tie"} { return "spare with $port on $net_name, not spare_${island}_tie" }
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} { continue }
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      if {$loads} { return "spare whose [get_property $pin lib_pin_name] drives $loads pins" }
+    }
+    return ""
+  }
+
+  # Check every scan flop lies on a chain, or is a tied spare
   set scan_flops 0
+  set spare_flops 0
   foreach inst [get_cells -quiet -filter "ref_name =~ SDF*"] {
-    incr scan_flops
-    if {![dict exists $on_chain [get_full_name $inst]]} { lappend faults "[get_full_name $inst] is on no chain" }
+    if {[dict exists $on_chain [get_full_name $inst]]} {
+      incr scan_flops
+      continue
+    }
+    set fault [spare_fault $inst]
+    if {$fault eq ""} {
+      incr spare_flops
+    } elseif {$fault eq "not a spare"} {
+      incr scan_flops
+      lappend faults "[get_full_name $inst] is on no chain"
+    } else {
+      incr scan_flops
+      lappend faults "[get_full_name $inst] is on no chain ($fault)"
+    }
   }
 
   # Write the list
@@ -177,6 +212,7 @@ if {[catch {
   close $csv
   set lengths [lmap row $rows { lindex $row 4 }]
   puts "scan_chains: $view [llength $rows] chains, [dict size $on_chain] of $scan_flops own scan flops on them, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops a chain"
+  if {$spare_flops} { puts "scan_chains: $view $spare_flops spare scan flops off the chains, each tied to its island's tie net" }
   foreach clock [lsort -unique [lmap row $rows { lindex $row 3 }]] {
     puts "scan_chains: [llength [lsearch -all -index 3 $rows $clock]] chains on $clock"
   }

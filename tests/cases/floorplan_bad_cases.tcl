@@ -62,6 +62,16 @@ if {$level eq "embc_bank"} {
   # Cut one flop out of its scan chain
   write_case chain_cut scan_chains [edit {\( [^()\s]+ SI \)} $placed {}] $start $settings
 
+  # Add a spare flop whose clock is on the clock net, beside its tie cell
+  # A spare off the chains is accepted only with every input on its tie net.
+  regexp -line {^COMPONENTS (\d+) ;} $placed -> components
+  regexp -line {^NETS (\d+) ;} $placed -> nets
+  set spare $placed
+  set spare [edit {^COMPONENTS \d+ ;} $spare "COMPONENTS [expr {$components + 2}] ;\n    - spare_0_sdff0 SDFHx1_ASAP7_75t_R + PLACED ( 100008 49950 ) N ;\n    - spare_0_tielo0 TIELOx1_ASAP7_75t_R + PLACED ( 101520 49950 ) N ;"]
+  set spare [edit {^NETS \d+ ;} $spare "NETS [expr {$nets + 1}] ;\n    - spare_0_tie ( spare_0_tielo0 L ) ( spare_0_sdff0 D ) ( spare_0_sdff0 SI ) ( spare_0_sdff0 SE ) + USE SIGNAL ;"]
+  set spare [edit {^(    - clk \( PIN clk \))} $spare {\1 ( spare_0_sdff0 CLK )}]
+  write_case spare_clock scan_chains $spare $start $settings
+
   # Grow every small scan flop to the largest size before placement
   write_case flops_grown utilization $placed [string map {SDFHx1_ASAP7_75t_R SDFHx4_ASAP7_75t_R} $start] $settings
 
