@@ -181,8 +181,12 @@ $(SPARES_BANK_VIEWS_DIR)/embc_bank.lef: $(SPARES_BANK_VIEWS_DIR)/embc_bank_typic
 
 # Cluster: final report and GDS with bank 1.2's views and GDS
 # The cluster's flow settings name release 1.0's bank views; the stage
-# scripts take bank 1.2's in their place from the command line.
-SPARES_BANK_VIEW_SETTINGS = ADDITIONAL_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SPARES_BANK_VIEWS_DIR)/embc_bank.lef" \
+# scripts take bank 1.2's in their place from the command line. The
+# platform appends the LVT cells' LEF to the LEF list itself, and a list set
+# on the command line replaces that, so it names the LEF too; without it the
+# GDS merge leaves every LVT cell out.
+SPARES_BANK_VIEW_SETTINGS = ADDITIONAL_LEFS="$(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(SPARES_BANK_VIEWS_DIR)/embc_bank.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef" \
   ADDITIONAL_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(SPARES_BANK_VIEWS_DIR)/embc_bank_slow.lib" \
   SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(SPARES_BANK_VIEWS_DIR)/embc_bank_slow.lib' \
   FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(SPARES_BANK_VIEWS_DIR)/embc_bank_fast.lib' \
@@ -197,7 +201,7 @@ SPARES_CLUSTER_FINAL_INPUTS = $(call spares_fill_outputs,cluster) flow/embc_clus
   $(SPARES_CLUSTER_LEFS) $(FLOW_CONTENT) program:klayout program:$(PICTURE_EXE)
 spares-cluster: $(SPARES_CLUSTER_FINAL)/embc_cluster.def
 $(SPARES_CLUSTER_FINAL)/embc_cluster.def: $(SPARES_CLUSTER_RESULTS)/6_1_fill.odb spares-bank-views content-check
-	@if $(call content_stale,$(SPARES_CLUSTER_FINAL_OUTPUTS),$(SPARES_CLUSTER_FINAL_INPUTS),$(late_stages)); then \
+	@if $(call content_stale,$(SPARES_CLUSTER_FINAL_OUTPUTS),$(SPARES_CLUSTER_FINAL_INPUTS),$(late_stages) $(SPARES_BANK_VIEW_SETTINGS)); then \
 	  $(spares_cluster_orfs) do-6_final.sdc do-6_report && \
 	  $(spares_cluster_orfs) do-gds && \
 	  mkdir -p $(SPARES_CLUSTER_FINAL) && \
@@ -206,7 +210,7 @@ $(SPARES_CLUSTER_FINAL)/embc_cluster.def: $(SPARES_CLUSTER_RESULTS)/6_1_fill.odb
 	    $(call pnr_script,flow/embc_cluster/write_def.tcl) 2>&1 | tee $(SPARES_CLUSTER_FINAL)/write_def.log && \
 	  LEVEL=embc_cluster DEF=$@ LEFS="$(SPARES_CLUSTER_LEFS)" \
 	    IMAGE=$(SPARES_CLUSTER_FINAL)/embc_cluster.png $(call picture,flow/common/save_image.tcl) && \
-	  $(call content_record,$(SPARES_CLUSTER_FINAL_OUTPUTS),$(SPARES_CLUSTER_FINAL_INPUTS),$(late_stages)); \
+	  $(call content_record,$(SPARES_CLUSTER_FINAL_OUTPUTS),$(SPARES_CLUSTER_FINAL_INPUTS),$(late_stages) $(SPARES_BANK_VIEW_SETTINGS)); \
 	else \
 	  echo "spares-cluster: kept, its inputs are unchanged"; \
 	fi
