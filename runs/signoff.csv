@@ -14,6 +14,21 @@ embc_bank,setup_slack_ns,0.069696
 embc_bank,synth_cells,23187
 embc_bank,timed_endpoints,31460
 embc_bank,wire_length_um,278014
+embc_bank_spares,bench_rows_per_kcycle,500
+embc_bank_spares,bench_rows_per_kcycle_bagwise,498
+embc_bank_spares,bench_sum_cycles_lost,0
+embc_bank_spares,cell_area_um2,4675.5
+embc_bank_spares,core_area_um2,19970.2
+embc_bank_spares,die_area_um2,20121.9
+embc_bank_spares,excepted_endpoints,0
+embc_bank_spares,exceptions,2
+embc_bank_spares,hold_slack_ns,0.008612
+embc_bank_spares,period_ns,1.25
+embc_bank_spares,power_mw,82.513
+embc_bank_spares,setup_slack_ns,0.069696
+embc_bank_spares,synth_cells,23187
+embc_bank_spares,timed_endpoints,31460
+embc_bank_spares,wire_length_um,278301
 embc_cluster,bench_rows_per_kcycle,500
 embc_cluster,bench_rows_per_kcycle_bagwise,498
 embc_cluster,bench_sum_cycles_lost,0
@@ -46,3 +61,19 @@ embc_cluster_eco,setup_slack_ns,0.024211
 embc_cluster_eco,synth_cells,43726
 embc_cluster_eco,timed_endpoints,58723
 embc_cluster_eco,wire_length_um,560478
+embc_cluster_spares,bench_rows_per_kcycle,500
+embc_cluster_spares,bench_rows_per_kcycle_bagwise,498
+embc_cluster_spares,bench_sum_cycles_lost,0
+embc_cluster_spares,cell_area_um2,10695.4
+embc_cluster_spares,core_area_um2,94915.9
+embc_cluster_spares,die_area_um2,99460.6
+embc_cluster_spares,excepted_endpoints,1656
+embc_cluster_spares,exceptions,18
+embc_cluster_spares,hold_slack_ns,0.006806
+embc_cluster_spares,max_delays_ns,13.75
+embc_cluster_spares,period_ns,1.25
+embc_cluster_spares,power_mw,354.428
+embc_cluster_spares,setup_slack_ns,0.024152
+embc_cluster_spares,synth_cells,43726
+embc_cluster_spares,timed_endpoints,58723
+embc_cluster_spares,wire_length_um,561189
