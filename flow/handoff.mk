@@ -1,4 +1,4 @@
-# Hand-off views of both levels, release 1.0 and release 1.1
+# Hand-off views of both levels, releases 1.0, 1.1 and 1.2
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
@@ -12,8 +12,10 @@ HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Each view is a level of one release, written to a folder and files of its
 # own name. The bank is unchanged in release 1.1, so its views serve both
 # releases. Release 1.1's cluster comes from the ECO's build and sign-off run.
-HANDOFF_VIEWS = embc_bank embc_cluster embc_cluster_1.1
-HANDOFF_CLUSTER_VIEWS = embc_cluster embc_cluster_1.1
+# Release 1.2 adds spare cells to both levels, and its cluster is built and
+# timed with the bank views of release 1.2.
+HANDOFF_VIEWS = embc_bank embc_cluster embc_cluster_1.1 embc_bank_1.2 embc_cluster_1.2
+HANDOFF_CLUSTER_VIEWS = embc_cluster embc_cluster_1.1 embc_cluster_1.2
 HANDOFF_SIGNOFF_embc_bank ?= $(BUILD)/signoff/embc_bank
 HANDOFF_SIGNOFF_embc_cluster ?= $(BUILD)/signoff/embc_cluster
 HANDOFF_SIGNOFF_embc_cluster_1.1 ?= $(BUILD)/signoff/embc_cluster_eco
@@ -21,6 +23,17 @@ HANDOFF_DESIGN_embc_cluster_1.1 = embc_cluster
 HANDOFF_BUILD_embc_cluster_1.1 = $(BUILD)/embc_cluster_eco
 HANDOFF_CONFIG_embc_cluster_1.1 = signoff/embc_cluster_eco.toml
 HANDOFF_RELEASE_embc_cluster_1.1 = 1.1
+HANDOFF_SIGNOFF_embc_bank_1.2 ?= $(BUILD)/signoff/embc_bank_spares
+HANDOFF_DESIGN_embc_bank_1.2 = embc_bank
+HANDOFF_BUILD_embc_bank_1.2 = $(BUILD)/embc_bank_spares
+HANDOFF_CONFIG_embc_bank_1.2 = signoff/embc_bank_spares.toml
+HANDOFF_RELEASE_embc_bank_1.2 = 1.2
+HANDOFF_SIGNOFF_embc_cluster_1.2 ?= $(BUILD)/signoff/embc_cluster_spares
+HANDOFF_DESIGN_embc_cluster_1.2 = embc_cluster
+HANDOFF_BUILD_embc_cluster_1.2 = $(BUILD)/embc_cluster_spares
+HANDOFF_CONFIG_embc_cluster_1.2 = signoff/embc_cluster_spares.toml
+HANDOFF_RELEASE_embc_cluster_1.2 = 1.2
+HANDOFF_BANK_VIEWS_embc_cluster_1.2 = $(BUILD)/embc_bank_spares/views
 
 # Files of each view
 handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
@@ -30,7 +43,8 @@ handoff_suffix = $(if $(HANDOFF_RELEASE_$(1)),_$(HANDOFF_RELEASE_$(1)))
 handoff_odb = $(call handoff_build,$(1))/results/asap7/$(call handoff_design,$(1))/base/6_final.odb
 handoff_final = $(call handoff_build,$(1))/final/$(call handoff_design,$(1))
 handoff_sdc = $(if $(filter func,$(2)),constraints/$(1).sdc constraints/$(1).func.sdc,constraints/$(1).shift.sdc)
-handoff_memory_libs = $(if $(filter embc_bank,$(1)),$(BANK_MEMORY_LIBS),$(CLUSTER_MEMORY_LIBS) $(BUILD)/embc_bank/views/embc_bank_$(2).lib)
+handoff_bank_views = $(or $(HANDOFF_BANK_VIEWS_$(1)),$(BUILD)/embc_bank/views)
+handoff_memory_libs = $(if $(filter embc_bank,$(call handoff_design,$(1))),$(BANK_MEMORY_LIBS),$(CLUSTER_MEMORY_LIBS) $(call handoff_bank_views,$(1))/embc_bank_$(2).lib)
 
 # handoff_pnr SCRIPT: a script in a place-and-route session of its own
 handoff_pnr = $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(1)
@@ -50,12 +64,13 @@ handoff_unmatched = if grep -qE $(HANDOFF_UNMATCHED) $(1); then \
   note "$(2): constraints of the $(3) match nothing in the layout (warnings: $$(grep -cE $(HANDOFF_UNMATCHED) $(1)), first: $$(grep -m1 -E $(HANDOFF_UNMATCHED) $(1) | cut -d' ' -f3-))"; fi;
 
 .PHONY: handoff-views handoff-gds handoff-abstract handoff-abstract-compare handoff-models handoff-files handoff-pins
-.PHONY: handoff-rules handoff-scan handoff-manifest handoff-record handoff-record-1.0 handoff-record-1.1 handoff-fail-cases
+.PHONY: handoff-rules handoff-scan handoff-spares handoff-manifest handoff-compare-1.2
+.PHONY: handoff-record handoff-record-1.0 handoff-record-1.1 handoff-record-1.2 handoff-fail-cases
 
 # Every view from the present build outputs
 # Nothing is rebuilt here. Each step runs even after an earlier one fails, so
 # that one call shows every miss, and the target fails at its end.
-HANDOFF_STEPS = gds abstract models files pins rules scan
+HANDOFF_STEPS = gds abstract models files pins rules scan spares
 handoff-views:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_REPORTS) $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(view))
@@ -90,6 +105,7 @@ handoff-abstract:
 	  $(MAKE) --no-print-directory handoff-abstract-$$view || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff-abstract-compare || status=1; \
+	$(MAKE) --no-print-directory handoff-compare-1.2 || status=1; \
 	exit $$status
 handoff-abstract-%:
 	@$(HANDOFF_SHELL) \
@@ -124,6 +140,36 @@ handoff-abstract-compare:
 	  else echo "abstracts: differ in $$(diff $$old $$new | grep -c '^[<>]') lines"; diff $$old $$new | head -200; fi; } > $$report; \
 	grep -E '^abstracts:' $$report | sed 's/^/handoff: /'
 
+# Release 1.2's views against those they follow
+# The bank's abstract and timing views of release 1.2 are compared with
+# release 1.0's, and its cluster abstract with release 1.1's. The spares
+# load no port, so any difference is reported for the chip's integration,
+# and is no miss; a view that is missing is one.
+HANDOFF_COMPARE_1.2 = \
+  bank_abstract:1.0:$(BUILD)/embc_bank/views/embc_bank.lef:$(BUILD)/embc_bank_spares/views/embc_bank.lef \
+  $(foreach corner,slow typical fast,\
+    bank_$(corner):1.0:$(BUILD)/embc_bank/views/embc_bank_$(corner).lib:$(BUILD)/embc_bank_spares/views/embc_bank_$(corner).lib) \
+  cluster_abstract:1.1:$(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1.lef:$(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2.lef
+handoff-compare-1.2:
+	@report=$(HANDOFF_REPORTS)/compare_1.2.txt; \
+	{ echo "Bank abstract and timing views of release 1.2 against release 1.0, cluster abstract against release 1.1"; \
+	  for entry in $(HANDOFF_COMPARE_1.2); do \
+	    IFS=: read name release old new <<< "$$entry"; \
+	    if [ ! -f $$old ] || [ ! -f $$new ]; then echo "$$name: missing, $$old or $$new"; \
+	    elif cmp -s $$old $$new; then echo "$$name: equal to release $$release"; \
+	    else echo "$$name: differs from release $$release in $$(diff $$old $$new | grep -c '^[<>]') lines"; fi; \
+	  done; \
+	  for entry in $(HANDOFF_COMPARE_1.2); do \
+	    IFS=: read name release old new <<< "$$entry"; \
+	    [ -f $$old ] && [ -f $$new ] || continue; \
+	    echo; echo "$$name"; \
+	    echo "$$release: $$(sha256sum < $$old | cut -d' ' -f1) $${old#$(EMBC_ROOT)/}"; \
+	    echo "1.2: $$(sha256sum < $$new | cut -d' ' -f1) $${new#$(EMBC_ROOT)/}"; \
+	    cmp -s $$old $$new || diff $$old $$new | head -200; \
+	  done; } > $$report; \
+	grep -E '^[a-z_]+: (equal|differs|missing)' $$report | sed 's/^/handoff: /'; \
+	! grep -q '^[a-z_]*: missing' $$report
+
 # Cluster timing models, each corner and mode in a session of its own
 # Each model is timed again in a top of its own with the constraints it was
 # written with, and compared with the routed design's ports.
@@ -148,7 +194,7 @@ handoff-models-%:
 	    name=$*_$${mode}_$$corner; \
 	    if PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) LEVEL=$(call handoff_design,$*) \
 	         LIBRARY_NAME=$(subst .,_,$*)_$${mode}_$$flow CORNER_NAME=$$flow MODE=$$mode SDC="$$sdc" \
-	         MEMORY_LIBS="$(call handoff_memory_libs,$(call handoff_design,$*),$$flow)" \
+	         MEMORY_LIBS="$(call handoff_memory_libs,$*,$$flow)" \
 	         ODB=$(call handoff_odb,$*) MODEL=$(HANDOFF)/$*/$$name.lib \
 	         MODEL_SDC=$$work/$${mode}_$$corner.sdc PORTS=$$work/design_$${mode}_$$corner.tsv \
 	         $(call handoff_pnr,flow/handoff/timing_model.tcl) > $$work/$$name.log 2>&1; then \
@@ -200,7 +246,7 @@ handoff-sdc-%:
 	view=$(call handoff_view,$*); mode=$(call handoff_mode,$*); log=$(HANDOFF_WORK)/$*_sdc.log; \
 	sources="$(or $(HANDOFF_SDC_FILES),$(call handoff_sdc,$(call handoff_design,$(call handoff_view,$*)),$(call handoff_mode,$*)))"; \
 	if PLATFORM_DIR=$(PLATFORM_DIR) PLATFORM_LIB_DIR=$(ASAP7_LIB_DIR) ODB=$(call handoff_odb,$(call handoff_view,$*)) \
-	     MEMORY_LIBS="$(call handoff_memory_libs,$(call handoff_design,$(call handoff_view,$*)),slow)" SDC="$$sources" \
+	     MEMORY_LIBS="$(call handoff_memory_libs,$(call handoff_view,$*),slow)" SDC="$$sources" \
 	     OUT=$(HANDOFF)/$$view/$*.sdc $(call handoff_pnr,flow/handoff/write_sdc.tcl) > $$log 2>&1; then \
 	  record $$view $*.sdc "written from $$sources on $(call handoff_odb,$(call handoff_view,$*))"; \
 	  echo "handoff: $$view $$mode constraints"; \
@@ -237,14 +283,17 @@ handoff-pins:
 	exit $$status
 
 # Manufacturability rules of each view, and an excerpt for each release
-# The bank's report serves both releases.
+# Release 1.0's bank report serves releases 1.0 and 1.1. A cluster is read
+# with the bank abstract of its own release.
 HANDOFF_RULES_1.0 = embc_bank embc_cluster
 HANDOFF_RULES_1.1 = embc_bank embc_cluster_1.1
+HANDOFF_RULES_1.2 = embc_bank_1.2 embc_cluster_1.2
+handoff_rules_lefs = $(patsubst $(BUILD)/embc_bank/views/%,$(call handoff_bank_views,$(1))/%,$(CHECKS_LEFS_$(call handoff_design,$(1))))
 handoff-rules:
 	@$(HANDOFF_SHELL) \
 	$(foreach view,$(HANDOFF_VIEWS),\
 	  LEVEL=$(call handoff_design,$(view)) DEF=$(call handoff_final,$(view)).def \
-	    LEFS="$(CHECKS_LEFS_$(call handoff_design,$(view)))" $(CHECKS_RULES_$(call handoff_design,$(view))) \
+	    LEFS="$(call handoff_rules_lefs,$(view))" $(CHECKS_RULES_$(call handoff_design,$(view))) \
 	    $(call checks_openroad,checks/rules.tcl) 2>&1 | grep -v '^\[INFO' > $(HANDOFF)/$(view)/$(view)_rules.txt; \
 	  record $(view) $(view)_rules.txt "checks/rules.tcl on $(call handoff_final,$(view)).def";) \
 	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules.txt \
@@ -253,18 +302,25 @@ handoff-rules:
 	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.1.txt \
 	  $(foreach view,$(HANDOFF_RULES_1.1),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
 	  || note "the rules report of release 1.1 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.1.txt"; \
+	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.2.txt \
+	  $(foreach view,$(HANDOFF_RULES_1.2),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
+	  || note "the rules report of release 1.2 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.2.txt"; \
 	exit $$status
 
 # Scan chains of each view, the bank's first for the clusters' lists
+# Release 1.2's cluster reads the bank of its own release.
 HANDOFF_SCAN_LIBS_embc_bank = $(CHECKS_LIBS_slow)
 HANDOFF_SCAN_LIBS_embc_cluster = $(CHECKS_LIBS_slow) $(BUILD)/embc_bank/views/embc_bank_slow.lib
 HANDOFF_SCAN_BLOCKS_embc_cluster = embc_bank $(HANDOFF)/embc_bank/embc_bank_scan_chains.csv
+HANDOFF_SCAN_LIBS_embc_cluster_1.2 = $(CHECKS_LIBS_slow) $(call handoff_bank_views,embc_cluster_1.2)/embc_bank_slow.lib
+HANDOFF_SCAN_BLOCKS_embc_cluster_1.2 = embc_bank $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_scan_chains.csv
+handoff_scan_setting = $(or $(HANDOFF_SCAN_$(1)_$(2)),$(HANDOFF_SCAN_$(1)_$(call handoff_design,$(2))))
 handoff-scan:
 	@$(HANDOFF_SHELL) \
 	$(foreach view,$(HANDOFF_VIEWS),\
 	  LEVEL=$(call handoff_design,$(view)) NAME=$(view) NETLIST=$(call handoff_final,$(view)).v \
-	    LIBS="$(HANDOFF_SCAN_LIBS_$(call handoff_design,$(view)))" \
-	    BLOCK_CHAINS="$(HANDOFF_SCAN_BLOCKS_$(call handoff_design,$(view)))" CSV=$(HANDOFF)/$(view)/$(view)_scan_chains.csv \
+	    LIBS="$(call handoff_scan_setting,LIBS,$(view))" \
+	    BLOCK_CHAINS="$(call handoff_scan_setting,BLOCKS,$(view))" CSV=$(HANDOFF)/$(view)/$(view)_scan_chains.csv \
 	    $(CHECKS_STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/scan_chains.tcl \
 	    > $(HANDOFF_WORK)/$(view)_scan_chains.log 2>&1 \
 	    && record $(view) $(view)_scan_chains.csv "written from $(call handoff_final,$(view)).v" \
@@ -272,14 +328,31 @@ handoff-scan:
 	  grep -E '^(scan_chains|  fault)' $(HANDOFF_WORK)/$(view)_scan_chains.log;) \
 	exit $$status
 
+# Spare cells of each release 1.2 view, with the clock leaves near them
+HANDOFF_SPARE_VIEWS = embc_bank_1.2 embc_cluster_1.2
+HANDOFF_CLOCKS_embc_bank = clk
+HANDOFF_CLOCKS_embc_cluster = core_clk fab_clk
+handoff-spares:
+	@$(HANDOFF_SHELL) \
+	$(foreach view,$(HANDOFF_SPARE_VIEWS),\
+	  VIEW=$(view) ODB=$(call handoff_odb,$(view)) CLOCK_PORTS="$(HANDOFF_CLOCKS_$(call handoff_design,$(view)))" \
+	    ISLANDS=$(call handoff_build,$(view))/islands/islands.txt \
+	    CSV=$(HANDOFF)/$(view)/$(view)_spares.csv LEAVES=$(HANDOFF)/$(view)/$(view)_spare_leaves.csv \
+	    $(call handoff_pnr,flow/handoff/spare_table.tcl) > $(HANDOFF_WORK)/$(view)_spares.log 2>&1 \
+	    && record $(view) $(view)_spares.csv "written from $(call handoff_odb,$(view))" \
+	    && record $(view) $(view)_spare_leaves.csv "written from $(call handoff_odb,$(view))" \
+	    || note "$(view): no spare table, see $(HANDOFF_WORK)/$(view)_spares.log"; \
+	  grep -E '^spare_table' $(HANDOFF_WORK)/$(view)_spares.log;) \
+	exit $$status
+
 # Manifest of the views
 handoff-manifest:
 	python3 flow/handoff/manifest.py $(HANDOFF) --folder reports \
 	  $(foreach view,$(HANDOFF_VIEWS),--level $(view)=$(HANDOFF_SIGNOFF_$(view)))
 
-# Copy the excerpts into runs/ and the clusters' tables into doc/generated/
-# Release 1.1's go under names of their own, so that release 1.0's stay.
-handoff-record: handoff-record-1.0 handoff-record-1.1
+# Copy the excerpts into runs/ and the tables into doc/generated/
+# Later releases' go under names of their own, so that release 1.0's stay.
+handoff-record: handoff-record-1.0 handoff-record-1.1 handoff-record-1.2
 handoff-record-1.0:
 	cp $(HANDOFF_REPORTS)/timing_model_excerpt.txt runs/handoff_timing_model.txt
 	cp $(HANDOFF_REPORTS)/rules.txt runs/handoff_rules.txt
@@ -291,6 +364,16 @@ handoff-record-1.1:
 	cp $(HANDOFF_REPORTS)/rules_1.1.txt runs/handoff_1.1_rules.txt
 	mkdir -p doc/generated
 	cp $(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1_pins.csv $(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1_scan_chains.csv doc/generated/
+# The comparison keeps its verdicts and checksums; the differing lines stay
+# in the hand-off's report.
+handoff-record-1.2:
+	cp $(HANDOFF_REPORTS)/timing_model_1.2_excerpt.txt runs/handoff_1.2_timing_model.txt
+	cp $(HANDOFF_REPORTS)/rules_1.2.txt runs/handoff_1.2_rules.txt
+	sed -e '/^[<>-]/d' -e '/^[0-9][0-9,]*[acd][0-9][0-9,]*$$/d' $(HANDOFF_REPORTS)/compare_1.2.txt > runs/handoff_1.2_compare.txt
+	mkdir -p doc/generated
+	cp $(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2_pins.csv $(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2_scan_chains.csv doc/generated/
+	cp $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_scan_chains.csv doc/generated/
+	$(foreach view,$(HANDOFF_SPARE_VIEWS),cp $(HANDOFF)/$(view)/$(view)_spares.csv $(HANDOFF)/$(view)/$(view)_spare_leaves.csv doc/generated/;)
 
 # Bad inputs of the hand-off checks
 # Each check runs on an input that breaks it, from the views that
@@ -337,6 +420,9 @@ handoff-fail-cases:
 	  LEVEL=embc_bank NETLIST=$(HANDOFF_CASES)/embc_bank_cut.v LIBS="$(HANDOFF_SCAN_LIBS_embc_bank)" \
 	  CSV=$(HANDOFF_CASES)/embc_bank_scan_chains.csv \
 	  $(CHECKS_STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/scan_chains.tcl)
+	$(call handoff_expect,spare_table_none,no spare cells,\
+	  VIEW=embc_bank ODB=$(call handoff_odb,embc_bank) CLOCK_PORTS=clk \
+	  CSV=$(HANDOFF_CASES)/spares.csv LEAVES=$(HANDOFF_CASES)/spare_leaves.csv $(call handoff_pnr,flow/handoff/spare_table.tcl))
 	@sed '/^rule padding:/,$$d' $(HANDOFF)/embc_bank/embc_bank_rules.txt > $(HANDOFF_CASES)/embc_bank_rules_cut.txt
 	$(call handoff_expect,rules_cut,embc_bank: no verdict for padding,\
 	  tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_CASES)/rules.txt embc_bank=$(HANDOFF_CASES)/embc_bank_rules_cut.txt)
