@@ -485,6 +485,75 @@ bit. The rows below are faults in how the change is built and checked.
        names (``embc_cluster_1.1_*``).
      - ``make handoff``, run r13
 
+Spare cells, release 1.2
+------------------------
+
+After release 1.1 the plan gained spare-cell islands in both levels, made as
+ECOs on the released layouts and released as 1.2. The plan, the ECO 1 stage,
+the sign-off configuration, the project's scan scripts and the sign-off
+command's help were read, with nothing run. The sign-off command accepts
+tied inputs, open outputs and spare flops on no chain; one tie-low cell is
+enough for an island's 32 inputs, since no fan-out or load limit applies to
+it; an island of about 2 um\ :sup:`2` of cells fits a 6 um box at both
+levels' row fill; and island-local tie nets meet no antenna or kept-track
+exposure. The rows below are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each island's two scan flops are on no chain. The floorplan and scan
+       target check, the scan shift simulation and the chain table all fail
+       a scan flop off a chain, so ``make signoff`` and ``make handoff``
+       fail for 1.2 at both levels.
+     - high
+     - The three scripts accept a scan flop off the chains only if it is a
+       ``spare_*`` cell with clock, data, scan input and scan enable on its
+       island's tie net and its output driving nothing. Every other scan
+       flop must be on a chain.
+     - ``test-floorplan-spares``, ``scanshift-spares`` and the chain table
+       on 1.2's layouts (68 spare flops in the bank, 118 at the top, every
+       other flop on its chain); ``spares-scan-fail-cases`` (a spare flop on
+       a leaf clock net fails all three); the CI case ``spare_clock`` of
+       ``test-floorplan-bad``; run r15
+   * - P2
+     - A plain 28 um grid that skips the macros leaves the far end of each
+       bank row-store channel 45 um from the nearest island, and the
+       partial-sum channels' west rows about 21 um, so the 20 um reach
+       fails.
+     - medium
+     - Islands are placed by coverage: one in the outer half of each channel
+       between macros first (six in the bank), then the open rows.
+     - ``checks-spares`` and its failing case with one island removed. The
+       bank passes (farthest cell 19.8 um, 1.61%). The top misses the reach
+       in its full rows: 1,957 cells beyond 20 um, the farthest 28.3 um
+       (run r15, *Culcairn-EMBC specification*, section "Spare cells
+       (release 1.2)").
+   * - P3
+     - In a later metal-only change, "the nearest leaf clock net" can be a
+       memory's own clock leaf, whose load the hold repair was tuned
+       against, or a leaf behind another unit's clock gate, so the new bit
+       would update only on that unit's enable and equivalence fails.
+     - low
+     - A spare flop joins the nearest leaf of the clock and gate that its
+       function needs, never a memory's own leaf. The spare table lists
+       the candidate leaf nets of each island.
+     - the spare tables of ``make handoff``; equivalence and flat hold at
+       FF of release 1.3
+   * - P4
+     - The plan set no bound on ``make signoff``, which took 121 minutes for
+       1.0 and 1.1 and gains two whole runs.
+     - low
+     - About four hours at 12 cores from a clean checkout, with the bank's
+       runs beside the cluster's.
+     - the clean rebuild of release 1.2
+
 Runs made
 ---------
 

@@ -23,12 +23,14 @@ view.
 Hand-off views
 --------------
 
-``make handoff`` writes three views into ``build/handoff``, one folder
-each: ``embc_bank`` and ``embc_cluster`` of release 1.0, and
-``embc_cluster_1.1`` of release 1.1. The bank is unchanged in release 1.1, so
-its one view serves both releases. The target first brings the layouts up to
-date (``make bank-views``, ``make cluster-views`` and ``make eco-final``,
-each with every stage before it) and then runs ``make handoff-views``. That
+``make handoff`` writes five views into ``build/handoff``, one folder
+each: ``embc_bank`` and ``embc_cluster`` of release 1.0,
+``embc_cluster_1.1`` of release 1.1, and ``embc_bank_1.2`` and
+``embc_cluster_1.2`` of release 1.2. The bank is unchanged in release 1.1, so
+its release 1.0 view serves both. The target first brings the layouts up to
+date (``make bank-views``, ``make cluster-views``, ``make eco-final`` and
+``make spares-cluster``, each with every stage before it) and then runs
+``make handoff-views``. That
 target rebuilds nothing. It reads the routed databases and the sign-off runs
 under ``build``, so you can also run it alone on the layouts that are there.
 None of these files is committed.
@@ -60,10 +62,11 @@ None of these files is committed.
        timed. The kit's extraction rules have one corner, so the three files
        are equal.
    * - Abstract
-     - ``embc_cluster.lef``, ``embc_cluster_1.1.lef``
+     - ``embc_cluster.lef``, ``embc_cluster_1.1.lef``,
+       ``embc_cluster_1.2.lef``
      - Written from the routed database, see `Abstract`_.
    * - Timing model
-     - ``VIEW_MODE_CORNER.lib`` of the two cluster views, ``MODE``
+     - ``VIEW_MODE_CORNER.lib`` of the three cluster views, ``MODE``
        ``func`` or ``shift``, ``CORNER`` ``SS``, ``TT`` or ``FF``
      - Written from the routed database, see `Timing model`_.
    * - Pin table
@@ -77,6 +80,10 @@ None of these files is committed.
    * - Rules report
      - ``VIEW_rules.txt``
      - The manufacturability rules measured on the routed DEF.
+   * - Spare tables (release 1.2)
+     - ``VIEW_spares.csv``, ``VIEW_spare_leaves.csv``
+     - Each spare cell and each island's candidate clock leaf nets, written
+       from the routed database, see `Spare tables`_.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +102,15 @@ None of these files is committed.
      - ``build/embc_cluster_eco``, the ECO's layout
      - ``build/signoff/embc_cluster_eco``, from
        ``signoff/embc_cluster_eco.toml``
+   * - ``embc_bank_1.2``
+     - ``build/embc_bank_spares``, the bank's spare layout
+     - ``build/signoff/embc_bank_spares``
+   * - ``embc_cluster_1.2``
+     - ``build/embc_cluster_spares``, the top's spare layout with bank 1.2
+     - ``build/signoff/embc_cluster_spares``
 
 Only the file names carry the release. Inside the files the design is
-``embc_cluster`` in both releases: the GDS top cell, the LEF macro, the
+``embc_cluster`` or ``embc_bank`` in every release: the GDS top cell, the LEF macro, the
 Liberty cell, the netlist module and the DEF and SPEF design. The Liberty
 libraries are named by view, mode and corner (``embc_cluster_func_slow``
 against ``embc_cluster_1_1_func_slow``). Load the views of one release at a
@@ -107,26 +120,31 @@ time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Report
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Kept tracks in the abstract
      - ``lef_kept_tracks.txt``
      - ``lef_kept_tracks_1.1.txt``
+     - ``lef_kept_tracks_1.2.txt``
    * - Timing models against the routed design, and the excerpt
      - ``timing_model.txt``, ``timing_model_excerpt.txt``
      - ``timing_model_1.1.txt``, ``timing_model_1.1_excerpt.txt``
+     - ``timing_model_1.2.txt``, ``timing_model_1.2_excerpt.txt``
    * - Rules excerpt of the cluster and the bank
      - ``rules.txt``
      - ``rules_1.1.txt``
-   * - The two abstracts compared
+     - ``rules_1.2.txt``
+   * - Abstracts and views compared with the release before
+     - \-
      - ``abstract_1.0_1.1.txt``
-     - ``abstract_1.0_1.1.txt``
+     - ``compare_1.2.txt``
 
 ``build/handoff/MANIFEST`` gives the commit and whether the working tree had
-changes, and for each of the three views its sign-off run with the verdict,
+changes, and for each of the five views its sign-off run with the verdict,
 whether the GDS, the DEF and the constraints are those that the run read,
 and the SHA-256 and source of every file. The reports follow. Run
 ``sha256sum -c SHA256SUMS`` in ``build/handoff`` to check a copy.
@@ -363,6 +381,46 @@ the ECO's layout and sign-off run.
    * - Rules report
      - Measured on the ECO's DEF.
      - The ECO's route must keep the rules too.
+
+Release 1.2 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds spare-cell islands to release 1.1's bank and top, in sites
+that filler cells gave up, and routes only their tie nets. No cell, port,
+pin or outline of release 1.1 changes (section `Spare cells and metal-only
+changes`_). The top of release 1.2 holds bank 1.2 four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - View
+     - Release 1.2
+     - Why
+   * - GDS, netlist, DEF
+     - The spares, their tie nets and the fillers round them differ, at
+       both levels.
+     - The change itself.
+   * - Parasitics
+     - Extracted by each level's own sign-off run.
+     - The tie wires and their rerouted neighbours.
+   * - Abstract
+     - The cluster's is equal to release 1.1's, and the bank's partition
+       abstract to release 1.0's (``compare_1.2.txt``).
+     - The spares change no pin, outline or blockage.
+   * - Timing models
+     - The same pins, arcs and checks. The top's models keep within 1.6 ps
+       of the routed design at every port group.
+     - The rerouted neighbours of the tie wires move slews by fractions of
+       a picosecond, and the bank's own timing views follow.
+   * - Scan chains
+     - Unchanged at both levels. The 68 spare flops of the bank and the 118
+       of the top are on no chain, each with its clock, data and scan pins
+       on its island's tie net.
+     - A spare joins a chain only in a metal-only change.
+   * - Spare tables
+     - New.
+     - For a metal-only change.
 
 Outline and pins
 ----------------
@@ -666,6 +724,146 @@ all 96 pass, chain 7 at 444 flops (run r13).
 release with its ports, clock, length and the partition chain it passes
 through, written from the routed netlist.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.2 adds islands of spare cells to both levels, so that a later fix
+that fits in them can be made in the metal layers alone. The spares take
+sites that filler cells gave up, and no cell, port, pin or function of
+release 1.1 changes. The islands are placed to bring every standard cell of
+a level within 20 um, in a straight line, of an island's centre. The bank
+meets this. At the top, some cells in the full rows of the spine lie farther
+away, and this stands as an open item in ``signoff/pending``.
+
+Every island holds the same cells, at the library's small RVT drives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - Polarity, a small delay
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - Repair of a long new wire, hold
+   * - ``nand``, ``nor``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - Any small function
+   * - ``aoi``, ``oai``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - A two-input multiplexer with an inverter, AND-OR terms
+   * - ``ao``
+     - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - An OR into an enable or a D input
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - Compare, parity, toggle
+   * - ``sdff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - A new state bit, the scan flop of the chains. Its only output is the
+       inverted ``QN``.
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - Drives the island's tie net
+
+Each cell is named ``spare_<island>_<kind><n>`` (for example
+``spare_12_nand1``), and the islands are numbered in rows from the
+south-west. Every input of an island's spares is on the island's tie net
+``spare_<island>_tie``, low, and every output is open. This includes the
+flops' ``CLK``, ``D``, ``SI`` and ``SE``, so a spare flop loads no clock net
+and is on no scan chain. The scan chain tables accept a scan flop off the
+chains only when it is such a tied spare. AOI22, OAI22 and the flop have
+five or more signal pins, so they keep one site of padding on each side.
+
+The bank's islands are part of the partition, so a change in them is made
+in all four bank instances alike. A change that must differ between banks
+is made in the top's islands.
+
+Spare tables
+~~~~~~~~~~~~
+
+``make handoff`` writes two tables for each level of release 1.2, from the
+level's routed database, into the view's folder, and
+``make handoff-record-1.2`` copies them into ``doc/generated``. For the
+number of islands and cells of each level, see the spare table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - File
+     - A row for each
+     - Columns
+   * - ``embc_bank_1.2_spares.csv``, ``embc_cluster_1.2_spares.csv``
+     - Spare and tie cell
+     - Island, cell, kind, cell master, placed corner (x and y in um, as in
+       the DEF), island centre, and the nearest free-running leaf of each
+       clock as ``net@free``
+   * - ``embc_bank_1.2_spare_leaves.csv``,
+       ``embc_cluster_1.2_spare_leaves.csv``
+     - Candidate clock leaf of an island
+     - Island, island centre, clock, clock gate (its instance, or ``free``),
+       leaf net, distance in um
+
+An island's centre is the centre of the box round its cells. A leaf net is a
+net of the clock tree, traced from the clock port through buffers, inverters
+and clock gates, that reaches register clock pins. A net that reaches a
+memory's or partition's clock pin is never listed, because the hold repair
+was tuned to that load. For each island the leaf table gives the nearest
+free-running leaf of each clock, with no clock gate upstream, and the
+nearest leaf behind every clock gate whose nearest leaf lies within 30 um of
+the island's centre. A distance is the straight line from the island's
+centre to the centre of the nearest cell on the net. The clocks are ``clk``
+in the bank, the partition's core clock pin, and ``core_clk`` and
+``fab_clk`` at the top. Read the distance before you choose an island for a
+new flop. The top's islands in the channels between the partitions lie among
+repeaters, far from any register, so their nearest leaf can be far away.
+The table script fails on a layout without spares, and
+``make handoff-fail-cases`` runs it on release 1.0's bank to show this (case
+``spare_table_none``).
+
+Making a change
+~~~~~~~~~~~~~~~
+
+#. Choose an island near the logic that you change, and the spares that the
+   function needs.
+#. Take off the tie net only the input pins that the function uses, and
+   connect them to their new signals. Keep every other input on the tie
+   net, so that no input floats.
+#. Connect the outputs. Use a spare inverter where a flop's true value is
+   needed.
+#. Connect a flop's ``CLK`` to the nearest leaf of the clock and clock gate
+   that its function needs, from the leaf table. That is the free-running
+   leaf, unless the change says that the bit updates only on a unit's
+   enable, and then it is the leaf of that unit's gate. Never use a memory's
+   own leaf, or a leaf of another unit's gate.
+#. Connect the flop's ``SE`` to the level's ``scan_en``, and stitch its
+   ``SI`` and ``QN`` into the nearest chain of the same clock. That chain
+   must stay at most 500 flops long. The chain tables give each chain's
+   length. A flop behind a clock gate shifts too, because ``scan_en`` opens
+   every gate.
+#. Route only the nets that you touched, under the level's layer rules: M1
+   to M6 in the bank, M1 to M7 at the top, clear of the kept M7 tracks.
+
+The base layers stay as they are in release 1.2: the same cells in the same
+places, fill cells included. No cell is added, moved, resized or removed, so
+no filler gives way either, and only the spares' pin connections and the
+wires and vias of the nets that you touched change. A fix that needs more
+than the islands hold needs new base layers.
+
 Port budgets
 ------------
 
@@ -748,6 +946,17 @@ ends in SIGNOFF PASS, which the manifest checks, and ``make eco-checks``
 passes. Both hold in run r13: the whole run and the release run end in
 SIGNOFF PASS, and every own check passes, the four-state runs on seeds 1 to
 3.
+
+Release 1.2 has a whole sign-off run of each level of its own
+(``signoff/embc_bank_spares.toml`` and ``signoff/embc_cluster_spares.toml``)
+on its spare layouts, the top with bank 1.2's views. Each includes the
+level's locked limits unchanged, takes release 1.1's final layout as its
+frozen start, allows no start cell to be moved, removed or resized, and
+holds the cells added to exactly the planned spares. Both whole runs and
+both release runs end in SIGNOFF PASS (run r15), and ``make spares-checks``
+passes every own check on the two layouts but one: the spare check finds
+1,957 of the top's standard cells more than 20 um from an island's centre,
+the farthest 28.3 um, where the spine's rows are full.
 
 Limitations you should know of:
 

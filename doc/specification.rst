@@ -1852,3 +1852,221 @@ low (about 11 s). ``make eco-equiv-bad`` moves one input of the new
 ``irq_level`` logic in a copy of the netlist and must fail with a proven
 difference. The sign-off command's equivalence check compares the routed
 netlist with the resynthesized patched RTL.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds islands of spare cells to the bank partition and to the top,
+so that a later functional change that fits in them can be made in the metal
+layers alone. Nothing else changes: every function, port, pin, outline and
+placed cell of release 1.1 stays, and the RTL is release 1.1's. Both levels
+get their islands by an ECO on their released routed databases, as ECO 1 was
+made (section "ECO 1: halving-done interrupt (release 1.1)").
+
+The island
+~~~~~~~~~~
+
+Every island holds the same 14 cells, all RVT at small drives. Every input,
+the flip-flops' clock, data, scan input and scan enable included, is on the
+island's tie net, driven by the island's own tie-low cell, and every output
+is left open. A spare therefore loads no clock or signal net and is on no
+scan chain until a change connects it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use in a metal-only change
+   * - ``inv``
+     - INVx1
+     - 2
+     - polarity, a small delay
+   * - ``buf``
+     - BUFx2
+     - 1
+     - a long new wire, a hold fix
+   * - ``nand``
+     - NAND2x1
+     - 2
+     - any small function
+   * - ``nor``
+     - NOR2x1
+     - 2
+     - any small function
+   * - ``aoi``
+     - AOI22x1
+     - 1
+     - a two-input mux with an inverter, AND-OR terms
+   * - ``oai``
+     - OAI22x1
+     - 1
+     - OR-AND terms, a mux with an inverter
+   * - ``ao``
+     - AO21x1
+     - 1
+     - an OR into an enable or a D input
+   * - ``xor``
+     - XOR2x1
+     - 1
+     - compare, parity, toggle
+   * - ``sdff``
+     - SDFHx1
+     - 2
+     - a new state bit, the scan flop that the scan stage uses
+   * - ``tielo``
+     - TIELOx1
+     - 1
+     - holds the island's 32 inputs low
+
+The cells of island *n* are named ``spare_<n>_<kind><i>`` (for example
+``spare_12_sdff1``) and its tie net ``spare_<n>_tie``. Islands are numbered
+from 0 in rows from the south-west: by the placement row that holds the
+island's centre, then by x. An island's centre is the centre of the bounding
+box of its 14 cells. The library sets no fan-out limit, and the tie-low cell
+drives its 32 inputs within a few microns, so one tie cell serves an island.
+AOI22, OAI22 and the scan flop have five or more signal pins and keep one
+site of padding on each side, as every such cell of the levels does.
+
+Placement by coverage
+~~~~~~~~~~~~~~~~~~~~~
+
+The aim is that every standard cell of a level (taps and fill aside) lies
+within 20 um, in a straight line from its centre, of an island's centre, so
+that a change anywhere finds spares close by. A plain grid that skips the
+macros leaves the far ends of the bank's channels out of reach (design
+review row P2), so the islands are placed by coverage
+(``flow/spares/plan_islands.py``):
+
+1. One island in the outer half of each channel between macros (the half
+   away from the core's centre), where a channel is a gap of 2 to 12 um
+   between two macros that face each other over at least 20 um. The bank
+   has six (four row-store and two partial-sum channels), the top four (the
+   west and east halves of the channel between the partitions, and the two
+   sketch-memory channels).
+2. Then, again and again, the centre that reaches the most standard cells
+   still out of reach, among the centres whose 6 um box holds at least 1.4
+   times an island's width of free sites and two free stretches as long as
+   a scan flop with its padding.
+3. Where no 6 um box reaches a cell, a box of up to 10 um is taken. Where
+   no such box reaches a cell within 20 um either, the island goes to the
+   box nearest it, a micron further at a time, so that the cell lies as
+   near an island as the rows allow.
+
+The plan is placed, the islands' actual centres are read back and the plan is
+made again for any cell left out of reach, until a round plans nothing (at
+most six rounds). Each cell of an island takes the free sites nearest the
+island's centre inside its box, with its own and its neighbours' padding
+kept. At the top, islands keep 2 um off the partitions' pin edges along the
+whole edge, because an island at the mouth of the channel beside the east
+partitions left the router with shorts between release 1.1's own nets there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``embc_bank``
+     - ``embc_cluster`` (top)
+   * - Islands (channel, open rows, past the reach)
+     - 34 (6, 28, 0)
+     - 59 (4, 51, 4)
+   * - Cells added (spares, tie-low)
+     - 476 (442, 34)
+     - 826 (767, 59)
+   * - Share of the level's standard cells
+     - 1.61% of 29,632
+     - 1.14% of 72,668
+   * - Largest island box
+     - 3.2 x 4.1 um
+     - 9.8 x 4.1 um (8 islands wider than 6.5 um)
+   * - Farthest standard cell from an island's centre
+     - 19.8 um
+     - 28.3 um
+   * - Standard cells beyond 20 um
+     - 0
+     - 1,957 of 73,494
+   * - Filler cells that gave way (decap among them)
+     - 493 (424, 100.8 um\ :sup:`2`)
+     - 1,033 (785, 152.0 um\ :sup:`2`)
+   * - Decap cell area in the final layout, 1.1 against 1.2
+     - 6,678.1 against 6,607.6 um\ :sup:`2` (-1.1%)
+     - 3,433.4 against 3,315.5 um\ :sup:`2` (-3.4%)
+
+The top misses the 20 um reach. Its spine holds rows that are full from edge
+to edge: beside the partitions' pins (x 240 to 266 um, y 60 to 160 um) and in
+its south-west corner between the south edge, the west partition and the
+sketch memories (x 202 to 220 um, y 0 to 20 um), where the hold buffers of
+the partition inputs and the test and reset logic lie. No 10 um box there
+has room for an island, and no start cell may move, so 1,957 cells (2.7%)
+stay beyond 20 um, the farthest 28.3 um from an island's centre. Three
+placements were tried on the same start (run r15):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Placement
+     - Result at the top
+   * - Each cell in a whole run of filler cells, in 6 um boxes
+     - The plan found 1,076 cells beyond 20 um of every box with room and
+       stopped; not placed.
+   * - Any free site, boxes of up to 10 um, islands past the reach
+     - 70 islands, 1,561 cells beyond 20 um, the farthest 28.3 um. One route
+       of it left an M6 short between two of release 1.1's nets at the mouth
+       of the channel beside the east partitions; a variant with more
+       islands at that mouth did not converge (15 violations after twelve
+       minutes, stopped).
+   * - The same, kept 2 um off the partitions' pin edges
+     - 59 islands, 1,957 cells beyond 20 um, the farthest 28.3 um, the route
+       clean. This is release 1.2.
+
+The spare check reports the miss, and the README lists it as open.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make spares-bank`` and ``make spares-cluster`` (``flow/spares``) run these
+steps at each level, each saving its database:
+
+1. ``spares-start-check``: the SHA-256 of the start's final DEF must equal
+   the one in ``spares/`` (release 1.1's bank, which is release 1.0's, and
+   release 1.1's cluster), or the stage stops. ``make spares-start-changed``
+   shows it failing on a DEF with one cell moved a site.
+2. ``islands.tcl`` (``spares_1_islands.odb``): plans and places the islands,
+   connects the tie nets, and routes them globally in an incremental
+   session on the level's layers (the bank M2 to M6, the top M2 to M7 with
+   the kept M7 tracks blocked).
+3. ``route.tcl`` (``spares_2_route.odb``, ``spares_3_clock.odb``): routes
+   the tie nets in detail with every other wire kept; nets that the router
+   leaves in a violation are routed again from a new global route, at most
+   three times; then the flow's clock-trunk stage again.
+4. ``fill.tcl`` (``6_1_fill.odb``): fills the sites left over with the
+   level's own filler and decap cells.
+5. The flow's final report and GDS, as for the level's release. The top
+   reads bank 1.2's views and merges bank 1.2's GDS four times.
+
+No start cell is moved, resized or removed, and only fillers give way. Both
+detailed routes ended with no violation and no clock trunk below its
+layers. Bank 1.2's abstract is byte-equal to release 1.0's. Its timing views
+are not: their table indices follow the slews of the routed bank, which the
+rerouted neighbours of the tie wires moved slightly, and the values at those
+indices follow. The top of release 1.2 is therefore built, timed and signed
+off with bank 1.2's views.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change (release 1.3 will be the first) keeps every cell and its
+place and changes only wires and vias. It takes the spares it needs from the
+island nearest the logic it changes, moves those spares' input pins from the
+tie net to their new nets, and leaves every other input of the island on the
+tie net. A spare flop joins the nearest leaf net of the clock and clock gate
+that its function needs (free-running unless the change says otherwise),
+never a memory's own clock leaf (design review row P3), and is stitched into
+the nearest scan chain of that clock, which must stay within 500 flops. The
+hand-off's spare table lists each island's cells and places and the
+candidate clock leaf nets near it. *Culcairn-EMBC integration notes*, section
+"Spare cells and metal-only changes", gives the same rules for the chip.

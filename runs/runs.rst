@@ -209,3 +209,13 @@ means the stage was not reached.
      - 0
      - 0
      - equal final DEFs and netlists
+   * - `r15 <r15_spare_islands.rst>`_
+     - ef03a50
+     - embc_bank_spares, embc_cluster_spares
+     - spare islands on release 1.1's bank and cluster, whole and release sign-off, SIGNOFF PASS at both levels; the top's reach missed
+     - +69.7 (bank), +24.2 (top)
+     - 0
+     - +8.6 (bank), +6.8 (top)
+     - 0
+     - 0
+     - 476 and 826 cells added, none moved; 1,957 top cells beyond 20 um of an island

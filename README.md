@@ -7,9 +7,29 @@ the bag's partial sum, and sends each finished bag as eight 256-bit beats. It is
 built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 `embc_bank`, hardened once and placed four times, and the top `embc_cluster`.
 
-![The routed cluster of release 1.1: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_1.1_routed.png)
+![The routed cluster of release 1.2: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_1.2_routed.png)
 
-**Release 1.1** is commit a70cd2a. It adds the halving-done interrupt
+**Release 1.2** is commit cb29c1a. It adds islands of spare cells to both
+levels, so that a later functional change that fits in them can be made in
+the metal layers alone, as ECOs on release 1.1's routed bank and cluster.
+Each island holds two inverters, a buffer, two NAND2, two NOR2, an AOI22,
+an OAI22, an AO21, an XOR2 and two scan flip-flops, every input on the
+island's own tie-low cell and every output open. The bank has 34 islands
+(476 cells, 1.61% of its standard cells), the top 59 (826 cells, 1.14%).
+They take sites that filler cells gave up; no function, port, pin, outline
+or placed cell of release 1.1 changes, and the RTL is release 1.1's. Both
+levels' whole sign-off runs end in SIGNOFF PASS with that start frozen and
+the exact spare count as a goal (run r15, rows in
+[runs/signoff.csv](runs/signoff.csv)), and so do their release runs. The
+top misses the plan's reach of 20 um from every cell to an island: 1,957
+of its cells in full rows of the spine lie farther, up to 28.3 um
+([signoff/pending](signoff/pending)). A `make signoff` from a fresh clone
+of cb29c1a into an empty build folder, which rebuilds and signs off all
+three releases, has not ended yet; until its record is here, release 1.2's
+figures rest on the working tree's runs of r15. The release note is
+[doc/release_1.2.rst](doc/release_1.2.rst).
+
+**Release 1.1** is commit a70cd2a and stays signed off. It adds the halving-done interrupt
 (`IRQ_STATUS` and `IRQ_ENABLE` bit 1, `HALVE_DONE`) as an ECO on release
 1.0's routed cluster: three scan flip-flops and eleven gates in the core
 register block, placed in filler sites with every start cell where it was
@@ -38,31 +58,33 @@ of e2595d6 and `embc_cluster` on that of 7ab51d1, and its release runs
 [doc/release.rst](doc/release.rst).
 
 The figures below come from the runs named in each row; the records are in
-[runs/](runs/runs.rst). The bank is the same in both releases.
+[runs/](runs/runs.rst). The bank is the same in releases 1.0 and 1.1.
 
-| target (the specification's) | limit | release 1.0 | release 1.1 |
-|---|---|---|---|
-| core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +69.7 ps (sign-off, r11) | the same bank |
-| core clock, hold slack at FF, `embc_bank` | 0 ps | +9.0 ps (sign-off, r11) | the same bank |
-| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +24.2 ps (sign-off, r11) | +24.2 ps (sign-off, r13) |
-| core clock, hold slack at FF, `embc_cluster` | 0 ps | +6.8 ps (sign-off, r11) | +6.8 ps (sign-off, r13) |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +24.2 ps (func, SS), hold +3.7 ps (func, FF), hold +5.6 ps (shift, FF) (r11) | setup +24.2 ps (func, SS), hold +3.9 ps (func, FF), hold +5.7 ps (shift, FF) (r13) |
-| clock skew across the cluster, partition registers included | 100 ps | 75.8 ps (SS), 40.3 ps (FF) (r11) | 75.8 ps (SS), 40.3 ps (FF) (r13) |
-| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off, r11) | the same bank / 1.87% VDD, 1.87% VSS (sign-off, r13) |
-| static IR drop as the chip sees it | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V (r11) | 2.30% VDD, 2.22% VSS, as in release 1.0 (r13) |
-| router and DRC violations | 0 | 0 / 0 (r11) | 0 / 0 (r13) |
-| LVS | clean | clean / clean (r11) | clean (r13) |
-| cells, `embc_bank` | estimate 25,000, limit 50,000 | 23,187 synthesized, 7,118 registers (r11) | the same bank |
-| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,706 synthesized, 13,757 registers (r11) | 43,726 resynthesized, 13,760 registers; 14 cells added by the ECO (r13) |
-| ECO cells added / moved / removed | 28 / 0 / 0 (the ECO's goals) | \- | 14 / 0 / 0 (sign-off's frozen check, r13) |
-| die area, `embc_bank` | at most 20,800 um2 | 201.42 x 99.9 um, 20,122 um2 (r10, r11) | the same bank |
-| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 (r10, r11) | the same outline (r13) |
-| partition utilization at the start of placement | 56% | 55.95% (58.8% after routing) (r11) | the same bank |
-| channels | at most 12 um | 10.01 um between macro pairs, 11.84 um between partitions (r11) | the same floorplan (r13) |
-| SLVT share | at most 25% of cells | 0% at both levels (r11) | 0% (r13) |
-| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 88 to 441; all 96 shift in simulation (r11) | the top's chain 7 grows to 444; all 96 shift (r13) |
-| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken at either level; 1,829 kept tracks clear (r11) | none broken; 1,829 kept tracks clear (r13) |
-| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost (r11) | 500, with no sum-engine cycle lost (r13) |
+| target (the specification's) | limit | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +69.7 ps (sign-off, r11) | the same bank | +69.7 ps (sign-off, r15) |
+| core clock, hold slack at FF, `embc_bank` | 0 ps | +9.0 ps (sign-off, r11) | the same bank | +8.6 ps (sign-off, r15) |
+| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +24.2 ps (sign-off, r11) | +24.2 ps (sign-off, r13) | +24.2 ps (sign-off, r15) |
+| core clock, hold slack at FF, `embc_cluster` | 0 ps | +6.8 ps (sign-off, r11) | +6.8 ps (sign-off, r13) | +6.8 ps (sign-off, r15) |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +24.2 ps (func, SS), hold +3.7 ps (func, FF), hold +5.6 ps (shift, FF) (r11) | setup +24.2 ps (func, SS), hold +3.9 ps (func, FF), hold +5.7 ps (shift, FF) (r13) | setup +24.2 ps (func, SS), hold +4.0 ps (func, FF), hold +5.7 ps (shift, FF) (r15) |
+| clock skew across the cluster, partition registers included | 100 ps | 75.8 ps (SS), 40.3 ps (FF) (r11) | 75.8 ps (SS), 40.3 ps (FF) (r13) | 75.9 ps (SS), 40.3 ps (FF) (r15) |
+| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off, r11) | the same bank / 1.87% VDD, 1.87% VSS (sign-off, r13) | 0.43% / 1.87% VDD, 1.87% VSS (sign-off, r15) |
+| static IR drop as the chip sees it | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V (r11) | 2.30% VDD, 2.22% VSS, as in release 1.0 (r13) | 2.30% VDD, 2.22% VSS (r15) |
+| router and DRC violations | 0 | 0 / 0 (r11) | 0 / 0 (r13) | 0 / 0 at both levels (r15) |
+| LVS | clean | clean / clean (r11) | clean (r13) | clean / clean (r15) |
+| cells, `embc_bank` | estimate 25,000, limit 50,000 | 23,187 synthesized, 7,118 registers (r11) | the same bank | the same synthesis; 476 spare and tie cells added (r15) |
+| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,706 synthesized, 13,757 registers (r11) | 43,726 resynthesized, 13,760 registers; 14 cells added by the ECO (r13) | the same resynthesis; 826 spare and tie cells added (r15) |
+| ECO cells added / moved / removed | 28 / 0 / 0 (the ECO's goals) | \- | 14 / 0 / 0 (sign-off's frozen check, r13) | 476 / 0 / 0 bank, 826 / 0 / 0 top, none resized (the spare goals: exactly the planned spares, none moved, removed or resized; r15) |
+| die area, `embc_bank` | at most 20,800 um2 | 201.42 x 99.9 um, 20,122 um2 (r10, r11) | the same bank | the same outline (r15) |
+| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 (r10, r11) | the same outline (r13) | the same outline (r15) |
+| partition utilization at the start of placement | 56% | 55.95% (58.8% after routing) (r11) | the same bank | the same placement |
+| channels | at most 12 um | 10.01 um between macro pairs, 11.84 um between partitions (r11) | the same floorplan (r13) | the same floorplan (r15) |
+| SLVT share | at most 25% of cells | 0% at both levels (r11) | 0% (r13) | 0% (r15) |
+| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 88 to 441; all 96 shift in simulation (r11) | the top's chain 7 grows to 444; all 96 shift (r13) | unchanged; 68 spare flops a bank and 118 at the top on no chain, tied; all 96 chains shift (r15) |
+| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken at either level; 1,829 kept tracks clear (r11) | none broken; 1,829 kept tracks clear (r13) | none broken at either level; 1,829 kept tracks clear (r15) |
+| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost (r11) | 500, with no sum-engine cycle lost (r13) | 500, with no sum-engine cycle lost (r15) |
+| spare cells within reach: every standard cell within 20 um of an island's centre | the plan's 20 um | \- | \- | bank: all, the farthest 19.8 um; top: 1,957 of 73,494 beyond, the farthest 28.3 um (spare check, r15; open) |
+| spare cells added, share of the level's standard cells | about 1.5% bank, 1% top, at most 2% | \- | \- | 1.61% bank, 1.14% top (r15) |
 
 The throughput goal counts rows summed by the four banks per 1,000 cycles
 on a stream that gives the banks equal work. On the present stream, grouped
@@ -75,6 +97,21 @@ gives the count.
 
 ## What is closed and what is open
 
+Closed for release 1.2: both levels' spare stages (start checks, islands,
+tie routes, fill, GDS), their whole and release sign-off runs, the spare
+check of the bank, the scan scripts' rule for spare flops with its failing
+cases, the own checks of release 1.2, its hand-off views with a spare table
+for each level, and the documents (specification, design review rows P1 to
+P4, integration notes, release note).
+
+Open for release 1.2: the top's reach. 1,957 of the top's 73,494 standard
+cells lie more than 20 um from every island's centre, the farthest 28.3 um,
+in the spine's rows beside the partitions' pins and in its south-west
+corner, which are full from edge to edge; no island fits there and no start
+cell may move (three placements tried, run r15). The spare check fails on
+it, so `make signoff` ends with that one listed miss, and
+[signoff/pending](signoff/pending) holds it.
+
 Closed for release 1.1: the ECO (its patch, layout stage, equivalence
 proof, whole sign-off run, release run and own checks), the testbench's
 directed cases for `HALVE_DONE` (every run passes, 100% of lines and
@@ -85,10 +122,10 @@ interface, design review rows H1 to H9, integration notes, release note).
 
 Closed for release 1.0 and unchanged: the protocol models (`make model`),
 the RTL at full size, both levels through sign-off, the project's own
-checks and the hand-off views. [signoff/pending](signoff/pending) is empty.
+checks and the hand-off views.
 
-Open: no target and no check. signoff/pending is empty, and every item
-below is a known limit with its figure, not a miss.
+Releases 1.0 and 1.1 have no open target or check. Every item below is a
+known limit with its figure, not a miss.
 
 Known limits, each without a failing check:
 
@@ -135,10 +172,11 @@ Known limits, each without a failing check:
 | `make eco-sources`, `make eco-synth` | the ECO's patches applied to a copy of the sources, and that copy synthesized with the release's script |
 | `make eco-final` | the ECO on release 1.0's routed cluster, after the check of its final DEF's checksum, to the merged GDS |
 | `make eco-equiv` | the ECO's routed netlist proven equal to the patched RTL (`make eco-equiv-bad` and `make eco-start-changed` show the proof and the start check failing on bad inputs) |
-| `make signoff` | release 1.0's levels and then the ECO from a clean checkout to GDS, the whole sign-off run of each, the hand-off views and the project's own checks of both releases |
-| `make checks`, `make eco-checks` | the project's own layout checks of release 1.0: rules, SLVT share, cluster-wide skew, flat timing and the rail drop as the chip sees it (`make checks-fail-cases` shows each failing on a bad input); and of release 1.1 with its scan shift, four-state and floorplan checks |
+| `make spares-bank`, `make spares-cluster` | release 1.2's spare islands on release 1.1's routed bank and cluster, after the checks of their final DEFs' checksums, to GDS (`make spares-start-changed` shows the check failing on a changed start) |
+| `make signoff` | release 1.0's levels, the ECO and the spare stages from a clean checkout to GDS, the whole sign-off run of each level of each release (the bank's beside the cluster's), the hand-off views and the project's own checks of all three releases |
+| `make checks`, `make eco-checks`, `make spares-checks` | the project's own layout checks of release 1.0: rules, SLVT share, cluster-wide skew, flat timing and the rail drop as the chip sees it (`make checks-fail-cases` shows each failing on a bad input); of release 1.1 with its scan shift, four-state and floorplan checks; and of release 1.2 with the spare check (`make checks-spares`) and the scan scripts' spare rule, each with its failing cases |
 | `make scanshift`, `make fourstate` | scan shift simulation of every chain, and the four-state reset simulation, of release 1.0 |
-| `make handoff` | the hand-off views of both releases under `build/handoff/` with their manifest (integration notes, section "Hand-off views"); `make handoff-record-1.0` and `make handoff-record-1.1` copy each release's excerpts into `runs/` and `doc/generated/` |
+| `make handoff` | the hand-off views of all three releases under `build/handoff/` with their manifest (integration notes, section "Hand-off views"); `make handoff-record-1.0`, `-1.1` and `-1.2` copy each release's excerpts and tables into `runs/` and `doc/generated/` |
 
 Stages are made again only when the content of their inputs changes (run
 r12), so a new checkout on a kept build folder makes nothing.
@@ -162,7 +200,8 @@ Verilator, and the synthesis, place-and-route, simulation and equivalence
 tools that [tools/README.rst](tools/README.rst) names with their versions and
 the steps each one runs. At 12 to 14 cores a whole sign-off run takes about
 15 minutes for the bank and 35 for the cluster, and the machine used at most
-25 GB while the cluster's ran (run r11); run one at a time.
+25 GB while the cluster's ran (run r11). A bank run fits beside a cluster
+run, which `make signoff` uses; run no two cluster runs at once.
 
 ## Layout of the repository
 
@@ -170,10 +209,11 @@ the steps each one runs. At 12 to 14 cores a whole sign-off run takes about
 |---|---|
 | `rtl/` | Verilog of release 1.0, locked: `common/` (FP32 adder, wrappers of macros, clock gate and synchronizers), `bank/`, `top/` |
 | `eco/` | ECO 1 as patches to the RTL and the testbench, and release 1.0's final DEF checksum |
+| `spares/` | release 1.1's final DEF checksums of both levels, the starts of release 1.2 |
 | `models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tb/`, `model/` | the cluster testbench, the four-state testbench, the reference model and the Murphi models |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | floorplan, pins, power grid, padding, scan, clock tree and stage scripts, the content records, and the ECO's stage (`flow/embc_cluster_eco/`) |
+| `flow/` | floorplan, pins, power grid, padding, scan, clock tree and stage scripts, the content records, the ECO's stage (`flow/embc_cluster_eco/`) and the spare stages (`flow/spares/`) |
 | `checks/` | the project's own layout checks |
 | `tests/` | the floorplan and scan target check and its bad cases |
 | `tools/` | tool settings, the synthesis script and tool notes |
