@@ -69,34 +69,50 @@ handoff: bank-views cluster-views eco-final spares-cluster
 # from its routed cluster, and the spare stages (release 1.2) from the routed
 # bank and from release 1.1's cluster. Each step runs even after an earlier
 # one fails, so that one rebuild shows every miss, and the target fails at
-# its end. The bank's runs go beside the cluster's on SIGNOFF_SIDE_CORES of
-# the cores, since a bank run and a cluster run fit in memory together; the
-# cluster's runs go one at a time.
+# its end. A cluster's run reads its bank's own run, for the check of
+# levels and the partitions' power, so each bank run ends before the run of
+# its cluster starts. The bank's runs and the own checks of releases 1.0 and
+# 1.1 go beside the cluster's runs on SIGNOFF_SIDE_CORES of the cores, since
+# they fit in memory together; the cluster's runs go one at a time.
 SIGNOFF_SIDE_CORES ?= 4
 SIGNOFF_MAIN_CORES = $(shell echo $$(( $(SIGNOFF_CORES) > $(SIGNOFF_SIDE_CORES) + 2 ? $(SIGNOFF_CORES) - $(SIGNOFF_SIDE_CORES) : 2 )))
 SIGNOFF_LOGS = $(BUILD)/signoff-logs
-RELEASE_CHECKS = checks fourstate scanshift test-floorplan eco-checks eco-start-changed eco-equiv-bad spares-checks
+RELEASE_CHECKS_1.0 = checks fourstate scanshift test-floorplan
+RELEASE_CHECKS_1.1 = eco-checks eco-start-changed eco-equiv-bad
+RELEASE_CHECKS_1.2 = spares-checks
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	side() { echo "signoff: $$1 started beside, log in $(SIGNOFF_LOGS)/$$1.log"; \
 	  $(SIGNOFF) run signoff/$$1.toml -j $(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/$$1.log 2>&1; }; \
 	ended() { if wait $$2; then tail -n 3 $(SIGNOFF_LOGS)/$$1.log; \
 	  else tail -n 40 $(SIGNOFF_LOGS)/$$1.log; failed="$$failed signoff-$$1"; fi; }; \
+	checks() { release=$$1; shift; rm -f $(SIGNOFF_LOGS)/checks-$$release.failed; \
+	  echo "signoff: own checks of release $$release started beside, logs in $(SIGNOFF_LOGS)/checks-$$release.log"; \
+	  for check in "$$@"; do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check CHECKS_THREADS=$(SIGNOFF_SIDE_CORES) || echo "$$check" >> $(SIGNOFF_LOGS)/checks-$$release.failed; \
+	  done > $(SIGNOFF_LOGS)/checks-$$release.log 2>&1; }; \
+	checked() { wait $$2; grep -E '^(signoff: |[a-z0-9.-]+: (PASS|FAIL))' $(SIGNOFF_LOGS)/checks-$$1.log; \
+	  if [ -f $(SIGNOFF_LOGS)/checks-$$1.failed ]; then failed="$$failed $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/checks-$$1.failed)"; fi; }; \
 	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
 	side embc_bank & bank=$$!; \
-	$(MAKE) --no-print-directory spares-bank-views || failed="$$failed spares-bank"; \
 	$(MAKE) --no-print-directory cluster-views || failed="$$failed cluster-views"; \
-	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster"; \
+	$(MAKE) --no-print-directory spares-bank-views || failed="$$failed spares-bank"; \
 	ended embc_bank $$bank; \
 	side embc_bank_spares & bank_spares=$$!; \
+	$(SIGNOFF) run signoff/embc_cluster.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster"; \
 	$(MAKE) --no-print-directory eco-final eco-synth || failed="$$failed eco"; \
 	$(MAKE) --no-print-directory eco-equiv || failed="$$failed eco-equiv"; \
-	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster_eco"; \
-	$(MAKE) --no-print-directory spares-cluster || failed="$$failed spares-cluster"; \
-	$(SIGNOFF) run signoff/embc_cluster_spares.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster_spares"; \
 	ended embc_bank_spares $$bank_spares; \
+	checks 1.0 $(RELEASE_CHECKS_1.0) & own=$$!; \
+	$(SIGNOFF) run signoff/embc_cluster_eco.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster_eco"; \
+	checked 1.0 $$own; \
+	$(MAKE) --no-print-directory spares-cluster || failed="$$failed spares-cluster"; \
+	checks 1.1 $(RELEASE_CHECKS_1.1) & own=$$!; \
+	$(SIGNOFF) run signoff/embc_cluster_spares.toml -j $(SIGNOFF_MAIN_CORES) || failed="$$failed signoff-embc_cluster_spares"; \
+	checked 1.1 $$own; \
 	$(MAKE) --no-print-directory handoff-views || failed="$$failed handoff"; \
-	for check in $(RELEASE_CHECKS); do \
+	for check in $(RELEASE_CHECKS_1.2); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
