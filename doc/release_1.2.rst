@@ -3,7 +3,7 @@ Culcairn-EMBC release 1.2
 
 Release 1.2 is release 1.1 with islands of spare cells in both levels, made
 as ECOs on release 1.1's routed bank and cluster. Its design, constraints
-and flow are those of commit cb29c1a; the commits after it change
+and flow are those of commit 58dd9ef; the commits after it change
 documents and run records only. The RTL, every function, port, pin,
 outline and placed cell are release 1.1's. Every figure below names the run
 that made it; the records are in ``runs/``.
@@ -128,7 +128,7 @@ What was run
        scripts' spare rule.
    * - ``make signoff`` from a fresh clone into an empty build folder,
        then ``make handoff``
-     - Started from a fresh clone of cb29c1a; not ended when this note was
+     - Started from a fresh clone of 58dd9ef; not ended when this note was
        written.
 
 Allowed items and exceptions

@@ -9,7 +9,7 @@ built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 
 ![The routed cluster of release 1.2: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_1.2_routed.png)
 
-**Release 1.2** is commit cb29c1a. It adds islands of spare cells to both
+**Release 1.2** is commit 58dd9ef. It adds islands of spare cells to both
 levels, so that a later functional change that fits in them can be made in
 the metal layers alone, as ECOs on release 1.1's routed bank and cluster.
 Each island holds two inverters, a buffer, two NAND2, two NOR2, an AOI22,
@@ -24,7 +24,7 @@ the exact spare count as a goal (run r15, rows in
 top misses the plan's reach of 20 um from every cell to an island: 1,957
 of its cells in full rows of the spine lie farther, up to 28.3 um
 ([signoff/pending](signoff/pending)). A `make signoff` from a fresh clone
-of cb29c1a into an empty build folder, which rebuilds and signs off all
+of 58dd9ef into an empty build folder, which rebuilds and signs off all
 three releases, has not ended yet; until its record is here, release 1.2's
 figures rest on the working tree's runs of r15. The release note is
 [doc/release_1.2.rst](doc/release_1.2.rst).
@@ -191,7 +191,10 @@ passed all ten in 824 s (13.7 minutes) against the aim of 20 (run r14). The
 ECO's function checks (bench, coverage and mutants) are the longest, at
 823 s, then the bank's at 437 s and release 1.0's cluster lock, design and
 bench at 240 s. An earlier run of d3a714b beside the ECO's whole sign-off
-run at 12 jobs took 1,238 s.
+run at 12 jobs took 1,238 s. Release 1.2 adds the spare-flop case to the
+floorplan check's bad inputs in CI; a fresh clone of e27dec6 with an empty
+HOME passed all ten in 1,066 s beside a clean rebuild's sign-off runs
+(run r16).
 
 `build/` is the output folder; it may be a link to a cache folder. The tools
 the project needs are the sign-off command `signoff` (only its SIGNOFF PASS
