@@ -219,3 +219,13 @@ means the stage was not reached.
      - 0
      - 0
      - 476 and 826 cells added, none moved; 1,957 top cells beyond 20 um of an island
+   * - `r16 <r16_release_1.2_clean_rebuild.rst>`_
+     - 58dd9ef
+     - all five
+     - make signoff and make handoff from a fresh clone (the first, of cb29c1a, stopped on a bank run that ended after its cluster's started)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - in progress

@@ -1,0 +1,43 @@
+r16: release 1.2 from a fresh clone, and its landing checks
+===========================================================
+
+Each rebuild ran ``make signoff THREADS=8 SIGNOFF_CORES=12`` and then
+``make handoff THREADS=8`` in a fresh clone whose ``build`` linked to an
+empty folder, on the machine of run r15.
+
+First rebuild, cb29c1a
+----------------------
+
+The bank's whole run of release 1.0 went beside the cluster's flow and the
+cluster's run, and the cluster's run started before the bank's had ended.
+The cluster's run reads the bank's own run for its check of levels and for
+the partitions' power, so it ended in SIGNOFF FAIL::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail embc_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 24.374, recorded as 354.43 (within 7.09)
+
+Every other check of that run passed with the recorded figures (setup
++24.206 ps, hold +6.792 ps, 500 rows per 1,000 cycles), and the bank's run
+ended in SIGNOFF PASS with 17 of 17 figures equal. The rebuild was stopped
+there. Commit 58dd9ef waits for each bank run before the run of its
+cluster starts, and puts the own checks of releases 1.0 and 1.1 beside the
+next cluster run instead.
+
+Second rebuild, 58dd9ef
+-----------------------
+
+Started at 05:49 UTC; its record follows when it ends.
+
+Landing checks
+--------------
+
+``.ci/run`` in a fresh clone of e27dec6 with an empty HOME, at nice 5
+beside the first rebuild: 10 passed, 0 failed, in 1,066 s (aim 20
+minutes). The ECO's function checks took 1,064 s of it, the bank's 651 s,
+release 1.0's cluster 331 s, and ``test-floorplan-bad`` with its new
+``spare_clock`` case 113 s::
+
+    test-floorplan-bad: embc_bank spare_clock failed at scan_chains: 16 chains traced, 7118 of 7119 scan flops on them; spare_0_sdff0 is on no chain and is no listed spare: CLK on clk, not spare_0_tie
+    10 passed, 0 failed
