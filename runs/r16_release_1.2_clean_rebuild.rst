@@ -28,7 +28,46 @@ next cluster run instead.
 Second rebuild, 58dd9ef
 -----------------------
 
-Started at 05:49 UTC; its record follows when it ends.
+Started at 05:49 UTC. By 08:15 UTC it had rebuilt every level of the three
+releases and ended five of the six whole runs, each in SIGNOFF PASS with
+its recorded figures equal (the record check passed in each)::
+
+    SIGNOFF PASS embc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS embc_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS embc_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS embc_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both start checks of release 1.2 passed on the rebuilt starts, and the
+stages placed the same 34 and 59 islands (476 and 826 cells) and routed
+them with no violation. Every final DEF and the spare levels' netlists are
+byte-equal to the working tree's of run r15:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - File
+     - SHA-256 (first 12), both trees
+   * - ``embc_bank/final/embc_bank.def``
+     - ad5fa58e2b0c
+   * - ``embc_cluster/final/embc_cluster.def``
+     - 2b47263955c6
+   * - ``embc_cluster_eco/final/embc_cluster.def``
+     - d52a75d055c5
+   * - ``embc_bank_spares/final/embc_bank.def``
+     - fcf16a62ffc2
+   * - ``embc_cluster_spares/final/embc_cluster.def``
+     - d42b300d79c1
+   * - ``embc_bank_spares/final/embc_bank.v``
+     - a36996adfe08
+   * - ``embc_cluster_spares/final/embc_cluster.v``
+     - 92b4eea6b833
+
+Release 1.0's own checks, beside release 1.1's run, ended with no failure
+(rules, SLVT, skew, flat timing, rail, four-state, scan shift with its cut
+chain, floorplan targets). At the time of this record the top's spare run,
+release 1.1's own checks beside it, the hand-off and release 1.2's own
+checks had not ended.
 
 Landing checks
 --------------
