@@ -29,7 +29,7 @@ Second rebuild, 58dd9ef
 -----------------------
 
 Started at 05:49 UTC. By 08:15 UTC it had rebuilt every level of the three
-releases and ended five of the six whole runs, each in SIGNOFF PASS with
+releases and ended four of the five whole runs, each in SIGNOFF PASS with
 its recorded figures equal (the record check passed in each)::
 
     SIGNOFF PASS embc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
