@@ -551,8 +551,9 @@ exposure. The rows below are the faults found.
        1.0 and 1.1 and gains two whole runs.
      - low
      - About four hours at 12 cores from a clean checkout, with the bank's
-       runs beside the cluster's.
-     - the clean rebuild of release 1.2
+       runs beside the cluster's. Not met: the clean rebuild of 58dd9ef
+       took 325 minutes (run r16).
+     - the clean rebuild of release 1.2 (run r16)
 
 Runs made
 ---------

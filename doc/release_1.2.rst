@@ -128,8 +128,11 @@ What was run
        scripts' spare rule.
    * - ``make signoff`` from a fresh clone into an empty build folder,
        then ``make handoff``
-     - Started from a fresh clone of 58dd9ef; not ended when this note was
-       written.
+     - From a fresh clone of 58dd9ef (run r16), 325 min: SIGNOFF PASS in
+       all five whole runs with every recorded figure equal, final DEFs
+       byte-equal to r15's, own checks of 1.0 and 1.1 passing, and one
+       failure, the listed spare reach at the top. ``make handoff``: 94
+       files, no miss.
 
 Allowed items and exceptions
 ----------------------------

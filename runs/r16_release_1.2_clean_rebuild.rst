@@ -69,6 +69,101 @@ chain, floorplan targets). At the time of this record the top's spare run,
 release 1.1's own checks beside it, the hand-off and release 1.2's own
 checks had not ended.
 
+The machine stopped at about 08:30 UTC, while the top's spare run was in
+its checks, and every run ended with it. This rebuild left no verdict for
+the top's spare run, release 1.1's own checks, the hand-off or release
+1.2's own checks.
+
+Third rebuild, 58dd9ef
+----------------------
+
+A fresh clone of 58dd9ef into an empty build folder, on a machine that
+came up with an empty cache, started at 09:38 UTC. It rebuilt every level
+of the three releases and ended all five whole runs in SIGNOFF PASS, each
+with its recorded figures equal (the record check passed in each)::
+
+    SIGNOFF PASS embc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS embc_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS embc_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS embc_cluster_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS embc_cluster_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+Main figures of the five runs, each equal to the README's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Power TT (mW)
+     - Synth cells
+     - Cell area (um²)
+   * - ``embc_bank``
+     - +69.7
+     - +9.0
+     - 82.51
+     - 23,187
+     - 4,613
+   * - ``embc_bank_spares``
+     - +69.7
+     - +8.6
+     - 82.51
+     - 23,187
+     - 4,675.5
+   * - ``embc_cluster``
+     - +24.2
+     - +6.8
+     - 354.42
+     - 43,706
+     - 10,585
+   * - ``embc_cluster_eco``
+     - +24.2
+     - +6.8
+     - 354.43
+     - 43,726
+     - 10,587
+   * - ``embc_cluster_spares``
+     - +24.2
+     - +6.8
+     - 354.43
+     - 43,726
+     - 10,695
+
+The last files of the whole runs are dated 10:32 (bank), 11:24 (bank
+spares), 11:47 (cluster), 13:00 (ECO) and 14:18 UTC (cluster spares).
+``make signoff`` took 325 min in all (user 2,069 min), against the
+plan's "about four hours" at 12 cores (review row P4), which this rebuild
+missed. The second rebuild of the same commit had ended four of the runs
+in 2 h 26 min; the stages and runs are the same, and the cause of the
+slower run on this machine was not looked into.
+
+Every final DEF and the spare levels' netlists are again byte-equal to
+the table above. Release 1.0's and 1.1's own checks, beside the next
+cluster run, ended with no failure. ``make signoff`` then ended with one
+failure, the listed one: release 1.2's spare check at the top
+(``signoff/pending``, ``spares-reach-embc_cluster``)::
+
+    spares embc_bank: PASS, 34 islands, 476 cells added (1.61%), farthest cell 19.831 um
+    spares embc_cluster: FAIL (reach: 1957 cells beyond 20 um); 59 islands, 826 cells added (1.14%), farthest cell 28.319 um
+    signoff: FAIL: spares-checks
+
+Every other own check of release 1.2 passed with r15's figures: rules at
+both levels, SLVT, clock skew 75.9 ps SS and 40.3 ps FF, flat timing,
+four-state, scan shift, floorplan and scan targets with 68 and 118 spare
+flops accepted off the chains, and the failing cases (start DEF changed,
+island removed, unreadable input, spare flop clocked from a leaf net), each
+failing as expected.
+
+``make handoff THREADS=8`` after it took 12.5 min and ended with::
+
+    manifest: 94 files, commit 58dd9ef2dfa6 (clean), 0 misses
+
+So the verdicts and main figures of the README's release 1.2 column, and of
+releases 1.0 and 1.1, were reproduced from 58dd9ef by make alone; the one
+open item is the top's spare reach, as listed.
+
 Landing checks
 --------------
 

@@ -223,9 +223,9 @@ means the stage was not reached.
      - 58dd9ef
      - all five
      - make signoff and make handoff from a fresh clone (the first, of cb29c1a, stopped on a bank run that ended after its cluster's started)
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - in progress
+     - +69.7 (bank), +24.2 (top)
+     - 0
+     - +8.6 (bank), +6.8 (top)
+     - 0
+     - 0
+     - all five SIGNOFF PASS, figures equal; only failure the listed top reach; handoff 94 files, 0 misses; 325 min

@@ -24,9 +24,12 @@ the exact spare count as a goal (run r15, rows in
 top misses the plan's reach of 20 um from every cell to an island: 1,957
 of its cells in full rows of the spine lie farther, up to 28.3 um
 ([signoff/pending](signoff/pending)). A `make signoff` from a fresh clone
-of 58dd9ef into an empty build folder, which rebuilds and signs off all
-three releases, has not ended yet; until its record is here, release 1.2's
-figures rest on the working tree's runs of r15. The release note is
+of 58dd9ef into an empty build folder rebuilt and signed off all three
+releases: all five whole runs ended in SIGNOFF PASS with every recorded
+figure equal, every final DEF was byte-equal to the working tree's, and its
+only failure was the listed reach of the top's spare check; `make handoff`
+after it wrote 94 files with no miss (run r16). It took 325 minutes, over
+the plan's aim of about four hours. The release note is
 [doc/release_1.2.rst](doc/release_1.2.rst).
 
 **Release 1.1** is commit a70cd2a and stays signed off. It adds the halving-done interrupt
