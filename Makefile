@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/embc_cluster/stages.mk
 include flow/embc_cluster_eco/stages.mk
 include flow/spares/stages.mk
+include flow/embc_cluster_metal/stages.mk
 include tests/tests.mk
 include tools/scanshift.mk
 include tools/fourstate.mk
