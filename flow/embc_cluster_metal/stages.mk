@@ -149,3 +149,13 @@ $(METAL_FINAL)/embc_cluster.def: $(METAL_RESULTS)/6_1_fill.odb spares-bank-views
 	else \
 	  echo "metal-final: kept, its inputs are unchanged"; \
 	fi
+
+# Pictures of release 1.3's routed cluster and of its change, for the run
+# records
+.PHONY: run-pictures-metal
+run-pictures-metal: metal-final
+	LEVEL=embc_cluster DEF=$(METAL_FINAL)/embc_cluster.def LEFS="$(SPARES_CLUSTER_LEFS)" IMAGE_RESOLUTION=0.4 \
+	  IMAGE=runs/images/embc_cluster_1.3_routed.png $(call picture,flow/common/save_image.tcl)
+	DEF=$(METAL_FINAL)/embc_cluster.def LEFS="$(SPARES_CLUSTER_LEFS)" ROUTE_LIST=$(METAL_WORK)/route_nets.txt \
+	  USED_LIST=metal/used_spares.txt IMAGE_RESOLUTION=0.08 \
+	  IMAGE=runs/images/embc_cluster_1.3_change.png $(call picture,flow/embc_cluster_metal/change_image.tcl)
