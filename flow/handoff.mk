@@ -1,4 +1,4 @@
-# Hand-off views of both levels, releases 1.0, 1.1 and 1.2
+# Hand-off views of both levels, releases 1.0 to 1.3
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
@@ -13,9 +13,11 @@ HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # own name. The bank is unchanged in release 1.1, so its views serve both
 # releases. Release 1.1's cluster comes from the ECO's build and sign-off run.
 # Release 1.2 adds spare cells to both levels, and its cluster is built and
-# timed with the bank views of release 1.2.
-HANDOFF_VIEWS = embc_bank embc_cluster embc_cluster_1.1 embc_bank_1.2 embc_cluster_1.2
-HANDOFF_CLUSTER_VIEWS = embc_cluster embc_cluster_1.1 embc_cluster_1.2
+# timed with the bank views of release 1.2. Release 1.3 changes the cluster
+# alone, in metal, and keeps bank 1.2.
+HANDOFF_RELEASES = 1.0 1.1 1.2 1.3
+HANDOFF_VIEWS = embc_bank embc_cluster embc_cluster_1.1 embc_bank_1.2 embc_cluster_1.2 embc_cluster_1.3
+HANDOFF_CLUSTER_VIEWS = embc_cluster embc_cluster_1.1 embc_cluster_1.2 embc_cluster_1.3
 HANDOFF_SIGNOFF_embc_bank ?= $(BUILD)/signoff/embc_bank
 HANDOFF_SIGNOFF_embc_cluster ?= $(BUILD)/signoff/embc_cluster
 HANDOFF_SIGNOFF_embc_cluster_1.1 ?= $(BUILD)/signoff/embc_cluster_eco
@@ -34,6 +36,12 @@ HANDOFF_BUILD_embc_cluster_1.2 = $(BUILD)/embc_cluster_spares
 HANDOFF_CONFIG_embc_cluster_1.2 = signoff/embc_cluster_spares.toml
 HANDOFF_RELEASE_embc_cluster_1.2 = 1.2
 HANDOFF_BANK_VIEWS_embc_cluster_1.2 = $(BUILD)/embc_bank_spares/views
+HANDOFF_SIGNOFF_embc_cluster_1.3 ?= $(BUILD)/signoff/embc_cluster_metal
+HANDOFF_DESIGN_embc_cluster_1.3 = embc_cluster
+HANDOFF_BUILD_embc_cluster_1.3 = $(BUILD)/embc_cluster_metal
+HANDOFF_CONFIG_embc_cluster_1.3 = signoff/embc_cluster_metal.toml
+HANDOFF_RELEASE_embc_cluster_1.3 = 1.3
+HANDOFF_BANK_VIEWS_embc_cluster_1.3 = $(BUILD)/embc_bank_spares/views
 
 # Files of each view
 handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
@@ -64,13 +72,14 @@ handoff_unmatched = if grep -qE $(HANDOFF_UNMATCHED) $(1); then \
   note "$(2): constraints of the $(3) match nothing in the layout (warnings: $$(grep -cE $(HANDOFF_UNMATCHED) $(1)), first: $$(grep -m1 -E $(HANDOFF_UNMATCHED) $(1) | cut -d' ' -f3-))"; fi;
 
 .PHONY: handoff-views handoff-gds handoff-abstract handoff-abstract-compare handoff-models handoff-files handoff-pins
-.PHONY: handoff-rules handoff-scan handoff-spares handoff-manifest handoff-compare-1.2
-.PHONY: handoff-record handoff-record-1.0 handoff-record-1.1 handoff-record-1.2 handoff-fail-cases
+.PHONY: handoff-rules handoff-scan handoff-spares handoff-committed handoff-manifest handoff-compare-1.2
+.PHONY: handoff-record $(addprefix handoff-record-,$(HANDOFF_RELEASES)) $(addprefix handoff-tables-,$(HANDOFF_RELEASES))
+.PHONY: handoff-fail-cases
 
 # Every view from the present build outputs
 # Nothing is rebuilt here. Each step runs even after an earlier one fails, so
 # that one call shows every miss, and the target fails at its end.
-HANDOFF_STEPS = gds abstract models files pins rules scan spares
+HANDOFF_STEPS = gds abstract models files pins rules scan spares committed
 handoff-views:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_REPORTS) $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(view))
@@ -126,19 +135,31 @@ handoff-abstract-%:
 	grep -E '^(lef_kept_tracks|  )' $$report; \
 	exit $$status
 
-# Release 1.1's abstract against release 1.0's
-# The ECO keeps the outline, ports and pins, so the two should be equal. Any
-# difference is written out for the chip's integration, and is no miss.
+# Each cluster abstract against that of the release it follows
+# Releases 1.1 and 1.3 keep the outline, ports and pins, so each abstract
+# should equal the one before it. The pins are also compared by name, since
+# the same pins can be written in another order. Any difference is printed
+# and written out for the chip's integration, and is no miss; a missing
+# abstract is one.
+HANDOFF_ABSTRACT_PAIRS = 1.0:embc_cluster:1.1:embc_cluster_1.1 1.2:embc_cluster_1.2:1.3:embc_cluster_1.3
 handoff-abstract-compare:
-	@old=$(HANDOFF)/embc_cluster/embc_cluster.lef; new=$(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1.lef; \
-	report=$(HANDOFF_REPORTS)/abstract_1.0_1.1.txt; \
-	if [ ! -f $$old ] || [ ! -f $$new ]; then echo "handoff: no abstract of both releases to compare"; exit 1; fi; \
-	{ echo "Cluster abstract of release 1.1 against release 1.0"; \
-	  echo "1.0: $$(sha256sum < $$old | cut -d' ' -f1) embc_cluster/embc_cluster.lef"; \
-	  echo "1.1: $$(sha256sum < $$new | cut -d' ' -f1) embc_cluster_1.1/embc_cluster_1.1.lef"; \
-	  if cmp -s $$old $$new; then echo "abstracts: equal"; \
-	  else echo "abstracts: differ in $$(diff $$old $$new | grep -c '^[<>]') lines"; diff $$old $$new | head -200; fi; } > $$report; \
-	grep -E '^abstracts:' $$report | sed 's/^/handoff: /'
+	@status=0; \
+	for pair in $(HANDOFF_ABSTRACT_PAIRS); do \
+	  IFS=: read old_release old_view new_release new_view <<< "$$pair"; \
+	  old=$(HANDOFF)/$$old_view/$$old_view.lef; new=$(HANDOFF)/$$new_view/$$new_view.lef; \
+	  report=$(HANDOFF_REPORTS)/abstract_$${old_release}_$$new_release.txt; \
+	  if [ ! -f $$old ] || [ ! -f $$new ]; then \
+	    echo "handoff: no abstract of both releases $$old_release and $$new_release to compare"; status=1; continue; \
+	  fi; \
+	  { echo "Cluster abstract of release $$new_release against release $$old_release"; \
+	    echo "$$old_release: $$(sha256sum < $$old | cut -d' ' -f1) $$old_view/$$old_view.lef"; \
+	    echo "$$new_release: $$(sha256sum < $$new | cut -d' ' -f1) $$new_view/$$new_view.lef"; \
+	    tclsh flow/handoff/abstract_compare.tcl $$old $$new || status=1; \
+	    cmp -s $$old $$new || diff $$old $$new | head -200; } > $$report; \
+	  grep -E '^abstract' $$report | sed "s/^abstracts:/handoff: cluster abstract of release $$new_release against $$old_release:/"; \
+	  if grep -q '^abstracts: differ' $$report; then sed -n '5,44s/^/handoff:   /p' $$report; fi; \
+	done; \
+	exit $$status
 
 # Release 1.2's views against those they follow
 # The bank's abstract and timing views of release 1.2 are compared with
@@ -288,6 +309,7 @@ handoff-pins:
 HANDOFF_RULES_1.0 = embc_bank embc_cluster
 HANDOFF_RULES_1.1 = embc_bank embc_cluster_1.1
 HANDOFF_RULES_1.2 = embc_bank_1.2 embc_cluster_1.2
+HANDOFF_RULES_1.3 = embc_bank_1.2 embc_cluster_1.3
 handoff_rules_lefs = $(patsubst $(BUILD)/embc_bank/views/%,$(call handoff_bank_views,$(1))/%,$(CHECKS_LEFS_$(call handoff_design,$(1))))
 handoff-rules:
 	@$(HANDOFF_SHELL) \
@@ -305,15 +327,20 @@ handoff-rules:
 	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.2.txt \
 	  $(foreach view,$(HANDOFF_RULES_1.2),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
 	  || note "the rules report of release 1.2 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.2.txt"; \
+	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.3.txt \
+	  $(foreach view,$(HANDOFF_RULES_1.3),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
+	  || note "the rules report of release 1.3 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.3.txt"; \
 	exit $$status
 
 # Scan chains of each view, the bank's first for the clusters' lists
-# Release 1.2's cluster reads the bank of its own release.
+# Release 1.2's cluster reads the bank of its own release, as does 1.3's.
 HANDOFF_SCAN_LIBS_embc_bank = $(CHECKS_LIBS_slow)
 HANDOFF_SCAN_LIBS_embc_cluster = $(CHECKS_LIBS_slow) $(BUILD)/embc_bank/views/embc_bank_slow.lib
 HANDOFF_SCAN_BLOCKS_embc_cluster = embc_bank $(HANDOFF)/embc_bank/embc_bank_scan_chains.csv
 HANDOFF_SCAN_LIBS_embc_cluster_1.2 = $(CHECKS_LIBS_slow) $(call handoff_bank_views,embc_cluster_1.2)/embc_bank_slow.lib
 HANDOFF_SCAN_BLOCKS_embc_cluster_1.2 = embc_bank $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_scan_chains.csv
+HANDOFF_SCAN_LIBS_embc_cluster_1.3 = $(HANDOFF_SCAN_LIBS_embc_cluster_1.2)
+HANDOFF_SCAN_BLOCKS_embc_cluster_1.3 = $(HANDOFF_SCAN_BLOCKS_embc_cluster_1.2)
 handoff_scan_setting = $(or $(HANDOFF_SCAN_$(1)_$(2)),$(HANDOFF_SCAN_$(1)_$(call handoff_design,$(2))))
 handoff-scan:
 	@$(HANDOFF_SHELL) \
@@ -328,21 +355,65 @@ handoff-scan:
 	  grep -E '^(scan_chains|  fault)' $(HANDOFF_WORK)/$(view)_scan_chains.log;) \
 	exit $$status
 
-# Spare cells of each release 1.2 view, with the clock leaves near them
-HANDOFF_SPARE_VIEWS = embc_bank_1.2 embc_cluster_1.2
+# Spare cells of each view from release 1.2 on, with the clock leaves near them
+# Release 1.3 places no island of its own, so its table is checked against
+# release 1.2's island plan, and marks the spares that its change wired
+# into the logic.
+HANDOFF_SPARE_VIEWS = embc_bank_1.2 embc_cluster_1.2 embc_cluster_1.3
+HANDOFF_ISLANDS_embc_cluster_1.3 = $(BUILD)/embc_cluster_spares/islands/islands.txt
+HANDOFF_USED_embc_cluster_1.3 = metal/used_spares.txt
+handoff_islands = $(or $(HANDOFF_ISLANDS_$(1)),$(call handoff_build,$(1))/islands/islands.txt)
 HANDOFF_CLOCKS_embc_bank = clk
 HANDOFF_CLOCKS_embc_cluster = core_clk fab_clk
 handoff-spares:
 	@$(HANDOFF_SHELL) \
 	$(foreach view,$(HANDOFF_SPARE_VIEWS),\
 	  VIEW=$(view) ODB=$(call handoff_odb,$(view)) CLOCK_PORTS="$(HANDOFF_CLOCKS_$(call handoff_design,$(view)))" \
-	    ISLANDS=$(call handoff_build,$(view))/islands/islands.txt \
+	    ISLANDS=$(call handoff_islands,$(view)) USED=$(HANDOFF_USED_$(view)) \
 	    CSV=$(HANDOFF)/$(view)/$(view)_spares.csv LEAVES=$(HANDOFF)/$(view)/$(view)_spare_leaves.csv \
 	    $(call handoff_pnr,flow/handoff/spare_table.tcl) > $(HANDOFF_WORK)/$(view)_spares.log 2>&1 \
 	    && record $(view) $(view)_spares.csv "written from $(call handoff_odb,$(view))" \
 	    && record $(view) $(view)_spare_leaves.csv "written from $(call handoff_odb,$(view))" \
 	    || note "$(view): no spare table, see $(HANDOFF_WORK)/$(view)_spares.log"; \
 	  grep -E '^spare_table' $(HANDOFF_WORK)/$(view)_spares.log;) \
+	exit $$status
+
+# Tables of each release, as committed under doc/generated
+HANDOFF_TABLES_1.0 = embc_cluster/embc_cluster_pins.csv embc_cluster/embc_cluster_scan_chains.csv \
+  embc_bank/embc_bank_scan_chains.csv
+HANDOFF_TABLES_1.1 = embc_cluster_1.1/embc_cluster_1.1_pins.csv embc_cluster_1.1/embc_cluster_1.1_scan_chains.csv
+HANDOFF_TABLES_1.2 = embc_cluster_1.2/embc_cluster_1.2_pins.csv embc_cluster_1.2/embc_cluster_1.2_scan_chains.csv \
+  embc_bank_1.2/embc_bank_1.2_scan_chains.csv \
+  $(foreach view,embc_bank_1.2 embc_cluster_1.2,$(view)/$(view)_spares.csv $(view)/$(view)_spare_leaves.csv)
+HANDOFF_TABLES_1.3 = $(foreach table,pins scan_chains spares spare_leaves,embc_cluster_1.3/embc_cluster_1.3_$(table).csv)
+HANDOFF_COMMITTED ?= doc/generated
+HANDOFF_COMMITTED_REPORT ?= $(HANDOFF_REPORTS)/committed_tables.txt
+
+# Committed tables against those just written
+# A later release must leave the tables of the earlier ones byte-equal, and
+# a release's own tables are committed once its views are final, so any
+# difference or missing table is a miss.
+handoff-committed:
+	@$(HANDOFF_SHELL) \
+	report=$(HANDOFF_COMMITTED_REPORT); \
+	{ echo "Tables in $(HANDOFF_COMMITTED) against those of the hand-off"; \
+	  for entry in $(foreach release,$(HANDOFF_RELEASES),$(addprefix $(release):,$(HANDOFF_TABLES_$(release)))); do \
+	    release=$${entry%%:*}; table=$${entry#*:}; name=$$(basename $$table); \
+	    committed=$(HANDOFF_COMMITTED)/$$name; written=$(HANDOFF)/$$table; \
+	    if [ ! -f $$written ]; then echo "$$name: missing, release $$release wrote no $$table"; \
+	    elif [ ! -f $$committed ]; then echo "$$name: missing, release $$release has no $$committed"; \
+	    elif cmp -s $$committed $$written; then echo "$$name: equal, release $$release"; \
+	    else echo "$$name: differs, release $$release, in $$(diff $$committed $$written | grep -c '^[<>]') lines"; fi; \
+	  done; \
+	  for entry in $(foreach release,$(HANDOFF_RELEASES),$(HANDOFF_TABLES_$(release))); do \
+	    committed=$(HANDOFF_COMMITTED)/$$(basename $$entry); written=$(HANDOFF)/$$entry; \
+	    [ -f $$committed ] && [ -f $$written ] && ! cmp -s $$committed $$written || continue; \
+	    echo; echo "$$committed against $$entry"; diff $$committed $$written | head -40; \
+	  done; } > $$report; \
+	echo "handoff: $$(grep -c ': equal, ' $$report) tables equal to those in $(HANDOFF_COMMITTED)"; \
+	while read -r line; do \
+	  note "committed table $$line"; \
+	done < <(grep -E '^[a-z0-9_.]+: (differs|missing)' $$report); \
 	exit $$status
 
 # Manifest of the views
@@ -352,28 +423,26 @@ handoff-manifest:
 
 # Copy the excerpts into runs/ and the tables into doc/generated/
 # Later releases' go under names of their own, so that release 1.0's stay.
-handoff-record: handoff-record-1.0 handoff-record-1.1 handoff-record-1.2
-handoff-record-1.0:
+handoff-record: $(addprefix handoff-record-,$(HANDOFF_RELEASES))
+$(addprefix handoff-tables-,$(HANDOFF_RELEASES)): handoff-tables-%:
+	mkdir -p doc/generated
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_TABLES_$*)) doc/generated/
+handoff-record-1.0: handoff-tables-1.0
 	cp $(HANDOFF_REPORTS)/timing_model_excerpt.txt runs/handoff_timing_model.txt
 	cp $(HANDOFF_REPORTS)/rules.txt runs/handoff_rules.txt
-	mkdir -p doc/generated
-	cp $(HANDOFF_CLUSTER)/embc_cluster_pins.csv $(HANDOFF_CLUSTER)/embc_cluster_scan_chains.csv doc/generated/
-	cp $(HANDOFF)/embc_bank/embc_bank_scan_chains.csv doc/generated/
-handoff-record-1.1:
+handoff-record-1.1: handoff-tables-1.1
 	cp $(HANDOFF_REPORTS)/timing_model_1.1_excerpt.txt runs/handoff_1.1_timing_model.txt
 	cp $(HANDOFF_REPORTS)/rules_1.1.txt runs/handoff_1.1_rules.txt
-	mkdir -p doc/generated
-	cp $(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1_pins.csv $(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1_scan_chains.csv doc/generated/
-# The comparison keeps its verdicts and checksums; the differing lines stay
-# in the hand-off's report.
-handoff-record-1.2:
+# The comparisons keep their verdicts and checksums; the differing lines
+# stay in the hand-off's reports.
+handoff-record-1.2: handoff-tables-1.2
 	cp $(HANDOFF_REPORTS)/timing_model_1.2_excerpt.txt runs/handoff_1.2_timing_model.txt
 	cp $(HANDOFF_REPORTS)/rules_1.2.txt runs/handoff_1.2_rules.txt
 	sed -e '/^[<>-]/d' -e '/^[0-9][0-9,]*[acd][0-9][0-9,]*$$/d' $(HANDOFF_REPORTS)/compare_1.2.txt > runs/handoff_1.2_compare.txt
-	mkdir -p doc/generated
-	cp $(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2_pins.csv $(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2_scan_chains.csv doc/generated/
-	cp $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_scan_chains.csv doc/generated/
-	$(foreach view,$(HANDOFF_SPARE_VIEWS),cp $(HANDOFF)/$(view)/$(view)_spares.csv $(HANDOFF)/$(view)/$(view)_spare_leaves.csv doc/generated/;)
+handoff-record-1.3: handoff-tables-1.3
+	cp $(HANDOFF_REPORTS)/timing_model_1.3_excerpt.txt runs/handoff_1.3_timing_model.txt
+	cp $(HANDOFF_REPORTS)/rules_1.3.txt runs/handoff_1.3_rules.txt
+	sed -e '/^[<>-]/d' -e '/^[0-9][0-9,]*[acd][0-9][0-9,]*$$/d' $(HANDOFF_REPORTS)/abstract_1.2_1.3.txt > runs/handoff_1.3_compare.txt
 
 # Bad inputs of the hand-off checks
 # Each check runs on an input that breaks it, from the views that
@@ -390,6 +459,8 @@ define handoff_expect
 	  tail -3 $(HANDOFF_CASES)/$(1).log; echo "case $(1): failed, but not as expected"; exit 1; \
 	fi
 endef
+# The last used spare of release 1.3 is left off a copy of the list.
+HANDOFF_CASE_USED = $(firstword $(shell tail -n 1 $(HANDOFF_USED_embc_cluster_1.3)))
 HANDOFF_CASE_LEF = LEVEL=embc_cluster TECH_LEF=$(HANDOFF_TECH_LEF) DEF=$(call handoff_final,embc_cluster).def
 handoff-fail-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/views/embc_bank $(HANDOFF_CASES)/views/work
@@ -423,6 +494,27 @@ handoff-fail-cases:
 	$(call handoff_expect,spare_table_none,no spare cells,\
 	  VIEW=embc_bank ODB=$(call handoff_odb,embc_bank) CLOCK_PORTS=clk \
 	  CSV=$(HANDOFF_CASES)/spares.csv LEAVES=$(HANDOFF_CASES)/spare_leaves.csv $(call handoff_pnr,flow/handoff/spare_table.tcl))
+	@grep -v '^$(HANDOFF_CASE_USED) ' $(HANDOFF_USED_embc_cluster_1.3) > $(HANDOFF_CASES)/used_short.txt
+	$(call handoff_expect,spare_used_unlisted,$(HANDOFF_CASE_USED) drives logic,\
+	  VIEW=embc_cluster_1.3 ODB=$(call handoff_odb,embc_cluster_1.3) CLOCK_PORTS="$(HANDOFF_CLOCKS_embc_cluster)" \
+	  USED=$(HANDOFF_CASES)/used_short.txt CSV=$(HANDOFF_CASES)/used_spares.csv LEAVES=$(HANDOFF_CASES)/used_spare_leaves.csv \
+	  $(call handoff_pnr,flow/handoff/spare_table.tcl))
+	@mkdir -p $(HANDOFF_CASES)/committed && cp $(HANDOFF_COMMITTED)/*.csv $(HANDOFF_CASES)/committed/
+	@sed -i '3s/,inv,/,buf,/' $(HANDOFF_CASES)/committed/embc_cluster_1.2_spares.csv
+	$(call handoff_expect,committed_changed,embc_cluster_1.2_spares.csv: differs,\
+	  $(MAKE) --no-print-directory handoff-committed HANDOFF_COMMITTED=$(HANDOFF_CASES)/committed \
+	    HANDOFF_COMMITTED_REPORT=$(HANDOFF_CASES)/committed_tables.txt HANDOFF_NOTES=$(HANDOFF_CASES)/NOTES)
+	@awk '!moved && $$1 == "RECT" { $$2 += 0.064; moved = 1 } { print }' \
+	  $(HANDOFF)/embc_cluster_1.3/embc_cluster_1.3.lef > $(HANDOFF_CASES)/pin_moved.lef
+	@echo "case abstract_pin_moved: expecting 'abstracts: differ in 1 of'"
+	@tclsh flow/handoff/abstract_compare.tcl $(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2.lef $(HANDOFF_CASES)/pin_moved.lef \
+	  > $(HANDOFF_CASES)/abstract_pin_moved.log 2>&1; \
+	cat $(HANDOFF_CASES)/abstract_pin_moved.log; \
+	if grep -q '^abstracts: differ in 1 of' $(HANDOFF_CASES)/abstract_pin_moved.log; then \
+	  echo "case abstract_pin_moved: told apart as expected"; \
+	else \
+	  echo "case abstract_pin_moved: not told apart"; exit 1; \
+	fi
 	@sed '/^rule padding:/,$$d' $(HANDOFF)/embc_bank/embc_bank_rules.txt > $(HANDOFF_CASES)/embc_bank_rules_cut.txt
 	$(call handoff_expect,rules_cut,embc_bank: no verdict for padding,\
 	  tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_CASES)/rules.txt embc_bank=$(HANDOFF_CASES)/embc_bank_rules_cut.txt)

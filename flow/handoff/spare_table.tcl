@@ -23,6 +23,58 @@ if {[catch {
   }
   if {![dict size $islands]} { error "no spare cells (spare_*) in $::env(ODB)" }
 
+  # Read the used spares, where given: name, function, island and kind
+  set used_path [expr {[info exists ::env(USED)] ? $::env(USED) : ""}]
+  set used {}
+  if {$used_path ne ""} {
+    if {![file readable $used_path]} { error "cannot read $used_path" }
+    set file [open $used_path]
+    foreach line [split [read $file] \n] {
+      if {$line eq "" || [string match #* $line]} { continue }
+      if {[llength $line] != 4} { error "cannot read '$line' in $used_path" }
+      lassign $line name function island kind
+      if {![regexp $cell_pattern $name -> name_island name_kind] || $name_island ne $island || $name_kind ne $kind} {
+        error "$name is listed in $used_path as a $kind of island $island"
+      }
+      if {[dict exists $used $name]} { error "$name is listed twice in $used_path" }
+      dict set used $name $function
+    }
+    close $file
+  }
+
+  # Check that exactly the listed spares drive logic
+  # A used spare's output drives at least one pin; every other spare's
+  # output drives nothing. The tie cells drive their islands' inputs.
+  proc drives {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} { continue }
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 1 }
+    }
+    return 0
+  }
+  if {$used_path ne ""} {
+    set faults {}
+    set found {}
+    dict for {island entries} $islands {
+      foreach entry $entries {
+        lassign $entry inst kind
+        if {$kind eq "tielo"} { continue }
+        set name [$inst getName]
+        set listed [dict exists $used $name]
+        set driving [drives $inst]
+        if {$listed} { dict set found $name 1 }
+        if {$listed && !$driving} { lappend faults "$name is listed as used, but its output drives nothing" }
+        if {!$listed && $driving} { lappend faults "$name drives logic, but is not listed in $used_path" }
+      }
+    }
+    foreach name [dict keys $used] {
+      if {![dict exists $found $name]} { lappend faults "$name of $used_path is no spare of the layout" }
+    }
+    if {[llength $faults]} { error [join $faults "; "] }
+    puts "spare_table: $view [dict size $used] spares of $used_path drive logic, and no other spare does"
+  }
+
   # Find each island's centre, the centre of its cells' box
   set centres {}
   foreach island [lsort -integer [dict keys $islands]] {
@@ -79,6 +131,7 @@ if {[catch {
   set skipped {}
   set memory_leaves 0
   set reached 0
+  set used_flops 0
   foreach port $clock_ports {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no clock port $port" }
@@ -108,7 +161,7 @@ if {[catch {
           if {$next ne ""} { lappend queue [list $next [$inst getName]] }
         } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name] && $pin eq "CLK"} {
           lappend registers $inst
-          incr reached
+          if {[string match spare_* [$inst getName]]} { incr used_flops } else { incr reached }
         } else {
           error "clock net [$net getName] of $port reaches [$inst getName]/$pin ($master_name), neither a buffer, clock gate nor register"
         }
@@ -141,6 +194,7 @@ if {[catch {
     if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr register_count }
   }
   puts "spare_table: $view $reached of $register_count registers (spares aside) reached from $clock_ports"
+  if {$used_flops} { puts "spare_table: $view $used_flops used spare flops on leaf clock nets" }
   puts "spare_table: $view $memory_leaves memory or partition leaf nets and [llength $skipped] leaf nets shared with one left out"
 
   # Find each island's candidate leaves
@@ -186,8 +240,14 @@ if {[catch {
   # Write the spare cells, one row each
   proc um {value} { return [format %.3f [expr {$value / $::dbu}]] }
   set file [open $::env(CSV) w]
-  puts $file "# $view spare cells, written by flow/handoff/spare_table.tcl from [file tail $::env(ODB)]; names and placed corners as in the DEF"
-  puts $file "island,cell,kind,master,x_um,y_um,centre_x_um,centre_y_um,free_running_leaves"
+  if {$used_path eq ""} {
+    puts $file "# $view spare cells, written by flow/handoff/spare_table.tcl from [file tail $::env(ODB)]; names and placed corners as in the DEF"
+    puts $file "island,cell,kind,master,x_um,y_um,centre_x_um,centre_y_um,free_running_leaves"
+  } else {
+    puts $file "# $view spare cells, written by flow/handoff/spare_table.tcl from [file tail $::env(ODB)]; names and placed corners as in the DEF;\
+      used cells and their functions from $used_path"
+    puts $file "island,cell,kind,master,x_um,y_um,centre_x_um,centre_y_um,free_running_leaves,status,function"
+  }
   set cells 0
   foreach island [lsort -integer [dict keys $islands]] {
     lassign [dict get $centres $island] cx cy
@@ -199,8 +259,16 @@ if {[catch {
     foreach entry [concat {*}[lmap kind $kinds { lsearch -all -inline -index 1 $entries $kind }]] {
       lassign $entry inst kind
       set box [$inst getBBox]
-      puts $file [join [list $island [$inst getName] $kind [[$inst getMaster] getName] \
-        [um [$box xMin]] [um [$box yMin]] [um $cx] [um $cy] [join $free " "]] ,]
+      set row [list $island [$inst getName] $kind [[$inst getMaster] getName] \
+        [um [$box xMin]] [um [$box yMin]] [um $cx] [um $cy] [join $free " "]]
+      if {$used_path ne ""} {
+        if {[dict exists $used [$inst getName]]} {
+          lappend row used [dict get $used [$inst getName]]
+        } else {
+          lappend row tied ""
+        }
+      }
+      puts $file [join $row ,]
       incr cells
     }
   }
