@@ -287,25 +287,42 @@ proc clock_root {net} {
 }
 
 # Flops of the scan chain through a flop, counted both ways
-# A link is a flop's QN net that reaches the next flop's SI.
+# A link runs from a flop's QN to the next flop's SI, through any buffers
+# or inverters that hold repair put on it.
+proc link_driver {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [$driver findITerm SI] ne "NULL"} { return $driver }
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return {} }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc link_load {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set through {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+      if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set through [$iterm getInst] }
+    }
+    if {$through eq ""} { return {} }
+    set net [[$through findITerm Y] getNet]
+  }
+  return {}
+}
+
 proc chain_flops {inst} {
   set count 1
   set here $inst
-  while 1 {
-    set driver {}
-    set net [[$here findITerm SI] getNet]
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || [$driver findITerm SI] eq "NULL"} { break }
+  while {[set previous [link_driver [[$here findITerm SI] getNet]]] ne ""} {
     incr count
-    set here $driver
+    set here $previous
   }
   set here $inst
-  while 1 {
-    set next {}
-    foreach iterm [[[$here findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-    }
-    if {$next eq ""} { break }
+  while {[set next [link_load [[$here findITerm QN] getNet]]] ne ""} {
     incr count
     set here $next
   }
