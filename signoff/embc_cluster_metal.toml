@@ -199,3 +199,24 @@ reason = "the AHB side answers every unlisted address with ERROR and starts no c
 module = "embc_regs_core"
 text = ["end else if (!req_synced) begin"]
 reason = "the request is still up after the three settle cycles only after a core reset shorter than the specified four core cycles"
+
+# Deliberate bugs in the window-done interrupt, each caught by the bench
+[[fault]]
+patch = "tests/cases/faults/window_done_set_closed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/window_done_clear_any_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/window_done_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/window_done_read_bit3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/window_done_enable_reads_status.patch"
+fails = "bench"
