@@ -61,6 +61,22 @@ embc_cluster_eco,setup_slack_ns,0.024211
 embc_cluster_eco,synth_cells,43726
 embc_cluster_eco,timed_endpoints,58723
 embc_cluster_eco,wire_length_um,560478
+embc_cluster_metal,bench_rows_per_kcycle,500
+embc_cluster_metal,bench_rows_per_kcycle_bagwise,498
+embc_cluster_metal,bench_sum_cycles_lost,0
+embc_cluster_metal,cell_area_um2,10695.4
+embc_cluster_metal,core_area_um2,94915.9
+embc_cluster_metal,die_area_um2,99460.6
+embc_cluster_metal,excepted_endpoints,1664
+embc_cluster_metal,exceptions,18
+embc_cluster_metal,hold_slack_ns,0.006774
+embc_cluster_metal,max_delays_ns,13.75
+embc_cluster_metal,period_ns,1.25
+embc_cluster_metal,power_mw,354.431
+embc_cluster_metal,setup_slack_ns,0.024186
+embc_cluster_metal,synth_cells,43769
+embc_cluster_metal,timed_endpoints,58735
+embc_cluster_metal,wire_length_um,561707
 embc_cluster_spares,bench_rows_per_kcycle,500
 embc_cluster_spares,bench_rows_per_kcycle_bagwise,498
 embc_cluster_spares,bench_sum_cycles_lost,0
