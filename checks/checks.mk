@@ -83,9 +83,10 @@ checks-slvt-%:
 CHECKS_BANK_SIGNED = $(wildcard $(CHECKS_SIGNOFF_BANK)/layout/final.v)
 CHECKS_CLUSTER_SIGNED = $(wildcard $(CHECKS_SIGNOFF_CLUSTER)/layout/final.v)
 CHECKS_CLUSTER_ROUTED = $(wildcard $(CHECKS_CLUSTER_BUILD)/final/embc_cluster.v)
-CHECKS_BANK_NETLIST = $(if $(CHECKS_BANK_SIGNED),$(CHECKS_BANK_SIGNED),$(BUILD)/embc_bank/final/embc_bank.v)
+CHECKS_BANK_BUILD = $(BUILD)/embc_bank
+CHECKS_BANK_NETLIST = $(if $(CHECKS_BANK_SIGNED),$(CHECKS_BANK_SIGNED),$(CHECKS_BANK_BUILD)/final/embc_bank.v)
 CHECKS_BANK_SPEF = $(strip $(if $(CHECKS_BANK_SIGNED),$(CHECKS_SIGNOFF_BANK)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
-  $(BUILD)/embc_bank/results/asap7/embc_bank/base/6_final.spef))
+  $(CHECKS_BANK_BUILD)/results/asap7/embc_bank/base/6_final.spef))
 CHECKS_CLUSTER_NETLIST = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_CLUSTER_SIGNED),\
   $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_ROUTED),$(CHECKS_BUILD)/placed/embc_cluster.v)))
 CHECKS_CLUSTER_SPEF = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_SIGNOFF_CLUSTER)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
@@ -277,7 +278,7 @@ checks-1.2:
 	  CHECKS_BUILD=$(CHECKS_SPARES_OWN_BUILD) CHECKS_LEVELS="embc_bank embc_cluster" \
 	  CHECKS_DEF_embc_bank=$(CHECKS_SPARES_DEF_bank) CHECKS_LEFS_embc_cluster="$(CHECKS_SPARES_LEFS_cluster)" \
 	  CHECKS_CLUSTER_BUILD=$(BUILD)/embc_cluster_spares CHECKS_SIGNOFF_CLUSTER=$(BUILD)/signoff/embc_cluster_spares \
-	  CHECKS_SIGNOFF_BANK=$(BUILD)/signoff/embc_bank_spares
+	  CHECKS_BANK_BUILD=$(BUILD)/embc_bank_spares CHECKS_SIGNOFF_BANK=$(BUILD)/signoff/embc_bank_spares
 
 # Own checks of release 1.2, and their bad inputs
 # The RTL of release 1.2 is release 1.1's, so the four-state run is 1.1's.
@@ -293,3 +294,82 @@ spares-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "spares-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "spares-checks: PASS, release 1.2's own checks"
+
+# Every check on release 1.3's cluster
+# Release 1.3 changes only the top's metal, beside release 1.2's bank, so
+# the bank's rules and SLVT share are those of release 1.2 and are not
+# checked again. The flat sessions read bank 1.2's sign-off run, or its
+# flow's netlist and parasitics until that run exists.
+METAL_CHECKS_BUILD = $(BUILD)/checks-1.3
+CHECKS_METAL_CLUSTER_BUILD = $(BUILD)/embc_cluster_metal
+CHECKS_SIGNOFF_CLUSTER_METAL ?= $(BUILD)/signoff/embc_cluster_metal
+CHECKS_SIGNOFF_BANK_SPARES ?= $(BUILD)/signoff/embc_bank_spares
+.PHONY: checks-1.3 checks-spares-metal checks-spares-metal-fail-cases metal-paths metal-checks
+checks-1.3:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	  CHECKS_BUILD=$(METAL_CHECKS_BUILD) CHECKS_LEVELS=embc_cluster CHECKS_LEFS_embc_cluster="$(CHECKS_SPARES_LEFS_cluster)" \
+	  CHECKS_CLUSTER_BUILD=$(CHECKS_METAL_CLUSTER_BUILD) CHECKS_SIGNOFF_CLUSTER=$(CHECKS_SIGNOFF_CLUSTER_METAL) \
+	  CHECKS_BANK_BUILD=$(BUILD)/embc_bank_spares CHECKS_SIGNOFF_BANK=$(CHECKS_SIGNOFF_BANK_SPARES)
+
+# Spare islands of release 1.3's cluster
+# The spares that the change wired in are read from their committed list
+# and must be connected, and every other spare must still be tied and open.
+# Reach and count are those of release 1.2, since no cell moved.
+CHECKS_METAL_DEF ?= $(CHECKS_METAL_CLUSTER_BUILD)/final/embc_cluster.def
+CHECKS_METAL_USED ?= metal/used_spares.txt
+checks-spares-metal:
+	mkdir -p $(METAL_CHECKS_BUILD)
+	set -o pipefail; LEVEL=embc_cluster DEF=$(CHECKS_METAL_DEF) LEFS="$(CHECKS_SPARES_LEFS_cluster)" USED_SPARES=$(CHECKS_METAL_USED) \
+	  $(call checks_openroad,checks/spares.tcl) 2>&1 | grep -v '^\[INFO' | tee $(METAL_CHECKS_BUILD)/spares_embc_cluster.log
+
+# The spare check on release 1.3 with a used flop left off the list
+checks-spares-metal-fail-cases: CHECKS_CASES = $(METAL_CHECKS_BUILD)/cases
+checks-spares-metal-fail-cases:
+	@mkdir -p $(CHECKS_CASES)
+	@grep -v '^spare_43_sdff1 ' $(CHECKS_METAL_USED) > $(CHECKS_CASES)/used_spares_short.txt; \
+	if [ $$(wc -l < $(CHECKS_CASES)/used_spares_short.txt) -ne $$(( $$(wc -l < $(CHECKS_METAL_USED)) - 1 )) ]; then \
+	  echo "checks-spares-metal-fail-cases: FAIL the short list could not be written"; exit 1; fi
+	$(call checks_expect_failure,spares_used_unlisted,1,spare_43_sdff1 is connected to the logic but is not in the used list,\
+	  LEVEL=embc_cluster DEF=$(CHECKS_METAL_DEF) LEFS="$(CHECKS_SPARES_LEFS_cluster)" USED_SPARES=$(CHECKS_CASES)/used_spares_short.txt \
+	  $(call checks_openroad,checks/spares.tcl))
+	@echo "checks-spares-metal-fail-cases: the spare check failed on the list without a used spare"
+
+# Slack at release 1.3's new endpoints and on the clock leaves it joined
+# Both releases are read from the same source: their whole sign-off runs'
+# files when every one exists, else the flow's final netlists and
+# parasitics, so that the two are compared alike. The bank is release 1.2's
+# in both.
+METAL_PATHS_BUILD = $(BUILD)/metal-paths
+METAL_PATHS_SIGNED = $(and $(wildcard $(BUILD)/signoff/embc_cluster_spares/layout/final.v),\
+  $(wildcard $(CHECKS_SIGNOFF_CLUSTER_METAL)/layout/final.v),$(wildcard $(CHECKS_SIGNOFF_BANK_SPARES)/layout/final.v))
+METAL_PATHS_SESSIONS = func_slow func_fast shift_fast
+METAL_PATHS_RESULTS = $(foreach release,1.2 1.3,$(foreach session,$(METAL_PATHS_SESSIONS),$(METAL_PATHS_BUILD)/$(release)_$(session).result))
+metal-paths: $(METAL_PATHS_RESULTS)
+	@echo "metal-paths: $(if $(METAL_PATHS_SIGNED),the whole sign-off runs',the flow's final) netlists and parasitics of both releases"
+	tclsh checks/metal_paths.tcl table $(METAL_PATHS_BUILD) $(METAL_PATHS_RESULTS)
+$(METAL_PATHS_BUILD)/1.2_%.result: export RELEASE = 1.2
+$(METAL_PATHS_BUILD)/1.2_%.result: CHECKS_CLUSTER_BUILD = $(BUILD)/embc_cluster_spares
+$(METAL_PATHS_BUILD)/1.2_%.result: CHECKS_SIGNOFF_CLUSTER = $(if $(METAL_PATHS_SIGNED),$(BUILD)/signoff/embc_cluster_spares,$(METAL_PATHS_BUILD)/unsigned)
+$(METAL_PATHS_BUILD)/1.3_%.result: export RELEASE = 1.3
+$(METAL_PATHS_BUILD)/1.3_%.result: CHECKS_CLUSTER_BUILD = $(CHECKS_METAL_CLUSTER_BUILD)
+$(METAL_PATHS_BUILD)/1.3_%.result: CHECKS_SIGNOFF_CLUSTER = $(if $(METAL_PATHS_SIGNED),$(CHECKS_SIGNOFF_CLUSTER_METAL),$(METAL_PATHS_BUILD)/unsigned)
+$(METAL_PATHS_RESULTS): CHECKS_BANK_BUILD = $(BUILD)/embc_bank_spares
+$(METAL_PATHS_RESULTS): CHECKS_SIGNOFF_BANK = $(if $(METAL_PATHS_SIGNED),$(CHECKS_SIGNOFF_BANK_SPARES),$(METAL_PATHS_BUILD)/unsigned)
+metal_paths_field = $(word $(1),$(subst _, ,$(2)))
+$(METAL_PATHS_BUILD)/%.result: checks-force
+	$(call checks_flat_session,checks/metal_paths.tcl,$(call metal_paths_field,2,$*),$(call metal_paths_field,3,$*),\
+	  $(CHECKS_SDC_$(call metal_paths_field,2,$*)),$@)
+	@grep '^metal_paths' $(basename $@).log || true
+
+# Own checks of release 1.3, and their bad inputs
+# Each runs even after an earlier one fails, and the target fails at its end.
+METAL_CHECKS = checks-1.3 checks-spares-metal scanshift-metal scan-chains-metal test-floorplan-metal fourstate-metal \
+  metal-paths metal-start-changed metal-used-check checks-spares-metal-fail-cases
+metal-checks:
+	@failed=""; \
+	for target in $(METAL_CHECKS); do \
+	  echo "metal-checks: $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "metal-checks: PASS, release 1.3's own checks"

@@ -58,6 +58,37 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Read the used spares of a metal-only change
+# Each line names a spare, the function it now serves, its island and its
+# kind. Without USED_SPARES every spare must still be tied and open.
+set used_path [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+set used {}
+if {$used_path ne ""} {
+  if {[catch {
+    set channel [open $used_path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set line_number 0
+    foreach line $lines {
+      incr line_number
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} { continue }
+      if {[llength $line] != 4} { error "line $line_number of $used_path has [llength $line] fields, not 4: $line" }
+      lassign $line name function island kind
+      if {![regexp $cell_pattern $name -> number name_kind] || $number ne $island || $name_kind ne $kind || $kind eq "tielo"} {
+        error "line $line_number of $used_path names no spare of island $island and kind $kind: $line"
+      }
+      if {[dict exists $used $name]} { error "$name is listed twice in $used_path" }
+      dict set used $name $function
+    }
+    if {![dict size $used]} { error "$used_path lists no spare" }
+  } message]} {
+    puts "spares: cannot read the used spares: $message"
+    puts "spares $level: FAIL, the check could not run"
+    exit 2
+  }
+}
+
 if {[catch {
   set block [read_layout]
 } message]} {
@@ -262,6 +293,10 @@ if {[catch {
   set tie_faults {}
   set output_faults {}
   set spare_inputs 0
+  set used_faults {}
+  set used_found {}
+  set used_joined 0
+  set used_tied 0
   dict for {number entries} $islands {
     set tie_name spare_${number}_tie
     set tie [expr {[dict exists $spare_nets $number] ? [dict get $spare_nets $number] : "NULL"}]
@@ -279,18 +314,52 @@ if {[catch {
         }
         continue
       }
+
+      # Check a used spare: every input on a net, none on another island's
+      # tie net, and its output driving the logic
+      if {[dict exists $used [$inst getName]]} {
+        dict set used_found [$inst getName] 1
+        foreach iterm [signal_iterms $inst INPUT] {
+          set net [$iterm getNet]
+          if {$net eq "NULL"} {
+            lappend used_faults "[pin_name $iterm] of used [$inst getName] is on no net"
+          } elseif {[$net getName] eq $tie_name} {
+            incr used_tied
+          } elseif {[regexp $net_pattern [$net getName]]} {
+            lappend used_faults "[pin_name $iterm] of used [$inst getName] is on [$net getName], another island's tie net"
+          } else {
+            incr used_joined
+          }
+        }
+        set loads 0
+        foreach iterm [signal_iterms $inst OUTPUT] {
+          set net [$iterm getNet]
+          if {$net eq "NULL"} { continue }
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {!$loads} { lappend used_faults "[$inst getName] is listed as used, but its output drives nothing" }
+        continue
+      }
+      set connected 0
       foreach iterm [signal_iterms $inst INPUT] {
         incr spare_inputs
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getName] ne $tie_name} {
           lappend tie_faults "[pin_name $iterm] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $tie_name"
+          if {$net ne "NULL"} { set connected 1 }
         }
       }
       foreach iterm [signal_iterms $inst OUTPUT] {
         set net [$iterm getNet]
         if {$net eq "NULL"} { continue }
         set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-        if {$others} { lappend output_faults "[pin_name $iterm] drives [$net getName] with $others other pins" }
+        if {$others} {
+          lappend output_faults "[pin_name $iterm] drives [$net getName] with $others other pins"
+          set connected 1
+        }
+      }
+      if {$used_path ne "" && $connected} {
+        lappend used_faults "[$inst getName] is connected to the logic but is not in the used list"
       }
     }
     if {$tie eq "NULL"} { continue }
@@ -325,6 +394,19 @@ if {[catch {
   set outputs_ok [expr {![llength $output_faults]}]
   puts "spare outputs: [expr {$outputs_ok ? "PASS" : "FAIL"}]"
   if {!$outputs_ok} { lappend failures "outputs: [llength $output_faults] drive a pin" }
+
+  # Check the used spares against their list
+  if {$used_path ne ""} {
+    dict for {name function} $used {
+      if {![dict exists $used_found $name]} { lappend used_faults "$name ($function) is listed as used, but the layout has no such spare" }
+    }
+    puts "spares: [dict size $used] used spares listed in $used_path, [dict size $used_found] found;\
+$used_joined of their inputs joined to the logic, $used_tied left on the tie net; used faults: [llength $used_faults]"
+    report_some used $used_faults
+    set used_ok [expr {![llength $used_faults]}]
+    puts "spare used: [expr {$used_ok ? "PASS" : "FAIL"}]"
+    if {!$used_ok} { lappend failures "used: [llength $used_faults] faults" }
+  }
 
   # Check the names and the numbering
   # Islands count from 0 without a gap, in rows from the south-west: by the
@@ -363,6 +445,7 @@ if {[catch {
 
 set summary [format "%d islands, %d cells added (%.2f%%), farthest cell %s" [dict size $islands] $added $share \
   [distance_text $worst]]
+if {$used_path ne ""} { append summary ", [dict size $used_found] used" }
 if {[llength $failures]} {
   puts "spares $level: FAIL ([join $failures {; }]); $summary"
   exit 1

@@ -246,3 +246,49 @@ spares-scan-fail-cases: floorplan-spares-start
 	  || missed="$$missed scan_shift"; \
 	if [ -n "$$missed" ]; then echo "spares-scan-fail-cases: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "spares-scan-fail-cases: PASS, each scan script failed on the spare flop clocked from a leaf net"
+
+# Floorplan and scan targets of release 1.3
+# Release 1.3 places nothing, so its final DEF stands for the floorplan and
+# the placement, read with the bank abstract of release 1.2. The spare flops
+# that the change wired in are traced on their chain like any other flop.
+.PHONY: test-floorplan-metal scan-chains-metal
+FLOORPLAN_METAL_BUILD = $(BUILD)/floorplan-metal
+FLOORPLAN_METAL_DEF ?= $(BUILD)/embc_cluster_metal/final/embc_cluster.def
+test-floorplan-metal:
+	@mkdir -p $(FLOORPLAN_METAL_BUILD)
+	@echo "test-floorplan: embc_cluster release 1.3 from $(FLOORPLAN_METAL_DEF)"
+	@set -o pipefail; start=$$(date +%s); \
+	if $(call spares_cluster_floorplan_check,$(FLOORPLAN_METAL_DEF),$(FLOORPLAN_METAL_DEF),flow/embc_cluster/config.mk) \
+	  | tee $(FLOORPLAN_METAL_BUILD)/embc_cluster.log; then \
+	  echo "test-floorplan: PASS embc_cluster release 1.3, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_cluster release 1.3, $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# Chain table of release 1.3
+# The table is written from the final netlist with the bank's chains of
+# release 1.2, and each chain is held to 500 flops and compared with its
+# length in release 1.2's committed table.
+SCAN_CHAINS_METAL_BUILD = $(BUILD)/scan-chains-metal
+SCAN_CHAINS_METAL_NETLIST ?= $(BUILD)/embc_cluster_metal/final/embc_cluster.v
+SCAN_CHAINS_METAL_CSV = $(SCAN_CHAINS_METAL_BUILD)/embc_cluster_1.3_scan_chains.csv
+SCAN_CHAINS_1.2_CSV = doc/generated/embc_cluster_1.2_scan_chains.csv
+scan-chains-metal:
+	@mkdir -p $(SCAN_CHAINS_METAL_BUILD)
+	@rm -f $(SCAN_CHAINS_METAL_CSV)
+	@LEVEL=embc_cluster NAME=embc_cluster_1.3 NETLIST=$(SCAN_CHAINS_METAL_NETLIST) \
+	  LIBS="$(CHECKS_LIBS_slow) $(BUILD)/embc_bank_spares/views/embc_bank_slow.lib" \
+	  BLOCK_CHAINS="embc_bank doc/generated/embc_bank_1.2_scan_chains.csv" CSV=$(SCAN_CHAINS_METAL_CSV) \
+	  $(CHECKS_STA) -no_init -no_splash -exit -threads $(CHECKS_THREADS) flow/handoff/scan_chains.tcl \
+	  > $(SCAN_CHAINS_METAL_BUILD)/scan_chains.log 2>&1; status=$$?; \
+	grep -E '^(scan_chains|  fault)' $(SCAN_CHAINS_METAL_BUILD)/scan_chains.log; \
+	[ -s $(SCAN_CHAINS_METAL_CSV) ] || { echo "scan-chains-metal: FAIL no chain table, see $(SCAN_CHAINS_METAL_BUILD)/scan_chains.log"; exit 1; }; \
+	awk -F, 'FNR == 1 { file++ } /^[0-9]/ { if (file == 1) before[$$1] = $$5; else { count++; after[$$1] = $$5 } } \
+	  END { longest = 0; for (chain in after) { if (after[chain] + 0 > longest) longest = after[chain] + 0; \
+	      if (!(chain in before)) { print "scan-chains-metal: chain " chain " is not in release 1.2"; bad = 1 } \
+	      else if (after[chain] != before[chain]) print "scan-chains-metal: chain " chain " has " after[chain] " flops, " before[chain] " in release 1.2" } \
+	    for (chain in before) if (!(chain in after)) { print "scan-chains-metal: chain " chain " of release 1.2 is missing"; bad = 1 } \
+	    print "scan-chains-metal: " count " chains, the longest " longest " flops (at most 500)"; \
+	    exit (bad || longest > 500 || count == 0) }' $(SCAN_CHAINS_1.2_CSV) $(SCAN_CHAINS_METAL_CSV) || status=1; \
+	if [ $$status -eq 0 ]; then echo "scan-chains-metal: PASS $(SCAN_CHAINS_METAL_CSV)"; \
+	else echo "scan-chains-metal: FAIL, see $(SCAN_CHAINS_METAL_BUILD)/scan_chains.log"; exit 1; fi
