@@ -2,7 +2,7 @@
 
 FOURSTATE_SEEDS ?= 1 2 3
 
-.PHONY: fourstate fourstate-eco
+.PHONY: fourstate fourstate-eco fourstate-metal
 fourstate:
 	@for seed in $(FOURSTATE_SEEDS); do \
 	  echo "fourstate: seed $$seed"; \
@@ -14,4 +14,11 @@ fourstate-eco: eco-sources
 	@for seed in $(FOURSTATE_SEEDS); do \
 	  echo "fourstate: release 1.1, seed $$seed"; \
 	  FOURSTATE_DIR=$(BUILD)/fourstate-eco bash tools/fourstate.sh $$seed $(ECO_SOURCES) || exit 1; \
+	done
+
+# Release 1.3: the copy with both patch pairs
+fourstate-metal: metal-sources
+	@for seed in $(FOURSTATE_SEEDS); do \
+	  echo "fourstate: release 1.3, seed $$seed"; \
+	  FOURSTATE_DIR=$(BUILD)/fourstate-metal bash tools/fourstate.sh $$seed $(METAL_SOURCES) || exit 1; \
 	done

@@ -86,3 +86,14 @@ scanshift-spare-clock:
 	else \
 	  echo "case scan shift: exit status $$status, not the expected failure, see $(SCANSHIFT_SPARES_BUILD)/spare_clock.log"; exit 1; \
 	fi
+
+# Release 1.3's cluster, with release 1.2's bank
+# The spare flops that the change wired in are traced on their chain like
+# any other flop, and the rest are accepted as tied spares.
+SCANSHIFT_METAL_BUILD = $(BUILD)/scanshift-metal
+SCANSHIFT_METAL_NETLIST ?= $(BUILD)/embc_cluster_metal/final/embc_cluster.v
+.PHONY: scanshift-metal
+scanshift-metal:
+	@mkdir -p $(SCANSHIFT_METAL_BUILD)
+	@set -o pipefail; $(call scanshift_run,embc_cluster,$(SCANSHIFT_METAL_BUILD)/embc_cluster,$(SCANSHIFT_METAL_NETLIST) $(SCANSHIFT_SPARES_BANK_NETLIST)) \
+	  2>&1 | tee $(SCANSHIFT_METAL_BUILD)/embc_cluster.log
