@@ -555,6 +555,90 @@ exposure. The rows below are the faults found.
        took 325 minutes (run r16).
      - the clean rebuild of release 1.2 (run r16)
 
+WINDOW_DONE in metal alone, release 1.3
+---------------------------------------
+
+After release 1.2 the plan gained release 1.3, a third interrupt source for
+the end of a measurement window, made in metal alone on release 1.2's
+spares. The plan, the RTL with ECO 1's patch, the spare tables, the run
+records of release 1.2 and the sign-off command's help were read, with
+nothing run. No fault was found in the interrupt's behaviour: counting
+down, a write of 0, a non-zero write, a write of 0 while closed and a write
+in the cycle after a close all follow the priority of ``PERF_WINDOW``'s own
+logic and set the bit once for each close, and a core reset clears the
+window, its delayed copy and the status together. The rows below are
+faults in how the change is built and checked. The layout stage took 13
+spares from islands 39, 43, 45 and 46 (*Culcairn-EMBC specification*,
+section "Release 1.3: WINDOW_DONE in metal alone").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``[frozen] layers`` names the layers that must stay unchanged.
+       Listing M1 to M5 and V1 to V4 there fails the first new M2 wire, and
+       M6 to M9 are never compared.
+     - high
+     - ``layers`` lists V5, M6, V6, M7, V7, M8, V8 and M9. A change that
+       needs more layers takes entries off that list, with the reason in
+       its run record.
+     - the frozen item of release 1.3's whole sign-off run (run r17):
+       ``base_layers`` with 0 changes and each of the eight layers passed
+   * - T2
+     - Release 1.1's bench writes 0xFFFFFFFF to ``IRQ_ENABLE`` and expects
+       0x3 where release 1.3 reads 0x7, and present cases close windows and
+       then check whole ``IRQ_STATUS`` words, so a correct release 1.3
+       fails. No case writes ``IRQ_STATUS`` with bit 2 clear while bit 2 is
+       set, so a clear that ignores its data bit survives.
+     - medium
+     - The bench's model carries bit 2 in every present check, unmasked.
+       Directed cases write 0, and clear bit 0 or 1 alone, while
+       ``WINDOW_DONE`` is set (``hits``), besides the reset cases
+       (``core_reset``, ``fab_reset``) and a sweep of the clear over a
+       window's close.
+     - the bench on release 1.3's RTL and netlist, and the five
+       ``[[fault]]`` entries of ``signoff/embc_cluster_metal.toml`` (a set
+       on any closed window, a clear on any write of ``IRQ_STATUS``, an
+       enable that does not gate ``irq``, the status read back on bit 3,
+       the enable read back from the status), each of which must fail the
+       bench; the whole run's bench, gate simulation and faults items
+       passed, the faults item with 5 of 5 caught (run r17)
+   * - T3
+     - Routing a touched net again whole moves its M6 and M7 wiring (the
+       top's clock leaves carry 1,180 um of M6 and 444 um of M7 in release
+       1.2) and breaks the kept layers. Rerouting a clock leaf moves the
+       arrival at every flop on it, against +4.0 ps of flat hold.
+     - medium
+     - The stage reads each touched start net's wiring by layer before any
+       wire changes. A net that gains pins keeps its wiring and gets only a
+       branch. A net routed again whole must have nothing above M5, or the
+       stage stops. Clock leaves get a branch only. Every flop on a touched
+       leaf is timed for hold at FF. In release 1.3, 17 nets got a branch,
+       six of them with wiring on M6 or M7, and the 7 start nets routed
+       whole reach M5 at most.
+     - the frozen layer items of release 1.3's sign-off run (a partial run
+       passed them); ``metal-paths`` in ``make metal-checks``, which lists
+       the flops on ``clknet_leaf_167_core_clk`` and
+       ``clknet_leaf_7__15216_`` with their hold at FF: worst +35.5 ps
+       (D) and +18.0 ps (SI) on the first, +54.3 ps and +23.5 ps on the
+       second, at most 1.7 ps below release 1.2's (run r17)
+   * - T4
+     - The bound of three hours for ``make signoff`` of release 1.3 has no
+       basis. In release 1.2's clean rebuild the bank's flow and run took 54
+       minutes, the bank's spare run 52, each cluster run 73 to 78 and the
+       own checks 45, and the cluster's run waits for the bank's.
+     - low
+     - About four hours at 12 cores from a clean checkout, with each
+       stage's time in the record.
+     - the clean rebuild record of release 1.3; a rebuild of 32210d1 was
+       started and had not ended when run r17 was recorded
+
 Runs made
 ---------
 

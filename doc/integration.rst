@@ -12,25 +12,28 @@ FF. These notes give you what you need to place it in the chip. The ports and
 registers are specified in *Culcairn-EMBC interface*, and the design in
 *Culcairn-EMBC specification*.
 
-Two releases are handed off. Both levels of release 1.0 are signed off.
+Four releases are handed off. Both levels of release 1.0 are signed off.
 Release 1.1 is a functional ECO on release 1.0's routed cluster that adds a
-second interrupt source (see `Interrupt`_). It keeps release 1.0's outline,
-ports, pins, kept tracks and bank partitions, so either release fits the
-same place in the chip. `Release 1.1 against release 1.0`_ gives what
-differs in the views, and `Sign-off state`_ names the runs behind every
-view.
+second interrupt source (see `Interrupt`_). Release 1.2 adds islands of
+spare cells to both levels, and release 1.3 wires some of the top's spares
+into a third interrupt source in the metal layers alone. Every release keeps
+release 1.0's outline, ports, pins and kept tracks, so any of them fits the
+same place in the chip. `Release 1.1 against release 1.0`_ and the sections
+after it give what differs in the views, and `Sign-off state`_ names the
+runs behind every view.
 
 Hand-off views
 --------------
 
-``make handoff`` writes five views into ``build/handoff``, one folder
+``make handoff`` writes six views into ``build/handoff``, one folder
 each: ``embc_bank`` and ``embc_cluster`` of release 1.0,
-``embc_cluster_1.1`` of release 1.1, and ``embc_bank_1.2`` and
-``embc_cluster_1.2`` of release 1.2. The bank is unchanged in release 1.1, so
-its release 1.0 view serves both. The target first brings the layouts up to
-date (``make bank-views``, ``make cluster-views``, ``make eco-final`` and
-``make spares-cluster``, each with every stage before it) and then runs
-``make handoff-views``. That
+``embc_cluster_1.1`` of release 1.1, ``embc_bank_1.2`` and
+``embc_cluster_1.2`` of release 1.2, and ``embc_cluster_1.3`` of release
+1.3. The bank is unchanged in release 1.1, so its release 1.0 view serves
+both, and release 1.3 uses bank 1.2 in the same way. The target first
+brings the layouts up to date (``make bank-views``, ``make cluster-views``,
+``make eco-final``, ``make spares-cluster`` and ``make metal-final``, each
+with every stage before it) and then runs ``make handoff-views``. That
 target rebuilds nothing. It reads the routed databases and the sign-off runs
 under ``build``, so you can also run it alone on the layouts that are there.
 None of these files is committed.
@@ -63,10 +66,10 @@ None of these files is committed.
        are equal.
    * - Abstract
      - ``embc_cluster.lef``, ``embc_cluster_1.1.lef``,
-       ``embc_cluster_1.2.lef``
+       ``embc_cluster_1.2.lef``, ``embc_cluster_1.3.lef``
      - Written from the routed database, see `Abstract`_.
    * - Timing model
-     - ``VIEW_MODE_CORNER.lib`` of the three cluster views, ``MODE``
+     - ``VIEW_MODE_CORNER.lib`` of the four cluster views, ``MODE``
        ``func`` or ``shift``, ``CORNER`` ``SS``, ``TT`` or ``FF``
      - Written from the routed database, see `Timing model`_.
    * - Pin table
@@ -80,10 +83,11 @@ None of these files is committed.
    * - Rules report
      - ``VIEW_rules.txt``
      - The manufacturability rules measured on the routed DEF.
-   * - Spare tables (release 1.2)
+   * - Spare tables (from release 1.2)
      - ``VIEW_spares.csv``, ``VIEW_spare_leaves.csv``
      - Each spare cell and each island's candidate clock leaf nets, written
-       from the routed database, see `Spare tables`_.
+       from the routed database, see `Spare tables`_. Release 1.3's table
+       marks the spares that its change uses.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +112,10 @@ None of these files is committed.
    * - ``embc_cluster_1.2``
      - ``build/embc_cluster_spares``, the top's spare layout with bank 1.2
      - ``build/signoff/embc_cluster_spares``
+   * - ``embc_cluster_1.3``
+     - ``build/embc_cluster_metal``, the metal-only layout with bank 1.2
+     - ``build/signoff/embc_cluster_metal``, from
+       ``signoff/embc_cluster_metal.toml``
 
 Only the file names carry the release. Inside the files the design is
 ``embc_cluster`` or ``embc_bank`` in every release: the GDS top cell, the LEF macro, the
@@ -120,31 +128,36 @@ time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 24 19 19 19 19
 
    * - Report
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - Kept tracks in the abstract
      - ``lef_kept_tracks.txt``
      - ``lef_kept_tracks_1.1.txt``
      - ``lef_kept_tracks_1.2.txt``
+     - ``lef_kept_tracks_1.3.txt``
    * - Timing models against the routed design, and the excerpt
      - ``timing_model.txt``, ``timing_model_excerpt.txt``
      - ``timing_model_1.1.txt``, ``timing_model_1.1_excerpt.txt``
      - ``timing_model_1.2.txt``, ``timing_model_1.2_excerpt.txt``
+     - ``timing_model_1.3.txt``, ``timing_model_1.3_excerpt.txt``
    * - Rules excerpt of the cluster and the bank
      - ``rules.txt``
      - ``rules_1.1.txt``
      - ``rules_1.2.txt``
+     - ``rules_1.3.txt``
    * - Abstracts and views compared with the release before
      - \-
      - ``abstract_1.0_1.1.txt``
      - ``compare_1.2.txt``
+     - ``abstract_1.2_1.3.txt``
 
 ``build/handoff/MANIFEST`` gives the commit and whether the working tree had
-changes, and for each of the five views its sign-off run with the verdict,
+changes, and for each of the six views its sign-off run with the verdict,
 whether the GDS, the DEF and the constraints are those that the run read,
 and the SHA-256 and source of every file. The reports follow. Run
 ``sha256sum -c SHA256SUMS`` in ``build/handoff`` to check a copy.
@@ -162,14 +175,17 @@ without leaving its SPEF, or a view whose run folder holds no timed corner,
 is a miss, and the flow's one-corner extraction is never handed over in its
 place. Constraints that match nothing in the layout, such as a port that
 newer constraints name, are a miss too, because the views would lack that
-port's budget. The abstracts of the two releases are compared in
-``abstract_1.0_1.1.txt``, and a difference there is written out for you but
+port's budget. The cluster abstracts of releases 1.1 and 1.3 are each
+compared with that of the release before, in ``abstract_1.0_1.1.txt`` and
+``abstract_1.2_1.3.txt``, and a difference there is written out for you but
 is no miss.
 
-``make handoff-record`` runs ``make handoff-record-1.0`` and
-``make handoff-record-1.1``, which copy the excerpts into ``runs/`` and the
-cluster's tables into ``doc/generated``. Release 1.1's files have names of
-their own, so release 1.0's committed files are never overwritten.
+``make handoff-record`` runs one target for each release, from
+``make handoff-record-1.0`` to ``make handoff-record-1.3``, which copy the
+excerpts into ``runs/`` and the tables into ``doc/generated``. Each later
+release's files have names of their own, so the committed files of the
+releases before it are never overwritten, and the hand-off reports any
+committed table that differs from the one it wrote as a miss.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +209,15 @@ their own, so release 1.0's committed files are never overwritten.
    * - ``doc/generated/embc_cluster_1.1_pins.csv``,
        ``doc/generated/embc_cluster_1.1_scan_chains.csv``
      - ``embc_cluster_1.1/``
+   * - ``runs/handoff_1.3_timing_model.txt``,
+       ``runs/handoff_1.3_rules.txt``, ``runs/handoff_1.3_compare.txt``
+     - ``reports/timing_model_1.3_excerpt.txt``, ``reports/rules_1.3.txt``,
+       ``reports/abstract_1.2_1.3.txt`` without its differing lines
+   * - ``doc/generated/embc_cluster_1.3_pins.csv``,
+       ``doc/generated/embc_cluster_1.3_scan_chains.csv``,
+       ``doc/generated/embc_cluster_1.3_spares.csv``,
+       ``doc/generated/embc_cluster_1.3_spare_leaves.csv``
+     - ``embc_cluster_1.3/``
 
 ``make handoff-fail-cases`` runs each check on an input that breaks it and
 fails unless every check fails.
@@ -301,6 +326,9 @@ These are release 1.0's. On release 1.1's layout the same script measures
 core_clk at 374.53, 274.10 and 217.52 ps and fab_clk at 172.25, 126.08 and
 99.78 ps (SS, TT, FF, run r13), given at the end of
 ``runs/handoff_1.1_timing_model.txt``; balance to those for release 1.1.
+Release 1.3's figures are given in the same way at the end of
+``runs/handoff_1.3_timing_model.txt``: core_clk at 374.58, 274.13 and
+217.54 ps and fab_clk at 172.25, 126.08 and 99.78 ps (SS, TT, FF, run r17).
 
 Each model is timed again in a top of its own, with the constraints that it
 was written with, and compared port by port with the routed design timed at
@@ -421,6 +449,83 @@ changes`_). The top of release 1.2 holds bank 1.2 four times.
    * - Spare tables
      - New.
      - For a metal-only change.
+
+Release 1.3 against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 wires 13 of release 1.2's spares at the top into the core
+register block for ``WINDOW_DONE`` (see `Interrupt`_), in the metal layers
+alone. Every cell of release 1.2 stays with its master, place and
+orientation, fill and decap included, and only the wires and vias of the 37
+nets that the change touched differ. The partitions are bank 1.2, and its
+views serve release 1.3 as they are. *Culcairn-EMBC specification*, section
+"Release 1.3: WINDOW_DONE in metal alone", lists the spares and how each net
+was routed.
+
+For the chip, only the masks of M1 to M5 and V1 to V4 change, and they are
+released anew. The new wire lies on M2 to M5 and its vias on V1 to V4, and
+no wire was added to or taken from M1. V5, M6, V6, M7, V7, M8, V8 and M9 are
+release 1.2's with all that they hold (the clock trunks, the kept M7 tracks
+and the power straps among it), and so are the base layers. Release 1.3's
+sign-off run holds those eight layers, the base layers, the ports, pins, pin
+order and outline unchanged against release 1.2's final layout.
+
+No pin, outline or abstract change is expected, because the abstract shows
+only the outline, the pins, the kept tracks and the M8 and M9 straps. The
+hand-off's comparison of the two abstracts (``abstract_1.2_1.3.txt``) is
+confirms it: the two abstracts are equal but for the order in which they
+list their pins (VDD and VSS come first in release 1.3's); every pin shape
+and the rest of the abstract are the same (run r17,
+``runs/handoff_1.3_compare.txt``). A tool that compares the files byte by
+byte sees them differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - View
+     - Release 1.3
+     - Why
+   * - GDS, netlist, DEF
+     - The wires and vias of the touched nets, and the connections of the
+       13 used spares, differ.
+     - The change itself.
+   * - Parasitics
+     - Extracted by release 1.3's own sign-off run.
+     - The routed nets changed.
+   * - Abstract
+     - Expected equal to release 1.2's.
+     - The change touches no pin, outline, kept track or strap.
+   * - Timing models
+     - The same pins, arcs and checks, with figures from release 1.3's
+       layout.
+     - The routed nets and the loads of two clock leaves changed.
+   * - Pin table
+     - Expected equal but for its title line.
+     - The pins are frozen.
+   * - Scan chains
+     - Chain 6 is 444 flops long instead of 441 (see `Scan`_). Every other
+       chain is unchanged.
+     - The three used spare flops are stitched into chain 6.
+   * - Spare tables
+     - The spare table gains two columns: ``status``, ``used`` for the 13
+       spares that the change wired in and ``tied`` for the rest, and
+       ``function``, the signal that a used spare makes.
+     - A later change must take only spares that are still tied.
+   * - Rules report
+     - Measured on release 1.3's DEF.
+     - The change's route must keep the rules too.
+
+Release 1.3's views carry its name: ``build/handoff/embc_cluster_1.3``
+holds ``embc_cluster_1.3.gds`` (bank 1.2 merged four times),
+``embc_cluster_1.3.lef``, ``embc_cluster_1.3.v``, ``embc_cluster_1.3.def``,
+``embc_cluster_1.3.func.sdc`` and ``embc_cluster_1.3.shift.sdc``,
+``embc_cluster_1.3_{SS,TT,FF}.spef``,
+``embc_cluster_1.3_{func,shift}_{SS,TT,FF}.lib`` and the tables
+``embc_cluster_1.3_pins.csv``, ``embc_cluster_1.3_scan_chains.csv``,
+``embc_cluster_1.3_rules.txt``, ``embc_cluster_1.3_spares.csv`` and
+``embc_cluster_1.3_spare_leaves.csv``. Use bank 1.2's views
+(``embc_bank_1.2``) with them.
 
 Outline and pins
 ----------------
@@ -651,17 +756,21 @@ a level-sensitive input of your interrupt controller.
    * - 0
      - ``FILL_ERROR``
      - A fill completes with an error response.
-     - 1.0 and 1.1
+     - 1.0 on
    * - 1
      - ``HALVE_DONE``
      - A halving pass of the sketch ends.
-     - 1.1
+     - 1.1 on
+   * - 2
+     - ``WINDOW_DONE``
+     - A measurement window (``PERF_WINDOW``) closes.
+     - 1.3
 
 Each source is enabled by its bit of ``IRQ_ENABLE`` (0x024) and cleared by
 writing 1 to its bit of ``IRQ_STATUS`` (0x020), so a handler reads
-``IRQ_STATUS`` to find the source. *Culcairn-EMBC interface*, section
-"Halving-done interrupt (release 1.1)", specifies when ``HALVE_DONE`` is set
-and cleared.
+``IRQ_STATUS`` to find the source. *Culcairn-EMBC interface*, sections
+"Halving-done interrupt (release 1.1)" and "Window-done interrupt (release
+1.3)", specify when ``HALVE_DONE`` and ``WINDOW_DONE`` are set and cleared.
 
 Release 1.0 reads 0 from bit 1 of both registers and ignores writes to it.
 Note that software that wrote ones to the undefined bits of ``IRQ_ENABLE``
@@ -671,6 +780,14 @@ until bit 1 of ``IRQ_STATUS`` is cleared. Such software must either
 write ``IRQ_ENABLE`` with bit 1 at 0 or handle ``HALVE_DONE``. ``ID`` reads
 the same in both releases. To tell them apart, write 1 to bit 1 of
 ``IRQ_ENABLE`` and read it back, which gives 0 on release 1.0 only.
+
+In the same way, releases 1.0 to 1.2 read 0 from bit 2 of both registers
+and ignore writes to it. Software that wrote ones to bit 2 of
+``IRQ_ENABLE`` on release 1.2 enables ``WINDOW_DONE`` on release 1.3, and
+``irq`` then rises each time a measurement window closes and stays high
+until bit 2 of ``IRQ_STATUS`` is cleared. Such software must either write
+``IRQ_ENABLE`` with bit 2 at 0 or handle ``WINDOW_DONE``. A write of 1 to
+bit 2 of ``IRQ_ENABLE`` reads back as 1 on release 1.3 only.
 
 Scan
 ----
@@ -694,7 +811,8 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - core
      - ``core_clk``
      - 30 to 0
-     - at most 441 flops, 444 in release 1.1
+     - at most 441 flops, but chain 7 at 444 from release 1.1 and chain 6
+       at 444 in release 1.3
    * - Top, 1 chain
      - fabric
      - ``fab_clk``
@@ -723,6 +841,19 @@ all 96 pass, chain 7 at 444 flops (run r13).
 ``doc/generated/embc_cluster_1.1_scan_chains.csv`` list every chain of each
 release with its ports, clock, length and the partition chain it passes
 through, written from the routed netlist.
+
+Release 1.3 stitches its three used spare flops into chain 6
+(``scan_in[6]`` to ``scan_out[6]``, ``core_clk``), which grows from 441 to
+444 flops. They go between ``u_regs_core.halve_period_reg[21]`` and
+``u_regs_core.halve_period_reg[20]``, which followed each other directly in
+release 1.2, in the order ``spare_43_sdff0``, ``spare_43_sdff1``,
+``spare_45_sdff1``. Every other chain is the same as in release 1.2, so
+patterns made for release 1.2 do not fit chain 6 of release 1.3.
+``make scanshift-metal`` shifts every chain of release 1.3's routed
+netlist with bank 1.2's, and ``make scan-chains-metal`` writes
+``embc_cluster_1.3_scan_chains.csv`` and compares each chain's length with
+release 1.2's: all 96 chains shift, and chain 6 alone changed, from 441 to
+444 flops (run r17).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -834,6 +965,16 @@ repeaters, far from any register, so their nearest leaf can be far away.
 The table script fails on a layout without spares, and
 ``make handoff-fail-cases`` runs it on release 1.0's bank to show this (case
 ``spare_table_none``).
+
+Release 1.3's top has the same islands as release 1.2's, and its spare
+table ``embc_cluster_1.3_spares.csv`` adds two columns to each row:
+``status``, which is ``used`` for a spare that release 1.3 wired into the
+logic and ``tied`` for the rest, and ``function``, the signal that a used
+spare makes. The 13 used spares are those of the committed list
+``metal/used_spares.txt``. The table script checks that exactly the listed
+spares drive logic, and ``make handoff-fail-cases`` shows it failing on the
+list with one used spare left off (case ``spare_used_unlisted``). Take only
+spares marked ``tied`` for a later change.
 
 Making a change
 ~~~~~~~~~~~~~~~
@@ -957,6 +1098,22 @@ both release runs end in SIGNOFF PASS (run r15), and ``make spares-checks``
 passes every own check on the two layouts but one: the spare check finds
 1,957 of the top's standard cells more than 20 um from an island's centre,
 the farthest 28.3 um, where the spine's rows are full.
+
+Release 1.3 has a whole sign-off run of its own
+(``signoff/embc_cluster_metal.toml``, into
+``build/signoff/embc_cluster_metal``) on its metal-only layout with bank
+1.2's views. It includes the cluster's locked limits unchanged, takes
+release 1.2's final layout as its frozen start with the base layers and the
+layers V5 to M9 kept, allows no cell to be added, moved, removed or
+resized, and proves the layout equal to the resynthesized release 1.3 RTL.
+``make metal-checks`` runs the project's own checks on release 1.3's layout
+and sign-off run, among them the spare check against the list of used
+spares and the hold at FF of every flop on the two clock leaves that the
+change joined. A partial run of the sign-off items frozen, goals on cells,
+routing, slack, equivalence, structure and crossings passed. The whole run
+and the release run end in SIGNOFF PASS, and ``make metal-checks`` passes
+every check but the top's spare reach, which stays the listed miss of
+release 1.2 (run r17).
 
 Limitations you should know of:
 

@@ -470,12 +470,14 @@ fabric reset leaves them as they are.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - Bit 0 ``FILL_ERROR``. From release 1.1, bit 1 ``HALVE_DONE``.
+     - Bit 0 ``FILL_ERROR``. From release 1.1, bit 1 ``HALVE_DONE``. From
+       release 1.3, bit 2 ``WINDOW_DONE``.
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Bit 0 ``FILL_ERROR``. From release 1.1, bit 1 ``HALVE_DONE``.
+     - Bit 0 ``FILL_ERROR``. From release 1.1, bit 1 ``HALVE_DONE``. From
+       release 1.3, bit 2 ``WINDOW_DONE``.
    * - 0x028
      - ``ERR_KEY_LO``
      - RO
@@ -630,6 +632,40 @@ of ``N`` cycles give the rate ``1000 * PERF_ROWS / N`` rows per 1,000 cycles.
 At full hit rate, with the lookups spread evenly over the banks and bags of
 16 to 64 rows, every bank completes a row exactly every 8 cycles, so a
 window of 8,000 cycles counts exactly 4,000 rows and ``PERF_LOSTn`` is 0.
+
+Window-done interrupt (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``WINDOW_DONE`` (bit 2 of ``IRQ_STATUS``) is set in the
+core cycle after the measurement window closes, so once for each window
+that closes. The window closes when ``PERF_WINDOW`` goes from a non-zero
+value to 0, either because it has counted down or because a write of 0
+reached the core domain while the window was open. Writing 1 to bit 2 of
+``IRQ_STATUS`` clears it and writing 0 leaves it, and each of the three
+bits is cleared on its own. If a window closes in the same core cycle as the
+clear, the bit stays set. ``IRQ_ENABLE`` bit 2 enables ``WINDOW_DONE`` onto
+``irq``, which follows the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 0 to
+2 a few ``fab_clk`` cycles later.
+
+Only a close sets the bit. A write of a non-zero value while the window is
+open restarts the count and sets nothing, even when it lands in the cycle
+in which the count would have reached 0. A write of 0 while the window is
+closed sets nothing either. A write that opens a new window in the core
+cycle after a close does not undo that close, and the bit is set.
+
+A core reset clears ``WINDOW_DONE``, its enable and the window together and
+sets nothing, also when it cuts a window short. A fabric reset leaves
+``WINDOW_DONE``, its enable and the window as they are, and a window that
+closes during a fabric reset sets the bit as usual.
+
+Release 1.2 and earlier read 0 from bit 2 of both registers and ignore
+writes to it. Software that wrote ones to bit 2 of ``IRQ_ENABLE`` in
+release 1.2, for example with 0xFFFFFFFF, enables ``WINDOW_DONE`` in release
+1.3. It then takes an interrupt each time a measurement window closes, and
+``irq`` stays high until bit 2 of ``IRQ_STATUS`` is cleared. Such software
+must either write ``IRQ_ENABLE`` with bit 2 at 0 or handle ``WINDOW_DONE``.
+A write of 0xFFFFFFFF to ``IRQ_ENABLE`` reads back as 0x7 in release 1.3 and
+as 0x3 in releases 1.1 and 1.2.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -791,6 +827,12 @@ entry or port, or states that the order is free.
    * - A halving pass ends in the cycle that ``HALVE_DONE`` is cleared
        (release 1.1)
      - The bit stays set.
+   * - A measurement window closes in the cycle that ``WINDOW_DONE`` is
+       cleared (release 1.3)
+     - The bit stays set.
+   * - A write of ``PERF_WINDOW`` reaches the core in the cycle after a
+       window closed (release 1.3)
+     - The close sets ``WINDOW_DONE``, and the write starts a new window.
 
 Resets
 ------

@@ -2059,7 +2059,7 @@ off with bank 1.2's views.
 Using a spare
 ~~~~~~~~~~~~~
 
-A metal-only change (release 1.3 will be the first) keeps every cell and its
+A metal-only change (release 1.3 is the first) keeps every cell and its
 place and changes only wires and vias. It takes the spares it needs from the
 island nearest the logic it changes, moves those spares' input pins from the
 tie net to their new nets, and leaves every other input of the island on the
@@ -2070,3 +2070,490 @@ the nearest scan chain of that clock, which must stay within 500 flops. The
 hand-off's spare table lists each island's cells and places and the
 candidate clock leaf nets near it. *Culcairn-EMBC integration notes*, section
 "Spare cells and metal-only changes", gives the same rules for the chip.
+
+Release 1.3: WINDOW_DONE in metal alone
+---------------------------------------
+
+Release 1.3 adds a third interrupt source, for the end of a measurement
+window: ``WINDOW_DONE`` in bit 2 of ``IRQ_STATUS`` and its enable in bit 2
+of ``IRQ_ENABLE``. *Culcairn-EMBC interface*, section "Window-done interrupt
+(release 1.3)", specifies its behaviour. Bits 0 and 1, every other register,
+every port and the bank partitions are as in release 1.2.
+
+It is the first change made in metal alone. Thirteen spares of release
+1.2's top islands are wired into the core register block, and every cell of
+release 1.2 keeps its master, place and orientation, fill and decap
+included. No cell is added, removed, moved or resized. Only M1 to M5 and the
+vias V1 to V4 may differ from release 1.2, so V5, M6, V6, M7, V7, M8, V8 and
+M9 stay release 1.2's masks. The bank partition and its views are release
+1.2's.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``eco/window_done_rtl.patch`` and ``eco/window_done_tb.patch`` hold the
+change to the RTL and the testbench. ``make metal-sources`` copies
+``rtl/``, ``tb/`` and ``model/`` to ``build/embc_cluster_metal/sources`` and
+applies ECO 1's patches there and then these, so release 1.3's RTL is
+release 1.0's locked RTL with both patch pairs. In ``embc_regs_core`` the
+patch adds three registers: ``window_open_last`` (the window's open state
+one core cycle late), ``window_done_reg`` and ``window_done_enable_reg``.
+The bit is set by ``window_open_last & ~window_open``, which wins over a
+clear in the same cycle, and ``irq_level_reg`` takes the third enabled term
+at its D input, as ECO 1 did for the second. ``make metal-synth``
+synthesizes the patched RTL with the release's synthesis script. That
+netlist is the reference of the sign-off equivalence check and no input of
+the layout.
+
+The layout stage (``flow/embc_cluster_metal``, ``make metal-final``) runs
+these steps, each writing its log and files under
+``build/embc_cluster_metal``:
+
+1. ``metal-start-check``: the SHA-256 of release 1.2's final cluster DEF
+   must equal the one in ``metal/release-1.2_embc_cluster.sha256``, or the
+   stage stops. ``make metal-start-changed`` shows it failing on a DEF with
+   one cell moved a site.
+2. ``change.tcl`` (``metal_1_change.log``): checks every start net that the
+   function reads against its driver and loads, chooses the spares,
+   reconnects their pins and the three start pins that move, reads the
+   wiring of every touched start net by layer, and takes away the wiring of
+   the nets to be routed whole. It writes the changed DEF, the list of nets
+   to route and the list of used spares, which ``make metal-used-check``
+   holds equal to the committed ``metal/used_spares.txt``.
+3. ``route.tcl`` (``metal_2_route.log``): routes the changed nets alone, on
+   M2 to M5, in a scratch design (see `Routing the changed nets`_).
+4. ``splice.py`` (``metal_3_splice.log``): puts the routed wiring of those
+   nets into the changed DEF and reports the new wire of each net by layer
+   (``changed_nets.csv``).
+5. ``assemble.tcl`` (``metal_4_assemble.log``): checks the spliced design
+   for opens and for the router's rules, and stops on any fault.
+6. The flow's final report and GDS merge with bank 1.2, as for release 1.2,
+   then the final DEF and the picture.
+
+There is no fill step and no clock-trunk step, because no site is freed and
+no trunk wire is touched.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The function takes three scan flip-flops and ten gates. An AO21 with its B
+input left on the tie net serves as an AND2. The used flops keep their
+spare names, and the sign-off equivalence check pairs them with the RTL's
+new registers as renamed registers. In the expressions below ``_n`` marks an
+active-low net, and ``window_open`` is high while the window's count is
+not zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 7 9 39 30
+
+   * - Spare
+     - Island
+     - Kind
+     - Function
+     - Pins joined
+   * - ``spare_43_nor0``
+     - 43
+     - NOR2x1
+     - ``window_open_last_d = ~(window_open_n | core_reset)``, the D of
+       ``window_open_last``
+     - A ``_16880_``, B ``_15808_``; Y new
+   * - ``spare_43_sdff0``
+     - 43
+     - SDFHx1
+     - ``window_open_last``, the window open one core cycle late
+       (``QN`` = ``window_open_last_n``)
+     - CLK ``clknet_leaf_167_core_clk``, SE ``net15208``, SI ``_00465_``;
+       D, QN new
+   * - ``spare_43_nand1``
+     - 43
+     - NAND2x1
+     - ``window_done_hit_n = ~(register_write & index_is_irq_status)``
+     - A ``net21399``, B ``_16320_``; Y new
+   * - ``spare_39_nor0``
+     - 39
+     - NOR2x1
+     - ``window_done_clear = ~(window_done_hit_n | write_data_2_n)``, a
+       write of ``IRQ_STATUS`` with data bit 2 set
+     - B ``_00670_``; A, Y new
+   * - ``spare_43_oai0``
+     - 43
+     - OAI22x1
+     - ``window_done_next = ~((window_open_last_n | window_open) &
+       (window_done_n | window_done_clear))``: set at a close, else hold
+       unless cleared
+     - A2 ``_16881_``; A1, B1, B2, Y new
+   * - ``spare_43_ao0``
+     - 43
+     - AO21x1
+     - ``window_done_d = core_reset_n & window_done_next``
+     - A1 ``net20779``; A2, Y new; B tied
+   * - ``spare_43_sdff1``
+     - 43
+     - SDFHx1
+     - ``WINDOW_DONE`` (``QN`` = ``window_done_n``)
+     - CLK ``clknet_leaf_167_core_clk``, SE ``net14997``; D, SI, QN new
+   * - ``spare_43_aoi0``
+     - 43
+     - AOI22x1
+     - ``window_done_enable_select = ~((index_is_irq_enable &
+       write_data_2_n) | (index_not_irq_enable & window_done_enable_n))``:
+       write data bit 2 on a write of ``IRQ_ENABLE``, else hold
+     - A1 ``_15826_``, A2 ``_00670_``, B1 ``_16335_``; B2, Y new
+   * - ``spare_46_ao0``
+     - 46
+     - AO21x1
+     - ``window_done_enable_d = core_reset_n & window_done_enable_select``
+     - A1 ``net20779``; A2, Y new; B tied
+   * - ``spare_45_sdff1``
+     - 45
+     - SDFHx1
+     - ``IRQ_ENABLE`` bit 2 (``QN`` = ``window_done_enable_n``), on the
+       configuration clock gate's leaf like bits 0 and 1
+     - CLK ``clknet_leaf_7__15216_``, SE ``net5716``; D, SI, QN new
+   * - ``spare_39_oai0``
+     - 39
+     - OAI22x1
+     - ``irq_done = ~((halve_done_n | halve_done_enable_n) &
+       (window_done_n | window_done_enable_n))``, the enabled ``HALVE_DONE``
+       or ``WINDOW_DONE``
+     - A1 ``u_regs_core.halve_done_n``, A2
+       ``u_regs_core.halve_done_enable_n``; B1, B2, Y new
+   * - ``spare_45_oai0``
+     - 45
+     - OAI22x1
+     - ``read_bit_2_done = ~((index_not_irq_status | window_done_n) &
+       (index_not_irq_enable | window_done_enable_n))``, ``WINDOW_DONE`` at
+       index ``IRQ_STATUS`` or its enable at index ``IRQ_ENABLE``
+     - A1 ``u_regs_core.index_not_irq_status``, B1 ``_16335_``; A2, B2, Y
+       new
+   * - ``spare_39_ao0``
+     - 39
+     - AO21x1
+     - ``read_bit_2_next = (core_reset_n & read_bit_2_done) | read_bit_2``,
+       release 1.2's read data bit 2 or the new term
+     - A1 ``net20779``, B ``_16360_``; A2, Y new
+
+A new net is one that the change creates, named in ``u_regs_core`` after
+the signal in the Function column (``u_regs_core.window_done_n`` for
+example). The only inputs that stay on their island's tie net are the B
+inputs of the two AO21 that serve as AND2. The stage moved 41 spare pins off the tie nets (22 in island 43, 9 in 39, 8
+in 45, 2 in 46), and the 754 other spares of the top stay tied with their
+outputs open.
+
+Three pins of release 1.2's cells move to new nets:
+
+* ``u_regs_core.eco_irq_level_d/A2`` from ``u_regs_core.irq_halve_done`` to
+  ``irq_done``, so the OR of all three sources is taken at the D input of
+  the present ``irq_level`` register, which alone drives the synchronizer
+  to ``fab_clk``.
+* ``u_regs_core.ack_rdata_reg[2]/D`` from ``_16360_`` to
+  ``read_bit_2_next``.
+* The scan input of ``u_regs_core.halve_period_reg[20]`` from ``_00465_`` to
+  ``window_done_enable_n``.
+
+ECO 1's ``u_regs_core.eco_irq_halve_done`` (NOR2x1) loses its only load.
+It stays in its place with its output net unloaded and unrouted, because a
+metal-only change removes no cell.
+
+Spares were chosen by distance. Each function aims at the mean centre of
+the cells on the start nets that it joins, leaving out nets of more than
+eight pins such as the resets, and takes the nearest unused spare of its
+kind. Functions that join start nets choose first, and the others aim at
+the spares already chosen. A flop takes only a spare of an island whose
+leaf table lists the clock gate that it needs. The chosen spares lie 1.8 to
+14.7 um from their aims.
+
+Start nets
+~~~~~~~~~~
+
+``change.tcl`` names every start net that the function reads by its role,
+with its driver and its number of loads in release 1.2, and stops if the
+start differs. The names are those of the synthesis or of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 38 8
+
+   * - Role
+     - Net
+     - Driver
+     - Loads
+   * - ``core_reset``
+     - ``_15808_``
+     - ``_46414_/Y``
+     - 4
+   * - ``core_reset_n``
+     - ``net20779``
+     - ``load_slew21060/Y``
+     - 14
+   * - ``register_write``
+     - ``net21399``
+     - ``load_slew21680/Y``
+     - 5
+   * - ``index_is_irq_status``
+     - ``_16320_``
+     - ``_46924_/Y``
+     - 4
+   * - ``index_not_irq_status``
+     - ``u_regs_core.index_not_irq_status``
+     - ``u_regs_core.eco_index_not_irq_status/Y``
+     - 1
+   * - ``index_is_irq_enable``
+     - ``_15826_``
+     - ``_46432_/Y``
+     - 4
+   * - ``index_not_irq_enable``
+     - ``_16335_``
+     - ``_46939_/Y``
+     - 4
+   * - ``write_data_2_n``
+     - ``_00670_``
+     - ``u_regs_ahb.req_wdata_reg[2]$_SDFFE_PP0P_/QN``
+     - 2
+   * - ``window_open``
+     - ``_16881_``
+     - ``_47485_/Y``
+     - 2
+   * - ``window_open_n``
+     - ``_16880_``
+     - ``_47484_/Y``
+     - 3
+   * - ``halve_done_n``
+     - ``u_regs_core.halve_done_n``
+     - ``u_regs_core.halve_done_reg$_SDFFE_PP0P_/QN``
+     - 4
+   * - ``halve_done_enable_n``
+     - ``u_regs_core.halve_done_enable_n``
+     - ``u_regs_core.halve_done_enable_reg$_SDFFE_PP0P_/QN``
+     - 4
+   * - ``irq_halve_done``
+     - ``u_regs_core.irq_halve_done``
+     - ``u_regs_core.eco_irq_halve_done/Y``
+     - 1
+   * - ``read_bit_2``
+     - ``_16360_``
+     - ``_46964_/Y``
+     - 1
+
+The other touched start nets are found by query once the spares are
+chosen:
+
+* The clock leaves come from release 1.2's spare leaf table, and the stage
+  stops on a leaf that reaches a memory or partition clock pin.
+  ``spare_43_sdff0`` and ``spare_43_sdff1`` join
+  ``clknet_leaf_167_core_clk`` (driven by ``clkbuf_leaf_167_core_clk``),
+  island 43's free-running core clock leaf, 0.6 um from its centre.
+  ``spare_45_sdff1`` joins ``clknet_leaf_7__15216_`` (driven by
+  ``clkbuf_leaf_7__15216_``), island 45's leaf behind the configuration
+  registers' gate ``u_regs_core.u_config_gate.u_icg``, 5.5 um away, as
+  ``IRQ_ENABLE`` bits 0 and 1 are.
+* Each flop's scan enable is that of the nearest flop on the same leaf:
+  ``net15208`` (``load_slew15489``), ``net14997`` (``load_slew15278``) and
+  ``net5716`` (``rebuffer5748``).
+* The chain link is the nearest link between two core-domain flops whose
+  wiring stays at or below M5: ``_00465_``, from
+  ``u_regs_core.halve_period_reg[21]`` (QN) to
+  ``u_regs_core.halve_period_reg[20]`` (SI). The new flops go into it in
+  the order ``spare_43_sdff0``, ``spare_43_sdff1``, ``spare_45_sdff1``.
+  This is chain 6 (``scan_in[6]`` to ``scan_out[6]``, ``core_clk``), which
+  the routed netlists give as 441 flops in release 1.2 and 444 in release
+  1.3, within 500. Scan enable opens the configuration gate in shift, so
+  the gated enable flop shifts with its neighbours.
+* The tie nets ``spare_39_tie``, ``spare_43_tie``, ``spare_45_tie`` and
+  ``spare_46_tie``, each driven by its island's ``tielo0``, lose the pins
+  that the function takes.
+
+Routing the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start net that only gains pins keeps its wiring and gets a branch from
+that wiring to its new pins. A start net that loses a pin, and every new
+net, is routed whole, which the stage allows only for a net with no wiring
+above M5 in release 1.2. Clock leaves only gain pins, so they get a branch
+and are never routed again whole. The stage reads each touched start net's
+wiring by layer before any wire changes, and the table gives it with the
+route it took. Lengths are in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 27 30 16
+
+   * - Start net
+     - Change
+     - Wiring in release 1.2
+     - Route, new wire
+   * - ``_16880_``
+     - gains ``spare_43_nor0/A``
+     - M2 2.02, M3 1.15, M4 2.82
+     - branch from M3, 10.0
+   * - ``_15808_``
+     - gains ``spare_43_nor0/B``
+     - M2 1.62, M3 11.78, M4 3.67, M5 19.49, M6 3.00, M7 2.59
+     - branch from M2, 12.1
+   * - ``net21399``
+     - gains ``spare_43_nand1/A``
+     - M2 0.31, M3 1.93, M4 3.71, M5 7.49, M6 7.94, M7 9.34
+     - branch from M2, 8.3
+   * - ``_16320_``
+     - gains ``spare_43_nand1/B``
+     - M2 3.22, M3 5.73, M4 5.34, M5 1.73, M6 2.77
+     - branch from M2, 7.6
+   * - ``_00670_``
+     - gains ``spare_39_nor0/B``, ``spare_43_aoi0/A2``
+     - M2 0.52, M3 1.03, M4 0.24
+     - branch from M3, 42.3
+   * - ``_16881_``
+     - gains ``spare_43_oai0/A2``
+     - M2 0.68, M3 1.01
+     - branch from M3, 9.3
+   * - ``net20779``
+     - gains the A1 of ``spare_43_ao0``, ``spare_46_ao0``, ``spare_39_ao0``
+     - M2 4.84, M3 7.08, M4 13.53, M5 20.13, M6 4.87, M7 13.86
+     - branch from M3, 55.4
+   * - ``_15826_``
+     - gains ``spare_43_aoi0/A1``
+     - M2 0.83, M3 4.21, M4 0.10
+     - branch from M3, 8.8
+   * - ``_16335_``
+     - gains ``spare_43_aoi0/B1``, ``spare_45_oai0/B1``
+     - M2 1.10, M3 0.82, M4 1.92, M5 5.92, M6 9.62
+     - branch from M2, 26.7
+   * - ``u_regs_core.halve_done_n``
+     - gains ``spare_39_oai0/A1``
+     - M2 2.70, M3 16.05, M4 4.50, M5 4.44
+     - branch from M2, 5.3
+   * - ``u_regs_core.halve_done_enable_n``
+     - gains ``spare_39_oai0/A2``
+     - M2 3.31, M3 1.19, M4 7.03, M5 37.62, M6 11.50
+     - branch from M5, 4.4
+   * - ``u_regs_core.index_not_irq_status``
+     - gains ``spare_45_oai0/A1``
+     - M2 0.50, M3 0.57, M4 8.03, M5 3.14
+     - branch from M4, 9.2
+   * - ``clknet_leaf_167_core_clk``
+     - gains ``spare_43_sdff0/CLK``, ``spare_43_sdff1/CLK``
+     - M2 12.29, M3 10.66
+     - branch from M2, 1.1
+   * - ``clknet_leaf_7__15216_``
+     - gains ``spare_45_sdff1/CLK``
+     - M2 2.29, M3 4.45, M4 3.62, M5 9.53
+     - branch from M5, 5.5
+   * - ``net15208``
+     - gains ``spare_43_sdff0/SE``
+     - M2 3.26, M3 5.38
+     - branch from M3, 0.3
+   * - ``net14997``
+     - gains ``spare_43_sdff1/SE``
+     - M2 3.20, M3 5.49, M4 1.28
+     - branch from M2, 1.3
+   * - ``net5716``
+     - gains ``spare_45_sdff1/SE``
+     - M2 3.38, M3 5.26, M4 2.46
+     - branch from M3, 1.5
+   * - ``u_regs_core.irq_halve_done``
+     - loses ``u_regs_core.eco_irq_level_d/A2``
+     - M2 0.36, M3 3.71, M4 1.28
+     - whole, no wire left
+   * - ``_16360_``
+     - loses ``u_regs_core.ack_rdata_reg[2]/D``, gains ``spare_39_ao0/B``
+     - M2 0.63, M3 2.81, M4 0.62, M5 3.91
+     - whole, 16.4
+   * - ``_00465_``
+     - loses ``u_regs_core.halve_period_reg[20]/SI``, gains
+       ``spare_43_sdff0/SI``
+     - M2 1.21, M3 2.41
+     - whole, 8.0
+   * - ``spare_43_tie``
+     - loses 22 pins
+     - M2 5.24, M3 6.25, M4 3.13
+     - whole, 8.8
+   * - ``spare_39_tie``
+     - loses 9 pins
+     - M2 5.39, M3 3.69, M4 0.83
+     - whole, 7.0
+   * - ``spare_45_tie``
+     - loses 8 pins
+     - M2 6.21, M3 6.68, M4 1.68
+     - whole, 10.1
+   * - ``spare_46_tie``
+     - loses 2 pins
+     - M2 6.79, M3 8.10, M4 0.58
+     - whole, 13.9
+
+Six of the branch nets have wiring on M6 or M7, which a route of the whole
+net would have moved. The 13 new nets are routed whole with 310.5 um of
+wire. Of the 583.9 um of new wire on the 37 nets, 334.5 um lies on M5,
+229.0 um on M4, 12.4 um on M3 and 8.0 um on M2, and none on M1. No wire
+that the change takes away lies on M1 either, so M1's shapes are release
+1.2's.
+
+Every other net is held in place through a scratch design, read from the
+changed DEF. Each net that the change does not route is made a special net
+there, with its wire shapes copied as fixed special shapes, which the router
+routes around and never moves. For a branch net the old wiring is held in the same
+way as fixed shapes of the net itself, its old pins are taken off, and a
+pin is placed on the old segment on M2 to M5 that lies nearest the middle
+of the new pins, without its end extensions. That anchor pin leaves the
+router only the wire from the old segment to the new pins. The global and
+detailed routes are limited to M2 to M5 with the other layers' wiring in
+place. In the scratch design the router ends with 328 markers on M1 and
+M2, at places where it reports that an obstruction takes the tracks. Only
+the wiring of the 37 routed nets is taken from that design.
+
+The splice copies the routed wiring of the 37 nets into the changed DEF.
+A net routed whole takes the new wiring. A branch net keeps its old
+statements and gains the new ones, except that new wire that runs along
+the net's old wire on the same track adds no connection and is cut back
+to where the old segment ends (one or two such wires on each of the 17
+branch nets). The splice stops on any new wire above M5 and on any via
+that joins a layer above M5. On the spliced design the wiring check finds
+no open net and the router's rule check no violation
+(``metal_4_assemble.log``).
+
+Layers and cells
+~~~~~~~~~~~~~~~~
+
+Release 1.3's masks may differ from release 1.2's only in M1 to M5 and V1
+to V4. V5, M6, V6, M7, V7, M8, V8 and M9 are release 1.2's, and so are the
+clock trunks on M6 and M7, the kept M7 tracks and the power grid. The
+sign-off configuration ``signoff/embc_cluster_metal.toml`` holds exactly
+these eight layers unchanged against release 1.2's final DEF in its
+``[frozen]`` table, beside the ports, pins, pin order, outline and base
+layers, and its goals allow no cell added, removed, moved or resized. The
+sign-off command counts filler and decap cells among the base layers.
+
+A partial sign-off run (``--only
+frozen,goals,routing,slack,equiv,structure,crossings``) on the layout of
+this section passed these items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - frozen
+     - 0 changes in ports, pins, pin order, outline and base layers, and in
+       each of V5, M6, V6, M7, V7, M8, V8 and M9. 37 nets rerouted.
+   * - goals
+     - 0 cells added, removed, moved and resized. The throughput and
+       die-area goals measured nothing, since that run had no bench or size
+       check.
+   * - routing
+     - 0 open of 75,406 signal nets, 0 violations, 0 shorts, no net above
+       M7.
+   * - slack
+     - Worst setup +24.2 ps (func, SS) and worst hold +6.8 ps (func, FF),
+       on paths outside the change and equal to release 1.2's.
+   * - equiv
+     - 367 of 367 outputs and 13,763 of 13,763 registers proved equal to
+       the resynthesis, with ``scan_en`` at 0.
+   * - structure, crossings
+     - Pass, with release 1.2's listed items.
+
+The whole run (run r17) then passed every check, with the same frozen,
+goal and slack results. No path failed, so no repair was made; a repair
+would use spares only. The hold of every flop on the two touched clock
+leaves at FF and the other own checks of release 1.3 are given in
+*Culcairn-EMBC release 1.3*.

@@ -229,3 +229,13 @@ means the stage was not reached.
      - 0
      - 0
      - all five SIGNOFF PASS, figures equal; only failure the listed top reach; handoff 94 files, 0 misses; 325 min
+   * - `r17 <r17_window_done_metal.rst>`_
+     - 3bd7fc4
+     - embc_cluster_metal (with embc_bank_spares)
+     - WINDOW_DONE in metal alone on 13 of release 1.2's spares, whole and release sign-off, SIGNOFF PASS; own checks fail only on the listed top reach
+     - +24.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - no cell added, moved, removed or resized; V5 to M9 unchanged; 37 nets routed; abstract equal but for pin order
