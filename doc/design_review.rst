@@ -636,8 +636,8 @@ section "Release 1.3: WINDOW_DONE in metal alone").
      - low
      - About four hours at 12 cores from a clean checkout, with each
        stage's time in the record.
-     - the clean rebuild record of release 1.3; a rebuild of 32210d1 was
-       started and had not ended when run r17 was recorded
+     - the clean rebuild record of release 1.3 (run r18): ``make signoff``
+       took 112 minutes, each step's time in the record
 
 Runs made
 ---------

@@ -166,7 +166,9 @@ What was run
        so the target failed on those 8 misses (run r17)
    * - ``make signoff`` from a fresh clone into an empty build folder,
        against the bound of about four hours at 12 cores
-     - started from 32210d1; not ended when run r17 was recorded
+     - both whole runs SIGNOFF PASS, every final DEF byte-equal, only
+       failure the listed top reach, 112 minutes (run r18); ``make
+       handoff`` after it as in run r17
    * - Landing checks (``.ci/run``)
      - not run on release 1.3's commits
 
@@ -215,8 +217,7 @@ What was not run
 Everything that the notes of releases 1.0 to 1.2 list as not run holds for
 release 1.3 too. Besides:
 
-* The clean rebuild from a fresh clone and the landing checks, as the
-  table above says. The spare check's reach fails at the top, as in
+* The landing checks, as the table above says. The spare check's reach fails at the top, as in
   release 1.2.
 * A timing repair: no path failed in the whole run's slack check, so none
   was made.

@@ -198,8 +198,7 @@ Not run and open
 ----------------
 
 The clean rebuild (``make signoff`` from a fresh clone of 32210d1 into an
-empty build folder, then ``make handoff``) was started at 20:52 UTC and
-had not ended when this record was written. The landing checks
+empty build folder, then ``make handoff``) is run r18. The landing checks
 (``.ci/run``) were not run on release 1.3's commits. The flow's own flat
 timing check cannot time flops behind a clock gate in the shift mode,
 because holding ``scan_en`` at 1 on the port takes away the gate's clock

@@ -239,3 +239,13 @@ means the stage was not reached.
      - 0
      - 0
      - no cell added, moved, removed or resized; V5 to M9 unchanged; 37 nets routed; abstract equal but for pin order
+   * - `r18 <r18_release_1.3_clean_rebuild.rst>`_
+     - 32210d1
+     - embc_bank_spares, embc_cluster_metal
+     - make signoff and make handoff from a fresh clone, SIGNOFF PASS at both
+     - +69.7 (bank), +24.2 (top)
+     - 0
+     - +8.6 (bank), +6.8 (top)
+     - 0
+     - 0
+     - every final DEF byte-equal; only failure the listed top reach; 112 min; handoff 108 files, 8 misses of releases 1.0 to 1.2's runs
