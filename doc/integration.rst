@@ -683,8 +683,9 @@ Clocks and resets
    * - ``core_rst_n``
      - none
      - Active low. May assert at any time. The release is synchronized
-       inside. Hold it low for at least 4 ``core_clk`` cycles. It is also the
-       AXI port's ARESETn, so reset the AXI interconnect with it. No port
+       inside. Hold it low for at least 4 ``core_clk`` cycles and at least
+       2 ``fab_clk`` cycles. It is also the AXI port's ARESETn, so reset
+       the AXI interconnect with it. No port
        valid or ready rises before the fourth ``core_clk`` edge after it
        rises.
    * - ``fab_rst_n``
@@ -707,14 +708,16 @@ After every core reset, software must:
 #. set ``CTRL.ENABLE`` (bit 0 of 0x004).
 
 ``lkp_ready`` stays low until ``ENABLE`` is set and ``STATUS.READY`` has
-risen (256 core cycles after the release, while the tags and the sketch are
-cleared). Nothing is fetched before that.
+risen. ``STATUS.READY`` rises between the 256th and the 264th ``core_clk``
+edge after ``core_rst_n`` rises, once the tags and the sketch are cleared.
+Nothing is fetched before that.
 
 Invalidates
 -----------
 
 ``inv_valid`` has no ready. The cluster takes an invalidate in every core
-cycle in which ``inv_valid`` is high, so you must keep ``inv_valid`` high in
+cycle in which ``inv_valid`` is high from the fourth ``core_clk`` edge after
+``core_rst_n`` rises, so you must keep ``inv_valid`` high in
 at most one of any four consecutive ``core_clk`` cycles. Invalidates win the
 miss queue's arbitration over the banks' miss requests, so an ``inv_valid``
 held high by a fault stops every miss from being answered and the lookup
@@ -741,8 +744,10 @@ Interrupt
 
 ``irq`` is an active-high level interrupt on ``fab_clk``, driven from a
 register. It is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, and
-follows a change of either register a few ``fab_clk`` cycles later, because
-the status lives in the core domain and crosses a synchronizer. Take it into
+follows a change of either register within 4 ``fab_clk`` cycles, because
+the status lives in the core domain and crosses a synchronizer. A write of
+``IRQ_STATUS`` or ``IRQ_ENABLE`` has taken effect on ``irq`` when the write
+completes. Take it into
 a level-sensitive input of your interrupt controller.
 
 .. list-table::
@@ -1127,7 +1132,8 @@ Limitations you should know of:
 * Sign-off's DRC runs on a fifth of the cluster's 10 um windows (207 of
   1,034), as the command draws them. Another draw of 207 windows found no
   judged marker on release 1.0's layout.
-* Bags of fewer than 8 rows are bound by the sums port, and a bag with more
-  than 32 rows in one bank can make that bank's drain wait past its
-  preemption bound (*Culcairn-EMBC specification*, section "Size and
+* Bags of fewer than 14 rows are bound by the drain path and can fall
+  below 500 rows per 1,000 cycles, and a bag with more than 32 rows in one
+  bank can make that bank's drain wait past its preemption bound
+  (*Culcairn-EMBC specification*, section "Size and
   throughput").

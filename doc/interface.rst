@@ -51,7 +51,8 @@ Clocks, resets and test
      - none
      -
      - Core reset, active low, asynchronous. Also the AXI port's ARESETn.
-       Hold it low for at least four ``core_clk`` cycles.
+       Hold it low for at least four ``core_clk`` cycles and at least two
+       ``fab_clk`` cycles.
    * - ``fab_clk``
      - in
      - 1
@@ -410,8 +411,9 @@ Invalidates
 -----------
 
 An invalidate has no ready. The cluster takes one in every cycle in which
-``inv_valid`` is high and the core is out of reset, whatever
-``CTRL.ENABLE``, and counts it in ``CNT_INVALIDATES``. After an invalidate
+``inv_valid`` is high from the fourth ``core_clk`` edge after ``core_rst_n``
+rises, whatever ``CTRL.ENABLE``, and counts it in ``CNT_INVALIDATES``.
+After an invalidate
 of key ``K`` no lookup taken in the same or a later cycle sums data of ``K``
 fetched before the invalidate, and the row is no longer cached. Lookups
 taken earlier sum either the old or the new data. An invalidate of a key that
@@ -465,7 +467,7 @@ fabric reset leaves them as they are.
      - ``HALVE_PERIOD``
      - RW
      - 0x00010000
-     - Sketch increments between halving passes.
+     - Sketch increments between halving passes, in bits 31:0.
    * - 0x020
      - ``IRQ_STATUS``
      - W1C
@@ -482,8 +484,7 @@ fabric reset leaves them as they are.
      - ``ERR_KEY_LO``
      - RO
      - 0
-     - ``key[31:0]`` of the first fill error since ``FILL_ERROR`` was
-       cleared.
+     - ``key[31:0]`` of the fill error that last set ``FILL_ERROR``.
    * - 0x02C
      - ``ERR_KEY_HI``
      - RO
@@ -529,7 +530,7 @@ fabric reset leaves them as they are.
      - ``CNT_INVALIDATES``
      - RO
      - 0
-     - Cycles with ``inv_valid`` high, whatever ``CTRL.ENABLE``.
+     - Invalidates taken, whatever ``CTRL.ENABLE``.
    * - 0x060
      - ``CNT_BAGS``
      - RO
@@ -571,7 +572,8 @@ wait for the sums to drain, and invalidate the keys you need fetched afresh.
 ``HALVE_EN`` starts a halving pass of the sketch after every
 ``HALVE_PERIOD`` increments, and ``HALVING`` is high while one runs.
 The increment count is held at 0 while ``HALVE_EN`` is clear, and a pass
-starts once it reaches ``HALVE_PERIOD``, so ``HALVE_PERIOD`` = 0 with
+starts as soon as the count is at or above ``HALVE_PERIOD``, also after a
+write that lowers ``HALVE_PERIOD`` below it, so ``HALVE_PERIOD`` = 0 with
 ``HALVE_EN`` set gives back-to-back passes. A pass always finishes once
 started, and ``HALVING`` falls as its last word is read. The
 sketch, the tiers and the admission decisions change only which rows stay
@@ -579,11 +581,13 @@ cached, and so the AR traffic and the counters. They never change a sum.
 
 ``FILL_ERROR`` is set when a fill with an error response completes, no later
 than its last beat is taken. ``ERR_KEY`` is captured when ``FILL_ERROR`` goes
-from 0 to 1 and holds until it is cleared. Writing 1 to bit 0 of
+from 0 to 1, and keeps its value through a clear until the next error.
+Writing 1 to bit 0 of
 ``IRQ_STATUS`` clears it and writing 0 leaves it. If an error arrives in the
 same core cycle as the clear, the bit stays set and ``ERR_KEY`` takes the
-new key. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` a few ``fab_clk``
-cycles later.
+new key. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` within 4 ``fab_clk``
+cycles, and a write of ``IRQ_STATUS`` or ``IRQ_ENABLE`` has taken effect on
+``irq`` when the write completes.
 
 Halving-done interrupt (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,11 +596,13 @@ From release 1.1, ``HALVE_DONE`` (bit 1 of ``IRQ_STATUS``) is set in the
 core cycle after ``HALVING`` falls, so once for each halving pass that ends.
 With ``HALVE_PERIOD`` = 0, ``HALVING`` is low for exactly one core cycle
 between back-to-back passes, and each of those passes sets the bit once.
-Writing 1 to bit 1 of ``IRQ_STATUS`` clears it and writing 0 leaves it. If
-a pass ends in the same core cycle as the clear, the bit stays set. The two
-bits are cleared independently. ``IRQ_ENABLE`` bit 1 enables ``HALVE_DONE``
-onto ``irq``, which follows the OR of ``IRQ_STATUS & IRQ_ENABLE`` over both
-bits a few ``fab_clk`` cycles later.
+Writing 1 to bit 1 of ``IRQ_STATUS`` clears it and writing 0 leaves it. A
+clear in the cycle in which a pass ends, or in the cycle after, leaves the
+bit set. The two bits are cleared independently. ``IRQ_ENABLE`` bit 1
+enables ``HALVE_DONE`` onto ``irq``, which follows the OR of
+``IRQ_STATUS & IRQ_ENABLE`` over both bits within 4 ``fab_clk`` cycles, and
+a write of ``IRQ_STATUS`` or ``IRQ_ENABLE`` has taken effect on ``irq`` when
+the write completes.
 
 A pass that is cut short by a core reset sets nothing, because the reset
 clears the pass and ``IRQ_STATUS`` together. A fabric reset leaves
@@ -616,8 +622,9 @@ end of every halving pass.
 Each counter counts its events since the last core reset and wraps at 2^32.
 ``CNT_LOOKUPS`` counts at the port's handshake, ``CNT_FILLS`` at the AR
 handshake, ``CNT_BAGS`` at the last beat's handshake, and
-``CNT_FILL_ERRORS`` once a fill, 2 cycles after its last beat. A counter read
-while traffic moves may lag the ports by a few cycles. After
+``CNT_FILL_ERRORS`` once a fill, 2 cycles after its last beat. A read counts
+every event at the ports 8 or more core cycles before its address phase.
+After
 100 core cycles with no traffic at any port every counter equals the count
 of its events.
 
@@ -642,10 +649,11 @@ that closes. The window closes when ``PERF_WINDOW`` goes from a non-zero
 value to 0, either because it has counted down or because a write of 0
 reached the core domain while the window was open. Writing 1 to bit 2 of
 ``IRQ_STATUS`` clears it and writing 0 leaves it, and each of the three
-bits is cleared on its own. If a window closes in the same core cycle as the
-clear, the bit stays set. ``IRQ_ENABLE`` bit 2 enables ``WINDOW_DONE`` onto
-``irq``, which follows the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 0 to
-2 a few ``fab_clk`` cycles later.
+bits is cleared on its own. A clear in the closing cycle or in the cycle
+after it leaves the bit set. ``IRQ_ENABLE`` bit 2 enables ``WINDOW_DONE``
+onto ``irq``, which follows the OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits
+0 to 2 within 4 ``fab_clk`` cycles, and a write of ``IRQ_STATUS`` or
+``IRQ_ENABLE`` has taken effect on ``irq`` when the write completes.
 
 Only a close sets the bit. A write of a non-zero value while the window is
 open restarts the count and sets nothing, even when it lands in the cycle
@@ -681,9 +689,8 @@ A transfer starts at a ``fab_clk`` edge with ``ahb_hsel``, ``ahb_hready`` and
      - Response
    * - ``hsize`` = 2, ``haddr[1:0]`` = 0, a listed address, core out of
        reset
-     - OKAY after wait states while the access crosses to the core domain.
-       The access takes about 10 ``fab_clk`` cycles, and the number of
-       wait states is not fixed.
+     - OKAY after at most 16 wait states while the access crosses to the
+       core domain. The number of wait states is not fixed.
    * - Write to a read-only register
      - OKAY, and nothing changes.
    * - ``hsize`` other than 2
@@ -824,11 +831,11 @@ entry or port, or states that the order is free.
      - They complete and their bags leave.
    * - An error in the cycle that ``IRQ_STATUS`` is cleared
      - The bit stays set and ``ERR_KEY`` takes the new error's key.
-   * - A halving pass ends in the cycle that ``HALVE_DONE`` is cleared
-       (release 1.1)
+   * - A halving pass ends in the cycle that ``HALVE_DONE`` is cleared or
+       in the cycle before (release 1.1)
      - The bit stays set.
    * - A measurement window closes in the cycle that ``WINDOW_DONE`` is
-       cleared (release 1.3)
+       cleared or in the cycle before (release 1.3)
      - The bit stays set.
    * - A write of ``PERF_WINDOW`` reaches the core in the cycle after a
        window closed (release 1.3)
@@ -844,8 +851,9 @@ Resets
    * - Event
      - Outcome
    * - Power-up
-     - Hold each reset low for at least four cycles of its own clock, with
-       both clocks running. Either reset may be released first. After the
+     - Hold each reset low for at least four cycles of its own clock, and
+       the core reset also for at least two ``fab_clk`` cycles, with both
+       clocks running. Either reset may be released first. After the
        core reset is released, write ``BASE_LO`` and ``BASE_HI`` and then
        set ``CTRL.ENABLE``.
    * - ``core_rst_n`` low, fabric running
@@ -855,7 +863,7 @@ Resets
        Tags, sketch, miss queue, registers and counters return to their
        reset values. The AXI interconnect must be reset with it and return
        no beat of an earlier request. AHB accesses end with ERROR. ``irq``
-       falls a few ``fab_clk`` cycles later.
+       falls within 4 ``fab_clk`` cycles.
    * - ``core_rst_n`` rises
      - ``lkp_ready``, ``sum_valid``, ``axi_arvalid`` and ``axi_rready``
        stay low up to and including the third ``core_clk`` edge after
@@ -864,10 +872,14 @@ Resets
    * - First accesses after ``core_rst_n`` rises
      - AHB accesses end with ERROR until the fabric domain has seen the
        release (two ``fab_clk`` edges of synchronizer) and for 4 more
-       ``fab_clk`` cycles. Read ``ID`` until it returns OKAY. A lookup offered in the first
-       cycle waits until ``BASE`` and ``ENABLE`` are written and ``READY``
-       is set, then misses and is fetched from the new ``BASE``. An
-       invalidate in the first cycle is taken and changes nothing.
+       ``fab_clk`` cycles. If ``fab_rst_n`` is released 2 or more
+       ``fab_clk`` cycles after ``core_rst_n``, no such ERROR window
+       follows. Read ``ID`` until it returns OKAY. A lookup offered in the
+       first cycle waits until ``BASE`` and ``ENABLE`` are written and
+       ``READY`` is set, then misses and is fetched from the new ``BASE``. An
+       invalidate in the first three ``core_clk`` cycles after
+       ``core_rst_n`` rises is ignored and not counted. From the fourth it
+       is taken.
    * - ``fab_rst_n`` low, core running
      - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is
        taken. An access under way is abandoned, and a write under way may or may not take effect.
@@ -878,4 +890,5 @@ Resets
        and completes with OKAY and the register's value after wait states.
        The port waits 3 cycles after its reset before it starts a crossing,
        so this access has a few more wait states than usual.
-       ``irq`` returns to ``IRQ_STATUS & IRQ_ENABLE`` a few cycles later.
+       ``irq`` returns to ``IRQ_STATUS & IRQ_ENABLE`` within 4 ``fab_clk``
+       cycles.

@@ -448,8 +448,9 @@ each sketch port 75% busy.
 
 A halving pass shifts every counter right by one. Only written increments
 are counted, and the count is held at 0 while ``CTRL.HALVE_EN`` is clear. A
-pass starts once the count reaches ``HALVE_PERIOD`` (so a period of 0 gives
-back-to-back passes) and restarts the count. It walks the 256 words with the
+pass starts as soon as the count is at or above ``HALVE_PERIOD``, also after
+a write that lowers ``HALVE_PERIOD`` below it (so a period of 0 gives
+back-to-back passes), and restarts the count. It walks the 256 words with the
 same address in all four rows, reading a word only when the write queue is
 empty, so that its write has room and never overwrites an increment. A pass
 always finishes once started, and ``STATUS.HALVING`` falls when the read of
@@ -483,8 +484,8 @@ answer. The miss queue answers:
    * - allocated
      - A free entry, no entry of the same key (stale or not), and
        ``msq_pend`` = 0.
-     - If admitted, writes the victim way pending with the new key. The
-       lookup is the entry's first waiter.
+     - If admitted, writes the victim way pending with the new key and the
+       lookup's tier. The lookup is the entry's first waiter.
    * - merged
      - An entry of the same key that still merges and has fewer than 4
        waiters.
@@ -636,9 +637,10 @@ then one beat every other cycle, with ``prt_data`` zero whenever
 ``prt_touched`` is 0. The combine takes a beat when all four ``prt_valid``
 are high. The drain control takes the slot and error flag of the bag from
 its own record of the requests, in request order. A bank sends a bag over
-16 cycles and takes the next ``drn_go`` in the cycle after its last beat, so
-the drain control pulses ``drn_go`` at most once every 16 cycles, and bags
-that are ready follow one another on the combine with no gap.
+16 cycles and takes the next ``drn_go`` at its pin no earlier than the cycle
+of its last beat, 16 cycles after the previous one, and drops an earlier
+one. The drain control pulses ``drn_go`` at most once every 16 cycles, so
+bags that are ready follow one another on the combine with no gap.
 
 A beat needs up to 9 cycles to step from the tail to the head of an empty
 buffer, and the first beat of a bag enters at least 7 cycles before its
@@ -862,9 +864,11 @@ valid or ready rises before the fourth ``core_clk`` edge after
 after every core reset.
 Every clock gate opens while its domain's reset is asserted, so gated flops
 take their synchronous reset. Each reset must be held for at least four
-cycles of its clock. After the release the banks clear their tags (32 sets)
-and the sketch clears its counters (256 words, ready 256 cycles after the
-release). Core reset clears ``CTRL.ENABLE`` and ``BASE``, so no lookup is
+cycles of its clock, and the core reset also for at least two fabric cycles.
+After the release the banks clear their tags (32 sets) and the sketch clears
+its counters (256 words). ``STATUS.READY`` rises between the 256th and the
+264th ``core_clk`` edge after ``core_rst_n`` rises.
+Core reset clears ``CTRL.ENABLE`` and ``BASE``, so no lookup is
 accepted until software has programmed ``BASE`` and set ``CTRL.ENABLE``.
 
 ``fab_rst_n`` is a synchronous reset of the AHB port in the fabric domain.
@@ -1444,9 +1448,12 @@ The present design meets the goal. In run r11 the workload run printed 500
 for ``rows_per_kcycle``, 0 for ``sum_cycles_lost`` and 498 for
 ``rows_per_kcycle_bagwise``.
 
-Short bags are bound by the sums port instead. A bag takes 16 cycles on the
-combine, 8 beats at one every other cycle, so bags of fewer than 8 rows
-cannot reach a row every 2 cycles.
+Short bags are bound by the drain path instead. A bank's drain buffer of 10
+beats takes the next bag's eighth beat only as the current bag's beats
+leave, and the path from ``drn_ready`` to the first ``prt_valid`` takes 6
+cycles, so bags of one row that all hit leave one every 18 cycles. The rate
+of 500 is given for bags of 16 to 64 rows. Bags of fewer than 14 rows can
+fall below it.
 
 The designs tried for the drain are listed below. The first four were
 measured on the bag-wise stream by lookups accepted, as the goal was first

@@ -181,9 +181,10 @@ Known limits, each without a failing check:
 
 - The macros of the kit have typical views only, so every timing and power
   figure that rests on them is an estimate, and sign-off says so.
-- Bags of fewer than 8 rows are bound by the sums port, not by the banks
-  (specification, section "Size and throughput"), and bags of more than 32
-  rows in one bank can wait past the drain's preemption bound.
+- Bags of fewer than 14 rows are bound by the drain path, not by the sum
+  engines, and can fall below 500 rows per 1,000 cycles. Bags of more than
+  32 rows in one bank can wait past the drain's preemption bound
+  (specification, section "Size and throughput").
 - The GDS check runs on a fifth of each level's 10 um windows (207 of 1,034
   at the cluster), as the command draws them. A run with another draw of
   windows (`--seed 2`) on the final cluster layout found no judged marker.
