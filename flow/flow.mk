@@ -68,12 +68,15 @@ orfs_level = $(ORFS) DESIGN_CONFIG=$(EMBC_ROOT)/flow/$(1)/config.mk WORK_HOME=$(
 # Hook scripts of each stage
 # The stage scripts know only some of their inputs, so an output whose hooks
 # changed is removed and the level restarts from there.
-floorplan_hooks = flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl $(wildcard flow/$(1)/kept_tracks.tcl) \
-  $(wildcard flow/$(1)/partition_bands.tcl) flow/$(1)/pins.tcl flow/common/scan_swap.tcl flow/common/pins.tcl
-pdn_hooks = flow/$(1)/pdn.tcl $(wildcard flow/$(1)/post_pdn.tcl) $(wildcard flow/$(1)/partition_bands.tcl) \
-  $(wildcard flow/$(1)/strap_ends.tcl)
+# A level that takes another level's hooks names it in LEVEL_hooks.
+hook_level = $(or $($(1)_hooks),$(1))
+floorplan_hooks = $(foreach hooks,$(call hook_level,$(1)),flow/$(hooks)/floorplan.tcl flow/$(hooks)/macros.tcl \
+  $(wildcard flow/$(hooks)/kept_tracks.tcl) $(wildcard flow/$(hooks)/partition_bands.tcl) flow/$(hooks)/pins.tcl) \
+  flow/common/scan_swap.tcl flow/common/pins.tcl
+pdn_hooks = $(foreach hooks,$(call hook_level,$(1)),flow/$(hooks)/pdn.tcl $(wildcard flow/$(hooks)/post_pdn.tcl) \
+  $(wildcard flow/$(hooks)/partition_bands.tcl) $(wildcard flow/$(hooks)/strap_ends.tcl))
 place_hooks = flow/common/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/padding.tcl flow/common/checks.tcl \
-  $(wildcard flow/$(1)/post_global_place.tcl)
+  $(wildcard flow/$(call hook_level,$(1))/post_global_place.tcl)
 route_hooks = flow/common/clock_layer_eco.tcl checks/layout.tcl checks/clock_wire.tcl
 
 # Stage records of one level
@@ -82,7 +85,7 @@ route_hooks = flow/common/clock_layer_eco.tcl checks/layout.tcl checks/clock_wir
 # holds the level's settings, the flow scripts, the platform and the program.
 FLOW_CONTENT = program:$(PNR_EXE) $(FLOW_HOME)/Makefile tree:$(FLOW_HOME)/scripts tree:$(FLOW_HOME)/util $(PLATFORM_CONTENT)
 stage_database_outputs = $(call in_results,$(1),1_synth.odb 1_synth.sdc)
-stage_database_inputs = $(call in_results,$(1),1_2_yosys.v 1_2_yosys.sdc) flow/$(1)/config.mk \
+stage_database_inputs = $(call in_results,$(1),1_2_yosys.v 1_2_yosys.sdc) flow/$(1)/config.mk $(if $($(1)_hooks),flow/$($(1)_hooks)/config.mk) \
   $($(1)_constraints) $(FLOW_CONTENT) $($(1)_block_views)
 stage_database_settings = DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)
 stage_floorplan_outputs = $(call in_results,$(1),2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb)

@@ -84,13 +84,13 @@ spares-start-changed:
 	exit $$status
 
 # Islands: spares and ties placed, tie nets routed globally
-# The start is checked at every call, whatever the records say.
+# A released start is checked at every call, whatever the records say.
 spares_islands_inputs = $(SPARES_START_ODB_$(1)) $(SPARES_START_$(1)) $(SPARES_SUM_$(1)) flow/spares/islands.tcl \
   flow/spares/plan_islands.py flow/common/padding.tcl $(SPARES_ROUTE_HOOK_$(1)) program:$(PNR_EXE) program:python3
 define spares_islands_rule
 spares-islands-$(1): $(SPARES_RESULTS_$(1))/spares_1_islands.odb
 $(SPARES_RESULTS_$(1))/spares_1_islands.odb: $(SPARES_MAKE_$(1)) content-check
-	@$$(MAKE) --no-print-directory spares-start-check-$(1)
+	$(if $(SPARES_SUM_$(1)),@$$(MAKE) --no-print-directory spares-start-check-$(1),@echo "spares-start: $(1) starts from its own flow's routed layout")
 	@if $$(call content_stale,$$@,$$(call spares_islands_inputs,$(1)),$$(SPARES_LAYERS_$(1)) KEEPOFF=$(SPARES_KEEPOFF_$(1))); then \
 	  mkdir -p $$(dir $$@) $(SPARES_BUILD_$(1))/logs && \
 	  START_ODB=$(SPARES_START_ODB_$(1)) OUTPUT_ODB=$$@ SPARES_WORK=$(SPARES_BUILD_$(1))/islands \
