@@ -37,7 +37,8 @@ $(C14_SOURCES)/applied: $(C14_PATCHES) content-check
 C14_CLUSTER_RTL = $(foreach file,$(CLUSTER_RTL),$(if $(filter $(file),$(C14_CHANGED_RTL)),$(C14_SOURCES)/$(file),$(file)))
 
 # Synthesis with the release's script and bank 1.2's slow view
-C14_SYNTH_INPUTS = $(C14_SOURCES)/applied $(CLUSTER_RTL) $(embc_cluster_constraints) tools/synth.tcl \
+# Its inputs are the patched RTL files, so a testbench change alone keeps it.
+C14_SYNTH_INPUTS = $(C14_CLUSTER_RTL) $(embc_cluster_constraints) tools/synth.tcl \
   $(C14_BANK_VIEWS_DIR)/embc_bank_slow.lib $(PLATFORM_CONTENT) program:$(SYNTH_EXE)
 c14-synth: $(C14_BUILD)/synth/synth.v
 $(C14_BUILD)/synth/synth.v: $(C14_SOURCES)/applied spares-bank-views content-check
