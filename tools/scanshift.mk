@@ -97,3 +97,13 @@ scanshift-metal:
 	@mkdir -p $(SCANSHIFT_METAL_BUILD)
 	@set -o pipefail; $(call scanshift_run,embc_cluster,$(SCANSHIFT_METAL_BUILD)/embc_cluster,$(SCANSHIFT_METAL_NETLIST) $(SCANSHIFT_SPARES_BANK_NETLIST)) \
 	  2>&1 | tee $(SCANSHIFT_METAL_BUILD)/embc_cluster.log
+
+# Release 1.4's cluster, with release 1.2's bank
+# Every spare flop is still tied and is accepted as such.
+SCANSHIFT_C14_BUILD = $(BUILD)/scanshift-c14
+SCANSHIFT_C14_NETLIST ?= $(BUILD)/embc_cluster_14/final/embc_cluster.v
+.PHONY: scanshift-c14
+scanshift-c14:
+	@mkdir -p $(SCANSHIFT_C14_BUILD)
+	@set -o pipefail; $(call scanshift_run,embc_cluster,$(SCANSHIFT_C14_BUILD)/embc_cluster,$(SCANSHIFT_C14_NETLIST) $(SCANSHIFT_SPARES_BANK_NETLIST)) \
+	  2>&1 | tee $(SCANSHIFT_C14_BUILD)/embc_cluster.log
