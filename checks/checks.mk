@@ -89,8 +89,9 @@ CHECKS_BANK_SPEF = $(strip $(if $(CHECKS_BANK_SIGNED),$(CHECKS_SIGNOFF_BANK)/par
   $(CHECKS_BANK_BUILD)/results/asap7/embc_bank/base/6_final.spef))
 CHECKS_CLUSTER_NETLIST = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_CLUSTER_SIGNED),\
   $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_ROUTED),$(CHECKS_BUILD)/placed/embc_cluster.v)))
+CHECKS_CLUSTER_FLOW_SPEF = $(CHECKS_CLUSTER_BUILD)/results/asap7/embc_cluster/base/6_final.spef
 CHECKS_CLUSTER_SPEF = $(strip $(if $(CHECKS_CLUSTER_SIGNED),$(CHECKS_SIGNOFF_CLUSTER)/parasitics/$(CHECKS_SPEF_CORNER_$(1)).spef,\
-  $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_BUILD)/results/asap7/embc_cluster/base/6_final.spef,$(CHECKS_BUILD)/placed/embc_cluster.spef)))
+  $(if $(CHECKS_CLUSTER_ROUTED),$(CHECKS_CLUSTER_FLOW_SPEF),$(CHECKS_BUILD)/placed/embc_cluster.spef)))
 
 $(CHECKS_BUILD)/placed/embc_cluster.v: $(CHECKS_CLUSTER_BUILD)/placed.def checks/placed_parasitics.tcl
 	mkdir -p $(dir $@)
@@ -373,3 +374,55 @@ metal-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "metal-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "metal-checks: PASS, release 1.3's own checks"
+
+# Every check on release 1.4's cluster
+# Release 1.4 lays out the top afresh beside release 1.2's bank, which it
+# leaves as it is, so the bank's rules and SLVT share are those of release
+# 1.2 and are not checked again. Until the top's whole sign-off run exists,
+# its netlist and parasitics are those of the spare stage, which wrote the
+# layout's last database.
+C14_CHECKS_BUILD = $(BUILD)/checks-1.4
+CHECKS_C14_CLUSTER_BUILD = $(BUILD)/embc_cluster_14
+CHECKS_SIGNOFF_CLUSTER_C14 ?= $(BUILD)/signoff/embc_cluster_14
+.PHONY: checks-1.4 checks-spares-c14 checks-spares-c14-fail-cases c14-checks
+checks-1.4:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks \
+	  CHECKS_BUILD=$(C14_CHECKS_BUILD) CHECKS_LEVELS=embc_cluster CHECKS_LEFS_embc_cluster="$(CHECKS_SPARES_LEFS_cluster)" \
+	  CHECKS_CLUSTER_BUILD=$(CHECKS_C14_CLUSTER_BUILD) CHECKS_SIGNOFF_CLUSTER=$(CHECKS_SIGNOFF_CLUSTER_C14) \
+	  CHECKS_CLUSTER_FLOW_SPEF=$(BUILD)/embc_cluster_14_spares/results/asap7/embc_cluster_14/base/6_final.spef \
+	  CHECKS_BANK_BUILD=$(BUILD)/embc_bank_spares CHECKS_SIGNOFF_BANK=$(CHECKS_SIGNOFF_BANK_SPARES)
+
+# Spare islands of release 1.4's cluster
+# Release 1.4 uses no spare, so every spare must be tied and open.
+CHECKS_C14_DEF ?= $(CHECKS_C14_CLUSTER_BUILD)/final/embc_cluster.def
+checks-spares-c14:
+	mkdir -p $(C14_CHECKS_BUILD)
+	set -o pipefail; LEVEL=embc_cluster DEF=$(CHECKS_C14_DEF) LEFS="$(CHECKS_SPARES_LEFS_cluster)" \
+	  $(call checks_openroad,checks/spares.tcl) 2>&1 | grep -v '^\[INFO' | tee $(C14_CHECKS_BUILD)/spares_embc_cluster.log
+
+# The spare check on release 1.4 with one island removed
+# The island whose loss leaves the most cells out of reach is removed, and
+# the check must fail on the gap in the numbering. Reach is no proof here,
+# because the top's reach can fail on the whole layout too.
+checks-spares-c14-fail-cases: CHECKS_CASES = $(C14_CHECKS_BUILD)/cases
+checks-spares-c14-fail-cases:
+	@mkdir -p $(CHECKS_CASES)
+	@tclsh tests/cases/spares/remove_island.tcl $(CHECKS_C14_DEF) $(CHECKS_CASES)/island_removed.def \
+	  || { echo "checks-spares-c14-fail-cases: FAIL the case could not be written"; exit 1; }
+	$(call checks_expect_failure,spares_c14_island_removed,1,spare names: FAIL,\
+	  LEVEL=embc_cluster DEF=$(CHECKS_CASES)/island_removed.def LEFS="$(CHECKS_SPARES_LEFS_cluster)" \
+	  $(call checks_openroad,checks/spares.tcl))
+	@echo "checks-spares-c14-fail-cases: the spare check failed on the layout without an island"
+
+# Own checks of release 1.4, and their bad inputs
+# Each runs even after an earlier one fails, and the target fails at its end.
+C14_CHECKS = checks-1.4 checks-spares-c14 scanshift-c14 scan-chains-c14 test-floorplan-c14 fourstate-c14 \
+  checks-spares-c14-fail-cases scan-chains-c14-fail-cases
+c14-checks:
+	@failed=""; \
+	for target in $(C14_CHECKS); do \
+	  echo "c14-checks: $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "c14-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "c14-checks: PASS, release 1.4's own checks"

@@ -42,8 +42,8 @@ test-equiv: test-flow
 	fi
 
 # Early sign-off of each level
-# The bank runs on its placed design, the cluster on its synthesized netlist.
-# Both the netlist and the sign-off run need the bank's routed views.
+# The bank runs on its placed design, release 1.4's cluster on its
+# synthesized netlist, which needs bank 1.2's routed views.
 test-early: test-early-bank test-early-cluster
 test-early-bank: test-flow
 	@echo "test-early: embc_bank from the placed design"
@@ -56,18 +56,18 @@ test-early-bank: test-flow
 	fi
 test-early-cluster:
 	@mkdir -p $(TESTS_BUILD)
-	@echo "test-early: embc_cluster synthesis, with the bank routed for its views"
+	@echo "test-early: embc_cluster release 1.4 synthesis, with bank 1.2 routed for its views"
 	@set -o pipefail; start=$$(date +%s); \
-	if ! $(MAKE) --no-print-directory cluster-synth $(BANK_VIEWS) 2>&1 | tee $(TESTS_BUILD)/cluster_synth.log > /dev/null; then \
+	if ! $(MAKE) --no-print-directory c14-synth 2>&1 | tee $(TESTS_BUILD)/cluster_synth.log > /dev/null; then \
 	  grep -E "Error|error" $(TESTS_BUILD)/cluster_synth.log | tail -10; \
 	  echo "test-early: FAIL embc_cluster, no synthesized netlist, see $(TESTS_BUILD)/cluster_synth.log"; exit 1; \
 	fi; \
 	echo "test-early: embc_cluster from the synthesized netlist"; \
-	if $(SIGNOFF) run signoff/embc_cluster.toml --early $(BUILD)/embc_cluster/synth/synth.v \
-	  --out $(BUILD)/signoff-ci/embc_cluster.early -j $(SIGNOFF_CORES); then \
+	if $(SIGNOFF) run signoff/embc_cluster_14.toml --early $(BUILD)/embc_cluster_14/synth/synth.v \
+	  --out $(BUILD)/signoff-ci/embc_cluster_14.early -j $(SIGNOFF_CORES); then \
 	  echo "test-early: PASS embc_cluster, $$(( $$(date +%s) - start )) s"; \
 	else \
-	  echo "test-early: FAIL embc_cluster, $$(( $$(date +%s) - start )) s, see $(BUILD)/signoff-ci/embc_cluster.early"; exit 1; \
+	  echo "test-early: FAIL embc_cluster, $$(( $$(date +%s) - start )) s, see $(BUILD)/signoff-ci/embc_cluster_14.early"; exit 1; \
 	fi
 
 # Floorplan databases at the start of placement, as DEF
@@ -82,22 +82,25 @@ floorplan-inputs-bank: test-flow
 floorplan-inputs-cluster:
 	@mkdir -p $(FLOORPLAN_BUILD)
 	@rm -f $(FLOORPLAN_BUILD)/embc_cluster_start.def $(FLOORPLAN_BUILD)/embc_cluster_placed.def
-	@echo "test-floorplan: embc_cluster floorplan"
-	@if $(MAKE) --no-print-directory cluster-floorplan > $(FLOORPLAN_BUILD)/embc_cluster_floorplan.log 2>&1; then \
-	  ODB=$(call results,embc_cluster)/2_floorplan.odb DEF=$(FLOORPLAN_BUILD)/embc_cluster_start.def \
+	@echo "test-floorplan: embc_cluster release 1.4 floorplan"
+	@if $(MAKE) --no-print-directory c14-floorplan > $(FLOORPLAN_BUILD)/embc_cluster_floorplan.log 2>&1; then \
+	  ODB=$(call results,embc_cluster_14)/2_floorplan.odb DEF=$(FLOORPLAN_BUILD)/embc_cluster_start.def \
 	    $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_BUILD)/embc_cluster_start.log 2>&1 \
 	    || echo "test-floorplan: embc_cluster floorplan not written as DEF"; \
 	else \
 	  grep -E "^Error" $(FLOORPLAN_BUILD)/embc_cluster_floorplan.log | tail -3; \
 	  echo "test-floorplan: embc_cluster floorplan failed"; \
 	fi
-	@echo "test-floorplan: embc_cluster placement"
-	@if $(MAKE) --no-print-directory cluster-report > $(FLOORPLAN_BUILD)/embc_cluster_place.log 2>&1; then \
-	  cp $(BUILD)/embc_cluster/placed.def $(FLOORPLAN_BUILD)/embc_cluster_placed.def; \
+	@echo "test-floorplan: embc_cluster release 1.4 placement"
+	@if $(MAKE) --no-print-directory c14-place > $(FLOORPLAN_BUILD)/embc_cluster_place.log 2>&1; then \
+	  ODB=$(call results,embc_cluster_14)/3_place.odb DEF=$(FLOORPLAN_BUILD)/embc_cluster_placed.def \
+	    $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_BUILD)/embc_cluster_placed.log 2>&1 \
+	    || echo "test-floorplan: embc_cluster placement not written as DEF"; \
 	else \
 	  grep -E "^Error" $(FLOORPLAN_BUILD)/embc_cluster_place.log | tail -3; \
 	  echo "test-floorplan: embc_cluster placement failed"; \
 	fi
+	@cat flow/embc_cluster/config.mk flow/embc_cluster_14/config.mk > $(FLOORPLAN_BUILD)/embc_cluster_14_config.mk
 
 # floorplan_check LEVEL,LEFS,START_DEF,PLACED_DEF,CONFIG: floorplan and scan targets
 define floorplan_check
@@ -107,6 +110,7 @@ define floorplan_check
 endef
 bank_floorplan_check = $(call floorplan_check,embc_bank,$(BANK_LEFS),$(1),$(2),$(3))
 cluster_floorplan_check = $(call floorplan_check,embc_cluster,$(CLUSTER_LEFS),$(1),$(2),$(3))
+c14_floorplan_check = $(call floorplan_check,embc_cluster,$(C14_LEFS),$(1),$(2),$(3))
 
 # Floorplan and scan targets of each level
 test-floorplan: test-floorplan-bank test-floorplan-cluster
@@ -119,9 +123,9 @@ test-floorplan-bank: floorplan-inputs-bank
 	  echo "test-floorplan: FAIL embc_bank, $$(( $$(date +%s) - start )) s"; exit 1; \
 	fi
 test-floorplan-cluster: floorplan-inputs-cluster
-	@echo "test-floorplan: embc_cluster"
+	@echo "test-floorplan: embc_cluster release 1.4"
 	@set -o pipefail; start=$$(date +%s); \
-	if $(call cluster_floorplan_check,$(FLOORPLAN_BUILD)/embc_cluster_start.def,$(FLOORPLAN_BUILD)/embc_cluster_placed.def,flow/embc_cluster/config.mk); then \
+	if $(call c14_floorplan_check,$(FLOORPLAN_BUILD)/embc_cluster_start.def,$(FLOORPLAN_BUILD)/embc_cluster_placed.def,$(FLOORPLAN_BUILD)/embc_cluster_14_config.mk); then \
 	  echo "test-floorplan: PASS embc_cluster, $$(( $$(date +%s) - start )) s"; \
 	else \
 	  echo "test-floorplan: FAIL embc_cluster, $$(( $$(date +%s) - start )) s"; exit 1; \
@@ -151,7 +155,7 @@ test-floorplan-bad: floorplan-inputs-bank floorplan-inputs-cluster
 	@tclsh tests/cases/floorplan_bad_cases.tcl embc_bank $(BUILD)/embc_bank/placed.def \
 	  $(FLOORPLAN_BUILD)/embc_bank_start.def flow/embc_bank/config.mk $(FLOORPLAN_BUILD)/cases/embc_bank \
 	  && tclsh tests/cases/floorplan_bad_cases.tcl embc_cluster $(FLOORPLAN_BUILD)/embc_cluster_placed.def \
-	  $(FLOORPLAN_BUILD)/embc_cluster_start.def flow/embc_cluster/config.mk $(FLOORPLAN_BUILD)/cases/embc_cluster \
+	  $(FLOORPLAN_BUILD)/embc_cluster_start.def $(FLOORPLAN_BUILD)/embc_cluster_14_config.mk $(FLOORPLAN_BUILD)/cases/embc_cluster \
 	  || { echo "test-floorplan-bad: FAIL the bad cases could not be written"; exit 1; }
 	@set -o pipefail; start=$$(date +%s); missed=0; \
 	for folder in $(FLOORPLAN_BUILD)/cases/*/*/; do \
@@ -159,7 +163,7 @@ test-floorplan-bad: floorplan-inputs-bank floorplan-inputs-cluster
 	  if [ $$level = embc_bank ]; then \
 	    $(call bank_floorplan_check,$$folder/start.def,$$folder/placed.def,$$folder/config.mk) > $$folder/result.txt; \
 	  else \
-	    $(call cluster_floorplan_check,$$folder/start.def,$$folder/placed.def,$$folder/config.mk) > $$folder/result.txt; \
+	    $(call c14_floorplan_check,$$folder/start.def,$$folder/placed.def,$$folder/config.mk) > $$folder/result.txt; \
 	  fi; \
 	  verdict=$$?; \
 	  line=$$(grep -E "^FAIL +$$level +$$expect " $$folder/result.txt | sed 's/  */ /g' | cut -d' ' -f4-); \
@@ -292,3 +296,106 @@ scan-chains-metal:
 	    exit (bad || longest > 500 || count == 0) }' $(SCAN_CHAINS_1.2_CSV) $(SCAN_CHAINS_METAL_CSV) || status=1; \
 	if [ $$status -eq 0 ]; then echo "scan-chains-metal: PASS $(SCAN_CHAINS_METAL_CSV)"; \
 	else echo "scan-chains-metal: FAIL, see $(SCAN_CHAINS_METAL_BUILD)/scan_chains.log"; exit 1; fi
+
+# Floorplan and scan targets of release 1.4
+# Release 1.4 has a floorplan and placement of its own. The check reads its
+# floorplan and placed databases, written as DEF, and then its final DEF with
+# the spares in place of the placed design, each with bank 1.2's abstract.
+# The settings are release 1.0's cluster settings followed by release 1.4's,
+# the order in which the stages read them.
+.PHONY: floorplan-inputs-c14 test-floorplan-c14
+FLOORPLAN_C14_BUILD = $(BUILD)/floorplan-c14
+FLOORPLAN_C14_FINAL_DEF ?= $(BUILD)/embc_cluster_14/final/embc_cluster.def
+floorplan-inputs-c14: THREADS = $(CHECKS_THREADS)
+floorplan-inputs-c14:
+	@mkdir -p $(FLOORPLAN_C14_BUILD)
+	@rm -f $(FLOORPLAN_C14_BUILD)/embc_cluster_start.def $(FLOORPLAN_C14_BUILD)/embc_cluster_placed.def
+	@cat flow/embc_cluster/config.mk flow/embc_cluster_14/config.mk > $(FLOORPLAN_C14_BUILD)/config.mk
+	@echo "test-floorplan: embc_cluster release 1.4 floorplan and placement as DEF"
+	@ODB=$(call results,embc_cluster_14)/2_floorplan.odb DEF=$(FLOORPLAN_C14_BUILD)/embc_cluster_start.def \
+	  $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_C14_BUILD)/embc_cluster_start.log 2>&1 \
+	  || echo "test-floorplan: embc_cluster release 1.4 floorplan not written as DEF"
+	@ODB=$(call results,embc_cluster_14)/3_place.odb DEF=$(FLOORPLAN_C14_BUILD)/embc_cluster_placed.def \
+	  $(call pnr_script,tests/stage_def.tcl) > $(FLOORPLAN_C14_BUILD)/embc_cluster_placed.log 2>&1 \
+	  || echo "test-floorplan: embc_cluster release 1.4 placement not written as DEF"
+test-floorplan-c14: floorplan-inputs-c14
+	@set -o pipefail; status=0; start=$$(date +%s); \
+	echo "test-floorplan: embc_cluster release 1.4 from 3_place.odb"; \
+	if $(call spares_cluster_floorplan_check,$(FLOORPLAN_C14_BUILD)/embc_cluster_start.def,$(FLOORPLAN_C14_BUILD)/embc_cluster_placed.def,$(FLOORPLAN_C14_BUILD)/config.mk) \
+	  | tee $(FLOORPLAN_C14_BUILD)/embc_cluster_placed_check.log; then \
+	  echo "test-floorplan: PASS embc_cluster release 1.4 placed, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_cluster release 1.4 placed, $$(( $$(date +%s) - start )) s"; status=1; \
+	fi; \
+	start=$$(date +%s); \
+	echo "test-floorplan: embc_cluster release 1.4 from $(FLOORPLAN_C14_FINAL_DEF)"; \
+	if $(call spares_cluster_floorplan_check,$(FLOORPLAN_C14_BUILD)/embc_cluster_start.def,$(FLOORPLAN_C14_FINAL_DEF),$(FLOORPLAN_C14_BUILD)/config.mk) \
+	  | tee $(FLOORPLAN_C14_BUILD)/embc_cluster_final_check.log; then \
+	  echo "test-floorplan: PASS embc_cluster release 1.4 final, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test-floorplan: FAIL embc_cluster release 1.4 final, $$(( $$(date +%s) - start )) s"; status=1; \
+	fi; \
+	exit $$status
+
+# Chain table of release 1.4
+# The table is written from the final netlist with the bank's chains of
+# release 1.2. Release 1.4 is a new layout, so no earlier release's lengths
+# apply: the table must hold the top's planned chains (SCAN_CHAINS) and the
+# bank's chains of each of the four partitions, once each, and no chain may
+# exceed 500 flops.
+.PHONY: scan-chains-c14 scan-chains-c14-fail-cases
+SCAN_CHAINS_C14_BUILD = $(BUILD)/scan-chains-c14
+SCAN_CHAINS_C14_NETLIST ?= $(BUILD)/embc_cluster_14/final/embc_cluster.v
+SCAN_CHAINS_C14_CSV = $(SCAN_CHAINS_C14_BUILD)/embc_cluster_1.4_scan_chains.csv
+SCAN_CHAINS_C14_BANK_CSV = doc/generated/embc_bank_1.2_scan_chains.csv
+SCAN_CHAINS_C14_PLAN = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/embc_cluster/config.mk)
+
+# scan_chains_c14_judge NAME,CSV: the table's chains against the plan and the limit
+define scan_chains_c14_judge
+awk -F, -v name=$(1) -v plan="$(SCAN_CHAINS_C14_PLAN)" -v bank_chains=$$(grep -c '^[0-9]' $(SCAN_CHAINS_C14_BANK_CSV)) \
+  'BEGIN { fields = split(plan, field, " "); for (i = 1; i + 2 <= fields; i += 3) planned += field[i + 2] - field[i + 1] + 1; \
+      planned += 4 * bank_chains; longest = 0 } \
+    /^[0-9]/ { count++; if ($$1 in seen) { print name ": chain " $$1 " is listed twice"; bad = 1 } seen[$$1] = 1; \
+      if ($$5 + 0 > longest) { longest = $$5 + 0; at = $$1 } } \
+    END { for (chain = 0; chain < planned; chain++) if (!(chain in seen)) { print name ": chain " chain " is missing"; bad = 1 } \
+      print name ": " count " chains (planned " planned "), the longest " longest " flops, chain " at " (at most 500)"; \
+      exit (bad || count != planned || longest > 500 || !planned) }' $(2)
+endef
+
+scan-chains-c14:
+	@mkdir -p $(SCAN_CHAINS_C14_BUILD)
+	@rm -f $(SCAN_CHAINS_C14_CSV)
+	@LEVEL=embc_cluster NAME=embc_cluster_1.4 NETLIST=$(SCAN_CHAINS_C14_NETLIST) \
+	  LIBS="$(CHECKS_LIBS_slow) $(BUILD)/embc_bank_spares/views/embc_bank_slow.lib" \
+	  BLOCK_CHAINS="embc_bank $(SCAN_CHAINS_C14_BANK_CSV)" CSV=$(SCAN_CHAINS_C14_CSV) \
+	  $(CHECKS_STA) -no_init -no_splash -exit -threads $(CHECKS_THREADS) flow/handoff/scan_chains.tcl \
+	  > $(SCAN_CHAINS_C14_BUILD)/scan_chains.log 2>&1; status=$$?; \
+	grep -E '^(scan_chains|  fault)' $(SCAN_CHAINS_C14_BUILD)/scan_chains.log; \
+	[ -s $(SCAN_CHAINS_C14_CSV) ] || { echo "scan-chains-c14: FAIL no chain table, see $(SCAN_CHAINS_C14_BUILD)/scan_chains.log"; exit 1; }; \
+	$(call scan_chains_c14_judge,scan-chains-c14,$(SCAN_CHAINS_C14_CSV)) || status=1; \
+	if [ $$status -eq 0 ]; then echo "scan-chains-c14: PASS $(SCAN_CHAINS_C14_CSV)"; \
+	else echo "scan-chains-c14: FAIL, see $(SCAN_CHAINS_C14_BUILD)/scan_chains.log"; exit 1; fi
+
+# The chain table check on two edited copies of release 1.4's table
+# One copy lacks chain 5, the other gives chain 0 a length of 501 flops, and
+# the check must fail on each.
+SCAN_CHAINS_C14_CASES = $(SCAN_CHAINS_C14_BUILD)/cases
+scan-chains-c14-fail-cases:
+	@rm -rf $(SCAN_CHAINS_C14_CASES) && mkdir -p $(SCAN_CHAINS_C14_CASES)
+	@[ -s $(SCAN_CHAINS_C14_CSV) ] \
+	  && grep -v '^5,' $(SCAN_CHAINS_C14_CSV) > $(SCAN_CHAINS_C14_CASES)/chain_missing.csv \
+	  && awk -F, -v OFS=, '$$1 == "0" { $$5 = 501 } { print }' $(SCAN_CHAINS_C14_CSV) > $(SCAN_CHAINS_C14_CASES)/chain_long.csv \
+	  || { echo "scan-chains-c14-fail-cases: FAIL the cases could not be written from $(SCAN_CHAINS_C14_CSV)"; exit 1; }
+	@missed=""; \
+	echo "case chain_missing: expecting chain 5 to be missing"; \
+	$(call scan_chains_c14_judge,case,$(SCAN_CHAINS_C14_CASES)/chain_missing.csv) > $(SCAN_CHAINS_C14_CASES)/chain_missing.log; status=$$?; \
+	cat $(SCAN_CHAINS_C14_CASES)/chain_missing.log; \
+	if [ $$status -eq 1 ] && grep -q '^case: chain 5 is missing' $(SCAN_CHAINS_C14_CASES)/chain_missing.log; then \
+	  echo "case chain_missing: failed as expected"; else echo "case chain_missing: exit $$status, not the expected failure"; missed="$$missed chain_missing"; fi; \
+	echo "case chain_long: expecting a chain of 501 flops"; \
+	$(call scan_chains_c14_judge,case,$(SCAN_CHAINS_C14_CASES)/chain_long.csv) > $(SCAN_CHAINS_C14_CASES)/chain_long.log; status=$$?; \
+	cat $(SCAN_CHAINS_C14_CASES)/chain_long.log; \
+	if [ $$status -eq 1 ] && grep -q 'the longest 501 flops, chain 0 ' $(SCAN_CHAINS_C14_CASES)/chain_long.log; then \
+	  echo "case chain_long: failed as expected"; else echo "case chain_long: exit $$status, not the expected failure"; missed="$$missed chain_long"; fi; \
+	if [ -n "$$missed" ]; then echo "scan-chains-c14-fail-cases: FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "scan-chains-c14-fail-cases: PASS, the chain table check failed on each edited table"
