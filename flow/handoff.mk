@@ -1,58 +1,44 @@
-# Hand-off views of both levels, releases 1.0 to 1.3
+# Hand-off views of bank 1.2 and cluster 1.4
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_REPORTS = $(HANDOFF)/reports
 HANDOFF_NOTES = $(HANDOFF)/NOTES
-HANDOFF_CLUSTER = $(HANDOFF)/embc_cluster
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Views and their sources
 # Each view is a level of one release, written to a folder and files of its
-# own name. The bank is unchanged in release 1.1, so its views serve both
-# releases. Release 1.1's cluster comes from the ECO's build and sign-off run.
-# Release 1.2 adds spare cells to both levels, and its cluster is built and
-# timed with the bank views of release 1.2. Release 1.3 changes the cluster
-# alone, in metal, and keeps bank 1.2.
-HANDOFF_RELEASES = 1.0 1.1 1.2 1.3
-HANDOFF_VIEWS = embc_bank embc_cluster embc_cluster_1.1 embc_bank_1.2 embc_cluster_1.2 embc_cluster_1.3
-HANDOFF_CLUSTER_VIEWS = embc_cluster embc_cluster_1.1 embc_cluster_1.2 embc_cluster_1.3
-HANDOFF_SIGNOFF_embc_bank ?= $(BUILD)/signoff/embc_bank
-HANDOFF_SIGNOFF_embc_cluster ?= $(BUILD)/signoff/embc_cluster
-HANDOFF_SIGNOFF_embc_cluster_1.1 ?= $(BUILD)/signoff/embc_cluster_eco
-HANDOFF_DESIGN_embc_cluster_1.1 = embc_cluster
-HANDOFF_BUILD_embc_cluster_1.1 = $(BUILD)/embc_cluster_eco
-HANDOFF_CONFIG_embc_cluster_1.1 = signoff/embc_cluster_eco.toml
-HANDOFF_RELEASE_embc_cluster_1.1 = 1.1
+# own name. Release 1.4 lays the cluster out afresh beside bank 1.2, which
+# is handed over as released. The cluster's database is that of its spare
+# stages, and its final files are those of c14-final.
+HANDOFF_RELEASE = 1.4
+HANDOFF_VIEWS = embc_bank_1.2 embc_cluster_1.4
+HANDOFF_CLUSTER_VIEWS = embc_cluster_1.4
+HANDOFF_BANK_VIEWS = $(BUILD)/embc_bank_spares/views
 HANDOFF_SIGNOFF_embc_bank_1.2 ?= $(BUILD)/signoff/embc_bank_spares
 HANDOFF_DESIGN_embc_bank_1.2 = embc_bank
 HANDOFF_BUILD_embc_bank_1.2 = $(BUILD)/embc_bank_spares
 HANDOFF_CONFIG_embc_bank_1.2 = signoff/embc_bank_spares.toml
 HANDOFF_RELEASE_embc_bank_1.2 = 1.2
-HANDOFF_SIGNOFF_embc_cluster_1.2 ?= $(BUILD)/signoff/embc_cluster_spares
-HANDOFF_DESIGN_embc_cluster_1.2 = embc_cluster
-HANDOFF_BUILD_embc_cluster_1.2 = $(BUILD)/embc_cluster_spares
-HANDOFF_CONFIG_embc_cluster_1.2 = signoff/embc_cluster_spares.toml
-HANDOFF_RELEASE_embc_cluster_1.2 = 1.2
-HANDOFF_BANK_VIEWS_embc_cluster_1.2 = $(BUILD)/embc_bank_spares/views
-HANDOFF_SIGNOFF_embc_cluster_1.3 ?= $(BUILD)/signoff/embc_cluster_metal
-HANDOFF_DESIGN_embc_cluster_1.3 = embc_cluster
-HANDOFF_BUILD_embc_cluster_1.3 = $(BUILD)/embc_cluster_metal
-HANDOFF_CONFIG_embc_cluster_1.3 = signoff/embc_cluster_metal.toml
-HANDOFF_RELEASE_embc_cluster_1.3 = 1.3
-HANDOFF_BANK_VIEWS_embc_cluster_1.3 = $(BUILD)/embc_bank_spares/views
+HANDOFF_SIGNOFF_embc_cluster_1.4 ?= $(BUILD)/signoff/embc_cluster_14
+HANDOFF_DESIGN_embc_cluster_1.4 = embc_cluster
+HANDOFF_BUILD_embc_cluster_1.4 = $(C14_BUILD)
+HANDOFF_ODB_embc_cluster_1.4 = $(SPARES_RESULTS_cluster14)/6_final.odb
+HANDOFF_ISLANDS_embc_cluster_1.4 = $(SPARES_BUILD_cluster14)/islands/islands.txt
+HANDOFF_CONFIG_embc_cluster_1.4 = signoff/embc_cluster_14.toml
+HANDOFF_RELEASE_embc_cluster_1.4 = 1.4
 
 # Files of each view
-handoff_design = $(or $(HANDOFF_DESIGN_$(1)),$(1))
-handoff_build = $(or $(HANDOFF_BUILD_$(1)),$(BUILD)/$(1))
-handoff_config = $(or $(HANDOFF_CONFIG_$(1)),signoff/$(1).toml)
-handoff_suffix = $(if $(HANDOFF_RELEASE_$(1)),_$(HANDOFF_RELEASE_$(1)))
-handoff_odb = $(call handoff_build,$(1))/results/asap7/$(call handoff_design,$(1))/base/6_final.odb
+handoff_design = $(HANDOFF_DESIGN_$(1))
+handoff_build = $(HANDOFF_BUILD_$(1))
+handoff_config = $(HANDOFF_CONFIG_$(1))
+handoff_suffix = _$(HANDOFF_RELEASE_$(1))
+handoff_odb = $(or $(HANDOFF_ODB_$(1)),$(call handoff_build,$(1))/results/asap7/$(call handoff_design,$(1))/base/6_final.odb)
 handoff_final = $(call handoff_build,$(1))/final/$(call handoff_design,$(1))
+handoff_islands = $(or $(HANDOFF_ISLANDS_$(1)),$(call handoff_build,$(1))/islands/islands.txt)
 handoff_sdc = $(if $(filter func,$(2)),constraints/$(1).sdc constraints/$(1).func.sdc,constraints/$(1).shift.sdc)
-handoff_bank_views = $(or $(HANDOFF_BANK_VIEWS_$(1)),$(BUILD)/embc_bank/views)
-handoff_memory_libs = $(if $(filter embc_bank,$(call handoff_design,$(1))),$(BANK_MEMORY_LIBS),$(CLUSTER_MEMORY_LIBS) $(call handoff_bank_views,$(1))/embc_bank_$(2).lib)
+handoff_memory_libs = $(if $(filter embc_bank,$(call handoff_design,$(1))),$(BANK_MEMORY_LIBS),$(CLUSTER_MEMORY_LIBS) $(HANDOFF_BANK_VIEWS)/embc_bank_$(2).lib)
 
 # handoff_pnr SCRIPT: a script in a place-and-route session of its own
 handoff_pnr = $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit $(1)
@@ -71,10 +57,9 @@ HANDOFF_UNMATCHED = '^\[WARNING STA-[0-9]+\] .* not found'
 handoff_unmatched = if grep -qE $(HANDOFF_UNMATCHED) $(1); then \
   note "$(2): constraints of the $(3) match nothing in the layout (warnings: $$(grep -cE $(HANDOFF_UNMATCHED) $(1)), first: $$(grep -m1 -E $(HANDOFF_UNMATCHED) $(1) | cut -d' ' -f3-))"; fi;
 
-.PHONY: handoff-views handoff-gds handoff-abstract handoff-abstract-compare handoff-models handoff-files handoff-pins
-.PHONY: handoff-rules handoff-scan handoff-spares handoff-committed handoff-manifest handoff-compare-1.2
-.PHONY: handoff-record $(addprefix handoff-record-,$(HANDOFF_RELEASES)) $(addprefix handoff-tables-,$(HANDOFF_RELEASES))
-.PHONY: handoff-fail-cases
+.PHONY: handoff-views handoff-gds handoff-abstract handoff-models handoff-files handoff-pins handoff-pin-order
+.PHONY: handoff-rules handoff-scan handoff-spares handoff-committed handoff-manifest
+.PHONY: handoff-record handoff-record-$(HANDOFF_RELEASE) handoff-tables-$(HANDOFF_RELEASE) handoff-fail-cases
 
 # Every view from the present build outputs
 # Nothing is rebuilt here. Each step runs even after an earlier one fails, so
@@ -107,14 +92,12 @@ handoff-gds:
 	  fi;) \
 	exit $$status
 
-# Cluster abstracts and their kept-track checks
+# Cluster abstract and its kept-track check
 handoff-abstract:
 	@status=0; \
 	for view in $(HANDOFF_CLUSTER_VIEWS); do \
 	  $(MAKE) --no-print-directory handoff-abstract-$$view || status=1; \
 	done; \
-	$(MAKE) --no-print-directory handoff-abstract-compare || status=1; \
-	$(MAKE) --no-print-directory handoff-compare-1.2 || status=1; \
 	exit $$status
 handoff-abstract-%:
 	@$(HANDOFF_SHELL) \
@@ -135,63 +118,7 @@ handoff-abstract-%:
 	grep -E '^(lef_kept_tracks|  )' $$report; \
 	exit $$status
 
-# Each cluster abstract against that of the release it follows
-# Releases 1.1 and 1.3 keep the outline, ports and pins, so each abstract
-# should equal the one before it. The pins are also compared by name, since
-# the same pins can be written in another order. Any difference is printed
-# and written out for the chip's integration, and is no miss; a missing
-# abstract is one.
-HANDOFF_ABSTRACT_PAIRS = 1.0:embc_cluster:1.1:embc_cluster_1.1 1.2:embc_cluster_1.2:1.3:embc_cluster_1.3
-handoff-abstract-compare:
-	@status=0; \
-	for pair in $(HANDOFF_ABSTRACT_PAIRS); do \
-	  IFS=: read old_release old_view new_release new_view <<< "$$pair"; \
-	  old=$(HANDOFF)/$$old_view/$$old_view.lef; new=$(HANDOFF)/$$new_view/$$new_view.lef; \
-	  report=$(HANDOFF_REPORTS)/abstract_$${old_release}_$$new_release.txt; \
-	  if [ ! -f $$old ] || [ ! -f $$new ]; then \
-	    echo "handoff: no abstract of both releases $$old_release and $$new_release to compare"; status=1; continue; \
-	  fi; \
-	  { echo "Cluster abstract of release $$new_release against release $$old_release"; \
-	    echo "$$old_release: $$(sha256sum < $$old | cut -d' ' -f1) $$old_view/$$old_view.lef"; \
-	    echo "$$new_release: $$(sha256sum < $$new | cut -d' ' -f1) $$new_view/$$new_view.lef"; \
-	    tclsh flow/handoff/abstract_compare.tcl $$old $$new || status=1; \
-	    cmp -s $$old $$new || diff $$old $$new | head -200; } > $$report; \
-	  grep -E '^abstract' $$report | sed "s/^abstracts:/handoff: cluster abstract of release $$new_release against $$old_release:/"; \
-	  if grep -q '^abstracts: differ' $$report; then sed -n '5,44s/^/handoff:   /p' $$report; fi; \
-	done; \
-	exit $$status
-
-# Release 1.2's views against those they follow
-# The bank's abstract and timing views of release 1.2 are compared with
-# release 1.0's, and its cluster abstract with release 1.1's. The spares
-# load no port, so any difference is reported for the chip's integration,
-# and is no miss; a view that is missing is one.
-HANDOFF_COMPARE_1.2 = \
-  bank_abstract:1.0:$(BUILD)/embc_bank/views/embc_bank.lef:$(BUILD)/embc_bank_spares/views/embc_bank.lef \
-  $(foreach corner,slow typical fast,\
-    bank_$(corner):1.0:$(BUILD)/embc_bank/views/embc_bank_$(corner).lib:$(BUILD)/embc_bank_spares/views/embc_bank_$(corner).lib) \
-  cluster_abstract:1.1:$(HANDOFF)/embc_cluster_1.1/embc_cluster_1.1.lef:$(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2.lef
-handoff-compare-1.2:
-	@report=$(HANDOFF_REPORTS)/compare_1.2.txt; \
-	{ echo "Bank abstract and timing views of release 1.2 against release 1.0, cluster abstract against release 1.1"; \
-	  for entry in $(HANDOFF_COMPARE_1.2); do \
-	    IFS=: read name release old new <<< "$$entry"; \
-	    if [ ! -f $$old ] || [ ! -f $$new ]; then echo "$$name: missing, $$old or $$new"; \
-	    elif cmp -s $$old $$new; then echo "$$name: equal to release $$release"; \
-	    else echo "$$name: differs from release $$release in $$(diff $$old $$new | grep -c '^[<>]') lines"; fi; \
-	  done; \
-	  for entry in $(HANDOFF_COMPARE_1.2); do \
-	    IFS=: read name release old new <<< "$$entry"; \
-	    [ -f $$old ] && [ -f $$new ] || continue; \
-	    echo; echo "$$name"; \
-	    echo "$$release: $$(sha256sum < $$old | cut -d' ' -f1) $${old#$(EMBC_ROOT)/}"; \
-	    echo "1.2: $$(sha256sum < $$new | cut -d' ' -f1) $${new#$(EMBC_ROOT)/}"; \
-	    cmp -s $$old $$new || diff $$old $$new | head -200; \
-	  done; } > $$report; \
-	grep -E '^[a-z_]+: (equal|differs|missing)' $$report | sed 's/^/handoff: /'; \
-	! grep -q '^[a-z_]*: missing' $$report
-
-# Cluster timing models, each corner and mode in a session of its own
+# Cluster timing model, each corner and mode in a session of its own
 # Each model is timed again in a top of its own with the constraints it was
 # written with, and compared with the routed design's ports.
 handoff_model_work = $(HANDOFF_WORK)/model$(call handoff_suffix,$(1))
@@ -241,6 +168,8 @@ handoff-models-%:
 # Routed netlist, DEF, constraints by mode and sign-off's parasitics
 # The parasitics are those that sign-off extracted for each corner it timed.
 # A corner without them is a miss, never made up from another extraction.
+# They are taken only from a run that has written its report, because a
+# run still in progress can be writing them.
 handoff-files:
 	@$(HANDOFF_SHELL) \
 	$(foreach view,$(HANDOFF_VIEWS),\
@@ -283,6 +212,9 @@ handoff-spef-%:
 	corners=$$(ls -d $$run/timing/*/*/ 2>/dev/null | xargs -r -n1 basename | sort -u | tr '\n' ' '); \
 	if [ -z "$$corners" ]; then \
 	  note "$*: no sign-off parasitics, because $$run holds no timed corner; the flow's one-corner SPEF is not handed over in their place"; \
+	elif [ ! -f $$run/report.json ]; then \
+	  note "$*: no sign-off parasitics, because the run in $$run has not ended (no report.json)"; \
+	  corners=""; \
 	fi; \
 	for corner in $$corners; do \
 	  if [ -f $$run/parasitics/$$corner.spef ]; then \
@@ -301,16 +233,55 @@ handoff-pins:
 	  tclsh flow/handoff/pin_table.tcl $(call handoff_final,$(view)).def $(HANDOFF)/$(view)/$(view)_pins.csv $(view) \
 	    && record $(view) $(view)_pins.csv "written from $(call handoff_final,$(view)).def" \
 	    || note "$(view): no pin table";) \
+	$(MAKE) --no-print-directory handoff-pin-order || status=1; \
 	exit $$status
 
-# Manufacturability rules of each view, and an excerpt for each release
-# Release 1.0's bank report serves releases 1.0 and 1.1. A cluster is read
-# with the bank abstract of its own release.
-HANDOFF_RULES_1.0 = embc_bank embc_cluster
-HANDOFF_RULES_1.1 = embc_bank embc_cluster_1.1
-HANDOFF_RULES_1.2 = embc_bank_1.2 embc_cluster_1.2
-HANDOFF_RULES_1.3 = embc_bank_1.2 embc_cluster_1.3
-handoff_rules_lefs = $(patsubst $(BUILD)/embc_bank/views/%,$(call handoff_bank_views,$(1))/%,$(CHECKS_LEFS_$(call handoff_design,$(1))))
+# Cluster pins and outline against release 1.3's
+# Release 1.4 must keep release 1.3's ports, pins, pin order and outline,
+# so that the chip can take it in release 1.3's place. Its pin table and
+# the pins of its abstract are compared, row by row below their titles,
+# with release 1.3's committed table. That table holds no outline, so the
+# abstract's outline is compared with release 1.3's, which is given here.
+HANDOFF_PIN_VIEW = embc_cluster_1.4
+HANDOFF_PIN_REFERENCE ?= doc/generated/embc_cluster_1.3_pins.csv
+HANDOFF_PIN_OUTLINE ?= 468.072 x 212.490
+HANDOFF_PIN_TABLE ?= $(HANDOFF)/$(HANDOFF_PIN_VIEW)/$(HANDOFF_PIN_VIEW)_pins.csv
+HANDOFF_PIN_ABSTRACT ?= $(HANDOFF)/$(HANDOFF_PIN_VIEW)/$(HANDOFF_PIN_VIEW).lef
+HANDOFF_PIN_REPORT ?= $(HANDOFF_REPORTS)/pins_1.3_1.4.txt
+handoff-pin-order:
+	@$(HANDOFF_SHELL) \
+	view=$(HANDOFF_PIN_VIEW); reference=$(HANDOFF_PIN_REFERENCE); report=$(HANDOFF_PIN_REPORT); \
+	abstract=$(HANDOFF_WORK)/$${view}_abstract_pins.csv; log=$(HANDOFF_WORK)/$${view}_abstract_pins.log; \
+	rm -f $$abstract; \
+	tclsh flow/handoff/pin_table.tcl $(HANDOFF_PIN_ABSTRACT) $$abstract $$view > $$log 2>&1 \
+	  || note "$$view: the pins of $(HANDOFF_PIN_ABSTRACT) could not be listed, see $$log"; \
+	outline=$$(sed -n 's/^pin_table: .* outline \(.*\) um$$/\1/p' $$log); \
+	{ echo "Pins of release 1.4 ($$view) against release 1.3's table $$reference"; \
+	  if [ "$$outline" = "$(HANDOFF_PIN_OUTLINE)" ]; then echo "outline: abstract $$outline um, equal to release 1.3's"; \
+	  else echo "outline: abstract $${outline:-unread} um, differs from release 1.3's $(HANDOFF_PIN_OUTLINE) um"; fi; \
+	  for table in $(HANDOFF_PIN_TABLE) $$abstract; do \
+	    name="$$(basename $$table) ($$(sed -n '1s/.* from the \(.*\)$$/\1/p' $$table 2>/dev/null))"; \
+	    if [ ! -f $$reference ] || [ ! -f $$table ]; then echo "pins: $$name missing, or no $$reference"; continue; fi; \
+	    rows=$$(diff <(grep -v '^#' $$reference) <(grep -v '^#' $$table) | grep -c '^[<>]'); \
+	    if [ "$$rows" = 0 ]; then echo "pins: $$name equal to release 1.3's, $$(grep -c ',[0-9]*$$' $$table) pins"; \
+	    else echo "pins: $$name differs from release 1.3's in $$rows lines"; fi; \
+	  done; \
+	  for table in $(HANDOFF_PIN_TABLE) $$abstract; do \
+	    [ -f $$reference ] && [ -f $$table ] || continue; \
+	    diff <(grep -v '^#' $$reference) <(grep -v '^#' $$table) > /dev/null && continue; \
+	    echo; echo "$$reference (<) against $$table (>)"; \
+	    diff <(grep -v '^#' $$reference) <(grep -v '^#' $$table) | head -40; \
+	  done; } > $$report; \
+	grep -E '^(outline|pins):' $$report | sed 's/^/handoff: /'; \
+	sed -n '/^$$/,$${/./s/^/handoff:   /p}' $$report; \
+	while read -r line; do \
+	  note "$$view: $$line, see $$report"; \
+	done < <(grep -E '^(outline: .*differs|pins: .*(differs|missing))' $$report); \
+	exit $$status
+
+# Manufacturability rules of each view, and the release's excerpt
+# The cluster is read with bank 1.2's abstract.
+handoff_rules_lefs = $(patsubst $(BUILD)/embc_bank/views/%,$(HANDOFF_BANK_VIEWS)/%,$(CHECKS_LEFS_$(call handoff_design,$(1))))
 handoff-rules:
 	@$(HANDOFF_SHELL) \
 	$(foreach view,$(HANDOFF_VIEWS),\
@@ -318,36 +289,21 @@ handoff-rules:
 	    LEFS="$(call handoff_rules_lefs,$(view))" $(CHECKS_RULES_$(call handoff_design,$(view))) \
 	    $(call checks_openroad,checks/rules.tcl) 2>&1 | grep -v '^\[INFO' > $(HANDOFF)/$(view)/$(view)_rules.txt; \
 	  record $(view) $(view)_rules.txt "checks/rules.tcl on $(call handoff_final,$(view)).def";) \
-	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules.txt \
-	  $(foreach view,$(HANDOFF_RULES_1.0),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
-	  || note "the rules report of release 1.0 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules.txt"; \
-	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.1.txt \
-	  $(foreach view,$(HANDOFF_RULES_1.1),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
-	  || note "the rules report of release 1.1 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.1.txt"; \
-	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.2.txt \
-	  $(foreach view,$(HANDOFF_RULES_1.2),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
-	  || note "the rules report of release 1.2 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.2.txt"; \
-	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_1.3.txt \
-	  $(foreach view,$(HANDOFF_RULES_1.3),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
-	  || note "the rules report of release 1.3 has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_1.3.txt"; \
+	tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_REPORTS)/rules_$(HANDOFF_RELEASE).txt \
+	  $(foreach view,$(HANDOFF_VIEWS),$(view)=$(HANDOFF)/$(view)/$(view)_rules.txt) \
+	  || note "the rules report of release $(HANDOFF_RELEASE) has a failed or missing rule, see $(HANDOFF_REPORTS)/rules_$(HANDOFF_RELEASE).txt"; \
 	exit $$status
 
-# Scan chains of each view, the bank's first for the clusters' lists
-# Release 1.2's cluster reads the bank of its own release, as does 1.3's.
+# Scan chains of each view, the bank's first for the cluster's list
 HANDOFF_SCAN_LIBS_embc_bank = $(CHECKS_LIBS_slow)
-HANDOFF_SCAN_LIBS_embc_cluster = $(CHECKS_LIBS_slow) $(BUILD)/embc_bank/views/embc_bank_slow.lib
-HANDOFF_SCAN_BLOCKS_embc_cluster = embc_bank $(HANDOFF)/embc_bank/embc_bank_scan_chains.csv
-HANDOFF_SCAN_LIBS_embc_cluster_1.2 = $(CHECKS_LIBS_slow) $(call handoff_bank_views,embc_cluster_1.2)/embc_bank_slow.lib
-HANDOFF_SCAN_BLOCKS_embc_cluster_1.2 = embc_bank $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_scan_chains.csv
-HANDOFF_SCAN_LIBS_embc_cluster_1.3 = $(HANDOFF_SCAN_LIBS_embc_cluster_1.2)
-HANDOFF_SCAN_BLOCKS_embc_cluster_1.3 = $(HANDOFF_SCAN_BLOCKS_embc_cluster_1.2)
-handoff_scan_setting = $(or $(HANDOFF_SCAN_$(1)_$(2)),$(HANDOFF_SCAN_$(1)_$(call handoff_design,$(2))))
+HANDOFF_SCAN_LIBS_embc_cluster = $(CHECKS_LIBS_slow) $(HANDOFF_BANK_VIEWS)/embc_bank_slow.lib
+HANDOFF_SCAN_BLOCKS_embc_cluster = embc_bank $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_scan_chains.csv
 handoff-scan:
 	@$(HANDOFF_SHELL) \
 	$(foreach view,$(HANDOFF_VIEWS),\
 	  LEVEL=$(call handoff_design,$(view)) NAME=$(view) NETLIST=$(call handoff_final,$(view)).v \
-	    LIBS="$(call handoff_scan_setting,LIBS,$(view))" \
-	    BLOCK_CHAINS="$(call handoff_scan_setting,BLOCKS,$(view))" CSV=$(HANDOFF)/$(view)/$(view)_scan_chains.csv \
+	    LIBS="$(HANDOFF_SCAN_LIBS_$(call handoff_design,$(view)))" \
+	    BLOCK_CHAINS="$(HANDOFF_SCAN_BLOCKS_$(call handoff_design,$(view)))" CSV=$(HANDOFF)/$(view)/$(view)_scan_chains.csv \
 	    $(CHECKS_STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/scan_chains.tcl \
 	    > $(HANDOFF_WORK)/$(view)_scan_chains.log 2>&1 \
 	    && record $(view) $(view)_scan_chains.csv "written from $(call handoff_final,$(view)).v" \
@@ -355,21 +311,15 @@ handoff-scan:
 	  grep -E '^(scan_chains|  fault)' $(HANDOFF_WORK)/$(view)_scan_chains.log;) \
 	exit $$status
 
-# Spare cells of each view from release 1.2 on, with the clock leaves near them
-# Release 1.3 places no island of its own, so its table is checked against
-# release 1.2's island plan, and marks the spares that its change wired
-# into the logic.
-HANDOFF_SPARE_VIEWS = embc_bank_1.2 embc_cluster_1.2 embc_cluster_1.3
-HANDOFF_ISLANDS_embc_cluster_1.3 = $(BUILD)/embc_cluster_spares/islands/islands.txt
-HANDOFF_USED_embc_cluster_1.3 = metal/used_spares.txt
-handoff_islands = $(or $(HANDOFF_ISLANDS_$(1)),$(call handoff_build,$(1))/islands/islands.txt)
+# Spare cells of each view, with the clock leaves near them
+# Each level's islands are checked against the plan of its own spare stage.
 HANDOFF_CLOCKS_embc_bank = clk
 HANDOFF_CLOCKS_embc_cluster = core_clk fab_clk
 handoff-spares:
 	@$(HANDOFF_SHELL) \
-	$(foreach view,$(HANDOFF_SPARE_VIEWS),\
+	$(foreach view,$(HANDOFF_VIEWS),\
 	  VIEW=$(view) ODB=$(call handoff_odb,$(view)) CLOCK_PORTS="$(HANDOFF_CLOCKS_$(call handoff_design,$(view)))" \
-	    ISLANDS=$(call handoff_islands,$(view)) USED=$(HANDOFF_USED_$(view)) \
+	    ISLANDS=$(call handoff_islands,$(view)) \
 	    CSV=$(HANDOFF)/$(view)/$(view)_spares.csv LEAVES=$(HANDOFF)/$(view)/$(view)_spare_leaves.csv \
 	    $(call handoff_pnr,flow/handoff/spare_table.tcl) > $(HANDOFF_WORK)/$(view)_spares.log 2>&1 \
 	    && record $(view) $(view)_spares.csv "written from $(call handoff_odb,$(view))" \
@@ -378,26 +328,22 @@ handoff-spares:
 	  grep -E '^spare_table' $(HANDOFF_WORK)/$(view)_spares.log;) \
 	exit $$status
 
-# Tables of each release, as committed under doc/generated
-HANDOFF_TABLES_1.0 = embc_cluster/embc_cluster_pins.csv embc_cluster/embc_cluster_scan_chains.csv \
-  embc_bank/embc_bank_scan_chains.csv
-HANDOFF_TABLES_1.1 = embc_cluster_1.1/embc_cluster_1.1_pins.csv embc_cluster_1.1/embc_cluster_1.1_scan_chains.csv
-HANDOFF_TABLES_1.2 = embc_cluster_1.2/embc_cluster_1.2_pins.csv embc_cluster_1.2/embc_cluster_1.2_scan_chains.csv \
-  embc_bank_1.2/embc_bank_1.2_scan_chains.csv \
-  $(foreach view,embc_bank_1.2 embc_cluster_1.2,$(view)/$(view)_spares.csv $(view)/$(view)_spare_leaves.csv)
-HANDOFF_TABLES_1.3 = $(foreach table,pins scan_chains spares spare_leaves,embc_cluster_1.3/embc_cluster_1.3_$(table).csv)
+# Tables of each view's release, as committed under doc/generated
+HANDOFF_TABLE_RELEASES = 1.2 $(HANDOFF_RELEASE)
+HANDOFF_TABLES_1.2 = $(foreach table,scan_chains spares spare_leaves,embc_bank_1.2/embc_bank_1.2_$(table).csv)
+HANDOFF_TABLES_1.4 = $(foreach table,pins scan_chains spares spare_leaves,embc_cluster_1.4/embc_cluster_1.4_$(table).csv)
 HANDOFF_COMMITTED ?= doc/generated
 HANDOFF_COMMITTED_REPORT ?= $(HANDOFF_REPORTS)/committed_tables.txt
 
 # Committed tables against those just written
-# A later release must leave the tables of the earlier ones byte-equal, and
-# a release's own tables are committed once its views are final, so any
-# difference or missing table is a miss.
+# A release's own tables are committed once its views are final, and a
+# later release must leave them byte-equal, so any difference or missing
+# table is a miss.
 handoff-committed:
 	@$(HANDOFF_SHELL) \
 	report=$(HANDOFF_COMMITTED_REPORT); \
 	{ echo "Tables in $(HANDOFF_COMMITTED) against those of the hand-off"; \
-	  for entry in $(foreach release,$(HANDOFF_RELEASES),$(addprefix $(release):,$(HANDOFF_TABLES_$(release)))); do \
+	  for entry in $(foreach release,$(HANDOFF_TABLE_RELEASES),$(addprefix $(release):,$(HANDOFF_TABLES_$(release)))); do \
 	    release=$${entry%%:*}; table=$${entry#*:}; name=$$(basename $$table); \
 	    committed=$(HANDOFF_COMMITTED)/$$name; written=$(HANDOFF)/$$table; \
 	    if [ ! -f $$written ]; then echo "$$name: missing, release $$release wrote no $$table"; \
@@ -405,7 +351,7 @@ handoff-committed:
 	    elif cmp -s $$committed $$written; then echo "$$name: equal, release $$release"; \
 	    else echo "$$name: differs, release $$release, in $$(diff $$committed $$written | grep -c '^[<>]') lines"; fi; \
 	  done; \
-	  for entry in $(foreach release,$(HANDOFF_RELEASES),$(HANDOFF_TABLES_$(release))); do \
+	  for entry in $(foreach release,$(HANDOFF_TABLE_RELEASES),$(HANDOFF_TABLES_$(release))); do \
 	    committed=$(HANDOFF_COMMITTED)/$$(basename $$entry); written=$(HANDOFF)/$$entry; \
 	    [ -f $$committed ] && [ -f $$written ] && ! cmp -s $$committed $$written || continue; \
 	    echo; echo "$$committed against $$entry"; diff $$committed $$written | head -40; \
@@ -421,28 +367,16 @@ handoff-manifest:
 	python3 flow/handoff/manifest.py $(HANDOFF) --folder reports \
 	  $(foreach view,$(HANDOFF_VIEWS),--level $(view)=$(HANDOFF_SIGNOFF_$(view)))
 
-# Copy the excerpts into runs/ and the tables into doc/generated/
-# Later releases' go under names of their own, so that release 1.0's stay.
-handoff-record: $(addprefix handoff-record-,$(HANDOFF_RELEASES))
-$(addprefix handoff-tables-,$(HANDOFF_RELEASES)): handoff-tables-%:
+# Copy the excerpts into runs/ and release 1.4's tables into doc/generated/
+# Bank 1.2's tables stay as release 1.2 committed them.
+handoff-record: handoff-record-$(HANDOFF_RELEASE)
+handoff-tables-$(HANDOFF_RELEASE):
 	mkdir -p doc/generated
-	cp $(addprefix $(HANDOFF)/,$(HANDOFF_TABLES_$*)) doc/generated/
-handoff-record-1.0: handoff-tables-1.0
-	cp $(HANDOFF_REPORTS)/timing_model_excerpt.txt runs/handoff_timing_model.txt
-	cp $(HANDOFF_REPORTS)/rules.txt runs/handoff_rules.txt
-handoff-record-1.1: handoff-tables-1.1
-	cp $(HANDOFF_REPORTS)/timing_model_1.1_excerpt.txt runs/handoff_1.1_timing_model.txt
-	cp $(HANDOFF_REPORTS)/rules_1.1.txt runs/handoff_1.1_rules.txt
-# The comparisons keep their verdicts and checksums; the differing lines
-# stay in the hand-off's reports.
-handoff-record-1.2: handoff-tables-1.2
-	cp $(HANDOFF_REPORTS)/timing_model_1.2_excerpt.txt runs/handoff_1.2_timing_model.txt
-	cp $(HANDOFF_REPORTS)/rules_1.2.txt runs/handoff_1.2_rules.txt
-	sed -e '/^[<>-]/d' -e '/^[0-9][0-9,]*[acd][0-9][0-9,]*$$/d' $(HANDOFF_REPORTS)/compare_1.2.txt > runs/handoff_1.2_compare.txt
-handoff-record-1.3: handoff-tables-1.3
-	cp $(HANDOFF_REPORTS)/timing_model_1.3_excerpt.txt runs/handoff_1.3_timing_model.txt
-	cp $(HANDOFF_REPORTS)/rules_1.3.txt runs/handoff_1.3_rules.txt
-	sed -e '/^[<>-]/d' -e '/^[0-9][0-9,]*[acd][0-9][0-9,]*$$/d' $(HANDOFF_REPORTS)/abstract_1.2_1.3.txt > runs/handoff_1.3_compare.txt
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_TABLES_$(HANDOFF_RELEASE))) doc/generated/
+handoff-record-$(HANDOFF_RELEASE): handoff-tables-$(HANDOFF_RELEASE)
+	cp $(HANDOFF_REPORTS)/timing_model_$(HANDOFF_RELEASE)_excerpt.txt runs/handoff_$(HANDOFF_RELEASE)_timing_model.txt
+	cp $(HANDOFF_REPORTS)/rules_$(HANDOFF_RELEASE).txt runs/handoff_$(HANDOFF_RELEASE)_rules.txt
+	cp $(HANDOFF_PIN_REPORT) runs/handoff_$(HANDOFF_RELEASE)_pins.txt
 
 # Bad inputs of the hand-off checks
 # Each check runs on an input that breaks it, from the views that
@@ -454,80 +388,79 @@ define handoff_expect
 	@if $(3) > $(HANDOFF_CASES)/$(1).log 2>&1; then \
 	  echo "case $(1): passed, not the expected failure"; exit 1; \
 	elif grep -q '$(2)' $(HANDOFF_CASES)/$(1).log; then \
-	  grep -m3 -E 'blocked:|open:|fault:|FAIL|timed' $(HANDOFF_CASES)/$(1).log; echo "case $(1): failed as expected"; \
+	  grep -m3 -E 'blocked:|open:|fault:|FAIL|timed|differs|ended' $(HANDOFF_CASES)/$(1).log; echo "case $(1): failed as expected"; \
 	else \
 	  tail -3 $(HANDOFF_CASES)/$(1).log; echo "case $(1): failed, but not as expected"; exit 1; \
 	fi
 endef
-# The last used spare of release 1.3 is left off a copy of the list.
-HANDOFF_CASE_USED = $(firstword $(shell tail -n 1 $(HANDOFF_USED_embc_cluster_1.3)))
-HANDOFF_CASE_LEF = LEVEL=embc_cluster TECH_LEF=$(HANDOFF_TECH_LEF) DEF=$(call handoff_final,embc_cluster).def
+HANDOFF_CASE_VIEW = $(HANDOFF)/embc_cluster_1.4
+HANDOFF_CASE_LEF = LEVEL=embc_cluster TECH_LEF=$(HANDOFF_TECH_LEF) DEF=$(call handoff_final,embc_cluster_1.4).def
+HANDOFF_CASE_MODEL_WORK = $(call handoff_model_work,embc_cluster_1.4)
+HANDOFF_CASE_PINS = $(MAKE) --no-print-directory handoff-pin-order HANDOFF_WORK=$(HANDOFF_CASES)/work HANDOFF_NOTES=$(HANDOFF_CASES)/NOTES
 handoff-fail-cases:
-	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/views/embc_bank $(HANDOFF_CASES)/views/work
-	@tclsh tests/cases/handoff/lef_cases.tcl $(HANDOFF_CLUSTER)/embc_cluster.lef $(HANDOFF_CASES)
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/views/embc_bank_1.2 $(HANDOFF_CASES)/views/work $(HANDOFF_CASES)/work
+	@tclsh tests/cases/handoff/lef_cases.tcl $(HANDOFF_CASE_VIEW)/embc_cluster_1.4.lef $(HANDOFF_CASES)
 	$(call handoff_expect,kept_blocked,kept tracks blocked: 1 of,\
 	  $(HANDOFF_CASE_LEF) LEF=$(HANDOFF_CASES)/kept_blocked.lef $(call checks_openroad,flow/handoff/lef_kept_tracks.tcl))
 	$(call handoff_expect,kept_pin,blocked: track 80 .* pin lkp_valid,\
 	  $(HANDOFF_CASE_LEF) LEF=$(HANDOFF_CASES)/kept_pin.lef $(call checks_openroad,flow/handoff/lef_kept_tracks.tcl))
 	$(call handoff_expect,track_open,other tracks left open: 3 of,\
 	  $(HANDOFF_CASE_LEF) LEF=$(HANDOFF_CASES)/track_open.lef $(call checks_openroad,flow/handoff/lef_kept_tracks.tcl))
-	@tclsh tests/cases/handoff/model_cases.tcl $(HANDOFF_CLUSTER)/embc_cluster_func_SS.lib $(HANDOFF_CASES)/model_slow_setup.lib
-	@LEVEL=embc_cluster NETLIST=$(call handoff_final,embc_cluster).v WRAPPER=$(HANDOFF_CASES)/model_top.v \
-	  MODEL=$(HANDOFF_CASES)/model_slow_setup.lib MODEL_SDC=$(call handoff_model_work,embc_cluster)/func_SS.sdc \
+	@tclsh tests/cases/handoff/model_cases.tcl $(HANDOFF_CASE_VIEW)/embc_cluster_1.4_func_SS.lib $(HANDOFF_CASES)/model_slow_setup.lib
+	@LEVEL=embc_cluster NETLIST=$(call handoff_final,embc_cluster_1.4).v WRAPPER=$(HANDOFF_CASES)/model_top.v \
+	  MODEL=$(HANDOFF_CASES)/model_slow_setup.lib MODEL_SDC=$(HANDOFF_CASE_MODEL_WORK)/func_SS.sdc \
 	  PORTS=$(HANDOFF_CASES)/model_func_SS.tsv $(call handoff_pnr,flow/handoff/model_ports.tcl) > $(HANDOFF_CASES)/model_ports.log 2>&1
 	$(call handoff_expect,model_slow_setup,lkp_valid setup differs by,\
 	  tclsh flow/handoff/model_compare.tcl $(HANDOFF_CASES)/model_compare.txt $(HANDOFF_CASES)/model_excerpt.txt \
-	    $(call handoff_model_work,embc_cluster)/design_func_SS.tsv $(HANDOFF_CASES)/model_func_SS.tsv)
+	    $(HANDOFF_CASE_MODEL_WORK)/design_func_SS.tsv $(HANDOFF_CASES)/model_func_SS.tsv)
 	@mkdir -p $(HANDOFF_CASES)/run/timing/func/SS $(HANDOFF_CASES)/run/timing/func/FF $(HANDOFF_CASES)/run/parasitics
 	@echo '*SPEF "ieee 1481-1999"' > $(HANDOFF_CASES)/run/parasitics/SS.spef
-	@cat $(HANDOFF)/embc_bank/embc_bank.func.sdc > $(HANDOFF_CASES)/unmatched.sdc
-	@echo 'set_input_delay 0 -clock core_clk [get_ports no_such_port]' >> $(HANDOFF_CASES)/unmatched.sdc
+	@cp -r $(HANDOFF_CASES)/run $(HANDOFF_CASES)/unfinished
+	@echo '{"verdict": "PASS"}' > $(HANDOFF_CASES)/run/report.json
+	@cat $(HANDOFF)/embc_bank_1.2/embc_bank_1.2.func.sdc > $(HANDOFF_CASES)/unmatched.sdc
+	@echo 'set_input_delay 0 -clock clk [get_ports no_such_port]' >> $(HANDOFF_CASES)/unmatched.sdc
 	$(call handoff_expect,sdc_unmatched,first: port .no_such_port. not found,\
-	  $(MAKE) --no-print-directory handoff-sdc-embc_bank.func HANDOFF=$(HANDOFF_CASES)/views HANDOFF_SDC_FILES=$(HANDOFF_CASES)/unmatched.sdc)
+	  $(MAKE) --no-print-directory handoff-sdc-embc_bank_1.2.func HANDOFF=$(HANDOFF_CASES)/views HANDOFF_SDC_FILES=$(HANDOFF_CASES)/unmatched.sdc)
 	$(call handoff_expect,spef_missing,sign-off timed FF.* left no parasitics,\
-	  $(MAKE) --no-print-directory handoff-spef-embc_bank HANDOFF=$(HANDOFF_CASES)/views HANDOFF_SIGNOFF_embc_bank=$(HANDOFF_CASES)/run)
-	@sed '0,/\.SI([^)]*)/s//.SI()/' $(call handoff_final,embc_bank).v > $(HANDOFF_CASES)/embc_bank_cut.v
+	  $(MAKE) --no-print-directory handoff-spef-embc_bank_1.2 HANDOFF=$(HANDOFF_CASES)/views HANDOFF_SIGNOFF_embc_bank_1.2=$(HANDOFF_CASES)/run)
+	$(call handoff_expect,spef_unfinished,has not ended (no report.json),\
+	  $(MAKE) --no-print-directory handoff-spef-embc_bank_1.2 HANDOFF=$(HANDOFF_CASES)/views HANDOFF_SIGNOFF_embc_bank_1.2=$(HANDOFF_CASES)/unfinished)
+	@sed '0,/\.SI([^)]*)/s//.SI()/' $(call handoff_final,embc_bank_1.2).v > $(HANDOFF_CASES)/embc_bank_cut.v
 	$(call handoff_expect,chain_cut,scan_chains embc_bank: FAIL,\
 	  LEVEL=embc_bank NETLIST=$(HANDOFF_CASES)/embc_bank_cut.v LIBS="$(HANDOFF_SCAN_LIBS_embc_bank)" \
 	  CSV=$(HANDOFF_CASES)/embc_bank_scan_chains.csv \
 	  $(CHECKS_STA) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff/scan_chains.tcl)
 	$(call handoff_expect,spare_table_none,no spare cells,\
-	  VIEW=embc_bank ODB=$(call handoff_odb,embc_bank) CLOCK_PORTS=clk \
+	  VIEW=embc_cluster_1.4 ODB=$(C14_RESULTS)/6_final.odb CLOCK_PORTS="$(HANDOFF_CLOCKS_embc_cluster)" \
 	  CSV=$(HANDOFF_CASES)/spares.csv LEAVES=$(HANDOFF_CASES)/spare_leaves.csv $(call handoff_pnr,flow/handoff/spare_table.tcl))
-	@grep -v '^$(HANDOFF_CASE_USED) ' $(HANDOFF_USED_embc_cluster_1.3) > $(HANDOFF_CASES)/used_short.txt
-	$(call handoff_expect,spare_used_unlisted,$(HANDOFF_CASE_USED) drives logic,\
-	  VIEW=embc_cluster_1.3 ODB=$(call handoff_odb,embc_cluster_1.3) CLOCK_PORTS="$(HANDOFF_CLOCKS_embc_cluster)" \
-	  USED=$(HANDOFF_CASES)/used_short.txt CSV=$(HANDOFF_CASES)/used_spares.csv LEAVES=$(HANDOFF_CASES)/used_spare_leaves.csv \
-	  $(call handoff_pnr,flow/handoff/spare_table.tcl))
 	@mkdir -p $(HANDOFF_CASES)/committed && cp $(HANDOFF_COMMITTED)/*.csv $(HANDOFF_CASES)/committed/
-	@sed -i '3s/,inv,/,buf,/' $(HANDOFF_CASES)/committed/embc_cluster_1.2_spares.csv
-	$(call handoff_expect,committed_changed,embc_cluster_1.2_spares.csv: differs,\
+	@sed -i '3s/,inv,/,buf,/' $(HANDOFF_CASES)/committed/embc_bank_1.2_spares.csv
+	$(call handoff_expect,committed_changed,embc_bank_1.2_spares.csv: differs,\
 	  $(MAKE) --no-print-directory handoff-committed HANDOFF_COMMITTED=$(HANDOFF_CASES)/committed \
 	    HANDOFF_COMMITTED_REPORT=$(HANDOFF_CASES)/committed_tables.txt HANDOFF_NOTES=$(HANDOFF_CASES)/NOTES)
-	@awk '!moved && $$1 == "RECT" { $$2 += 0.064; moved = 1 } { print }' \
-	  $(HANDOFF)/embc_cluster_1.3/embc_cluster_1.3.lef > $(HANDOFF_CASES)/pin_moved.lef
-	@echo "case abstract_pin_moved: expecting 'abstracts: differ in 1 of'"
-	@tclsh flow/handoff/abstract_compare.tcl $(HANDOFF)/embc_cluster_1.2/embc_cluster_1.2.lef $(HANDOFF_CASES)/pin_moved.lef \
-	  > $(HANDOFF_CASES)/abstract_pin_moved.log 2>&1; \
-	cat $(HANDOFF_CASES)/abstract_pin_moved.log; \
-	if grep -q '^abstracts: differ in 1 of' $(HANDOFF_CASES)/abstract_pin_moved.log; then \
-	  echo "case abstract_pin_moved: told apart as expected"; \
-	else \
-	  echo "case abstract_pin_moved: not told apart"; exit 1; \
-	fi
-	@sed '/^rule padding:/,$$d' $(HANDOFF)/embc_bank/embc_bank_rules.txt > $(HANDOFF_CASES)/embc_bank_rules_cut.txt
-	$(call handoff_expect,rules_cut,embc_bank: no verdict for padding,\
-	  tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_CASES)/rules.txt embc_bank=$(HANDOFF_CASES)/embc_bank_rules_cut.txt)
-	@mkdir -p $(HANDOFF_CASES)/manifest/embc_cluster_1.1 $(HANDOFF_CASES)/manifest/work $(HANDOFF_CASES)/partial $(HANDOFF_CASES)/start
-	@echo 'GDS of the ECO' > $(HANDOFF_CASES)/manifest/embc_cluster_1.1/embc_cluster_1.1.gds
-	@echo 'embc_cluster_1.1.gds build/embc_cluster_eco/final/embc_cluster.gds' > $(HANDOFF_CASES)/manifest/work/embc_cluster_1.1.sources
-	@digest=$$(sha256sum < $(HANDOFF_CASES)/manifest/embc_cluster_1.1/embc_cluster_1.1.gds | cut -d' ' -f1); \
-	echo "{\"verdict\": \"PARTIAL\", \"inputs\": {\"build/embc_cluster_eco/final/embc_cluster.gds\": \"$$digest\"}}" \
+	@awk -F, -v OFS=, '$$1 == "lkp_data[1]" { $$6 = 1 } $$1 == "lkp_data[0]" { $$6 = 2 } { print }' \
+	  $(HANDOFF_PIN_REFERENCE) > $(HANDOFF_CASES)/pins_swapped.csv
+	$(call handoff_expect,pin_order_swapped,embc_cluster_1.4_pins.csv (routed DEF .*) differs from release 1.3.s in 4 lines,\
+	  $(HANDOFF_CASE_PINS) HANDOFF_PIN_REFERENCE=$(HANDOFF_CASES)/pins_swapped.csv HANDOFF_PIN_REPORT=$(HANDOFF_CASES)/pins_swapped.txt)
+	@awk '!moved && $$1 == "RECT" { $$2 += 0.064; $$4 += 0.064; moved = 1 } { print }' \
+	  $(HANDOFF_CASE_VIEW)/embc_cluster_1.4.lef > $(HANDOFF_CASES)/pin_moved.lef
+	$(call handoff_expect,abstract_pin_moved,abstract_pins.csv (abstract .*) differs from release 1.3.s in,\
+	  $(HANDOFF_CASE_PINS) HANDOFF_PIN_ABSTRACT=$(HANDOFF_CASES)/pin_moved.lef HANDOFF_PIN_REPORT=$(HANDOFF_CASES)/pin_moved.txt)
+	$(call handoff_expect,outline_changed,outline: abstract 468.072 x 212.490 um. differs,\
+	  $(HANDOFF_CASE_PINS) HANDOFF_PIN_OUTLINE="468.072 x 214.650" HANDOFF_PIN_REPORT=$(HANDOFF_CASES)/outline.txt)
+	@sed '/^rule padding:/,$$d' $(HANDOFF)/embc_bank_1.2/embc_bank_1.2_rules.txt > $(HANDOFF_CASES)/embc_bank_rules_cut.txt
+	$(call handoff_expect,rules_cut,embc_bank_1.2: no verdict for padding,\
+	  tclsh flow/handoff/rules_excerpt.tcl $(HANDOFF_CASES)/rules.txt embc_bank_1.2=$(HANDOFF_CASES)/embc_bank_rules_cut.txt)
+	@mkdir -p $(HANDOFF_CASES)/manifest/embc_cluster_1.4 $(HANDOFF_CASES)/manifest/work $(HANDOFF_CASES)/partial $(HANDOFF_CASES)/start
+	@echo 'GDS of release 1.4' > $(HANDOFF_CASES)/manifest/embc_cluster_1.4/embc_cluster_1.4.gds
+	@echo 'embc_cluster_1.4.gds build/embc_cluster_14/final/embc_cluster.gds' > $(HANDOFF_CASES)/manifest/work/embc_cluster_1.4.sources
+	@digest=$$(sha256sum < $(HANDOFF_CASES)/manifest/embc_cluster_1.4/embc_cluster_1.4.gds | cut -d' ' -f1); \
+	echo "{\"verdict\": \"PARTIAL\", \"inputs\": {\"build/embc_cluster_14/final/embc_cluster.gds\": \"$$digest\"}}" \
 	  > $(HANDOFF_CASES)/partial/report.json; \
 	echo "{\"verdict\": \"PASS\", \"inputs\": {\"build/embc_cluster/final/embc_cluster.gds\": \"$$digest\"}}" \
 	  > $(HANDOFF_CASES)/start/report.json
 	$(call handoff_expect,run_partial,ended in PARTIAL,\
-	  python3 flow/handoff/manifest.py $(HANDOFF_CASES)/manifest --level embc_cluster_1.1=$(HANDOFF_CASES)/partial)
-	$(call handoff_expect,run_start_gds,records no GDS at build/embc_cluster_eco/final/embc_cluster.gds,\
-	  python3 flow/handoff/manifest.py $(HANDOFF_CASES)/manifest --level embc_cluster_1.1=$(HANDOFF_CASES)/start)
+	  python3 flow/handoff/manifest.py $(HANDOFF_CASES)/manifest --level embc_cluster_1.4=$(HANDOFF_CASES)/partial)
+	$(call handoff_expect,run_other_gds,records no GDS at build/embc_cluster_14/final/embc_cluster.gds,\
+	  python3 flow/handoff/manifest.py $(HANDOFF_CASES)/manifest --level embc_cluster_1.4=$(HANDOFF_CASES)/start)
 	@echo "handoff-fail-cases: every hand-off check failed on its bad input"

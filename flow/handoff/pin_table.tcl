@@ -1,47 +1,91 @@
 # Pin table of one level
 
-# tclsh pin_table.tcl DEF CSV [VIEW] writes one row for each signal pin: its
-# name, direction, edge, layer, place along the edge in um from the edge's
-# south or west end, and order along that edge from the same end. VIEW, the
-# name in the table's title, is the DEF's level unless given.
-lassign $argv def_path csv_path view
-set level [file rootname [file tail $def_path]]
+# tclsh pin_table.tcl LAYOUT CSV [VIEW] writes one row for each signal pin:
+# its name, direction, edge, layer, place along the edge in um from the
+# edge's south or west end, and order along that edge from the same end.
+# LAYOUT is a routed DEF or an abstract (.lef). VIEW, the name in the
+# table's title, is the layout's level unless given.
+lassign $argv layout_path csv_path view
+set level [file rootname [file tail $layout_path]]
 if {$view eq ""} { set view $level }
-
-# Read the die and the PINS section
-set def [open $def_path]
 set units ""
-set die ""
 set pins {}
-set inside 0
-set pin ""
-while {[gets $def line] >= 0} {
-  regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
-  regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x1 die_y1 die_x2 die_y2
-  if {[regexp {^PINS \d+ ;} $line]} { set inside 1; continue }
-  if {!$inside} { continue }
-  if {[string match "END PINS*" $line]} { break }
-  if {[regexp {^\s*- (\S+) \+ NET \S+(.*)$} $line -> name rest]} {
-    set direction [expr {[regexp {DIRECTION (\w+)} $rest -> value] ? [string tolower $value] : "none"}]
-    set use [expr {[regexp {USE (\w+)} $rest -> value] ? $value : "SIGNAL"}]
-    set pin [dict create name $name direction $direction use $use]
+
+# Read the die and the PINS section of a DEF
+proc read_def {path} {
+  global units die_x1 die_y1 die_x2 die_y2 pins
+  set def [open $path]
+  set inside 0
+  set pin ""
+  while {[gets $def line] >= 0} {
+    regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+    regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> die_x1 die_y1 die_x2 die_y2
+    if {[regexp {^PINS \d+ ;} $line]} { set inside 1; continue }
+    if {!$inside} { continue }
+    if {[string match "END PINS*" $line]} { break }
+    if {[regexp {^\s*- (\S+) \+ NET \S+(.*)$} $line -> name rest]} {
+      set direction [expr {[regexp {DIRECTION (\w+)} $rest -> value] ? [string tolower $value] : "none"}]
+      set use [expr {[regexp {USE (\w+)} $rest -> value] ? $value : "SIGNAL"}]
+      set pin [dict create name $name direction $direction use $use]
+    }
+    if {$pin eq ""} { continue }
+    if {![dict exists $pin layer] && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      dict set pin layer $layer
+      dict set pin box [list $x1 $y1 $x2 $y2]
+    }
+    if {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)} $line -> x y orient]} {
+      dict set pin at [list $x $y $orient]
+    }
+    if {[string match "*;" [string trim $line]]} {
+      if {[dict get $pin use] ni {POWER GROUND}} { lappend pins $pin }
+      set pin ""
+    }
   }
-  if {$pin eq ""} { continue }
-  if {![dict exists $pin layer] && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
-    dict set pin layer $layer
-    dict set pin box [list $x1 $y1 $x2 $y2]
-  }
-  if {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)} $line -> x y orient]} {
-    dict set pin at [list $x $y $orient]
-  }
-  if {[string match "*;" [string trim $line]]} {
-    if {[dict get $pin use] ni {POWER GROUND}} { lappend pins $pin }
-    set pin ""
-  }
+  close $def
 }
-close $def
-if {$units eq "" || ![info exists die_x1]} { error "pin_table: no UNITS or DIEAREA in $def_path" }
-if {!$inside || ![llength $pins]} { error "pin_table: no signal pins in $def_path" }
+
+# Read the size and pins of an abstract
+# The macro's origin is its south-west corner. Each pin's first shape is
+# read, as from the DEF, and its coordinates are taken into database units.
+proc read_lef {path} {
+  global units die_x1 die_y1 die_x2 die_y2 pins
+  set lef [open $path]
+  set pin ""
+  set layer ""
+  while {[gets $lef line] >= 0} {
+    regexp {^\s*DATABASE MICRONS (\d+) ;} $line -> units
+    if {[regexp {^\s*SIZE (\S+) BY (\S+) ;} $line -> width height] && $units ne ""} {
+      lassign [list 0 0 [expr {round($width * $units)}] [expr {round($height * $units)}]] die_x1 die_y1 die_x2 die_y2
+    }
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin [dict create name $name direction none use SIGNAL at {0 0 N}]
+      continue
+    }
+    if {$pin eq ""} { continue }
+    if {[regexp {^\s*DIRECTION (\w+) ;} $line -> value]} { dict set pin direction [string tolower $value] }
+    if {[regexp {^\s*USE (\w+) ;} $line -> value]} { dict set pin use $value }
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {![dict exists $pin box] && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      dict set pin layer $layer
+      dict set pin box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+    }
+    if {$line eq "  END [dict get $pin name]"} {
+      if {[dict get $pin use] ni {POWER GROUND}} { lappend pins $pin }
+      set pin ""
+    }
+  }
+  close $lef
+}
+
+if {[string match *.lef $layout_path]} {
+  read_lef $layout_path
+  set source "abstract"
+} else {
+  read_def $layout_path
+  set source "routed DEF"
+}
+if {$units eq "" || ![info exists die_x1]} { error "pin_table: no units or die in $layout_path" }
+if {![llength $pins]} { error "pin_table: no signal pins in $layout_path" }
 
 # Find each pin's edge and place
 # A pin on a vertical edge is placed by y, one on a horizontal edge by x.
@@ -82,7 +126,7 @@ foreach edge {west north east south} {
 
 # Write the table
 set csv [open $csv_path w]
-puts $csv "# $view pins, written by flow/handoff/pin_table.tcl from the routed DEF ([file tail $def_path])"
+puts $csv "# $view pins, written by flow/handoff/pin_table.tcl from the $source ([file tail $layout_path])"
 puts $csv "name,direction,edge,layer,position_um,order"
 foreach row $ordered {
   lassign $row name direction edge layer along order
@@ -93,4 +137,6 @@ set counts {}
 foreach edge {west north east south} {
   lappend counts "[llength [lsearch -all -index 2 $ordered $edge]] $edge"
 }
+set outline [format "%.3f x %.3f" [expr {($die_x2 - $die_x1) / double($units)}] [expr {($die_y2 - $die_y1) / double($units)}]]
 puts "pin_table: $view [llength $ordered] signal pins ([join $counts {, }]) in $csv_path"
+puts "pin_table: $view outline $outline um"
