@@ -29,8 +29,33 @@ diff -ru a/rtl/top/embc_output_stage.v b/rtl/top/embc_output_stage.v
    // Beat buffer, one gated register a beat
 diff -ru a/rtl/top/embc_regs_ahb.v b/rtl/top/embc_regs_ahb.v
 --- a/rtl/top/embc_regs_ahb.v	2026-12-23 05:40:52.026247167 +0000
-+++ b/rtl/top/embc_regs_ahb.v	2026-12-23 05:43:59.229832472 +0000
-@@ -173,12 +173,14 @@
++++ b/rtl/top/embc_regs_ahb.v	2026-12-23 07:04:01.102910884 +0000
+@@ -79,16 +79,19 @@
+   assign core_blocked = core_in_reset | (release_count != 3'd0);
+ 
+   // Let the acknowledge synchronizer fill after a fabric reset
+-  reg  [1:0]  ack_settle;
++  // A core reset that ends with this one is not seen here, and the core
++  // half then raises its acknowledge up to five fabric edges after the
++  // release, so no request starts before the sixth.
++  reg  [2:0]  ack_settle;
+ 
+   always @(posedge fab_clk) begin
+     if (rst)
+-      ack_settle <= 2'd3;
+-    else if (ack_settle != 2'd0)
+-      ack_settle <= ack_settle - 2'd1;
++      ack_settle <= 3'd6;
++    else if (ack_settle != 3'd0)
++      ack_settle <= ack_settle - 3'd1;
+   end
+ 
+-  wire        core_busy = ack_synced | (ack_settle != 2'd0);
++  wire        core_busy = ack_synced | (ack_settle != 3'd0);
+ 
+   // Decode the address phase
+   reg  [2:0]  state;
+@@ -173,12 +176,14 @@
    end
  
    // Hold the request fields while the handshake is up
@@ -46,7 +71,7 @@ diff -ru a/rtl/top/embc_regs_ahb.v b/rtl/top/embc_regs_ahb.v
      .test_enable (scan_en),
      .gated_clk   (request_clk)
    );
-@@ -191,11 +193,7 @@
+@@ -191,11 +196,7 @@
    );
  
    always @(posedge request_clk) begin
@@ -61,7 +86,7 @@ diff -ru a/rtl/top/embc_regs_ahb.v b/rtl/top/embc_regs_ahb.v
        req_write_reg <= ahb_hwrite;
 diff -ru a/rtl/top/embc_regs_core.v b/rtl/top/embc_regs_core.v
 --- a/rtl/top/embc_regs_core.v	2026-12-23 05:40:52.038105072 +0000
-+++ b/rtl/top/embc_regs_core.v	2026-12-23 05:43:59.231575194 +0000
++++ b/rtl/top/embc_regs_core.v	2026-12-23 07:04:01.104864480 +0000
 @@ -72,7 +72,16 @@
      .rst_sync_n (fab_rst_sync_n)
    );
@@ -98,18 +123,20 @@ diff -ru a/rtl/top/embc_regs_core.v b/rtl/top/embc_regs_core.v
        handshake_state <= IDLE;
        settle_count <= 2'd0;
        ack_reg <= 1'b0;
-@@ -406,16 +415,15 @@
+@@ -406,16 +415,17 @@
  
    embc_clock_gate u_read_data_gate (
      .clk         (clk),
 -    .enable      (service | rst),
-+    .enable      (service),
++    .enable      (service & ~rst),
      .test_enable (scan_en),
      .gated_clk   (read_data_clk)
    );
  
 +  // The read data is payload and has no reset, so that a core reset leaves
-+  // the data of an acknowledge that the fabric half may still take.
++  // the data of an acknowledge that the fabric half may still take. It is
++  // loaded only where the half raises the acknowledge, which it does not
++  // while the registered reset is high.
    always @(posedge read_data_clk) begin
 -    if (rst)
 -      ack_rdata_reg <= 32'd0;
