@@ -76,9 +76,7 @@
       "+test=pressure +seed=9",
       "+test=stream +seed=10",
       "+test=random +seed=11",
-      "+test=workload +seed=12",
-      "+test=enable_clear +seed=13",
-      "+test=reset_read +seed=14"
+      "+test=workload +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,7 +26,7 @@
          lookup_fired = 1'b1;
        end
  
-@@ -3881,6 +3886,226 @@
+@@ -3881,6 +3886,242 @@
        fault("irq rose in the workload with IRQ_ENABLE 0");
    endtask
  
@@ -176,84 +176,100 @@
 +      fault("cover: the clear of ENABLE did not sweep across the bag's end");
 +  endtask
 +
-+  // Read of ID under way across a core reset, asserted 0 to 11.75 ns after
-+  // its address phase and held 4 to 14 core cycles
++  // Reads under way across a core reset, asserted 0 to 11.75 ns after their
++  // address phase and held 4 to 14 core cycles. Each step reads ID and then
++  // BASE_LO, whose value before the reset differs from its reset value and
++  // from the CTRL read that ends the programming, so an OKAY with data
++  // reloaded in the reset or left from the last access is seen.
 +  localparam int RESET_STEPS = 48;
 +
 +  task automatic test_reset_read();
++    logic [11:0] address;
++    logic [31:0] expected;
 +    logic [31:0] value;
 +    bit error;
 +    bit aborted;
 +    real offset;
 +    int hold;
-+    int errors;
-+    int okays;
-+    int first_okay;
-+    string outcomes;
-+    $display("[%0t] case read across a core reset: core_rst_n falls 0 to %0.2f ns after the address phase of a read of ID, %0d steps",
++    int errors[2];
++    int okays[2];
++    int first_okay[2];
++    string outcomes[2];
++    string name;
++    $display("[%0t] case read across a core reset: core_rst_n falls 0 to %0.2f ns after the address phase of a read of ID, then of BASE_LO, %0d steps",
 +             $time, 0.25 * (RESET_STEPS - 1), RESET_STEPS);
-+    errors = 0;
-+    okays = 0;
-+    first_okay = -1;
-+    outcomes = "";
++    for (int target = 0; target < 2; target++) begin
++      errors[target] = 0;
++      okays[target] = 0;
++      first_okay[target] = -1;
++      outcomes[target] = "";
++    end
 +    for (int step = 0; step < RESET_STEPS; step++) begin
 +      offset = 0.25 * step;
 +      hold = (step % 4 == 3) ? 14 : 4 + 3 * (step % 4);
-+      fab_cycles(2);
-+      ahb_address_taken = 0;
-+      fork
-+        ahb_access(0, REG_ID, 32'h0, 3'd2, 0, value, error, aborted);
-+        begin
-+          wait (ahb_address_taken == 1);
-+          #(offset);
-+          core_rst_n = 1'b0;
-+          #(core_period * hold);
-+          core_rst_n = 1'b1;
++      for (int target = 0; target < 2; target++) begin
++        address = (target == 0) ? REG_ID : REG_BASE_LO;
++        expected = (target == 0) ? ID_VALUE : {base_value[31:7], 7'h0};
++        name = (target == 0) ? "ID" : "BASE_LO";
++        fab_cycles(2);
++        ahb_address_taken = 0;
++        fork
++          ahb_access(0, address, 32'h0, 3'd2, 0, value, error, aborted);
++          begin
++            wait (ahb_address_taken == 1);
++            #(offset);
++            core_rst_n = 1'b0;
++            #(core_period * hold);
++            core_rst_n = 1'b1;
++          end
++        join
++
++        // Expect ERROR, or OKAY with the value before the reset. The
++        // acknowledge comes at the same point in every step, so once a
++        // reset is seen after it, every later reset is too.
++        if (aborted) begin
++          fault($sformatf("reset sweep: the read of %s at %0.2f ns got no response", name, offset));
++          outcomes[target] = {outcomes[target], "x"};
++        end else if (error) begin
++          errors[target]++;
++          outcomes[target] = {outcomes[target], "e"};
++          if (first_okay[target] >= 0)
++            fault($sformatf("reset sweep: the read of %s with core_rst_n at %0.2f ns ended with ERROR, though the earlier reset at %0.2f ns gave OKAY",
++                            name, offset, 0.25 * first_okay[target]));
++        end else if (value === expected) begin
++          okays[target]++;
++          outcomes[target] = {outcomes[target], "o"};
++          if (first_okay[target] < 0)
++            first_okay[target] = step;
++        end else begin
++          fault($sformatf("reset sweep: the read of %s with core_rst_n falling %0.2f ns after its address phase, held %0d core cycles, ended OKAY with %h, expected %h",
++                          name, offset, hold, value, expected));
++          outcomes[target] = {outcomes[target], "x"};
 +        end
-+      join
 +
-+      // Expect ERROR or OKAY with the ID. The acknowledge comes at the same
-+      // point in every step, so once a reset is seen after it, every later
-+      // reset is too.
-+      if (aborted) begin
-+        fault($sformatf("reset sweep: the read at %0.2f ns got no response", offset));
-+        outcomes = {outcomes, "x"};
-+      end else if (error) begin
-+        errors++;
-+        outcomes = {outcomes, "e"};
-+        if (first_okay >= 0)
-+          fault($sformatf("reset sweep: the read with core_rst_n at %0.2f ns ended with ERROR, though the earlier reset at %0.2f ns gave OKAY",
-+                          offset, 0.25 * first_okay));
-+      end else if (value === ID_VALUE) begin
-+        okays++;
-+        outcomes = {outcomes, "o"};
-+        if (first_okay < 0)
-+          first_okay = step;
-+      end else begin
-+        fault($sformatf("reset sweep: the read of ID with core_rst_n falling %0.2f ns after its address phase, held %0d core cycles, ended OKAY with %h",
-+                        offset, hold, value));
-+        outcomes = {outcomes, "x"};
++        // Bring the cluster back as after any core reset
++        program_cluster(32'h1, 32'h0);
 +      end
-+
-+      // Bring the cluster back as after any core reset
-+      program_cluster(32'h1, 32'h0);
 +    end
-+    $display("[%0t] reset sweep: %s (e ERROR, o OKAY with the ID, x other), from 0 ns in steps of 0.25 ns", $time,
-+             outcomes);
++    $display("[%0t] reset sweep, ID:      %s (e ERROR, o OKAY with the value before the reset, x other), from 0 ns in steps of 0.25 ns",
++             $time, outcomes[0]);
++    $display("[%0t] reset sweep, BASE_LO: %s", $time, outcomes[1]);
 +
 +    // Traffic after the last reset
 +    push_random_bags(12, 4, 16, 4, pool, 8, 50);
 +    wait_idle(30000, "after the reset sweep");
-+    $display("[%0t] cover: %0d reads across a core reset ended with ERROR and %0d with OKAY and the ID", $time, errors,
-+             okays);
-+    if (errors == 0 || okays == 0)
-+      fault("cover: the reads across a core reset did not end both with ERROR and with OKAY");
++    $display("[%0t] cover: reads of ID across a core reset ended %0d times with ERROR and %0d with OKAY, reads of BASE_LO %0d and %0d",
++             $time, errors[0], okays[0], errors[1], okays[1]);
++    if (errors[0] == 0 || okays[0] == 0)
++      fault("cover: the reads of ID across a core reset did not end both with ERROR and with OKAY");
++    if (errors[1] == 0 || okays[1] == 0)
++      fault("cover: the reads of BASE_LO across a core reset did not end both with ERROR and with OKAY");
 +  endtask
 +
    // Main sequence
    initial begin
      logic [31:0] control;
-@@ -3929,6 +4154,8 @@
+@@ -3929,6 +4170,8 @@
      present_in_reset = 0;
      measured_stalls = 0;
      measured_idle = 0;
@@ -262,12 +278,24 @@
      for (int s = 0; s < 16; s++) begin
        bags_left[s] = 0;
        bag_left_cycle[s] = 0;
-@@ -3990,6 +4217,8 @@
-       "stream": test_stream();
-       "random": test_random();
-       "workload": test_workload();
-+      "enable_clear": test_enable_clear();
-+      "reset_read": test_reset_read();
-       default: fault($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
+@@ -3978,12 +4221,18 @@
+     wait_idle(20000, "first bag");
+ 
+     case (test_name)
+-      "hits": test_hits();
++      "hits": begin
++        test_hits();
++        test_enable_clear();
++      end
+       "fp": test_fp();
+       "invalidate": test_invalidate();
+       "race": test_race();
+       "errors": test_errors();
+-      "core_reset": test_core_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_reset_read();
++      end
+       "fab_reset": test_fab_reset();
+       "reorder": test_reorder();
+       "pressure": test_pressure();

@@ -120,7 +120,7 @@ reason = "the core reset is asserted asynchronously and released through a two-f
 scheme = "reset"
 from = ["u_core_reset_sync.second"]
 modes = ["func"]
-reason = "the synchronized core reset clears the fabric clock's own two-flop synchronizer of it"
+reason = "the synchronized core reset enters the fabric clock through a two-flop synchronizer, which the fabric reset clears"
 
 [[crossing]]
 scheme = "reset"
@@ -203,4 +203,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/1.4/read_data_cleared_by_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/1.4/read_data_loaded_in_reset.patch"
 fails = "bench"
