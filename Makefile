@@ -57,7 +57,7 @@ $(TEST_FUNCTION_LEVELS): test-function-%:
 
 # Repository test command
 # Run with -k, so that every check prints its verdict even after a failure.
-test: test-function test-flow test-equiv test-early test-floorplan test-floorplan-bad
+test: test-function test-flow test-equiv test-early test-floorplan test-floorplan-bad regs-release regs-release-bad
 
 # Hand-off views of release 1.4
 # The levels are brought up to date first; handoff-views then only gathers

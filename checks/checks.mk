@@ -417,7 +417,7 @@ checks-spares-c14-fail-cases:
 # Own checks of release 1.4, and their bad inputs
 # Each runs even after an earlier one fails, and the target fails at its end.
 C14_CHECKS = checks-1.4 checks-spares-c14 scanshift-c14 scan-chains-c14 test-floorplan-c14 fourstate-c14 \
-  checks-spares-c14-fail-cases scan-chains-c14-fail-cases
+  regs-release checks-spares-c14-fail-cases scan-chains-c14-fail-cases regs-release-bad
 c14-checks:
 	@failed=""; \
 	for target in $(C14_CHECKS); do \

@@ -1,6 +1,7 @@
 # Landing checks
 
 include tools/equiv.mk
+include tools/regs.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -399,3 +400,50 @@ scan-chains-c14-fail-cases:
 	  echo "case chain_long: failed as expected"; else echo "case chain_long: exit $$status, not the expected failure"; missed="$$missed chain_long"; fi; \
 	if [ -n "$$missed" ]; then echo "scan-chains-c14-fail-cases: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "scan-chains-c14-fail-cases: PASS, the chain table check failed on each edited table"
+
+# Register halves at the release of both resets
+# The halves run alone, with the acknowledge and its read data reaching the
+# fabric half 1.25 ns late, the most that the crossing constraints allow. The
+# cluster's RTL has no delays, so its bench cannot show this race.
+.PHONY: regs-release regs-release-bad
+REGS_BUILD = $(BUILD)/regs-release
+REGS_TB = tests/cases/regs/embc_regs_release_tb.sv
+regs_files = models/ICGx1_ASAP7_75t_R.v $(addprefix $(1)/,common/embc_clock_gate.v common/embc_sync.v \
+  common/embc_reset_sync.v top/embc_regs_ahb.v top/embc_regs_core.v) $(REGS_TB)
+
+# regs_report LOG: the testbench's first faults, progress and verdict
+regs_report = grep -m 5 "\] FAULT " $(1) | cut -c1-200; \
+  grep -E "^\[.*\] (regs release|phase .*ID:|the settle)|^REGS " $(1) | cut -c1-200
+
+regs-release: c14-sources
+	@mkdir -p $(REGS_BUILD)
+	@echo "regs-release: release 1.4's register halves, log in $(REGS_BUILD)/regs_release.log"
+	@start=$$(date +%s); \
+	$(call regs_sim,embc_regs_release_tb,$(call regs_files,$(C14_SOURCES)/rtl),$(REGS_BUILD)/regs_release.log); status=$$?; \
+	$(call regs_report,$(REGS_BUILD)/regs_release.log); \
+	summary=$$(grep -o "regs release summary: .*" $(REGS_BUILD)/regs_release.log); \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(REGS_BUILD)/regs_release.log)" = "REGS PASS" ]; then \
+	  echo "regs-release: PASS $${summary#regs release summary: }, $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "regs-release: FAIL exit status $$status, see $(REGS_BUILD)/regs_release.log"; exit 1; \
+	fi
+
+# The same test on a copy whose fabric half waits only 3 cycles after its
+# reset, as in release 1.3, which must fail with wrong read data
+REGS_BAD_RTL = $(REGS_BUILD)/settle_3/rtl
+regs-release-bad: c14-sources
+	@rm -rf $(REGS_BUILD)/settle_3 && mkdir -p $(REGS_BUILD)/settle_3
+	@cp -r $(C14_SOURCES)/rtl $(REGS_BAD_RTL) \
+	  && sed -i "s/ack_settle <= 3'd6;/ack_settle <= 3'd3;/" $(REGS_BAD_RTL)/top/embc_regs_ahb.v \
+	  && grep -q "ack_settle <= 3'd3;" $(REGS_BAD_RTL)/top/embc_regs_ahb.v \
+	  || { echo "regs-release-bad: FAIL the settle count of 6 was not found in embc_regs_ahb.v"; exit 1; }
+	@echo "regs-release-bad: expecting a failure with the settle count at 3, log in $(REGS_BUILD)/settle_3/regs_release.log"
+	@$(call regs_sim,embc_regs_release_tb,$(call regs_files,$(REGS_BAD_RTL)),$(REGS_BUILD)/settle_3/regs_release.log); status=$$?; \
+	log=$(REGS_BUILD)/settle_3/regs_release.log; \
+	$(call regs_report,$$log); \
+	wrong=$$(grep -c "FAULT .*: OKAY with " $$log); \
+	if [ $$status -eq 1 ] && [ "$$(tail -1 $$log)" = "REGS FAIL" ] && [ $$wrong -gt 0 ]; then \
+	  echo "regs-release-bad: PASS the test failed with $$wrong reads ending OKAY with wrong data"; \
+	else \
+	  echo "regs-release-bad: FAIL exit status $$status with $$wrong wrong reads, not the expected failure"; exit 1; \
+	fi
