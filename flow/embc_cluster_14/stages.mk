@@ -141,3 +141,12 @@ c14-views: c14-final
 	    $(call pnr_script,flow/embc_cluster/open_kept_tracks.tcl) 2>&1 | tee $(C14_VIEWS_DIR)/open_kept_tracks.log && \
 	  $(call content_record,$(C14_VIEW_FILES),$(C14_VIEW_INPUTS)); \
 	fi
+
+# Pictures of release 1.4's routed cluster and of its islands alone, for the
+# run records
+.PHONY: run-pictures-c14
+run-pictures-c14: c14-final
+	LEVEL=embc_cluster DEF=$(C14_FINAL)/embc_cluster.def LEFS="$(C14_LEFS)" IMAGE_RESOLUTION=0.4 \
+	  IMAGE=runs/images/embc_cluster_1.4_routed.png $(call picture,flow/common/save_image.tcl)
+	DEF=$(C14_FINAL)/embc_cluster.def LEFS="$(C14_LEFS)" IMAGE_RESOLUTION=0.25 \
+	  IMAGE=runs/images/embc_cluster_1.4_islands.png $(call picture,flow/spares/island_image.tcl)
