@@ -12,9 +12,9 @@ include flow/handoff.mk
 
 
 # The stages of releases 1.1 to 1.3 (flow/embc_cluster_eco, the cluster's
-# spare stage in flow/spares and flow/embc_cluster_metal) are no longer
-# built from this tree, since release 1.4 lays the cluster out anew. Commit
-# cbf6f6a builds and signs off those releases.
+# spare stage in flow/spares and flow/embc_cluster_metal) are not built from
+# this tree, since release 1.4 lays the cluster out anew. Commit cbf6f6a
+# builds and signs off those releases.
 
 .DEFAULT_GOAL := help
 .PHONY: help test test-function lint model handoff signoff signoff-bank signoff-cluster
