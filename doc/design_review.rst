@@ -354,10 +354,10 @@ to RTL changes. The other rows are documented limits.
        drain queue, so 16-row bags alternating with single-row bags gave
        286 rows per 1,000 cycles.
      - medium
-     - Sends now start every 16 cycles. The alternating stream gives 292,
+     - Sends start every 16 cycles. The alternating stream gives 292,
        with no sum-engine cycle lost, bound by the drain queue and the 16
-       slots, and bags of fewer than 8 rows cannot reach 500 on the sums
-       port. Both are stated in the specification. Keeping zero beats out
+       slots, and bags of fewer than 14 rows can fall below 500, bound by
+       the drain path. Both are stated in the specification. Keeping zero beats out
        of the queue was not done.
      - ``+test=hits`` (single-row bags), trial runs of the workload with
        alternating and short bags
@@ -638,6 +638,77 @@ section "Release 1.3: WINDOW_DONE in metal alone").
        stage's time in the record.
      - the clean rebuild record of release 1.3 (run r18): ``make signoff``
        took 112 minutes, each step's time in the record
+
+Three faults mended and a new layout, release 1.4
+-------------------------------------------------
+
+Release 1.4 mends three faults of release 1.3's RTL (*Culcairn-EMBC
+specification*, section "Release 1.4: a new layout with three faults
+mended") and lays the cluster out anew. The change was reviewed from the
+RTL patch, the bench patch, the crossing entries of the sign-off
+configuration and the documents, by cycle-by-cycle cases of both resets
+alone and together at 800 and 400 MHz, and by scratch simulations with the
+acknowledge and read data delayed by up to 1.2 ns. The three mends held,
+the paths of both resets' asynchronous assertion end only at registers that
+the reset clears, and no unknown reached a port after power-up. The review
+ran no sign-off, timing or gate-level simulation. The rows below are the
+faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Both resets are released within a few nanoseconds of each other and
+       the acknowledge path takes 0.9 ns of the 1.25 ns that the
+       constraints allow. The fabric half, held in its own reset, never sees
+       the core reset, and the acknowledge that the core half raises at the
+       end of its reset reaches it after its wait of 3 cycles. It takes that
+       acknowledge for its first read's, which ends OKAY with the previous
+       read's data (20 of 80 release offsets in a sweep). Release 1.3 has
+       the same fault, with data 0.
+     - medium
+     - The fabric half waits 6 cycles after its reset before it raises
+       ``req``. A wait of 4 is the least that passes at 1.25 ns.
+     - ``make regs-release`` (the two halves alone, both resets released
+       from 2.5 ns before to 7.5 ns after each other at eight fabric
+       phases, 1.25 ns on the acknowledge and read data), and ``make
+       regs-release-bad``, which must fail with the wait at 3
+   * - V2
+     - The read across a core reset reads ``ID`` alone. A wrong mend that
+       keeps the read data's gate open during the reset and drops only its
+       clear reloads the constant ``ID`` and passes, though a read of any
+       other register then ends OKAY with 0.
+     - medium
+     - The sweep reads ``ID`` and then ``BASE_LO`` across a core reset at
+       each offset, and an OKAY must return the value from before the
+       reset. The wrong mend joins the fault list.
+     - the bench's ``core_reset`` run, and the ``[[fault]]`` entry
+       ``read_data_loaded_in_reset``, which must fail the bench
+   * - V3
+     - The request is synchronized in the cycle in which the registered
+       core reset rises, and at the next edge ``service`` opens the read
+       data's gate while the reset holds the acknowledge low. The register
+       loads without an acknowledge, so its crossing entry's reason and the
+       specification's table were untrue.
+     - low
+     - The gate takes ``service & ~rst``. ``rst`` is the registered reset,
+       so no asynchronous edge reaches it.
+     - the RTL patch; no directed test, since the load changes no read's
+       result
+   * - V4
+     - The reason of the crossing entry of ``u_core_reset_sync.second``
+       said that the synchronized core reset clears the fabric clock's
+       synchronizer of it. It drives that synchronizer's data input, and the
+       fabric reset clears it.
+     - low
+     - The reason says what the netlist has.
+     - the sign-off crossing check, which verifies the entry's structure
 
 Runs made
 ---------

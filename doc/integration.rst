@@ -12,31 +12,26 @@ FF. These notes give you what you need to place it in the chip. The ports and
 registers are specified in *Culcairn-EMBC interface*, and the design in
 *Culcairn-EMBC specification*.
 
-Four releases are handed off. Both levels of release 1.0 are signed off.
-Release 1.1 is a functional ECO on release 1.0's routed cluster that adds a
-second interrupt source (see `Interrupt`_). Release 1.2 adds islands of
-spare cells to both levels, and release 1.3 wires some of the top's spares
-into a third interrupt source in the metal layers alone. Every release keeps
-release 1.0's outline, ports, pins and kept tracks, so any of them fits the
-same place in the chip. `Release 1.1 against release 1.0`_ and the sections
-after it give what differs in the views, and `Sign-off state`_ names the
-runs behind every view.
+Release 1.4 is handed off. Its top is a new layout of release 1.3's RTL with
+three faults mended, placed beside bank 1.2, the partition of release 1.2
+as that release handed it over. It keeps release 1.3's outline, ports,
+pins, pin order and kept tracks, so it fits release 1.3's place in the chip.
+`Release 1.4 against release 1.3`_ gives what differs, and `Sign-off
+state`_ names the runs behind every view.
 
 Hand-off views
 --------------
 
-``make handoff`` writes six views into ``build/handoff``, one folder
-each: ``embc_bank`` and ``embc_cluster`` of release 1.0,
-``embc_cluster_1.1`` of release 1.1, ``embc_bank_1.2`` and
-``embc_cluster_1.2`` of release 1.2, and ``embc_cluster_1.3`` of release
-1.3. The bank is unchanged in release 1.1, so its release 1.0 view serves
-both, and release 1.3 uses bank 1.2 in the same way. The target first
-brings the layouts up to date (``make bank-views``, ``make cluster-views``,
-``make eco-final``, ``make spares-cluster`` and ``make metal-final``, each
-with every stage before it) and then runs ``make handoff-views``. That
-target rebuilds nothing. It reads the routed databases and the sign-off runs
-under ``build``, so you can also run it alone on the layouts that are there.
-None of these files is committed.
+``make handoff`` writes the views of release 1.4 into ``build/handoff``, one
+folder for each level: ``embc_bank_1.2`` and ``embc_cluster_1.4``. The
+target first brings both layouts up to date (``make spares-bank-views`` and
+``make c14-views``, each with every stage before it) and then runs ``make
+handoff-views``. That target rebuilds nothing. It empties ``build/handoff``
+and writes it again from the routed databases and the sign-off runs under
+``build``, so you can also run it alone on the layouts that are there. None
+of these files is committed. The views of releases 1.0 to 1.3 are written
+by ``make handoff`` at those releases' own commits (cbf6f6a for release
+1.3).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +43,7 @@ None of these files is committed.
    * - GDS
      - ``VIEW.gds``
      - The file that the view's sign-off configuration names, copied. The
-       cluster's GDS has the four partitions merged in.
+       cluster's GDS has bank 1.2 merged in.
    * - Netlist and DEF
      - ``VIEW.v``, ``VIEW.def``
      - The routed netlist and DEF. The cluster's DEF keeps the routing
@@ -61,17 +56,16 @@ None of these files is committed.
        are in ps, the kit's unit.
    * - Parasitics
      - ``VIEW_SS.spef``, ``VIEW_TT.spef``, ``VIEW_FF.spef``
-     - Sign-off's own extraction, one file for each corner that sign-off
-       timed. The kit's extraction rules have one corner, so the three files
-       are equal.
+     - Sign-off's own extraction, one file for each corner that the view's
+       ended sign-off run timed. The kit's extraction rules have one
+       corner, so the three files are equal.
    * - Abstract
-     - ``embc_cluster.lef``, ``embc_cluster_1.1.lef``,
-       ``embc_cluster_1.2.lef``, ``embc_cluster_1.3.lef``
-     - Written from the routed database, see `Abstract`_.
+     - ``embc_cluster_1.4.lef``
+     - Written from the cluster's routed database, see `Abstract`_.
    * - Timing model
-     - ``VIEW_MODE_CORNER.lib`` of the four cluster views, ``MODE``
-       ``func`` or ``shift``, ``CORNER`` ``SS``, ``TT`` or ``FF``
-     - Written from the routed database, see `Timing model`_.
+     - ``embc_cluster_1.4_MODE_CORNER.lib``, ``MODE`` ``func`` or
+       ``shift``, ``CORNER`` ``SS``, ``TT`` or ``FF``
+     - Written from the cluster's routed database, see `Timing model`_.
    * - Pin table
      - ``VIEW_pins.csv``
      - Written from the routed DEF, see `Outline and pins`_.
@@ -82,12 +76,15 @@ None of these files is committed.
        cluster, the partition chain it passes through.
    * - Rules report
      - ``VIEW_rules.txt``
-     - The manufacturability rules measured on the routed DEF.
-   * - Spare tables (from release 1.2)
+     - The manufacturability rules measured on the routed DEF, the
+       cluster's with bank 1.2's abstract.
+   * - Spare tables
      - ``VIEW_spares.csv``, ``VIEW_spare_leaves.csv``
      - Each spare cell and each island's candidate clock leaf nets, written
-       from the routed database, see `Spare tables`_. Release 1.3's table
-       marks the spares that its change uses.
+       from the routed database, see `Spare tables`_.
+
+The bank's folder holds no abstract or timing model, because the chip
+places only the cluster.
 
 .. list-table::
    :header-rows: 1
@@ -96,70 +93,46 @@ None of these files is committed.
    * - View
      - Layout
      - Sign-off run
-   * - ``embc_bank``
-     - ``build/embc_bank``
-     - ``build/signoff/embc_bank``
-   * - ``embc_cluster``
-     - ``build/embc_cluster``
-     - ``build/signoff/embc_cluster``
-   * - ``embc_cluster_1.1``
-     - ``build/embc_cluster_eco``, the ECO's layout
-     - ``build/signoff/embc_cluster_eco``, from
-       ``signoff/embc_cluster_eco.toml``
    * - ``embc_bank_1.2``
-     - ``build/embc_bank_spares``, the bank's spare layout
-     - ``build/signoff/embc_bank_spares``
-   * - ``embc_cluster_1.2``
-     - ``build/embc_cluster_spares``, the top's spare layout with bank 1.2
-     - ``build/signoff/embc_cluster_spares``
-   * - ``embc_cluster_1.3``
-     - ``build/embc_cluster_metal``, the metal-only layout with bank 1.2
-     - ``build/signoff/embc_cluster_metal``, from
-       ``signoff/embc_cluster_metal.toml``
+     - ``build/embc_bank_spares``, the bank's spare layout of release 1.2
+     - ``build/signoff/embc_bank_spares``, from
+       ``signoff/embc_bank_spares.toml``
+   * - ``embc_cluster_1.4``
+     - ``build/embc_cluster_14`` for the final files, and the database of
+       its spare stage in ``build/embc_cluster_14_spares``
+     - ``build/signoff/embc_cluster_14``, from
+       ``signoff/embc_cluster_14.toml``
 
 Only the file names carry the release. Inside the files the design is
-``embc_cluster`` or ``embc_bank`` in every release: the GDS top cell, the LEF macro, the
+``embc_cluster`` or ``embc_bank``: the GDS top cell, the LEF macro, the
 Liberty cell, the netlist module and the DEF and SPEF design. The Liberty
-libraries are named by view, mode and corner (``embc_cluster_func_slow``
-against ``embc_cluster_1_1_func_slow``). Load the views of one release at a
-time.
+libraries are named by view, mode and corner (``embc_cluster_1_4_func_slow``).
+Load the views of one release at a time.
 
-``build/handoff/reports`` holds the hand-off's own checks of each release.
+``build/handoff/reports`` holds the hand-off's own checks, and
+``build/handoff/work`` the log of every step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 50 50
 
    * - Report
-     - Release 1.0
-     - Release 1.1
-     - Release 1.2
-     - Release 1.3
+     - File in ``build/handoff/reports``
    * - Kept tracks in the abstract
-     - ``lef_kept_tracks.txt``
-     - ``lef_kept_tracks_1.1.txt``
-     - ``lef_kept_tracks_1.2.txt``
-     - ``lef_kept_tracks_1.3.txt``
+     - ``lef_kept_tracks_1.4.txt``
    * - Timing models against the routed design, and the excerpt
-     - ``timing_model.txt``, ``timing_model_excerpt.txt``
-     - ``timing_model_1.1.txt``, ``timing_model_1.1_excerpt.txt``
-     - ``timing_model_1.2.txt``, ``timing_model_1.2_excerpt.txt``
-     - ``timing_model_1.3.txt``, ``timing_model_1.3_excerpt.txt``
-   * - Rules excerpt of the cluster and the bank
-     - ``rules.txt``
-     - ``rules_1.1.txt``
-     - ``rules_1.2.txt``
-     - ``rules_1.3.txt``
-   * - Abstracts and views compared with the release before
-     - \-
-     - ``abstract_1.0_1.1.txt``
-     - ``compare_1.2.txt``
-     - ``abstract_1.2_1.3.txt``
+     - ``timing_model_1.4.txt``, ``timing_model_1.4_excerpt.txt``
+   * - Rules excerpt of the bank and the cluster
+     - ``rules_1.4.txt``
+   * - Pins and outline against release 1.3's
+     - ``pins_1.3_1.4.txt``
+   * - Committed tables against those just written
+     - ``committed_tables.txt``
 
 ``build/handoff/MANIFEST`` gives the commit and whether the working tree had
-changes, and for each of the six views its sign-off run with the verdict,
-whether the GDS, the DEF and the constraints are those that the run read,
-and the SHA-256 and source of every file. The reports follow. Run
+changes, and for each view its sign-off run with the verdict, whether the
+GDS, the DEF and the constraints are those that the run read, and the
+SHA-256 and source of every file. The reports and the misses follow. Run
 ``sha256sum -c SHA256SUMS`` in ``build/handoff`` to check a copy.
 
 A view that cannot be made, or that does not match its sign-off run, is a
@@ -167,60 +140,59 @@ miss. It is written to ``build/handoff/NOTES`` and to the manifest, and the
 target fails once it has written everything else. A sign-off run that left
 no report, or whose verdict is not PASS, is a miss too, so a hand-off without
 a miss holds only views whose sign-off run passed. The GDS and the DEF are
-matched to the run by the file that each was copied from as well as by its
-SHA-256, because the ECO's run reads release 1.0's final DEF as its start
-beside its own layout, so release 1.0's GDS cannot pass as release 1.1's. The
-parasitics come from the sign-off run alone. A corner that sign-off timed
-without leaving its SPEF, or a view whose run folder holds no timed corner,
-is a miss, and the flow's one-corner extraction is never handed over in its
-place. Constraints that match nothing in the layout, such as a port that
-newer constraints name, are a miss too, because the views would lack that
-port's budget. The cluster abstracts of releases 1.1 and 1.3 are each
-compared with that of the release before, in ``abstract_1.0_1.1.txt`` and
-``abstract_1.2_1.3.txt``, and a difference there is written out for you but
-is no miss.
+matched to the run by the file that each is copied from as well as by its
+SHA-256, because the cluster's run reads bank 1.2's GDS beside its own. The
+parasitics are copied only from a run that has written its report, because
+a run still in progress can be writing them. A run without a report, a
+corner that sign-off timed without leaving its SPEF, or a run folder that
+holds no timed corner is a miss, and the flow's one-corner extraction is
+never handed over in their place. Constraints that match nothing in the
+layout, such as a port that newer constraints name, are a miss, because the
+views would lack that port's budget. So are constraints that changed after
+the run read them, a timing model that differs from the routed design by
+more than 5 ps, an abstract that does not leave exactly the kept tracks
+open, and a rules report with a failed or missing rule.
 
-``make handoff-record`` runs one target for each release, from
-``make handoff-record-1.0`` to ``make handoff-record-1.3``, which copy the
-excerpts into ``runs/`` and the tables into ``doc/generated``. Each later
-release's files have names of their own, so the committed files of the
-releases before it are never overwritten, and the hand-off reports any
-committed table that differs from the one it wrote as a miss.
+Release 1.4 must take release 1.3's place, so the hand-off compares its pins
+with release 1.3's committed table ``doc/generated/embc_cluster_1.3_pins.csv``
+row by row, below the title lines: both the pin table from the routed DEF
+and the pins read back from the abstract, each with its name, direction,
+edge, layer, position and order. The abstract's outline is compared with
+release 1.3's, 468.072 x 212.490 um. A difference in either is a miss, with
+the differing rows in ``pins_1.3_1.4.txt``.
+
+``make handoff-record``, which runs ``make handoff-record-1.4``, copies
+release 1.4's excerpts into ``runs/`` and its four cluster tables into
+``doc/generated``. Bank 1.2's tables stay as release 1.2 committed them.
+Every hand-off compares the seven committed tables byte by byte with those
+that it wrote, in ``committed_tables.txt``, and a committed table that
+differs or is missing is a miss.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 50 50
 
    * - Committed file
      - Copied from ``build/handoff``
-   * - ``runs/handoff_timing_model.txt``
-     - ``reports/timing_model_excerpt.txt``
-   * - ``runs/handoff_rules.txt``
-     - ``reports/rules.txt``
-   * - ``doc/generated/embc_cluster_pins.csv``,
-       ``doc/generated/embc_cluster_scan_chains.csv``
-     - ``embc_cluster/``
-   * - ``doc/generated/embc_bank_scan_chains.csv``
-     - ``embc_bank/``
-   * - ``runs/handoff_1.1_timing_model.txt``
-     - ``reports/timing_model_1.1_excerpt.txt``
-   * - ``runs/handoff_1.1_rules.txt``
-     - ``reports/rules_1.1.txt``
-   * - ``doc/generated/embc_cluster_1.1_pins.csv``,
-       ``doc/generated/embc_cluster_1.1_scan_chains.csv``
-     - ``embc_cluster_1.1/``
-   * - ``runs/handoff_1.3_timing_model.txt``,
-       ``runs/handoff_1.3_rules.txt``, ``runs/handoff_1.3_compare.txt``
-     - ``reports/timing_model_1.3_excerpt.txt``, ``reports/rules_1.3.txt``,
-       ``reports/abstract_1.2_1.3.txt`` without its differing lines
-   * - ``doc/generated/embc_cluster_1.3_pins.csv``,
-       ``doc/generated/embc_cluster_1.3_scan_chains.csv``,
-       ``doc/generated/embc_cluster_1.3_spares.csv``,
-       ``doc/generated/embc_cluster_1.3_spare_leaves.csv``
-     - ``embc_cluster_1.3/``
+   * - ``runs/handoff_1.4_timing_model.txt``
+     - ``reports/timing_model_1.4_excerpt.txt``
+   * - ``runs/handoff_1.4_rules.txt``
+     - ``reports/rules_1.4.txt``
+   * - ``runs/handoff_1.4_pins.txt``
+     - ``reports/pins_1.3_1.4.txt``
+   * - ``doc/generated/embc_cluster_1.4_pins.csv``,
+       ``doc/generated/embc_cluster_1.4_scan_chains.csv``,
+       ``doc/generated/embc_cluster_1.4_spares.csv``,
+       ``doc/generated/embc_cluster_1.4_spare_leaves.csv``
+     - ``embc_cluster_1.4/``
+   * - ``doc/generated/embc_bank_1.2_scan_chains.csv``,
+       ``doc/generated/embc_bank_1.2_spares.csv``,
+       ``doc/generated/embc_bank_1.2_spare_leaves.csv``
+     - Not copied. Compared with ``embc_bank_1.2/``.
 
-``make handoff-fail-cases`` runs each check on an input that breaks it and
-fails unless every check fails.
+``make handoff-fail-cases`` runs each check on an input that breaks it,
+made from the views that ``make handoff-views`` wrote, and fails unless
+every check fails as expected.
 
 .. list-table::
    :header-rows: 1
@@ -242,26 +214,46 @@ fails unless every check fails.
      - The func model at SS with the setup of ``lkp_valid`` 25 ps higher
      - ``lkp_valid setup differs``
    * - ``sdc_unmatched``
-     - The bank's written functional constraints with a delay on a port
+     - Bank 1.2's written functional constraints with a delay on a port
        that does not exist
      - ``port 'no_such_port' not found``
    * - ``spef_missing``
-     - A run folder that timed SS and FF and holds only ``SS.spef``
+     - An ended run folder that timed SS and FF and holds only ``SS.spef``
      - ``sign-off timed FF``
+   * - ``spef_unfinished``
+     - The same folder without its report
+     - ``has not ended``
    * - ``chain_cut``
-     - The bank's netlist with one scan input cut
+     - Bank 1.2's netlist with one scan input cut
      - ``scan_chains embc_bank: FAIL``
+   * - ``spare_table_none``
+     - Release 1.4's routed top before its spare islands
+     - ``no spare cells``
+   * - ``committed_changed``
+     - The committed tables with one cell kind changed in
+       ``embc_bank_1.2_spares.csv``
+     - ``embc_bank_1.2_spares.csv: differs``
+   * - ``pin_order_swapped``
+     - Release 1.3's pin table with the order of ``lkp_data[0]`` and
+       ``lkp_data[1]`` swapped
+     - ``differs from release 1.3's in 4 lines``
+   * - ``abstract_pin_moved``
+     - The abstract with its first shape moved 0.064 um east
+     - the abstract's pins differ from release 1.3's
+   * - ``outline_changed``
+     - Release 1.3's outline given as 468.072 x 214.650 um
+     - ``outline: ... differs``
    * - ``rules_cut``
-     - The bank's rules report cut before its padding verdict
+     - Bank 1.2's rules report cut before its padding verdict
      - ``no verdict for padding``
    * - ``run_partial``
-     - A sign-off report of ``embc_cluster_1.1`` with the verdict PARTIAL,
+     - A sign-off report of ``embc_cluster_1.4`` with the verdict PARTIAL,
        which records the handed GDS
      - ``ended in PARTIAL``
-   * - ``run_start_gds``
+   * - ``run_other_gds``
      - A sign-off report with the verdict PASS that records the handed GDS's
        SHA-256 under release 1.0's path, ``build/embc_cluster/final``
-     - ``records no GDS at build/embc_cluster_eco/final/embc_cluster.gds``
+     - ``records no GDS at build/embc_cluster_14/final/embc_cluster.gds``
 
 The macros of the kit (``fakeram_256x64``, ``fakeram_32x46``,
 ``fakeregfile_128x64``, ``fakeram7_256x32``) have typical views only, so
@@ -287,23 +279,25 @@ abstract back into OpenROAD with the technology LEF and takes the M7 track
 grid from the routed DEF. It fails when an obstruction or pin shape comes
 closer to a kept track's centre than half a wire width plus the minimum
 spacing, and when any other M7 track is not closed over the whole height, so
-that a chip wire could run over the cluster's own wires. On the layout of
-run r11 all 1,829 kept tracks were open and none of the other 5,485 was.
+that a chip wire could run over the cluster's own wires. On release 1.4's
+abstract all 1,829 kept tracks are open and none of the other 5,485 is
+(run r19).
 
 Timing model
 ~~~~~~~~~~~~
 
-Each release of the cluster has six Liberty models, for the functional and
-the scan shift mode at SS, TT and FF. Each is written in a session with only that corner's
-cells and the partition views of the same corner loaded, and from the
-mode's constraints without their ``set_driving_cell`` lines, because the
-model writer counts the clock port's driving cell into every arc. Every
-check and arc of a model counts from the clock edge at the cluster's clock
-pin, with the clock tree inside the model. The port budgets of
-*Culcairn-EMBC interface* count from the mean clock arrival at the port
-registers instead, which is later by the tree's insertion delay. Balance
-the chip's clock tree to these insertion delays, from each clock pin to the
-mean arrival at the registers on the layout of run r11:
+The cluster has six Liberty models, for the functional and the scan shift
+mode at SS, TT and FF. Each is written in a session with only that corner's
+cells and bank 1.2's views of the same corner loaded, and from the mode's
+constraints without their ``set_driving_cell`` lines, because the model
+writer counts the clock port's driving cell into every arc. Every check and
+arc of a model counts from the clock edge at the cluster's clock pin, with
+the clock tree inside the model. The port budgets of *Culcairn-EMBC
+interface* count from the mean clock arrival at the port registers instead,
+which is later by the tree's insertion delay. Balance the chip's clock tree
+to these insertion delays, from each clock pin to the mean arrival at the
+registers of release 1.4's layout (run r19,
+``runs/handoff_1.4_timing_model.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -314,218 +308,143 @@ mean arrival at the registers on the layout of run r11:
      - TT
      - FF
    * - ``core_clk``
-     - 374.5
-     - 274.1
+     - 369.6
+     - 272.1
      - 217.5
    * - ``fab_clk``
-     - 172.3
-     - 126.1
-     - 99.8
-
-These are release 1.0's. On release 1.1's layout the same script measures
-core_clk at 374.53, 274.10 and 217.52 ps and fab_clk at 172.25, 126.08 and
-99.78 ps (SS, TT, FF, run r13), given at the end of
-``runs/handoff_1.1_timing_model.txt``; balance to those for release 1.1.
-Release 1.3's figures are given in the same way at the end of
-``runs/handoff_1.3_timing_model.txt``: core_clk at 374.58, 274.13 and
-217.54 ps and fab_clk at 172.25, 126.08 and 99.78 ps (SS, TT, FF, run r17).
+     - 199.6
+     - 142.8
+     - 110.1
 
 Each model is timed again in a top of its own, with the constraints that it
-was written with, and compared port by port with the routed design timed at
+is written from, and compared port by port with the routed design timed at
 the same corner with the same constraints and extracted wires: the setup and
 hold time of every input, the earliest and latest clock-to-output delay of
 every output, and every input-to-output delay. The comparison fails on a gap
 above 5 ps at any port of the lookup, sum, AXI, invalidate, AHB (with
 ``irq`` and ``fab_rst_n``) and scan groups, and on a check that only one
-side has. Both sides read the same
-constraints and wires, so a gap is the model's own error, from table lookup
-at the port's slew and load and from arcs merged over many paths. 5 ps lies
-under the 8 ps hold uncertainty that the constraints keep at every port, so
-an integration timed on the model loses at most that margin, and it is 0.4%
-of the core period. On the layout of run r11 the largest gap was 1.55 ps
-(``sum_data[212]``, clock to output, functional mode at SS), and the table
-of gaps by port group is in ``runs/handoff_timing_model.txt``. Release
-1.1's models are compared in the same way, with their table in
-``runs/handoff_1.1_timing_model.txt``. Their largest gap is also 1.55 ps,
-at the same port (run r13).
+side has. Both sides read the same constraints and wires, so a gap is the
+model's own error, from table lookup at the port's slew and load and from
+arcs merged over many paths. 5 ps lies under the 8 ps hold uncertainty that
+the constraints keep at every port, so an integration timed on the model
+loses at most that margin, and it is 0.4% of the core period.
+
+On release 1.4's layout the comparison fails in one group, and the hand-off
+lists it as a miss (run r19). In the scan shift mode the models ask for
+more setup at the AHB inputs than the routed design: up to 5.97 ps more at
+SS (``ahb_hready``, 20 inputs above 5 ps), 3.86 ps at TT and 2.84 ps at FF.
+Every other group of both modes keeps within 1.30 ps, and the functional
+mode's AHB group within 0.63 ps. The table of gaps by port group is in
+``runs/handoff_1.4_timing_model.txt``.
 
 The bounds on the reset inputs are not in the models. ``core_rst_n`` and
 ``fab_rst_n`` are bounded by ``set_max_delay`` with the clock latency
 ignored, and a model states their checks against its clock pin, so its
-figures are 200 to 360 ps more lenient than the routed design's. Time the
+figures are 200 to 350 ps more lenient than the routed design's. Time the
 resets' assertion with the bounds in the hand-off constraints, which keep
 them.
 
-Release 1.1 against release 1.0
+Release 1.4 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 adds 14 cells to the top's core register block of release 1.0's
-routed cluster, in sites that filler cells gave up, and routes the nets that
-they touch again. Apart from those fillers, no cell of release 1.0 is moved,
-resized or removed, and the bank partitions are release 1.0's. The ECO's
-sign-off run holds release 1.0's ports, pins, pin order, outline and
-placement as frozen. *Culcairn-EMBC specification*, section "ECO 1:
-halving-done interrupt (release 1.1)", lists the cells and how they were
-placed and routed. Every view of ``embc_cluster_1.1`` is written again from
-the ECO's layout and sign-off run.
+Release 1.4 is a new layout, not an ECO. Release 1.3's RTL with the changes
+of *Culcairn-EMBC specification*, section "Release 1.4: a new layout with
+three faults mended", is synthesized afresh and laid out by release 1.0's
+cluster flow settings, so the floorplan, pins, power grid, clock trunks,
+kept M7 tracks and padding follow the same scripts. The partitions are bank
+1.2, unchanged, and its views serve release 1.4 as they are. Release 1.2's
+spare stage then adds islands of spare cells to the routed top. For the
+chip, every layer of the top changes, base layers included, and the
+partitions inside it stay as they are in release 1.3.
+
+No port, register, bit or reset value changes. The outline, ports, pins,
+pin order and pin shapes are release 1.3's: the hand-off finds all 846 pins
+of the pin table and of the abstract equal to release 1.3's, and the
+outline equal (run r19, ``runs/handoff_1.4_pins.txt``). The abstract is
+byte-equal to release 1.2's (SHA-256 ``e23b38ae...``, as in
+``runs/handoff_1.2_compare.txt``), which differs from release 1.3's only in
+the order in which it lists its pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 46 38
 
    * - View
-     - Release 1.1
+     - Release 1.4
      - Why
    * - GDS, netlist, DEF
-     - The new cells and their wires, the nets routed again and the fillers
-       next to the new cells differ.
-     - The change itself.
+     - Every cell of the top is placed and every net routed anew. Bank 1.2
+       is merged in as in release 1.3.
+     - The change reaches the input and output stages in the spine as well
+       as the register block.
    * - Parasitics
-     - Extracted by the ECO's own sign-off run.
-     - The routed nets changed.
+     - Extracted by release 1.4's own sign-off run.
+     - New layout.
    * - Abstract
-     - Equal to release 1.0's (``abstract_1.0_1.1.txt``).
-     - The abstract shows the outline, the pins, the kept tracks and the M8
-       and M9 straps, and the ECO changes none of them.
+     - Equal to release 1.2's, and to release 1.3's but for the order of
+       its pins.
+     - The abstract shows only the outline, the pins, the kept tracks and
+       the M8 and M9 straps, which the same scripts place alike.
    * - Constraints
-     - Equal but for the register that the core clock's port budgets name
-       with ``-reference_pin``, now ``u_regs_core.count_merges[22]`` in
-       place of ``u_output_stage.g_entry[8].stored[124]``. The budgets and
-       the fabric clock's reference register are unchanged.
+     - Written from the same constraints on the new layout. The port
+       budgets name the registers nearest the new layout's mean clock
+       arrival, ``u_output_stage.g_entry[0].stored[93]`` for the core
+       clock and ``u_regs_ahb.req_wdata_reg[15]`` for the fabric clock.
      - The reference is the register whose clock arrival at SS lies nearest
-       the mean arrival, and the three new flip-flops move the core clock's
-       mean.
+       the mean arrival.
    * - Timing models
-     - The same pins, arcs and checks, with figures from the ECO's layout,
-       under library names of their own.
-     - The routed nets and the clock's leaf loads changed.
+     - The same pins, arcs and checks, with figures from the new layout.
+       The insertion delays differ (`Timing model`_).
+     - New clock tree.
    * - Pin table
      - Equal but for its title line.
-     - The pins are frozen.
+     - The same pin script.
    * - Scan chains
-     - Chain 7 is 444 flops long instead of 441 (see `Scan`_). Every other
-       chain is unchanged.
-     - The new flip-flops are stitched into chain 7.
+     - Every top chain is stitched anew (see `Scan`_). The partition chains
+       are bank 1.2's.
+     - The chains are stitched by location after placement.
    * - Rules report
-     - Measured on the ECO's DEF.
-     - The ECO's route must keep the rules too.
-
-Release 1.2 against release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds spare-cell islands to release 1.1's bank and top, in sites
-that filler cells gave up, and routes only their tie nets. No cell, port,
-pin or outline of release 1.1 changes (section `Spare cells and metal-only
-changes`_). The top of release 1.2 holds bank 1.2 four times.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 46 38
-
-   * - View
-     - Release 1.2
-     - Why
-   * - GDS, netlist, DEF
-     - The spares, their tie nets and the fillers round them differ, at
-       both levels.
-     - The change itself.
-   * - Parasitics
-     - Extracted by each level's own sign-off run.
-     - The tie wires and their rerouted neighbours.
-   * - Abstract
-     - The cluster's is equal to release 1.1's, and the bank's partition
-       abstract to release 1.0's (``compare_1.2.txt``).
-     - The spares change no pin, outline or blockage.
-   * - Timing models
-     - The same pins, arcs and checks. The top's models keep within 1.6 ps
-       of the routed design at every port group.
-     - The rerouted neighbours of the tie wires move slews by fractions of
-       a picosecond, and the bank's own timing views follow.
-   * - Scan chains
-     - Unchanged at both levels. The 68 spare flops of the bank and the 118
-       of the top are on no chain, each with its clock, data and scan pins
-       on its island's tie net.
-     - A spare joins a chain only in a metal-only change.
+     - Measured on release 1.4's DEF.
+     - New layout.
    * - Spare tables
-     - New.
-     - For a metal-only change.
+     - 50 islands of 700 spare and tie cells (650 spares, 50 tie-low) at
+       places of their own, every spare tied. The table has release 1.2's
+       columns, without ``status`` and ``function``.
+     - The islands are planned into the filler sites of the new routed top.
+       No spare is used.
 
-Release 1.3 against release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 wires 13 of release 1.2's spares at the top into the core
-register block for ``WINDOW_DONE`` (see `Interrupt`_), in the metal layers
-alone. Every cell of release 1.2 stays with its master, place and
-orientation, fill and decap included, and only the wires and vias of the 37
-nets that the change touched differ. The partitions are bank 1.2, and its
-views serve release 1.3 as they are. *Culcairn-EMBC specification*, section
-"Release 1.3: WINDOW_DONE in metal alone", lists the spares and how each net
-was routed.
-
-For the chip, only the masks of M1 to M5 and V1 to V4 change, and they are
-released anew. The new wire lies on M2 to M5 and its vias on V1 to V4, and
-no wire was added to or taken from M1. V5, M6, V6, M7, V7, M8, V8 and M9 are
-release 1.2's with all that they hold (the clock trunks, the kept M7 tracks
-and the power straps among it), and so are the base layers. Release 1.3's
-sign-off run holds those eight layers, the base layers, the ports, pins, pin
-order and outline unchanged against release 1.2's final layout.
-
-No pin, outline or abstract change is expected, because the abstract shows
-only the outline, the pins, the kept tracks and the M8 and M9 straps. The
-hand-off's comparison of the two abstracts (``abstract_1.2_1.3.txt``) is
-confirms it: the two abstracts are equal but for the order in which they
-list their pins (VDD and VSS come first in release 1.3's); every pin shape
-and the rest of the abstract are the same (run r17,
-``runs/handoff_1.3_compare.txt``). A tool that compares the files byte by
-byte sees them differ.
+Software and the chip see the following behaviours of release 1.3 mended.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 46 38
+   :widths: 28 36 36
 
-   * - View
+   * - Case
      - Release 1.3
-     - Why
-   * - GDS, netlist, DEF
-     - The wires and vias of the touched nets, and the connections of the
-       13 used spares, differ.
-     - The change itself.
-   * - Parasitics
-     - Extracted by release 1.3's own sign-off run.
-     - The routed nets changed.
-   * - Abstract
-     - Expected equal to release 1.2's.
-     - The change touches no pin, outline, kept track or strap.
-   * - Timing models
-     - The same pins, arcs and checks, with figures from release 1.3's
-       layout.
-     - The routed nets and the loads of two clock leaves changed.
-   * - Pin table
-     - Expected equal but for its title line.
-     - The pins are frozen.
-   * - Scan chains
-     - Chain 6 is 444 flops long instead of 441 (see `Scan`_). Every other
-       chain is unchanged.
-     - The three used spare flops are stitched into chain 6.
-   * - Spare tables
-     - The spare table gains two columns: ``status``, ``used`` for the 13
-       spares that the change wired in and ``tied`` for the rest, and
-       ``function``, the signal that a used spare makes.
-     - A later change must take only spares that are still tied.
-   * - Rules report
-     - Measured on release 1.3's DEF.
-     - The change's route must keep the rules too.
+     - Release 1.4
+   * - Lookups taken (``lkp_valid`` and ``lkp_ready`` high) before a write
+       that clears ``CTRL.ENABLE``
+     - The last one to three of them can be held until ``ENABLE`` is set
+       again, so a drain before moving the table can wait forever.
+     - They complete and their bags leave while ``ENABLE`` stays clear.
+   * - A register read under way when ``core_rst_n`` asserts
+     - Ends with ERROR, with OKAY and the register's data, or with OKAY
+       and 0.
+     - Ends with ERROR, or with OKAY and the register's data.
+   * - A register write under way when ``fab_rst_n`` asserts
+     - Can take effect in part, such as half of ``BASE`` or a part-written
+       ``PERF_WINDOW``.
+     - Takes effect whole or not at all.
+   * - Both resets released together, and a read as the first access
+     - Can end OKAY with 0 where the acknowledge's path is slow.
+     - Ends with ERROR, or with OKAY and the register's data.
+   * - First access after ``fab_rst_n`` rises
+     - The port waits 3 ``fab_clk`` cycles before it starts a crossing.
+     - The port waits 6 cycles, so that access can take a few more wait
+       states, within the bound of 16.
 
-Release 1.3's views carry its name: ``build/handoff/embc_cluster_1.3``
-holds ``embc_cluster_1.3.gds`` (bank 1.2 merged four times),
-``embc_cluster_1.3.lef``, ``embc_cluster_1.3.v``, ``embc_cluster_1.3.def``,
-``embc_cluster_1.3.func.sdc`` and ``embc_cluster_1.3.shift.sdc``,
-``embc_cluster_1.3_{SS,TT,FF}.spef``,
-``embc_cluster_1.3_{func,shift}_{SS,TT,FF}.lib`` and the tables
-``embc_cluster_1.3_pins.csv``, ``embc_cluster_1.3_scan_chains.csv``,
-``embc_cluster_1.3_rules.txt``, ``embc_cluster_1.3_spares.csv`` and
-``embc_cluster_1.3_spare_leaves.csv``. Use bank 1.2's views
-(``embc_bank_1.2``) with them.
+The notes of releases 1.1 to 1.3 against the release before each are those
+of commit cbf6f6a.
 
 Outline and pins
 ----------------
@@ -585,15 +504,14 @@ The cluster's signals use M1 to M7. M8 and M9 carry power only, and no pin
 lies on them but the supply pins.
 
 Every pin of the routed layout is listed in
-``doc/generated/embc_cluster_pins.csv``, which the pin table script writes
-from the routed DEF. Each row gives the pin's name, direction, edge, layer,
-place along the edge in um from the edge's low end, and its order along the
-edge from the same end. ``make handoff`` writes the same table for every
-view, and ``make handoff-record`` copies each release's cluster table into
-``doc/generated`` (``embc_cluster_1.1_pins.csv`` for release 1.1). The
-floorplan check holds every pin to its edge: lookups west, sums east, AXI
-and invalidates north, and AHB, interrupt, scan, test, clocks and resets
-south.
+``doc/generated/embc_cluster_1.4_pins.csv``, which the pin table script
+writes from the routed DEF. Each row gives the pin's name, direction, edge,
+layer, place along the edge in um from the edge's low end, and its order
+along the edge from the same end. ``make handoff`` writes the table into
+the view and compares it with release 1.3's (see `Hand-off views`_), and
+``make handoff-record`` copies it into ``doc/generated``. The floorplan
+check holds every pin to its edge: lookups west, sums east, AXI and
+invalidates north, and AHB, interrupt, scan, test, clocks and resets south.
 
 Kept M7 tracks
 ~~~~~~~~~~~~~~
@@ -602,9 +520,9 @@ Every fourth M7 track over the whole cluster is kept for your routes: the
 tracks with index 0, 4, 8 and so on of the M7 track grid, counted from the
 west. Each is covered by a routing blockage one wire wide over the whole
 height of the die, so 1,829 of the 7,314 M7 tracks are yours. The cluster
-puts no wire or strap on them, and the rules report of the routed layout
-(run r11) found no shape
-on any of them.
+puts no wire or strap on them, and the rules report of release 1.4's
+routed layout finds no shape on any of them (run r19,
+``runs/handoff_1.4_rules.txt``).
 
 Your router sees the kept tracks as openings in the abstract. M7 is one
 obstruction between each pair of neighbouring kept tracks, ending 0.048 um
@@ -628,12 +546,12 @@ the M9 straps feed an M8 mesh of the same size, single-wire M7 straps off
 the kept tracks, M5 and M6 straps and M1 and M2 rails, and each partition's
 own grid with its supply pins on M6.
 
-The cluster draws 354.4 mW at TT, 0.7 V, on the workload run of its
-testbench, so each rail carries about 506 mA. Of that, 343.9 mW is the four
+The cluster draws 354.2 mW at TT, 0.7 V, on the workload run of its
+testbench, so each rail carries about 506 mA. Of that, 344.0 mW is the four
 partitions' (82.5 mW each, from the partition's own run) and the sketch
-memories', and the rest is the top's logic. The static drop limit of 3% a
-rail is shared as 2% for the top's grid and 1% for a partition's, measured
-from the M9 pins. Your grid's drop to those pins is not included.
+memories', and the rest is the top's logic (run r19). The static drop limit
+of 3% a rail is shared as 2% for the top's grid and 1% for a partition's,
+measured from the M9 pins. Your grid's drop to those pins is not included.
 
 .. list-table::
    :header-rows: 1
@@ -652,13 +570,11 @@ from the M9 pins. Your grid's drop to those pins is not included.
      - 2.44 mV, 0.35%
      - 15.54 mV, 2.22%
 
-The figures are the sign-off command's static analysis of each level on the
-layouts of release 1.0 in run r11, added by ``make checks-rail``.
-``make checks-eco`` adds release 1.1's drops in the same way, from the ECO's
-own sign-off run and release 1.0's bank. They are the same, 2.30% (VDD) and
-2.22% (VSS), in run r13. Power and drop are
-estimates, because the memories have typical views only and sign-off counts
-their power from the specification's figures.
+The figures are the sign-off command's static analysis of each level, the
+top in release 1.4's whole run and the partition in bank 1.2's, added by
+``make checks-rail`` (run r19). Power and drop are estimates, because the
+memories have typical views only and sign-off counts their power from the
+specification's figures.
 
 Clocks and resets
 -----------------
@@ -697,8 +613,11 @@ Clocks and resets
 
 Either reset may be asserted alone. A core reset drops every lookup, bag and
 fetch in flight and clears the configuration and counters, and AHB accesses
-end with ERROR until the core is out of reset. A fabric reset leaves the
-lookups, fills, sums and registers as they are.
+end with ERROR until the core is out of reset. A register read under way
+when ``core_rst_n`` asserts ends with ERROR, or with OKAY and the register's
+data. A fabric reset leaves the lookups, fills, sums and registers as they
+are, and a register write under way when ``fab_rst_n`` asserts takes effect
+whole or not at all.
 
 After every core reset, software must:
 
@@ -711,6 +630,12 @@ After every core reset, software must:
 risen. ``STATUS.READY`` rises between the 256th and the 264th ``core_clk``
 edge after ``core_rst_n`` rises, once the tags and the sketch are cleared.
 Nothing is fetched before that.
+
+To move the embedding table, clear ``CTRL.ENABLE``, wait until every bag of
+the lookups taken before that write has left on the sum port, write
+``BASE_LO`` and ``BASE_HI``, invalidate the keys that must be fetched
+afresh, and set ``ENABLE`` again. The lookups taken before the write
+complete while ``ENABLE`` stays clear.
 
 Invalidates
 -----------
@@ -769,7 +694,7 @@ a level-sensitive input of your interrupt controller.
    * - 2
      - ``WINDOW_DONE``
      - A measurement window (``PERF_WINDOW``) closes.
-     - 1.3
+     - 1.3 on
 
 Each source is enabled by its bit of ``IRQ_ENABLE`` (0x024) and cleared by
 writing 1 to its bit of ``IRQ_STATUS`` (0x020), so a handler reads
@@ -777,22 +702,15 @@ writing 1 to its bit of ``IRQ_STATUS`` (0x020), so a handler reads
 "Halving-done interrupt (release 1.1)" and "Window-done interrupt (release
 1.3)", specify when ``HALVE_DONE`` and ``WINDOW_DONE`` are set and cleared.
 
-Release 1.0 reads 0 from bit 1 of both registers and ignores writes to it.
-Note that software that wrote ones to the undefined bits of ``IRQ_ENABLE``
-on release 1.0, such as 0xFFFFFFFF, enables ``HALVE_DONE`` on release 1.1.
-``irq`` then also rises at the end of every halving pass and stays high
-until bit 1 of ``IRQ_STATUS`` is cleared. Such software must either
-write ``IRQ_ENABLE`` with bit 1 at 0 or handle ``HALVE_DONE``. ``ID`` reads
-the same in both releases. To tell them apart, write 1 to bit 1 of
-``IRQ_ENABLE`` and read it back, which gives 0 on release 1.0 only.
-
-In the same way, releases 1.0 to 1.2 read 0 from bit 2 of both registers
-and ignore writes to it. Software that wrote ones to bit 2 of
-``IRQ_ENABLE`` on release 1.2 enables ``WINDOW_DONE`` on release 1.3, and
-``irq`` then rises each time a measurement window closes and stays high
-until bit 2 of ``IRQ_STATUS`` is cleared. Such software must either write
-``IRQ_ENABLE`` with bit 2 at 0 or handle ``WINDOW_DONE``. A write of 1 to
-bit 2 of ``IRQ_ENABLE`` reads back as 1 on release 1.3 only.
+Releases without a source read 0 from its bit of both registers and ignore
+writes to it: bit 1 on release 1.0, and bit 2 on releases 1.0 to 1.2.
+Software written for those releases that sets such a bit of ``IRQ_ENABLE``,
+for example by writing 0xFFFFFFFF, enables ``HALVE_DONE`` or
+``WINDOW_DONE`` on release 1.4. ``irq`` then also rises at the end of every
+halving pass or measurement window and stays high until that bit of
+``IRQ_STATUS`` is cleared. Such software must either write ``IRQ_ENABLE``
+with those bits at 0 or handle the two sources. ``ID`` reads the same in
+every release.
 
 Scan
 ----
@@ -816,60 +734,49 @@ be 0 in function. ``scan_en`` also opens every clock gate.
      - core
      - ``core_clk``
      - 30 to 0
-     - at most 441 flops, but chain 7 at 444 from release 1.1 and chain 6
-       at 444 in release 1.3
+     - 442 flops, chain 30 at 412
    * - Top, 1 chain
      - fabric
      - ``fab_clk``
      - 31
-     - 88 flops
+     - 89 flops
    * - ``u_bank0`` to ``u_bank3``, 16 chains each
      - core
      - ``core_clk``
      - ``32+16b+15`` to ``32+16b`` for bank ``b``
      - 443 to 445 flops
 
-Release 1.1 adds three flip-flops to chain 7 (``scan_in[7]`` to
-``scan_out[7]``, ``core_clk``), which grows from 441 to 444 flops. They
-follow ``irq_level_reg`` in ``u_regs_core``, so that part of the chain runs
-``irq_level_reg``, ``halving_last``, ``halve_done_reg``,
-``halve_done_enable_reg``, then ``ack_rdata_reg[13]``, which followed
-``irq_level_reg`` directly in release 1.0.
-Every other chain is the same in both releases. Patterns made for release
-1.0 do not fit chain 7 of release 1.1.
-
-The scan shift simulation of release 1.0's signed-off netlists passes on all
-96 chains (run r11). ``make scanshift-eco`` shifts every chain of release
-1.1's routed netlist, with release 1.0's bank netlist, in the same way, and
-all 96 pass, chain 7 at 444 flops (run r13).
-``doc/generated/embc_cluster_scan_chains.csv`` and
-``doc/generated/embc_cluster_1.1_scan_chains.csv`` list every chain of each
-release with its ports, clock, length and the partition chain it passes
-through, written from the routed netlist.
-
-Release 1.3 stitches its three used spare flops into chain 6
-(``scan_in[6]`` to ``scan_out[6]``, ``core_clk``), which grows from 441 to
-444 flops. They go between ``u_regs_core.halve_period_reg[21]`` and
-``u_regs_core.halve_period_reg[20]``, which followed each other directly in
-release 1.2, in the order ``spare_43_sdff0``, ``spare_43_sdff1``,
-``spare_45_sdff1``. Every other chain is the same as in release 1.2, so
-patterns made for release 1.2 do not fit chain 6 of release 1.3.
-``make scanshift-metal`` shifts every chain of release 1.3's routed
-netlist with bank 1.2's, and ``make scan-chains-metal`` writes
-``embc_cluster_1.3_scan_chains.csv`` and compares each chain's length with
-release 1.2's: all 96 chains shift, and chain 6 alone changed, from 441 to
-444 flops (run r17).
+Make the top's patterns afresh for release 1.4. Its chains are stitched by
+location on the new placement, and every chain of the top has another
+length than in release 1.3 (441, 444 and 435 core flops, 88 fabric flops).
+The 64 partition chains are bank 1.2's, as in release 1.3. The top's 13,761
+own scan flops all lie on its chains, and its 100 spare flops lie on none,
+each with its clock, data and scan pins on its island's tie net (run r19).
+``doc/generated/embc_cluster_1.4_scan_chains.csv`` lists every chain with
+its ports, clock, length and the partition chain it passes through, written
+from the routed netlist. ``make scanshift-c14`` shifts every chain of
+release 1.4's routed netlist with bank 1.2's, and ``make scan-chains-c14``
+checks the table against the plan: every planned chain once, none longer
+than 500 flops.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Release 1.2 adds islands of spare cells to both levels, so that a later fix
-that fits in them can be made in the metal layers alone. The spares take
-sites that filler cells gave up, and no cell, port, pin or function of
-release 1.1 changes. The islands are placed to bring every standard cell of
-a level within 20 um, in a straight line, of an island's centre. The bank
-meets this. At the top, some cells in the full rows of the spine lie farther
-away, and this stands as an open item in ``signoff/pending``.
+Both levels hold islands of spare cells, so that a later fix that fits in
+them can be made in the metal layers alone. The spares take sites that
+filler cells gave up. Bank 1.2's 34 islands (476 spare and tie cells, 1.61%
+of its standard cells) are release 1.2's. Release 1.4's top has 50 islands
+of its own, which release 1.2's spare stage plans into the filler sites of
+the routed top: 700 spare and tie cells (650 spares and 50 tie-low cells),
+0.97% of the top's standard cells. Release 1.4 uses no spare, so every spare
+of both levels is tied.
+
+The islands are placed to bring every standard cell of a level within
+20 um, in a straight line, of an island's centre. The bank meets this. At
+the top, 1,395 cells lie farther away, the farthest 25.2 um (around x 265,
+y 135 um), in the middle of the spine (about x 240 to 270 um, y 80 to
+140 um), where no filler run holds an island (run r19). This stands as a
+listed miss in ``signoff/pending``.
 
 Every island holds the same cells, at the library's small RVT drives:
 
@@ -931,10 +838,10 @@ is made in the top's islands.
 Spare tables
 ~~~~~~~~~~~~
 
-``make handoff`` writes two tables for each level of release 1.2, from the
-level's routed database, into the view's folder, and
-``make handoff-record-1.2`` copies them into ``doc/generated``. For the
-number of islands and cells of each level, see the spare table.
+``make handoff`` writes two tables for each level, from the level's routed
+database, into the view's folder. Bank 1.2's are committed as release 1.2
+wrote them, and ``make handoff-record-1.4`` copies the top's into
+``doc/generated``.
 
 .. list-table::
    :header-rows: 1
@@ -943,13 +850,13 @@ number of islands and cells of each level, see the spare table.
    * - File
      - A row for each
      - Columns
-   * - ``embc_bank_1.2_spares.csv``, ``embc_cluster_1.2_spares.csv``
+   * - ``embc_bank_1.2_spares.csv``, ``embc_cluster_1.4_spares.csv``
      - Spare and tie cell
      - Island, cell, kind, cell master, placed corner (x and y in um, as in
        the DEF), island centre, and the nearest free-running leaf of each
        clock as ``net@free``
    * - ``embc_bank_1.2_spare_leaves.csv``,
-       ``embc_cluster_1.2_spare_leaves.csv``
+       ``embc_cluster_1.4_spare_leaves.csv``
      - Candidate clock leaf of an island
      - Island, island centre, clock, clock gate (its instance, or ``free``),
        leaf net, distance in um
@@ -958,7 +865,7 @@ An island's centre is the centre of the box round its cells. A leaf net is a
 net of the clock tree, traced from the clock port through buffers, inverters
 and clock gates, that reaches register clock pins. A net that reaches a
 memory's or partition's clock pin is never listed, because the hold repair
-was tuned to that load. For each island the leaf table gives the nearest
+is tuned to that load. For each island the leaf table gives the nearest
 free-running leaf of each clock, with no clock gate upstream, and the
 nearest leaf behind every clock gate whose nearest leaf lies within 30 um of
 the island's centre. A distance is the straight line from the island's
@@ -967,19 +874,15 @@ in the bank, the partition's core clock pin, and ``core_clk`` and
 ``fab_clk`` at the top. Read the distance before you choose an island for a
 new flop. The top's islands in the channels between the partitions lie among
 repeaters, far from any register, so their nearest leaf can be far away.
-The table script fails on a layout without spares, and
-``make handoff-fail-cases`` runs it on release 1.0's bank to show this (case
-``spare_table_none``).
+The table script checks each island's centre against the plan of the
+level's spare stage, and fails on a layout without spares, which
+``make handoff-fail-cases`` shows on release 1.4's routed top before its
+islands (case ``spare_table_none``).
 
-Release 1.3's top has the same islands as release 1.2's, and its spare
-table ``embc_cluster_1.3_spares.csv`` adds two columns to each row:
-``status``, which is ``used`` for a spare that release 1.3 wired into the
-logic and ``tied`` for the rest, and ``function``, the signal that a used
-spare makes. The 13 used spares are those of the committed list
-``metal/used_spares.txt``. The table script checks that exactly the listed
-spares drive logic, and ``make handoff-fail-cases`` shows it failing on the
-list with one used spare left off (case ``spare_used_unlisted``). Take only
-spares marked ``tied`` for a later change.
+Release 1.4 uses no spare, so its tables have no ``status`` or ``function``
+column, and every spare in them is free for a later change. The spares of
+release 1.3's table, the 13 used ones among them, are other cells in other
+places and do not apply to release 1.4.
 
 Making a change
 ~~~~~~~~~~~~~~~
@@ -1004,7 +907,7 @@ Making a change
 #. Route only the nets that you touched, under the level's layer rules: M1
    to M6 in the bank, M1 to M7 at the top, clear of the kept M7 tracks.
 
-The base layers stay as they are in release 1.2: the same cells in the same
+The base layers stay as they are in release 1.4: the same cells in the same
 places, fill cells included. No cell is added, moved, resized or removed, so
 no filler gives way either, and only the spares' pin connections and the
 wires and vias of the nets that you touched change. A fix that needs more
@@ -1064,61 +967,77 @@ The inputs are timed as driven by a ``BUFx2`` and the outputs as loaded by
 Sign-off state
 --------------
 
-Both levels of release 1.0 are signed off. On the layouts that its views
-are written from, the whole sign-off run of each level ends in SIGNOFF PASS,
-and so does its release run, which also holds every figure to the recorded
-one (run r11). The project's own checks pass on the same layouts: flat
-timing across both levels in both modes at SS and FF, the cluster-wide skew,
-the manufacturability rules, the SLVT share, the scan shift of every chain,
-the four-state reset simulation, the floorplan targets and the combined rail
-drop. In run r11 the four-state simulation's three seeds all ran with the
-testbench's seed 1, which sets the phase between the two clocks, because the
-seed reached the simulator only. The script now passes it to the testbench
-too. The README's table gives every target with its measured figure and
+Release 1.4's cluster has a whole sign-off run of its own
+(``signoff/embc_cluster_14.toml``, into ``build/signoff/embc_cluster_14``)
+on its layout with bank 1.2's views. It includes the cluster's locked limits
+unchanged, proves the layout equal to release 1.4's RTL, runs the testbench
+with its directed cases of the mended faults, requires the testbench to
+catch each of the eight planted faults of the configuration, and allows the
+fabric reset's synchronizer no load but one register of its own clock. The
+run ends in SIGNOFF PASS (run r19):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Limit
+     - Run r19
+   * - Setup slack, functional mode, SS
+     - 0 ps
+     - +63.3 ps
+   * - Hold slack, FF, both modes
+     - 0 ps
+     - +8.1 ps
+   * - Clock skew at the top's own registers
+     - none in sign-off
+     - 31.9 ps
+   * - Skew at the core clock's port registers, SS
+     - 62.5 ps
+     - 15.0 ps
+   * - Static IR drop at the top, each rail
+     - 2%
+     - 1.87%
+   * - Router and DRC violations, LVS
+     - 0, clean
+     - 0 and 0, clean
+   * - Lines and branches covered, mutants caught (control logic)
+     - 90% each, 85% (70%)
+     - 100% each, 29 of 30 (18 of 20)
+   * - Planted faults caught by the testbench
+     - all
+     - 8 of 8
+   * - Rows summed per 1,000 cycles, equal-work stream
+     - at least 500
+     - 500
+
+Bank 1.2 is the signed-off bank of release 1.2. Its whole run
+(``signoff/embc_bank_spares.toml``, into ``build/signoff/embc_bank_spares``),
+which the cluster's run reads, ends in SIGNOFF PASS with setup +69.7 ps at
+SS and hold +8.6 ps at FF (run r19, as in run r15).
+
+``make c14-checks`` runs the project's own checks on release 1.4's layout
+and sign-off run: the manufacturability rules, the SLVT share, the
+cluster-wide skew, flat timing across both levels in both modes at SS and
+FF, the combined rail drop, the spare check (every spare tied and open, and
+the reach), the scan shift of every chain, the chain table against the
+plan, the floorplan targets, the four-state reset simulation of the patched
+RTL on seeds 1 to 3, the register halves at the resets' release, and the
+failing cases of the spare, chain table and register checks. The bank's rules and SLVT share are release
+1.2's and are not checked again. Every check passes but the top's spare
+reach, the listed miss (run r19). The cluster-wide skew is 75.0 ps at SS
+and 48.7 ps at FF, and the thinnest flat hold slack is +2.5 ps (functional
+mode, FF).
+
+``make handoff`` after the whole run misses the 5 ps bound of the timing
+model comparison in the scan shift mode (see `Timing model`_), so the
+hand-off of run r19 is not free of misses.
+
+``make signoff`` rebuilds bank 1.2 and the cluster of release 1.4 from a
+clean checkout to GDS, and runs both whole runs and ``make c14-checks``.
+Releases 1.0 to 1.3 are signed off at their own commits (cbf6f6a for release
+1.3). The README's table gives every target with its measured figure and
 run.
-
-Release 1.1's cluster has a whole sign-off run of its own
-(``signoff/embc_cluster_eco.toml``, into ``build/signoff/embc_cluster_eco``)
-on the ECO's layout with release 1.0's bank partitions. It includes release
-1.0's limits unchanged, takes release 1.0's final layout as its frozen
-start, allows no cell of release 1.0 but fillers to be moved or removed, and
-proves the ECO's layout equal to the patched RTL. ``make eco-checks`` runs
-the project's own checks on the ECO's layout and sign-off run: the
-manufacturability rules, the SLVT share, the cluster-wide skew, flat timing
-in both modes at SS and FF, the combined rail drop, the scan shift of every
-chain, the four-state reset simulation of the patched RTL and testbench, and
-the floorplan targets. Release 1.1's views are signed off only when that run
-ends in SIGNOFF PASS, which the manifest checks, and ``make eco-checks``
-passes. Both hold in run r13: the whole run and the release run end in
-SIGNOFF PASS, and every own check passes, the four-state runs on seeds 1 to
-3.
-
-Release 1.2 has a whole sign-off run of each level of its own
-(``signoff/embc_bank_spares.toml`` and ``signoff/embc_cluster_spares.toml``)
-on its spare layouts, the top with bank 1.2's views. Each includes the
-level's locked limits unchanged, takes release 1.1's final layout as its
-frozen start, allows no start cell to be moved, removed or resized, and
-holds the cells added to exactly the planned spares. Both whole runs and
-both release runs end in SIGNOFF PASS (run r15), and ``make spares-checks``
-passes every own check on the two layouts but one: the spare check finds
-1,957 of the top's standard cells more than 20 um from an island's centre,
-the farthest 28.3 um, where the spine's rows are full.
-
-Release 1.3 has a whole sign-off run of its own
-(``signoff/embc_cluster_metal.toml``, into
-``build/signoff/embc_cluster_metal``) on its metal-only layout with bank
-1.2's views. It includes the cluster's locked limits unchanged, takes
-release 1.2's final layout as its frozen start with the base layers and the
-layers V5 to M9 kept, allows no cell to be added, moved, removed or
-resized, and proves the layout equal to the resynthesized release 1.3 RTL.
-``make metal-checks`` runs the project's own checks on release 1.3's layout
-and sign-off run, among them the spare check against the list of used
-spares and the hold at FF of every flop on the two clock leaves that the
-change joined. A partial run of the sign-off items frozen, goals on cells,
-routing, slack, equivalence, structure and crossings passed. The whole run
-and the release run end in SIGNOFF PASS, and ``make metal-checks`` passes
-every check but the top's spare reach, which stays the listed miss of
-release 1.2 (run r17).
 
 Limitations you should know of:
 
@@ -1130,8 +1049,13 @@ Limitations you should know of:
 * The bounds on the resets are in the hand-off constraints, not in the
   timing models (see `Timing model`_).
 * Sign-off's DRC runs on a fifth of the cluster's 10 um windows (207 of
-  1,034), as the command draws them. Another draw of 207 windows found no
-  judged marker on release 1.0's layout.
+  1,034), as the command draws them. A second draw has been checked on
+  release 1.0's layout only.
+* 1,395 of the top's standard cells lie more than 20 um from every spare
+  island's centre (see `Spare cells and metal-only changes`_).
+* The cluster's timing models differ from the routed design by up to
+  5.97 ps at the AHB inputs' setup in the scan shift mode, above the
+  hand-off's 5 ps bound (see `Timing model`_).
 * Bags of fewer than 14 rows are bound by the drain path and can fall
   below 500 rows per 1,000 cycles, and a bag with more than 32 rows in one
   bank can make that bank's drain wait past its preemption bound

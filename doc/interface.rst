@@ -705,7 +705,8 @@ A transfer starts at a ``fab_clk`` edge with ``ahb_hsel``, ``ahb_hready`` and
      - ERROR, and no crossing starts.
    * - Access under way when the core reset asserts
      - ERROR if the fabric domain sees the reset before the core's
-       acknowledge, else OKAY. A write may or may not have reached the
+       acknowledge, else OKAY, with the register's value for a read. A
+       write may or may not have reached the
        registers, which the reset clears anyway.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
@@ -882,13 +883,15 @@ Resets
        is taken.
    * - ``fab_rst_n`` low, core running
      - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is
-       taken. An access under way is abandoned, and a write under way may or may not take effect.
+       taken. An access under way is abandoned, and a write under way
+       either takes effect whole or has no effect.
        ``irq`` is low. Lookups, fills, invalidates and sums go on unchanged,
        and the registers and counters keep their values.
    * - First access after ``fab_rst_n`` rises
      - An access in the first ``fab_clk`` cycle after the release is taken,
        and completes with OKAY and the register's value after wait states.
-       The port waits 3 cycles after its reset before it starts a crossing,
-       so this access has a few more wait states than usual.
+       The port waits 6 cycles after its reset before it starts a crossing,
+       so this access has more wait states than usual, within the bound
+       of 16.
        ``irq`` returns to ``IRQ_STATUS & IRQ_ENABLE`` within 4 ``fab_clk``
        cycles.

@@ -5,6 +5,10 @@ Release 1.0 is the design, constraints and flow of commit a5120ed. The
 documentation commits after it change no file that a build reads. Every
 figure below names the run that made it; the records are in ``runs/``.
 
+The ``make`` targets, stages and document sections that this note names
+are those of commit cbf6f6a, which rebuilds and signs off releases 1.0 to
+1.3. Release 1.4 lays the cluster out anew (*Culcairn-EMBC release 1.4*).
+
 Hand-off views
 --------------
 

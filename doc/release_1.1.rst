@@ -8,6 +8,10 @@ and ``checks/eco_paths.tcl``, which only the run record's ``make eco-paths``
 reads; no file that ``make signoff`` or ``make handoff`` reads. The bank partition is release 1.0's. Every figure below names
 the run that made it; the records are in ``runs/``.
 
+The ``make`` targets, stages and document sections that this note names
+are those of commit cbf6f6a, which rebuilds and signs off releases 1.0 to
+1.3. Release 1.4 lays the cluster out anew (*Culcairn-EMBC release 1.4*).
+
 The change
 ----------
 

@@ -7,6 +7,10 @@ constraints and flow are those of commit 32210d1. The bank partition is
 release 1.2's. Every figure below names the run that made it; the records
 are in ``runs/``.
 
+The ``make`` targets, stages and document sections that this note names
+are those of commit cbf6f6a, which rebuilds and signs off releases 1.0 to
+1.3. Release 1.4 lays the cluster out anew (*Culcairn-EMBC release 1.4*).
+
 The change
 ----------
 

@@ -144,9 +144,11 @@ channel that crosses it. Its units are listed in data-flow order.
        queue. ``lkp_ready`` is a register. It is high while the edge,
        steering and queue stages hold fewer than 4 lookups, ``CTRL.ENABLE``
        is set, every bank reports ``bank_ready`` and the sketch is ready
-       (each registered once first). Queued lookups are held while
-       ``ENABLE`` is clear. A lookup waits for a lookup credit of its bank,
-       and for its slot (see `Lookups and hits`_).
+       (each registered once first). ``ENABLE`` stops only the port. A
+       lookup taken at the port is issued while ``ENABLE`` is clear too,
+       and waits only for the banks and the sketch to be ready, for a
+       lookup credit of its bank and for its slot (see `Lookups and
+       hits`_).
    * - Steering
      - Computes ``H = fold7(key)``, the XOR of the 7-bit chunks
        ``key[6:0]``, ``key[13:7]``, ``key[20:14]``, ``key[27:21]``,
@@ -858,12 +860,17 @@ them so that the resets are controlled from the pins during test.
 domain (``lkp_ready``, ``sum_valid``, ``axi_arvalid``, ``axi_rready``) is
 ANDed with the synchronized reset, so it falls as soon as ``core_rst_n``
 falls, and every valid between the units is low while the reset is held.
+Only those port outputs take the synchronizer's asynchronous assertion. The
+units take the reset from a register behind the synchronizer, and the
+registers that take a port's handshake are reset by it, so no enable, select
+or clock gate of a register without a reset sees the asynchronous edge.
 The synchronized reset is registered once more before the logic, so no port
 valid or ready rises before the fourth ``core_clk`` edge after
 ``core_rst_n`` rises (with ``test_mode`` at 0). The testbench checks this
 after every core reset.
-Every clock gate opens while its domain's reset is asserted, so gated flops
-take their synchronous reset. Each reset must be held for at least four
+A clock gate of flops that have a reset opens while its domain's reset is
+asserted, so they take their synchronous reset. The register crossing's
+payload registers have no reset, and their gates open only to load them. Each reset must be held for at least four
 cycles of its clock, and the core reset also for at least two fabric cycles.
 After the release the banks clear their tags (32 sets) and the sketch clears
 its counters (256 words). ``STATUS.READY`` rises between the 256th and the
@@ -875,8 +882,14 @@ accepted until software has programmed ``BASE`` and set ``CTRL.ENABLE``.
 ``ahb_hreadyout`` is high while it is low, and an access in the first cycle
 after it rises is taken. ``fab_rst_n`` is also synchronized into the core
 domain, where it resets only the core half of the register crossing and
-leaves the configuration and counters as they are. The core half must see
-that reset, so ``core_clk`` must run while ``fab_rst_n`` is low.
+leaves the configuration and counters as they are. The synchronizer's output
+feeds one more core register, ``fab_running``, and nothing else. That
+register has no reset, since it samples the synchronizer at every edge, and the
+core half's handshake, the service of a request and every write enable take
+the fabric reset from that register alone. So the reset's asynchronous
+assertion reaches no enable, select or clock gate of the configuration
+registers and counters, and a write lands whole or not at all. The core half
+must see that reset, so ``core_clk`` must run while ``fab_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -890,7 +903,8 @@ that reset, so ``core_clk`` must run while ``fab_rst_n`` is low.
      - ``embc_reset_sync``
    * - ``fab_rst_n``
      - fabric to core
-     - ``embc_reset_sync``, resets the core half of the crossing only
+     - ``embc_reset_sync``, then the register ``fab_running``; resets the
+       core half of the crossing only
    * - Core reset state
      - core to fabric
      - ``embc_sync``
@@ -899,13 +913,16 @@ that reset, so ``core_clk`` must run while ``fab_rst_n`` is low.
      - ``embc_sync``, four-phase level
    * - ``req_write``, ``req_index``, ``req_wdata``
      - fabric to core
-     - Held stable while ``req`` or ``ack`` is high
+     - No reset, loaded only while ``req`` is low, so held stable while
+       ``req`` or ``ack`` is high, through a fabric reset too
    * - ``ack``
      - core to fabric
      - ``embc_sync``, four-phase level
    * - ``ack_rdata``
      - core to fabric
-     - Held stable while ``ack`` is high
+     - No reset, loaded only at the edge that serves a request and raises
+       ``ack``, so held stable while ``ack`` is high, through a core reset
+       too
    * - ``irq_level``
      - core to fabric
      - ``embc_sync``, then the ``irq`` register
@@ -920,8 +937,13 @@ in all. The fabric half follows these rules at the resets:
 * If it sees the core reset before the acknowledge, the access under way
   ends with ERROR. Once it has seen the acknowledge, the access completes
   with OKAY.
-* After its own reset it waits 3 cycles, for the acknowledge synchronizer
-  to settle, before it raises ``req``.
+* After its own reset it waits 6 cycles before it raises ``req``. The wait
+  lets the acknowledge synchronizer settle, and it covers the acknowledge
+  that the core half raises at the end of a core reset released together
+  with the fabric reset, which the fabric half then does not see. With the
+  1.25 ns that the constraints allow on the acknowledge's path, a wait of 4
+  is the least that the unit test of the register halves (``make
+  regs-release``) passes, so 6 leaves two cycles of margin.
 
 The core half holds ``ack`` high after a core reset until it has seen
 ``req`` low, so that a crossing that the fabric side is ending with ERROR
@@ -1619,13 +1641,18 @@ the whole runs of run r11, with the busy-way rounds in all four banks.
      - 100% (630)
      - 29 of 30
      - 18 of 20
+   * - ``embc_cluster_14`` (release 1.4, run r19)
+     - 100% (1,492)
+     - 100% (632)
+     - 29 of 30
+     - 18 of 20
 
 The sign-off command's bars are 26 of 30 and 14 of 20. The busy-way rounds
 queue one hit of a way behind nine hits of other sets in its bank, invalidate
 the way, and then miss in its set, so that the way is busy but invalid. The
 new key must be streamed and then admitted on its second lookup. Each way
 takes eight rounds, which put the hit in every place of the sum engine queue.
-These mutants survive:
+These mutants survive, in release 1.4's draw too:
 
 .. list-table::
    :header-rows: 1
@@ -2564,3 +2591,142 @@ goal and slack results. No path failed, so no repair was made; a repair
 would use spares only. The hold of every flop on the two touched clock
 leaves at FF and the other own checks of release 1.3 are given in
 *Culcairn-EMBC release 1.3*.
+
+Release 1.4: a new layout with three faults mended
+--------------------------------------------------
+
+Release 1.4 mends three faults of release 1.3's RTL, at the lookup port and
+in the register crossing, and lays the cluster out anew. No port, register,
+bit, reset value or bank changes. The behaviour is the one that
+*Culcairn-EMBC interface*, sections "Registers", "AHB-Lite transfers",
+"Where requests meet" and "Resets", specifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fault of release 1.3
+     - Cause
+     - Mend
+   * - Lookups taken just before a write clears ``CTRL.ENABLE`` are held
+       until ``ENABLE`` is set again, so their bag never leaves
+     - ``accept_open``, which every issue needs, took ``ENABLE``, so
+       ``ENABLE`` stopped the lookups already taken as well as the port
+     - ``accept_open`` takes only ``banks_ready`` and ``sketch_ready``.
+       ``ENABLE`` stays in ``lkp_ready``'s register alone
+   * - A read under way at a core reset can end OKAY with data 0
+     - ``ack_rdata_reg`` was cleared by the core reset while the fabric half
+       could still take it on the acknowledge it had seen
+     - ``ack_rdata_reg`` has no reset, and its gate opens only at the edge
+       that serves a request, never while the registered core reset is
+       high
+   * - A write under way at a fabric reset can land in part
+     - The synchronized fabric reset asserts asynchronously and entered
+       ``service``, so the write enables, the configuration clock gate and
+       the window counters' select saw its edge. The fabric half also
+       cleared the request fields while the core half could still see
+       ``req``
+     - The core half takes the fabric reset only from ``fab_running``, a
+       register behind the synchronizer. The request fields have no reset
+       and their gate no reset term
+   * - With both resets released together and a slow acknowledge path, the
+       first read can end OKAY with wrong data (0 in release 1.3, the
+       previous read's data once the read data has no reset)
+     - The core half raises ``ack`` at the end of its reset before any
+       request. With its own reset held over the core's, the fabric half
+       does not see the core reset, and after its wait of 3 cycles it took
+       that ``ack`` for its first request's
+     - The fabric half waits 6 cycles after its reset before it raises
+       ``req``
+
+The same rules are applied wherever they hold. No payload of the register
+crossing changes at either side's reset while the other side can take it,
+and no asynchronously asserted reset reaches an enable, select or clock gate
+of a register that it does not reset. The output stage's ``pop`` therefore
+takes the registered ``output_valid`` and ``sum_ready`` alone, and only
+``sum_valid`` takes the core reset synchronizer's output, so the output
+register's gate never sees that edge. A beat popped in the cycle before the
+registered reset is lost with the rest of the cluster's state.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``eco/release_1.4_rtl.patch`` and ``eco/release_1.4_tb.patch`` hold the
+change. ``make c14-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/embc_cluster_14/sources`` and applies the patch pairs of releases
+1.1, 1.3 and 1.4 in that order. The patch touches ``embc_input_stage``,
+``embc_output_stage``, ``embc_regs_ahb`` and ``embc_regs_core``, and adds
+one register (``u_regs_core.fab_running``).
+
+The layout is new, because the change reaches the input stage and the
+output stage in the spine as well as the register block, and a new layout
+keeps the flow that ``make`` rebuilds in one piece. ``flow/embc_cluster_14``
+synthesizes release 1.4's RTL with the release's synthesis script and bank
+1.2's slow view, and runs release 1.0's cluster stages with their hooks and
+settings, so the floorplan, pins, power grid, clock trunks, kept M7 tracks
+and padding are those of `Floorplan`_. Bank 1.2's abstract, views and GDS
+take the place of bank 1.0's. The routed layout then gets spare islands by
+the spare stage of `Spare cells (release 1.2)`_, which plans them into the
+filler sites of the routed top. The stages of releases 1.1 to 1.3 are not
+run. Commit cbf6f6a builds those releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step (``make``)
+     - Result (run r19)
+   * - ``c14-synth``
+     - 43,663 cells, 13,765 registers, no SLVT cell
+   * - ``c14-routed``, the flow to its routed final database
+     - 72,122 standard cells at the top; worst setup slack +45.0 ps in
+       the flow's final report
+   * - ``c14-final``, islands, tie routes, fill, final report and GDS
+     - 50 islands of 700 spare and tie cells (650 spares, 50 tie-low),
+       0.97% of the top's standard cells, 825 filler and decap cells given
+       way
+   * - the whole of ``c14-views`` from synthesis, at 8 threads
+     - 4.4 minutes
+   * - ``c14-views``, the views of each corner in a session of its own
+     - slow, typical and fast Liberty, constraints without driving cells,
+       and the abstract with the kept M7 tracks open
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Two directed cases join the bench's runs. In ``hits``, a write of
+``CTRL = 0`` is stepped one core cycle at a time over 32 offsets against a
+bag of 12 hits offered one lookup a cycle. Every bag whose lookups were all
+taken must leave with correct sums while ``ENABLE`` stays clear, within 200
+core cycles of its last lookup, and no lookup may be taken after the
+write's OKAY. A cover count fails the run unless some offsets clear
+``ENABLE`` while the bag's last lookups are in the input stage. In
+``core_reset``, ``core_rst_n`` falls 0 to 11.75 ns after the address phase
+of a read, in 250 ps steps, held 4 to 14 core cycles, once for a read of
+``ID`` and once for a read of ``BASE_LO``, whose value differs from its
+reset value. Each read must end with ERROR or with OKAY and the register's
+value from before the reset, both outcomes occurring. On release 1.3's RTL
+both cases fail, and on release 1.4's both pass. ``tests/cases/faults/1.4``
+plants these faults again, with a third that keeps the read data's gate open
+during the core reset without clearing it, and the sign-off configuration's
+``[[fault]]`` entries require the bench to catch each, beside release 1.3's
+five.
+
+``tests/cases/regs/embc_regs_release_tb.sv`` (``make regs-release``) holds
+the two register halves alone, with the acknowledge and the read data
+delayed by the 1.25 ns that the constraints allow. It releases the core
+reset from 2.5 ns before to 7.5 ns after the fabric reset in 62.5 ps steps,
+at eight phases of ``fab_clk`` against ``core_clk``, and reads ``ID`` at the
+first fabric edge after the release and then ``HALVE_PERIOD``. Every read
+must end with ERROR or with OKAY and the right data. With the fabric half's
+wait after its reset at 3 cycles, as in release 1.3, the acknowledge that
+the core half raises at the end of its reset is taken for the first read's,
+which ends OKAY with the previous read's data (``make regs-release-bad``).
+
+A write that lands in part cannot be shown by a simulation of the RTL. The
+crossing entry of ``fab_rst_n`` in ``signoff/embc_cluster_14.toml`` has
+three stages, so the sign-off crossing check requires the synchronizer's
+second flop to feed one flip-flop of its own clock and nothing else. On
+release 1.3's netlist that entry fails, with the second flop feeding
+``ack_reg``, ``count_lost[0][0]`` and 242 more registers. On release 1.4's
+it passes, and the register behind it, ``fab_running``, is the only load.

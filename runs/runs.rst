@@ -249,3 +249,13 @@ means the stage was not reached.
      - 0
      - 0
      - every final DEF byte-equal; only failure the listed top reach; 112 min; handoff 108 files, 8 misses of releases 1.0 to 1.2's runs
+   * - `r19 <r19_release_1.4.rst>`_
+     - 8443c7b
+     - embc_bank_spares, embc_cluster_14
+     - release 1.4: three RTL faults of release 1.3 mended, the cluster laid out anew beside bank 1.2 with 50 spare islands, whole sign-off SIGNOFF PASS at both levels; own checks fail only on the listed top reach
+     - +69.7 (bank), +63.3 (top)
+     - 0
+     - +8.6 (bank), +8.1 (top)
+     - 0
+     - 0
+     - 468.072 x 212.49 um, release 1.3's pins; 1,395 top cells beyond 20 um of an island
