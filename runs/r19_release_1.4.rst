@@ -1,5 +1,5 @@
 r19: release 1.4, three faults mended and the cluster laid out anew
-==================================================================
+===================================================================
 
 Release 1.3 had three faults in RTL, at the lookup port and in the
 register crossing. A lookup taken just before a write that clears
