@@ -131,7 +131,8 @@ What was run
      - SIGNOFF PASS, 30 checks, 43 minutes at 12 jobs, 8 of 8 planted
        faults caught (run r19)
    * - Release run, ``signoff run --release`` on ``embc_cluster_14``
-     - not run at this commit
+     - SIGNOFF PASS, 31 checks, the record check with 18 of 18 figures
+       equal (run r19)
    * - Own checks (``make c14-checks``)
      - every check passed but the spare check's reach at the top, the
        listed miss (run r19)

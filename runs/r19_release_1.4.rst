@@ -167,7 +167,18 @@ Setup +63.3 ps (func, SS), hold +8.1 ps (func, FF), clock skew 31.9 ps,
 port skew 15.0 ps, IR drop 1.87% (13.11 mV), 354.2 mW, 0 router and DRC
 violations, 100% of lines and branches, mutants 29 of 30 and 18 of 20 in
 control logic, 8 of 8 planted faults caught, 500 rows per 1,000 cycles
-(498 bag-wise), 2,513 crossings. The release run is given below.
+(498 bag-wise), 2,513 crossings.
+
+The release run, ``signoff run signoff/embc_cluster_14.toml --release -j 8
+--out build/signoff-release/embc_cluster_14``, took 58 minutes beside the
+own checks and a clean rebuild's first steps, and ended in SIGNOFF PASS
+with every recorded figure equal:
+
+::
+
+    PASS  faults       8 of 8 items passed, 799 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS embc_cluster_14: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Own checks
 ----------

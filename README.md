@@ -88,7 +88,8 @@ the directed cases failing on release 1.3's RTL and passing on release
 1.4's; the unit test of the register halves at the resets' release and its
 bad case; the new layout; the whole sign-off runs of bank 1.2 and cluster
 1.4 (SIGNOFF PASS, the cluster's with 8 of 8 planted faults caught and the
-fabric reset's synchronizer verified as a chain of three); the own checks
+fabric reset's synchronizer verified as a chain of three) and the
+cluster's release run (SIGNOFF PASS, every recorded figure equal); the own checks
 but the top's spare reach; the hand-off views; and the documents
 (specification, interface, design review rows V1 to V4, integration notes,
 release note).
