@@ -171,7 +171,8 @@ control logic, 8 of 8 planted faults caught, 500 rows per 1,000 cycles
 
 The release run, ``signoff run signoff/embc_cluster_14.toml --release -j 8
 --out build/signoff-release/embc_cluster_14``, took 58 minutes beside the
-own checks and a clean rebuild's first steps, and ended in SIGNOFF PASS
+hand-off runs and the first 45 minutes of the clean rebuild, and ended in
+SIGNOFF PASS
 with every recorded figure equal:
 
 ::
