@@ -39,7 +39,7 @@ signoff` rebuilds them: release 1.0 at a5120ed, 1.1 (an ECO) at a70cd2a,
 with its records up to cbf6f6a. Their stages (`flow/embc_cluster_eco`,
 the cluster part of `flow/spares`, `flow/embc_cluster_metal`) and patches
 stay in the tree, but this tree's build and landing checks do not run the
-stages of releases 1.1 to 1.3, since release 1.4 no longer starts from
+stages of releases 1.1 to 1.3, since release 1.4 does not start from
 their layouts. Each release's note is in `doc/`.
 
 The figures below come from the runs named in each row; the records are in
