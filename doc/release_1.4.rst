@@ -144,7 +144,10 @@ What was run
        shift mode at SS, by up to 5.97 ps against its 5 ps limit, the model
        asking for more setup than the design (listed in
        ``signoff/pending``; run r19)
-   * - ``make signoff`` from a fresh clone, and ``.ci/run``
+   * - ``make signoff`` from a fresh clone of b0137d6
+     - both whole runs SIGNOFF PASS, final DEFs byte-equal to run r19's,
+       only failure the listed reach, 79 minutes (run r20)
+   * - ``.ci/run``
      - not run on release 1.4's commits
 
 Open

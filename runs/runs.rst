@@ -259,3 +259,13 @@ means the stage was not reached.
      - 0
      - 0
      - 468.072 x 212.49 um, release 1.3's pins; 1,395 top cells beyond 20 um of an island
+   * - `r20 <r20_release_1.4_clean_rebuild.rst>`_
+     - b0137d6
+     - embc_bank_spares, embc_cluster_14
+     - make signoff from a fresh clone, SIGNOFF PASS at both levels
+     - +69.7 (bank), +63.3 (top)
+     - 0
+     - +8.6 (bank), +8.1 (top)
+     - 0
+     - 0
+     - final DEFs byte-equal to r19's; only failure the listed top reach; 79 min

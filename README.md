@@ -108,8 +108,10 @@ Open for release 1.4:
   2.84 ps at FF; every other port within 1.30 ps). `make handoff` fails on
   that one listed miss ([signoff/pending](signoff/pending)); its cause is
   not analysed.
-- `make signoff` from a fresh clone and `.ci/run` have not run on release
-  1.4's commits, so the time of each is unmeasured.
+- `.ci/run` has not run on release 1.4's commits, so its time is
+  unmeasured. `make signoff` from a fresh clone of b0137d6 took 79 minutes,
+  ended both whole runs in SIGNOFF PASS with the final DEFs byte-equal to
+  run r19's, and failed only on the listed reach (run r20).
 
 Known limits, each without a failing check:
 
