@@ -579,10 +579,10 @@ started, and ``HALVING`` falls as its last word is read. The
 sketch, the tiers and the admission decisions change only which rows stay
 cached, and so the AR traffic and the counters. They never change a sum.
 
-``FILL_ERROR`` is set when a fill with an error response completes, no later
-than its last beat is taken. ``ERR_KEY`` is captured when ``FILL_ERROR`` goes
-from 0 to 1, and keeps its value through a clear until the next error.
-Writing 1 to bit 0 of
+``FILL_ERROR`` is set when a fill with an error response completes, at the
+fourth ``core_clk`` edge after the one that takes its last beat.
+``ERR_KEY`` is captured when ``FILL_ERROR`` goes from 0 to 1, and keeps its
+value through a clear until the next error. Writing 1 to bit 0 of
 ``IRQ_STATUS`` clears it and writing 0 leaves it. If an error arrives in the
 same core cycle as the clear, the bit stays set and ``ERR_KEY`` takes the
 new key. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` within 4 ``fab_clk``
