@@ -78,6 +78,8 @@ pdn_hooks = $(foreach hooks,$(call hook_level,$(1)),flow/$(hooks)/pdn.tcl $(wild
 place_hooks = flow/common/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/padding.tcl flow/common/checks.tcl \
   $(wildcard flow/$(call hook_level,$(1))/post_global_place.tcl)
 route_hooks = flow/common/clock_layer_eco.tcl checks/layout.tcl checks/clock_wire.tcl
+# A level's own hooks beyond these are listed in LEVEL_pdn_hooks and
+# LEVEL_route_hooks.
 
 # Stage records of one level
 # A record holds the files that the stage scripts make from one restart point
@@ -91,7 +93,7 @@ stage_database_settings = DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)
 stage_floorplan_outputs = $(call in_results,$(1),2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb)
 stage_floorplan_inputs = $(call in_results,$(1),1_synth.odb 1_synth.sdc) $(call floorplan_hooks,$(1))
 stage_pdn_outputs = $(call in_results,$(1),2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
-stage_pdn_inputs = $(call in_results,$(1),2_3_floorplan_tapcell.odb 2_1_floorplan.sdc) $(call pdn_hooks,$(1))
+stage_pdn_inputs = $(call in_results,$(1),2_3_floorplan_tapcell.odb 2_1_floorplan.sdc) $(call pdn_hooks,$(1)) $($(1)_pdn_hooks)
 stage_place_outputs = $(call in_results,$(1),3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb \
   3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
 stage_place_inputs = $(call in_results,$(1),2_floorplan.odb 2_floorplan.sdc) $(call place_hooks,$(1))
@@ -101,7 +103,7 @@ stage_cts_settings = $(late_stages) PNR_CTS_ARGS=$(PNR_CTS_ARGS)
 stage_grt_outputs = $(call in_results,$(1),5_1_grt.odb 5_1_grt.sdc)
 stage_grt_inputs = $(call in_results,$(1),4_cts.odb 4_cts.sdc) $($(1)_grt_hooks)
 stage_route_outputs = $(call in_results,$(1),5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
-stage_route_inputs = $(call in_results,$(1),5_1_grt.odb 5_1_grt.sdc) $(route_hooks)
+stage_route_inputs = $(call in_results,$(1),5_1_grt.odb 5_1_grt.sdc) $(route_hooks) $($(1)_route_hooks)
 stage_final_outputs = $(call in_results,$(1),6_final.odb 6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.def \
   6_final.v 6_final.spef) $(BUILD)/$(1)/logs/asap7/$(1)/base/6_report.log
 stage_final_inputs = $(call in_results,$(1),5_route.odb 5_route.sdc) $($(1)_final_hooks)

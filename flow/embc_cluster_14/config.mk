@@ -18,3 +18,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                         $(EMBC_BANK_VIEWS)/embc_bank_fast.lib
 export ADDITIONAL_GDS = $(EMBC_ROOT)/build/embc_bank_spares/final/embc_bank.gds
+
+# Island sites
+# The spare islands go into free sites after routing. Sites for them are
+# planned on the empty floorplan, held by hard placement blockages through
+# placement, the clock tree and routing, and freed before the fill step.
+export POST_PDN_TCL = $(EMBC_FLOW)/embc_cluster_14/post_pdn.tcl
+export PRE_FILLCELL_TCL = $(EMBC_FLOW)/embc_cluster_14/release_islands.tcl

@@ -1,8 +1,10 @@
 # Release 1.4 of the cluster: a new layout of the patched RTL beside bank 1.2
 
 # The flow's stages are release 1.0's cluster stages (flow/flow.mk) on
-# release 1.4's netlist, with bank 1.2's views. The routed layout then gets
-# spare islands by the spare stages of release 1.2 (flow/spares/stages.mk).
+# release 1.4's netlist, with bank 1.2's views. Sites for the spare islands
+# are kept free from the floorplan to the fill step (reserve_islands.tcl),
+# and the routed layout then gets its islands by the spare stages of release
+# 1.2 (flow/spares/stages.mk).
 # Each step decides by the content of its inputs.
 C14_BUILD = $(BUILD)/embc_cluster_14
 C14_SOURCES = $(C14_BUILD)/sources
@@ -62,6 +64,9 @@ embc_cluster_14_cts_hooks = flow/embc_cluster_14/config.mk flow/embc_cluster/con
   flow/common/post_cts.tcl flow/common/padding.tcl constraints/embc_cluster.sdc \
   $(C14_BANK_VIEWS_DIR)/embc_bank_slow.lib $(C14_BANK_VIEWS_DIR)/embc_bank_fast.lib
 embc_cluster_14_grt_hooks = flow/embc_cluster/pre_global_route.tcl flow/common/padding.tcl
+# Island sites kept free from the floorplan's grid to the fill step
+embc_cluster_14_pdn_hooks = flow/embc_cluster_14/post_pdn.tcl flow/embc_cluster_14/reserve_islands.tcl flow/spares/plan_islands.py
+embc_cluster_14_route_hooks = flow/embc_cluster_14/release_islands.tcl
 embc_cluster_14_final_hooks = flow/embc_cluster/final_report.tcl
 
 # Floorplan, placement, clock tree and routing
