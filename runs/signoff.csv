@@ -48,19 +48,19 @@ embc_cluster,wire_length_um,560069
 embc_cluster_14,bench_rows_per_kcycle,500
 embc_cluster_14,bench_rows_per_kcycle_bagwise,498
 embc_cluster_14,bench_sum_cycles_lost,0
-embc_cluster_14,cell_area_um2,10610.8
+embc_cluster_14,cell_area_um2,10695.9
 embc_cluster_14,core_area_um2,94915.9
 embc_cluster_14,die_area_um2,99460.6
 embc_cluster_14,excepted_endpoints,1600
 embc_cluster_14,exceptions,18
-embc_cluster_14,hold_slack_ns,0.00806
+embc_cluster_14,hold_slack_ns,0.006598
 embc_cluster_14,max_delays_ns,13.75
 embc_cluster_14,period_ns,1.25
-embc_cluster_14,power_mw,354.192
-embc_cluster_14,setup_slack_ns,0.063346
+embc_cluster_14,power_mw,354.169
+embc_cluster_14,setup_slack_ns,0.075916
 embc_cluster_14,synth_cells,43655
 embc_cluster_14,timed_endpoints,58743
-embc_cluster_14,wire_length_um,541824
+embc_cluster_14,wire_length_um,557353
 embc_cluster_eco,bench_rows_per_kcycle,500
 embc_cluster_eco,bench_rows_per_kcycle_bagwise,498
 embc_cluster_eco,bench_sum_cycles_lost,0
