@@ -402,14 +402,14 @@ checks-spares-c14:
 
 # The spare check on release 1.4 with one island removed
 # The island whose loss leaves the most cells out of reach is removed, and
-# the check must fail on the gap in the numbering. Reach is no proof here,
-# because the top's reach can fail on the whole layout too.
+# the check must fail on both the reach and the gap in the numbering: the
+# whole layout meets the reach, so the reach's failure is the case's own.
 checks-spares-c14-fail-cases: CHECKS_CASES = $(C14_CHECKS_BUILD)/cases
 checks-spares-c14-fail-cases:
 	@mkdir -p $(CHECKS_CASES)
 	@tclsh tests/cases/spares/remove_island.tcl $(CHECKS_C14_DEF) $(CHECKS_CASES)/island_removed.def \
 	  || { echo "checks-spares-c14-fail-cases: FAIL the case could not be written"; exit 1; }
-	$(call checks_expect_failure,spares_c14_island_removed,1,spare names: FAIL,\
+	$(call checks_expect_failure,spares_c14_island_removed,1,FAIL (reach: [0-9]* cells beyond 20 um; names: 1 faults),\
 	  LEVEL=embc_cluster DEF=$(CHECKS_CASES)/island_removed.def LEFS="$(CHECKS_SPARES_LEFS_cluster)" \
 	  $(call checks_openroad,checks/spares.tcl))
 	@echo "checks-spares-c14-fail-cases: the spare check failed on the layout without an island"
