@@ -5,11 +5,11 @@
 # planned here, on the empty floorplan, and held by hard placement blockages
 # until the fill step (release_islands.tcl) frees them again.
 #
-# The plan is the islands' own (plan_islands.py), run over the empty rows:
-# sample points along every row stand for the cells, and every row stands for
-# free room. Each point must lie within the reach less a margin of a site's
-# centre, so that an island placed anywhere in its site still reaches every
-# cell round it.
+# The plan is the islands' own (plan_islands.py), run over the empty rows of
+# the spine: points every 1 um along every second row stand for the cells,
+# and every row stands for free room. Each point must lie within the reach
+# less a margin of a site's centre, so that an island placed anywhere in its
+# site still reaches every cell round it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -124,6 +124,8 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# Boxes of 2 um keep every planned centre on the rows; the planner's own
+# 6 um boxes let centres fall beside a memory or above the channel.
 set plan_lines [exec python3 $::env(EMBC_FLOW)/spares/plan_islands.py $summary \
   --need 6.0 --box 2.0 --wide-box 2.0 --reach 20.0 --margin $plan_margin_um --beyond 0 2>@ stderr]
 
