@@ -281,7 +281,7 @@ closer to a kept track's centre than half a wire width plus the minimum
 spacing, and when any other M7 track is not closed over the whole height, so
 that a chip wire could run over the cluster's own wires. On release 1.4's
 abstract all 1,829 kept tracks are open and none of the other 5,485 is
-(run r19).
+(run r21).
 
 Timing model
 ~~~~~~~~~~~~
@@ -296,7 +296,7 @@ the clock tree inside the model. The port budgets of *Culcairn-EMBC
 interface* count from the mean clock arrival at the port registers instead,
 which is later by the tree's insertion delay. Balance the chip's clock tree
 to these insertion delays, from each clock pin to the mean arrival at the
-registers of release 1.4's layout (run r19,
+registers of release 1.4's layout (run r21,
 ``runs/handoff_1.4_timing_model.txt``):
 
 .. list-table::
@@ -308,13 +308,13 @@ registers of release 1.4's layout (run r19,
      - TT
      - FF
    * - ``core_clk``
-     - 369.6
-     - 272.1
-     - 217.5
+     - 392.6
+     - 287.3
+     - 228.2
    * - ``fab_clk``
-     - 199.6
-     - 142.8
-     - 110.1
+     - 179.1
+     - 129.3
+     - 101.1
 
 Each model is timed again in a top of its own, with the constraints that it
 is written from, and compared port by port with the routed design timed at
@@ -330,12 +330,24 @@ the constraints keep at every port, so an integration timed on the model
 loses at most that margin, and it is 0.4% of the core period.
 
 On release 1.4's layout the comparison fails in one group, and the hand-off
-lists it as a miss (run r19). In the scan shift mode the models ask for
-more setup at the AHB inputs than the routed design: up to 5.97 ps more at
-SS (``ahb_hready``, 20 inputs above 5 ps), 3.86 ps at TT and 2.84 ps at FF.
-Every other group of both modes keeps within 1.30 ps, and the functional
-mode's AHB group within 0.63 ps. The table of gaps by port group is in
-``runs/handoff_1.4_timing_model.txt``.
+lists it as a miss (run r21). In the scan shift mode the models ask for
+more setup at the AHB inputs than the routed design: up to 5.88 ps more at
+SS (``ahb_haddr[2]``, 20 inputs above 5 ps), 3.81 ps at TT and 2.78 ps at
+FF. Every other group of both modes keeps within 1.30 ps, and the
+functional mode's AHB group within 0.63 ps. The table of gaps by port group
+is in ``runs/handoff_1.4_timing_model.txt``.
+
+The gap comes from the model writer, not from the design. The shift models
+are written under the mode's case analysis of ``scan_en`` at 1, and under
+it the writer gives those 20 inputs 5.4 to 5.9 ps more setup (and, on run
+r19's layout, the fabric clock's minimum period 5.9 ps more) than the timer
+of the same session reports; the timer's figures at these ports are the
+same with and without that case. A probe on the routed database, not part of the
+flow, wrote the shift model at SS from the same constraints without the
+``scan_en`` case: its setup at ``ahb_haddr[2]`` is 424.01 ps against the
+design's 423.88 ps. The shipped models keep the case, so at these ports
+they are pessimistic by up to 5.88 ps, against about 5 ns of slack at the
+shift clock.
 
 The bounds on the reset inputs are not in the models. ``core_rst_n`` and
 ``fab_rst_n`` are bounded by ``set_max_delay`` with the clock latency
@@ -352,15 +364,22 @@ of *Culcairn-EMBC specification*, section "Release 1.4: a new layout with
 three faults mended", is synthesized afresh and laid out by release 1.0's
 cluster flow settings, so the floorplan, pins, power grid, clock trunks,
 kept M7 tracks and padding follow the same scripts. The partitions are bank
-1.2, unchanged, and its views serve release 1.4 as they are. Release 1.2's
-spare stage then adds islands of spare cells to the routed top. For the
-chip, every layer of the top changes, base layers included, and the
+1.2, unchanged, and its views serve release 1.4 as they are. The flow keeps
+sites for spare islands free in the spine from placement on, and release
+1.2's spare stage then adds islands of spare cells to the routed top. For
+the chip, every layer of the top changes, base layers included, and the
 partitions inside it stay as they are in release 1.3.
+
+Release 1.4 was laid out twice. Views of the first layout (run r19, which
+left top cells beyond the spare islands' reach) are replaced by those of
+run r21 in every file: GDS, netlist, DEF, parasitics, constraints, timing
+models and spare tables. The pins, pin order, pin shapes, outline, abstract
+and scan chain table are equal between the two.
 
 No port, register, bit or reset value changes. The outline, ports, pins,
 pin order and pin shapes are release 1.3's: the hand-off finds all 846 pins
 of the pin table and of the abstract equal to release 1.3's, and the
-outline equal (run r19, ``runs/handoff_1.4_pins.txt``). The abstract is
+outline equal (run r21, ``runs/handoff_1.4_pins.txt``). The abstract is
 byte-equal to release 1.2's (SHA-256 ``e23b38ae...``, as in
 ``runs/handoff_1.2_compare.txt``), which differs from release 1.3's only in
 the order in which it lists its pins.
@@ -388,8 +407,8 @@ the order in which it lists its pins.
    * - Constraints
      - Written from the same constraints on the new layout. The port
        budgets name the registers nearest the new layout's mean clock
-       arrival, ``u_output_stage.g_entry[0].stored[93]`` for the core
-       clock and ``u_regs_ahb.req_wdata_reg[15]`` for the fabric clock.
+       arrival, ``u_combine.g_lane[3].u_add23.s1_exponent[3]`` for the core
+       clock and ``u_regs_ahb.hrdata_reg[22]`` for the fabric clock.
      - The reference is the register whose clock arrival at SS lies nearest
        the mean arrival.
    * - Timing models
@@ -407,11 +426,12 @@ the order in which it lists its pins.
      - Measured on release 1.4's DEF.
      - New layout.
    * - Spare tables
-     - 50 islands of 700 spare and tie cells (650 spares, 50 tie-low) at
+     - 43 islands of 602 spare and tie cells (559 spares, 43 tie-low) at
        places of their own, every spare tied. The table has release 1.2's
        columns, without ``status`` and ``function``.
-     - The islands are planned into the filler sites of the new routed top.
-       No spare is used.
+     - The islands are planned into the free sites of the new routed top,
+       among them 41 sites kept free in the spine from placement on. No
+       spare is used.
 
 Software and the chip see the following behaviours of release 1.3 mended.
 
@@ -521,7 +541,7 @@ tracks with index 0, 4, 8 and so on of the M7 track grid, counted from the
 west. Each is covered by a routing blockage one wire wide over the whole
 height of the die, so 1,829 of the 7,314 M7 tracks are yours. The cluster
 puts no wire or strap on them, and the rules report of release 1.4's
-routed layout finds no shape on any of them (run r19,
+routed layout finds no shape on any of them (run r21,
 ``runs/handoff_1.4_rules.txt``).
 
 Your router sees the kept tracks as openings in the abstract. M7 is one
@@ -549,7 +569,7 @@ own grid with its supply pins on M6.
 The cluster draws 354.2 mW at TT, 0.7 V, on the workload run of its
 testbench, so each rail carries about 506 mA. Of that, 344.0 mW is the four
 partitions' (82.5 mW each, from the partition's own run) and the sketch
-memories', and the rest is the top's logic (run r19). The static drop limit
+memories', and the rest is the top's logic (run r21). The static drop limit
 of 3% a rail is shared as 2% for the top's grid and 1% for a partition's,
 measured from the M9 pins. Your grid's drop to those pins is not included.
 
@@ -572,7 +592,7 @@ measured from the M9 pins. Your grid's drop to those pins is not included.
 
 The figures are the sign-off command's static analysis of each level, the
 top in release 1.4's whole run and the partition in bank 1.2's, added by
-``make checks-rail`` (run r19). Power and drop are estimates, because the
+``make checks-rail`` (run r21). Power and drop are estimates, because the
 memories have typical views only and sign-off counts their power from the
 specification's figures.
 
@@ -750,8 +770,8 @@ Make the top's patterns afresh for release 1.4. Its chains are stitched by
 location on the new placement, and every chain of the top has another
 length than in release 1.3 (441, 444 and 435 core flops, 88 fabric flops).
 The 64 partition chains are bank 1.2's, as in release 1.3. The top's 13,761
-own scan flops all lie on its chains, and its 100 spare flops lie on none,
-each with its clock, data and scan pins on its island's tie net (run r19).
+own scan flops all lie on its chains, and its 86 spare flops lie on none,
+each with its clock, data and scan pins on its island's tie net (run r21).
 ``doc/generated/embc_cluster_1.4_scan_chains.csv`` lists every chain with
 its ports, clock, length and the partition chain it passes through, written
 from the routed netlist. ``make scanshift-c14`` shifts every chain of
@@ -765,18 +785,17 @@ Spare cells and metal-only changes
 Both levels hold islands of spare cells, so that a later fix that fits in
 them can be made in the metal layers alone. The spares take sites that
 filler cells gave up. Bank 1.2's 34 islands (476 spare and tie cells, 1.61%
-of its standard cells) are release 1.2's. Release 1.4's top has 50 islands
-of its own, which release 1.2's spare stage plans into the filler sites of
-the routed top: 700 spare and tie cells (650 spares and 50 tie-low cells),
-0.97% of the top's standard cells. Release 1.4 uses no spare, so every spare
-of both levels is tied.
+of its standard cells) are release 1.2's. Release 1.4's top has 43 islands
+of its own, which release 1.2's spare stage plans into the free sites of
+the routed top: 602 spare and tie cells (559 spares and 43 tie-low cells),
+0.82% of the top's standard cells. The top's flow keeps 41 sites of 4 rows
+by 3.24 um free in the spine from placement to the fill step, since the
+spine is otherwise full from edge to edge. Release 1.4 uses no spare, so
+every spare of both levels is tied.
 
 The islands are placed to bring every standard cell of a level within
-20 um, in a straight line, of an island's centre. The bank meets this. At
-the top, 1,395 cells lie farther away, the farthest 25.2 um (around x 265,
-y 135 um), in the middle of the spine (about x 240 to 270 um, y 80 to
-140 um), where no filler run holds an island (run r19). This stands as a
-listed miss in ``signoff/pending``.
+20 um, in a straight line, of an island's centre. Both levels meet this:
+the farthest top cell lies 19.9 um from an island's centre (run r21).
 
 Every island holds the same cells, at the library's small RVT drives:
 
@@ -974,7 +993,7 @@ unchanged, proves the layout equal to release 1.4's RTL, runs the testbench
 with its directed cases of the mended faults, requires the testbench to
 catch each of the eight planted faults of the configuration, and allows the
 fabric reset's synchronizer no load but one register of its own clock. The
-run ends in SIGNOFF PASS (run r19):
+run ends in SIGNOFF PASS (run r21):
 
 .. list-table::
    :header-rows: 1
@@ -982,19 +1001,19 @@ run ends in SIGNOFF PASS (run r19):
 
    * - Figure
      - Limit
-     - Run r19
+     - Run r21
    * - Setup slack, functional mode, SS
      - 0 ps
-     - +63.3 ps
+     - +75.9 ps
    * - Hold slack, FF, both modes
      - 0 ps
-     - +8.1 ps
+     - +6.6 ps
    * - Clock skew at the top's own registers
      - none in sign-off
-     - 31.9 ps
+     - 31.2 ps
    * - Skew at the core clock's port registers, SS
      - 62.5 ps
-     - 15.0 ps
+     - 12.3 ps
    * - Static IR drop at the top, each rail
      - 2%
      - 1.87%
@@ -1023,15 +1042,15 @@ FF, the combined rail drop, the spare check (every spare tied and open, and
 the reach), the scan shift of every chain, the chain table against the
 plan, the floorplan targets, the four-state reset simulation of the patched
 RTL on seeds 1 to 3, the register halves at the resets' release, and the
-failing cases of the spare, chain table and register checks. The bank's rules and SLVT share are release
-1.2's and are not checked again. Every check passes but the top's spare
-reach, the listed miss (run r19). The cluster-wide skew is 75.0 ps at SS
-and 48.7 ps at FF, and the thinnest flat hold slack is +2.5 ps (functional
-mode, FF).
+failing cases of the spare, chain table and register checks. The bank's
+rules and SLVT share are release 1.2's and are not checked again. Every
+check passes, the top's spare reach among them (run r21). The cluster-wide
+skew is 77.5 ps at SS and 44.1 ps at FF, and the thinnest flat hold slack
+is +6.6 ps (functional mode, FF).
 
 ``make handoff`` after the whole run misses the 5 ps bound of the timing
 model comparison in the scan shift mode (see `Timing model`_), so the
-hand-off of run r19 is not free of misses.
+hand-off of run r21 is not free of misses.
 
 ``make signoff`` rebuilds bank 1.2 and the cluster of release 1.4 from a
 clean checkout to GDS, and runs both whole runs and ``make c14-checks``.
@@ -1051,11 +1070,10 @@ Limitations you should know of:
 * Sign-off's DRC runs on a fifth of the cluster's 10 um windows (207 of
   1,034), as the command draws them. A second draw has been checked on
   release 1.0's layout only.
-* 1,395 of the top's standard cells lie more than 20 um from every spare
-  island's centre (see `Spare cells and metal-only changes`_).
 * The cluster's timing models differ from the routed design by up to
-  5.97 ps at the AHB inputs' setup in the scan shift mode, above the
-  hand-off's 5 ps bound (see `Timing model`_).
+  5.88 ps at the AHB inputs' setup in the scan shift mode, above the
+  hand-off's 5 ps bound, the models being the more pessimistic (see
+  `Timing model`_).
 * Bags of fewer than 14 rows are bound by the drain path and can fall
   below 500 rows per 1,000 cycles, and a bag with more than 32 rows in one
   bank can make that bank's drain wait past its preemption bound

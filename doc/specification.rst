@@ -1641,7 +1641,7 @@ the whole runs of run r11, with the busy-way rounds in all four banks.
      - 100% (630)
      - 29 of 30
      - 18 of 20
-   * - ``embc_cluster_14`` (release 1.4, run r19)
+   * - ``embc_cluster_14`` (release 1.4, runs r19 and r21)
      - 100% (1,492)
      - 100% (632)
      - 29 of 30
@@ -2057,7 +2057,9 @@ placements were tried on the same start (run r15):
      - 59 islands, 1,957 cells beyond 20 um, the farthest 28.3 um, the route
        clean. This is release 1.2.
 
-The spare check reports the miss, and the README lists it as open.
+The spare check reports the miss on release 1.2's layout. Release 1.4's new
+layout keeps sites for the islands free from placement on, and meets the
+reach (section "Release 1.4: a new layout with three faults mended").
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -2667,26 +2669,61 @@ settings, so the floorplan, pins, power grid, clock trunks, kept M7 tracks
 and padding are those of `Floorplan`_. Bank 1.2's abstract, views and GDS
 take the place of bank 1.0's. The routed layout then gets spare islands by
 the spare stage of `Spare cells (release 1.2)`_, which plans them into the
-filler sites of the routed top. The stages of releases 1.1 to 1.3 are not
+free sites of the routed top. The stages of releases 1.1 to 1.3 are not
 run. Commit cbf6f6a builds those releases.
+
+Island sites. In a layout made without them, the middle of the spine is
+full from edge to edge, and the spare stage finds no room for an island
+there: release 1.4's first layout (run r19) left 1,395 cells beyond 20 um,
+the farthest 25.2 um. The flow therefore keeps sites for islands free from
+the floorplan to the fill step (``flow/embc_cluster_14/reserve_islands.tcl``,
+after the power grid):
+
+1. The islands' own planner runs on the empty rows of the spine, between
+   the partitions' inner edges. Points every 1 um along every second row
+   stand for the cells, and every row stands for free room. Each point must
+   lie within 17.5 um of a site's centre, 2.5 um inside the reach, so that
+   an island placed anywhere in its site still reaches the cells round it.
+   The partitions' pin edges are kept off by 4 um, so that the 6 um box of
+   the spare stage's plan round the site stays off the 2 um strip there.
+2. Each planned centre gets the nearest site of 4 rows by 3.24 um
+   (12.96 um of row, against the 7.24 um that an island's cells and their
+   padding take) that lies inside the 6 um box round it, on rows without a
+   gap and clear of the tap cells. A hard placement blockage holds it.
+3. Placement, the clock tree, repair and routing leave the sites empty.
+   Before the fill step, ``release_islands.tcl`` removes the blockages,
+   one for each line of the site table (a different count stops the flow),
+   and the fill step fills them. The spare stage then finds them as free
+   runs.
+
+The channel's arms get no site: their density limit during placement
+leaves free room there. A first plan with sites in the arms as well (58
+sites) ended with 7 hold misses in the flow's final report at FF, the worst
+-23.5 ps, on partition outputs into the drain control's registers in the
+west arm. The layout of the plan in the spine alone (41 sites) had none,
+so that is the released one; whether the sites in the arms caused the
+misses was not isolated.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Step (``make``)
-     - Result (run r19)
+     - Result (run r21)
    * - ``c14-synth``
      - 43,663 cells, 13,765 registers, no SLVT cell
+   * - ``c14-floorplan``, with the island sites
+     - 41 sites in the spine; every row sample within 17.7 um of a
+       site's centre
    * - ``c14-routed``, the flow to its routed final database
-     - 72,122 standard cells at the top; worst setup slack +45.0 ps in
-       the flow's final report
+     - 73,356 standard cells at the top; worst setup slack +61.0 ps and
+       no hold miss in the flow's final report
    * - ``c14-final``, islands, tie routes, fill, final report and GDS
-     - 50 islands of 700 spare and tie cells (650 spares, 50 tie-low),
-       0.97% of the top's standard cells, 825 filler and decap cells given
-       way
-   * - the whole of ``c14-views`` from synthesis, at 8 threads
-     - 4.4 minutes
+     - 43 islands of 602 spare and tie cells (559 spares, 43 tie-low),
+       0.82% of the top's standard cells, 689 filler and decap cells given
+       way; every top cell within 19.9 um of an island's centre
+   * - ``c14-final`` from the floorplan on, at 8 threads
+     - 2.8 minutes
    * - ``c14-views``, the views of each corner in a session of its own
      - slow, typical and fast Liberty, constraints without driving cells,
        and the abstract with the kept M7 tracks open

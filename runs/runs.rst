@@ -269,3 +269,13 @@ means the stage was not reached.
      - 0
      - 0
      - final DEFs byte-equal to r19's; only failure the listed top reach; 79 min
+   * - `r21 <r21_release_1.4_island_sites.rst>`_
+     - 5332330
+     - embc_cluster_14
+     - release 1.4 laid out again with 41 island sites kept free in the spine from placement on; whole and release sign-off SIGNOFF PASS; every own check passes, the top's spare reach among them
+     - +75.9 (top)
+     - 0
+     - +6.6 (top)
+     - 0
+     - 0
+     - 43 islands, every top cell within 19.9 um of one; handoff 39 files, one miss (timing model, 5.88 ps)

@@ -9,9 +9,13 @@ built on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as two levels: the bank partition
 
 ![The routed cluster of release 1.4: four partitions around the spine and the channel, the top's logic in the spine](runs/images/embc_cluster_1.4_routed.png)
 
-**Release 1.4** is this tree. Its design, constraints and flow are those of
-commit 8443c7b, and its figures come from runs on that layout (run r19). It
-mends three faults of release 1.3 in RTL and lays the cluster out anew:
+**Release 1.4** is this tree. Its design and constraints are those of commit
+8443c7b, its flow that of commit 5332330, which keeps sites for the spare
+islands free from placement on, and its figures come from runs on that
+layout (run r21). The first layout of the same RTL (run r19) missed the
+top's spare reach and is superseded; pins, outline and interface are the
+same. Release 1.4 mends three faults of release 1.3 in RTL and lays the
+cluster out anew:
 
 - Lookups taken at the port before a write clears `CTRL.ENABLE` are issued
   and their bags leave while `ENABLE` stays clear.
@@ -30,8 +34,9 @@ bank is release 1.2's. The change is a patch pair in `eco/`
 (`release_1.4_rtl.patch`, `release_1.4_tb.patch`) applied after the
 earlier releases' to a copy of the locked RTL. `flow/embc_cluster_14`
 synthesizes that RTL and runs release 1.0's cluster flow and hooks on it
-beside bank 1.2, and release 1.2's spare stage then adds 50 islands of
-spare cells. The release note is [doc/release_1.4.rst](doc/release_1.4.rst).
+beside bank 1.2, keeping 41 sites in the spine free for spare islands from
+the power grid to the fill step, and release 1.2's spare stage then adds
+43 islands of spare cells. The release note is [doc/release_1.4.rst](doc/release_1.4.rst).
 
 Earlier releases stay signed off at their own commits, where `make
 signoff` rebuilds them: release 1.0 at a5120ed, 1.1 (an ECO) at a70cd2a,
@@ -51,26 +56,26 @@ notes.
 |---|---|---|---|
 | core clock, setup slack at SS, `embc_bank` | 1.25 ns, 0 ps | +69.7 ps (sign-off of bank 1.2, r19) | the same bank (+69.7 ps, r15) |
 | core clock, hold slack at FF, `embc_bank` | 0 ps | +8.6 ps (sign-off of bank 1.2, r19) | the same bank (+8.6 ps, r15) |
-| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +63.3 ps (sign-off, r19) | +24.2 ps (sign-off, r17) |
-| core clock, hold slack at FF, `embc_cluster` | 0 ps | +8.1 ps (sign-off, r19) | +6.8 ps (sign-off, r17) |
-| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +63.3 ps (func, SS), hold +2.5 ps (func, FF), hold +6.8 ps (shift, FF) (r19) | setup +24.2 ps, hold +3.7 ps (func, FF), +5.6 ps (shift, FF) (r17) |
-| clock skew across the cluster, partition registers included | 100 ps | 75.0 ps (SS), 48.7 ps (FF) (r19) | 75.9 ps (SS), 40.4 ps (FF) (r17) |
-| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off, r19) | the same bank / 1.87% (r17) |
-| static IR drop as the chip sees it | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V (r19) | 2.30% VDD, 2.22% VSS (r17) |
-| router and DRC violations | 0 | 0 / 0 (r19) | 0 / 0 (r17) |
-| LVS | clean | clean (r19) | clean (r17) |
+| core clock, setup slack at SS, `embc_cluster` | 1.25 ns, 0 ps | +75.9 ps (sign-off, r21) | +24.2 ps (sign-off, r17) |
+| core clock, hold slack at FF, `embc_cluster` | 0 ps | +6.6 ps (sign-off, r21) | +6.8 ps (sign-off, r17) |
+| flat timing across the hierarchy, func and shift, SS and FF | 0 ps | setup +69.7 ps (func, SS), hold +6.6 ps (func, FF), hold +9.7 ps (shift, FF) (r21) | setup +24.2 ps, hold +3.7 ps (func, FF), +5.6 ps (shift, FF) (r17) |
+| clock skew across the cluster, partition registers included | 100 ps | 77.5 ps (SS), 44.1 ps (FF) (r21) | 75.9 ps (SS), 40.4 ps (FF) (r17) |
+| static IR drop, partition / top | 1% / 2% | 0.43% / 1.87% VDD, 1.87% VSS (sign-off, r21) | the same bank / 1.87% (r17) |
+| static IR drop as the chip sees it | 3% | 2.30% VDD (13.11 + 3.01 mV), 2.22% VSS (13.10 + 2.44 mV) of 0.7 V (r21) | 2.30% VDD, 2.22% VSS (r17) |
+| router and DRC violations | 0 | 0 / 0 (r21) | 0 / 0 (r17) |
+| LVS | clean | clean (r21) | clean (r17) |
 | cells, `embc_bank` | estimate 25,000, limit 50,000 | 23,187 synthesized, 7,118 registers; 476 spare and tie cells (bank 1.2) | the same bank |
-| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,663 synthesized, 13,765 registers (r19) | 43,769 resynthesized for equivalence (r17) |
+| cells, `embc_cluster` own | planned 43,000, limit 86,000 | 43,663 synthesized, 13,765 registers (r19; the same netlist in r21) | 43,769 resynthesized for equivalence (r17) |
 | die area, `embc_bank` | at most 20,800 um2 | 201.42 x 99.9 um, 20,122 um2 | the same bank |
-| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 (r19) | the same outline (r17) |
+| die area, `embc_cluster` | at most 103,000 um2 | 468.072 x 212.49 um, 99,461 um2 (r21) | the same outline (r17) |
 | partition utilization at the start of placement | 56% | 55.95% (bank 1.2) | the same bank |
-| channels | at most 12 um | 10.00 um between macro pairs, 11.84 um between partitions (r19) | 10.01 um, 11.84 um (r17) |
-| SLVT share | at most 25% of cells | 0% at both levels (r19) | 0% (r17) |
-| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 89 to 442; all 96 shift in simulation; 100 spare flops at the top on no chain, tied (r19) | the top's chain 6 of 444 with 3 used spare flops; all 96 shift (r17) |
-| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken; 1,829 kept tracks clear (r19) | none broken (r17) |
-| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost (r19) | 500 (r17) |
-| spare cells within reach: every standard cell within 20 um of an island's centre | the plan's 20 um | 1,395 top cells beyond, the farthest 25.2 um (spare check, r19; open) | 1,957 beyond, the farthest 28.3 um (open) |
-| spare cells added, share of the level's standard cells | about 1.5% bank, 1% top, at most 2% | 1.61% bank (bank 1.2), 0.97% top, 50 islands, none used (r19) | 1.14% top, 13 of 826 used (r17) |
+| channels | at most 12 um | 10.00 um between macro pairs, 11.84 um between partitions (r21) | 10.01 um, 11.84 um (r17) |
+| SLVT share | at most 25% of cells | 0% at both levels (r21) | 0% (r17) |
+| scan chains | at most 500 flops, one clock each | 16 a bank of 443 to 445, 32 at the top of 89 to 442; all 96 shift in simulation; 86 spare flops at the top on no chain, tied (r21) | the top's chain 6 of 444 with 3 used spare flops; all 96 shift (r17) |
+| manufacturability rules (clock trunks, kept M7 tracks, padding) | none broken | none broken; 1,829 kept tracks clear (r21) | none broken (r17) |
+| throughput, `rows_per_kcycle` on the equal-work stream | at least 500 | 500, with no sum-engine cycle lost (r21) | 500 (r17) |
+| spare cells within reach: every standard cell within 20 um of an island's centre | the plan's 20 um | met: every top cell within 19.9 um (spare check, r21) | 1,957 beyond, the farthest 28.3 um (open) |
+| spare cells added, share of the level's standard cells | about 1.5% bank, 1% top, at most 2% | 1.61% bank (bank 1.2), 0.82% top, 43 islands, none used (r21) | 1.14% top, 13 of 826 used (r17) |
 
 The throughput goal counts rows summed by the four banks per 1,000 cycles
 on a stream that gives the banks equal work. On the present stream, grouped
@@ -83,35 +88,35 @@ gives the count.
 
 ## What is closed and what is open
 
-Closed for release 1.4 (run r19): the RTL and testbench patch pair, with
-the directed cases failing on release 1.3's RTL and passing on release
-1.4's; the unit test of the register halves at the resets' release and its
-bad case; the new layout; the whole sign-off runs of bank 1.2 and cluster
-1.4 (SIGNOFF PASS, the cluster's with 8 of 8 planted faults caught and the
-fabric reset's synchronizer verified as a chain of three) and the
-cluster's release run (SIGNOFF PASS, every recorded figure equal); the own checks
-but the top's spare reach; the hand-off views; and the documents
+Closed for release 1.4 (runs r19 and r21): the RTL and testbench patch
+pair, with the directed cases failing on release 1.3's RTL and passing on
+release 1.4's; the unit test of the register halves at the resets' release
+and its bad case; the new layout with its island sites; the whole sign-off
+runs of bank 1.2 and cluster 1.4 (SIGNOFF PASS, the cluster's with 8 of 8
+planted faults caught and the fabric reset's synchronizer verified as a
+chain of three) and the cluster's release run (SIGNOFF PASS, every
+recorded figure equal); every own check, the top's spare reach among them;
+the hand-off views but one check of the timing model; and the documents
 (specification, interface, design review rows V1 to V4, integration notes,
-release note).
+release note). A fresh clone rebuilt and signed off the layout with island
+sites: both whole runs SIGNOFF PASS, every own check passed and the final
+DEFs byte-equal, in about 86 minutes over two calls (run r21).
 
 Open for release 1.4:
 
-- The top's spare reach. 1,395 of the top's standard cells lie more than
-  20 um from every island's centre, the farthest 25.2 um, in the middle of
-  the spine, where the routed layout has no filler run that holds an
-  island. The spare check fails on it, so `make signoff` ends with that one
-  listed miss, and [signoff/pending](signoff/pending) holds it. Closing it
-  needs island sites kept free at placement.
 - The hand-off's check of the cluster's timing model fails: at 20 AHB
-  inputs' setup in the shift mode at SS the model asks for up to 5.97 ps
-  more than the routed design, against the check's 5 ps (3.86 ps at TT,
-  2.84 ps at FF; every other port within 1.30 ps). `make handoff` fails on
-  that one listed miss ([signoff/pending](signoff/pending)); its cause is
-  not analysed.
-- `.ci/run` has not run on release 1.4's commits, so its time is
-  unmeasured. `make signoff` from a fresh clone of b0137d6 took 79 minutes,
-  ended both whole runs in SIGNOFF PASS with the final DEFs byte-equal to
-  run r19's, and failed only on the listed reach (run r20).
+  inputs' setup in the shift mode at SS the model asks for up to 5.88 ps
+  more than the routed design, against the check's 5 ps (3.81 ps at TT,
+  2.78 ps at FF; every other port within 1.30 ps; run r21). `make handoff`
+  fails on that one listed miss ([signoff/pending](signoff/pending)). The
+  model is written under the shift mode's case analysis of `scan_en` at 1,
+  and the model writer then asks 5.4 to 5.9 ps more setup at those 20
+  inputs than the same session's timer, whose figures at these
+  ports do not change with or without that case. Written without the case,
+  a probe's model is within 0.13 ps at the worst port. The shipped model is
+  the more pessimistic one.
+- `.ci/run` passed on de5c43d, the first layout's last commit, in 884 s,
+  and has not run on the later commits.
 
 Known limits, each without a failing check:
 
@@ -132,8 +137,8 @@ Known limits, each without a failing check:
   less the paths behind it.
 - Five mutants survive at the bank and three at the cluster, each with its
   reason in the specification's section "Verification and sign-off".
-- The thinnest flat hold slack is +2.5 ps at FF (func), after the 8 ps hold
-  uncertainty; the sign-off run's hold at FF is +8.1 ps.
+- The thinnest flat hold slack is +6.6 ps at FF (func), after the 8 ps hold
+  uncertainty, as is the sign-off run's hold at FF (run r21).
 - The project's flat timing check holds `scan_en` at 1 on the port in the
   shift mode, which takes the clock arc out of every clock gate, so its
   shift figures cover the free-running flops only. The sign-off runs time
