@@ -170,8 +170,9 @@ What was run
        byte-equal to the working tree's, about 86 minutes in two calls
        (run r21; the first layout's in run r20)
    * - ``.ci/run``
-     - passed on de5c43d, the first layout's last commit, in 884 s; not
-       run on the later commits
+     - passed on de5c43d, the first layout's last commit, in 884 s, and on
+       bf94f0f in a fresh clone with an empty HOME, 11 passed, 0 failed,
+       980 s
 
 Open
 ----

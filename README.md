@@ -100,7 +100,9 @@ the hand-off views but one check of the timing model; and the documents
 (specification, interface, design review rows V1 to V4, integration notes,
 release note). A fresh clone rebuilt and signed off the layout with island
 sites: both whole runs SIGNOFF PASS, every own check passed and the final
-DEFs byte-equal, in about 86 minutes over two calls (run r21).
+DEFs byte-equal, in about 86 minutes over two calls (run r21). `.ci/run`
+passed on bf94f0f in a fresh clone with an empty HOME: 11 passed, 0
+failed, 980 s.
 
 Open for release 1.4:
 
@@ -115,8 +117,6 @@ Open for release 1.4:
   ports do not change with or without that case. Written without the case,
   a probe's model is within 0.13 ps at the worst port. The shipped model is
   the more pessimistic one.
-- `.ci/run` passed on de5c43d, the first layout's last commit, in 884 s,
-  and has not run on the later commits.
 
 Known limits, each without a failing check:
 
